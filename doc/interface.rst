@@ -1,0 +1,543 @@
+Villach-RDC interface specification
+===================================
+
+Villach-RDC sits between the equalizer and the soft detector of one read
+channel. It buffers the equalized samples, marks erasures, and on a defect
+replays the buffered gap and the pattern field after it, decides the bit slip
+and returns a restored loop state to timing recovery. This document gives
+what is seen at the ports and registers, exactly enough to build a
+cycle-accurate testbench from it. Sizes follow from the parameter
+``REPLAY_WIDTH`` (W below), which is 8.
+
+Conventions
+-----------
+
+* A cycle is one period of ``clk``. "In cycle T" means the value that the
+  design samples at the rising edge that ends cycle T.
+* Samples are 8-bit two's complement. A word holds four samples, sample 0 in
+  bits 7:0.
+* Every sample that ingest takes gets an index, counted from 0 after the core
+  reset and kept modulo 2^24. A word gets the index of its sample 0. Word
+  index = sample index / 4, kept modulo 2^22.
+* ``N(T)`` is the number of samples taken before cycle T, modulo 2^24. It is
+  the index that a word on ``eq_sample`` in cycle T gets if ``eq_valid`` is
+  high.
+* Shifts written ``>>>`` are arithmetic and round toward minus infinity.
+  ``sat8`` clamps to [-128, 127].
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - north
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - north
+     - core reset, active low, asynchronous assert; synchronized inside
+   * - ``pclk``
+     - in
+     - north
+     - APB clock, 5 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - north
+     - APB reset, active low, asynchronous assert; synchronized inside
+   * - ``scan_en``
+     - in
+     - north
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - north
+     - test mode; bypasses the reset synchronizers. Low in functional use
+   * - ``scan_in[15:0]``
+     - in
+     - north
+     - scan chain inputs; chain 15 is the ``pclk`` chain
+   * - ``scan_out[15:0]``
+     - out
+     - north
+     - scan chain outputs; low in the RTL, driven by the chains after
+       stitching
+   * - ``eq_valid``
+     - in
+     - west
+     - a word is on ``eq_sample``
+   * - ``eq_sample[31:0]``
+     - in
+     - west
+     - four samples
+   * - ``eq_ta``
+     - in
+     - west
+     - thermal asperity: all four samples of the word are erased
+   * - ``dr_valid``
+     - out
+     - east
+     - a word is on ``dr_sample``
+   * - ``dr_ready``
+     - in
+     - east
+     - the soft detector takes the word
+   * - ``dr_sample[31:0]``
+     - out
+     - east
+     - four samples
+   * - ``dr_erasure[3:0]``
+     - out
+     - east
+     - erasure flag of each sample, bit i for sample i
+   * - ``ls_in_valid``
+     - in
+     - south
+     - ``ls_in_state`` carries the current loop state
+   * - ``ls_in_state[59:0]``
+     - in
+     - south
+     - loop state from timing recovery
+   * - ``ls_out_valid``
+     - out
+     - south
+     - one-cycle pulse: ``ls_out_state`` is the restored state
+   * - ``ls_out_state[59:0]``
+     - out
+     - south
+     - restored loop state; holds its value between pulses
+   * - ``fmt_relock_req``
+     - in
+     - north
+     - starts a recovery; the field begins at sample 0 of the word taken
+       in this cycle
+   * - ``fmt_pattern_valid``
+     - in
+     - north
+     - a pattern byte is on ``fmt_pattern``
+   * - ``fmt_pattern[7:0]``
+     - in
+     - north
+     - eight field bits, bit 0 first
+   * - ``fmt_pattern_ready``
+     - out
+     - north
+     - the pattern FIFO takes a byte
+   * - ``fmt_abort``
+     - in
+     - north
+     - ends an open defect or a recovery at once
+   * - ``fmt_defect``
+     - out
+     - north
+     - a defect is open
+   * - ``fmt_busy``
+     - out
+     - north
+     - a recovery is running
+   * - ``fmt_done``
+     - out
+     - north
+     - one-cycle pulse: the recovery ended with an accepted slip
+   * - ``fmt_slip[2:0]``
+     - out
+     - north
+     - decided slip, two's complement, valid with ``fmt_done``; 0 otherwise
+   * - ``fmt_fail``
+     - out
+     - north
+     - one-cycle pulse: the recovery ended without an accepted slip
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - north
+     - APB control, on ``pclk``
+   * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - north
+     - APB address and write data
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - north
+     - APB read data and completion
+   * - ``apb_irq``
+     - out
+     - north
+     - level interrupt, on ``pclk``
+
+All inputs except the resets and ``scan_mode`` are sampled on their clock.
+Outputs come from registers, except ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr``, which also come from registers in the ``pclk`` domain.
+
+Loop state
+----------
+
+``ls_in_state`` and ``ls_out_state`` share one format.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 23:0
+     - phase
+     - signed, 2^-16 sample; the interpolation position of output sample n
+       is n + phase / 2^16
+   * - 43:24
+     - frequency
+     - signed, 2^-24 sample per sample
+   * - 59:44
+     - gain
+     - unsigned, 2^-12 (4096 is 1.0)
+
+Ingest
+------
+
+A word on ``eq_sample`` with ``eq_valid`` high in cycle T is taken and gets
+index ``N(T)``. While the core is in reset nothing is taken and ``N`` stays 0.
+
+Erasures. Sample n is erased when ``eq_ta`` was high with its word, or when
+the amplitude detector is on (``CTRL.AMP_EN``) and the sum of |x| over samples
+n-7 to n is below ``AMP_THRESH``. |-128| counts as 128. The detector's history
+is cleared to zeros by the core reset, so up to seven samples after a reset can
+be marked by the detector alone.
+
+Pipeline. The word taken in cycle T is written to its bank, and its erasure
+flags to both erasure-map copies, so that a drain request can be granted for
+it from cycle T+6 on (see Read path). A write that meets a read of its bank
+waits in that bank's slot and delays the committed pointer, never a read.
+
+Snapshots. When ingest takes a word whose index is a multiple of 256, the
+loop snapshot of entry (index / 256) mod 64 is written with the last
+``ls_in_state`` seen with ``ls_in_valid`` (0 after reset). The snapshot is
+taken at sample n_snap = that index. It is clean when all of the following
+hold:
+
+* none of samples n_snap-256 to n_snap-1 was erased;
+* no defect was open while any of them was taken;
+* none of them was taken before the end of the last recovery, so the first
+  snapshot after a recovery ends is never clean, and the one after it is
+  clean if its window is.
+
+The first snapshot after a core reset (index 0) is not clean.
+
+Defects and recovery
+--------------------
+
+Defect. While no defect is open and no recovery runs, the first erased sample
+opens a defect; its index is g0. ``fmt_defect`` is high from cycle T+3, where T
+is the cycle in which the word holding g0 is taken, until the defect closes. A defect closes
+when its recovery ends, on ``fmt_abort``, or when 8,192 samples have been
+taken after g0 without ``fmt_relock_req`` (the defect is then dropped).
+
+Request. ``fmt_relock_req`` high in a cycle T in which ingest takes a word
+starts a recovery when none runs; it is ignored otherwise. The field starts at
+``field_start`` = the index of that word. The request is judged together with
+the erasures of its own word, so a defect that this word opens counts.
+``fmt_busy`` is high from cycle T+3 until the recovery ends. If no defect is
+open, or ``field_start`` - s0 exceeds 8,192 (s0 below), or no clean snapshot
+is found, ``fmt_fail`` pulses in cycle T+7, ``ls_out_valid`` stays low and the
+recovery ends.
+
+Pattern. The field is ``FIELD_LEN`` = 16 W samples (128) long, and the
+formatter supplies its ``FIELD_LEN`` bits as ``2 W`` bytes (16), bit 0 of the
+first byte first. ``fmt_pattern_ready`` is high from cycle T+4 of a recovery while
+fewer than ``2 W`` bytes of this recovery are in the FIFO; a byte is taken in each
+cycle with ``fmt_pattern_valid`` and ``fmt_pattern_ready`` both high. Bytes
+offered outside a recovery are not taken. a(k), the symbol of field bit k, is
++1 for a 1 and -1 for a 0; a(k) = 0 for k outside 0 to ``FIELD_LEN`` - 1.
+
+Snapshot choice. At the request the predictor takes the newest clean snapshot
+that was taken at or before g0: entry j = floor(g0/256) mod 64, then j-1 and
+so on over all 64 entries, and the first written-since-reset and clean entry
+found. Its n_snap is 256 floor(g0/256) - 256 d, where d is the number of steps
+back. phi_snap, f and g are its phase, frequency and gain.
+
+Prediction. phi(n) = phi_snap + ((f (n - n_snap)) >>> 8), modulo 2^24.
+
+Replay start. Let T_a be the cycle in which the last pattern byte is taken,
+and T_b the cycle in which ingest takes the word holding field sample
+``FIELD_LEN`` + 15 (the ``FIELD_LEN``/4 + 4-th word taken from and including
+the request's word). The replay lanes issue their first request in cycle
+T_s = max(T_a, T_b) + 8.
+
+Beats. The replay starts at s0 = g0 rounded down to a multiple of 4. Gap beats
+b = 0 .. N_gap-1, with N_gap = ceil((field_start - s0) / W), have base sample
+s_b = s0 + b W. Field beats j = 0 .. 15 follow at once and have base sample
+field_start + j W. A beat with base s produces W outputs y(s+i), i = 0..W-1,
+all with the phase p = phi(s). The replay never pauses between its first and
+its last beat, so gap beat b comes exactly b cycles after gap beat 0 and field
+beat j exactly N_gap + j cycles after it.
+
+Interpolation. With P = p >>> 16 and q = bits 15:10 of p,
+
+  u(n) = sum over k = 0..3 of c[q][k] x(n + P - 1 + k)
+
+  y(n) = sat8((u(n) g) >>> 19)
+
+where x(m) is buffered sample m and c is the table of
+``rtl/rdc_coef_pkg.sv`` (cubic Lagrange, Q7, taps at -1, 0, +1, +2). y(n) is
+erased when any of its four x is erased.
+
+Replay lane reads. The first requests are pairs: lane A reads word w0 + 2k and
+lane B word w0 + 2k + 1 in cycle T_s + k for k = 0..3, where
+w0 = floor((s0 + P0 - 1) / 4) with P0 = phi(s0) >>> 16. Later requests follow
+the replay window and are not specified.
+
+Trellis. Only field beats count. For field sample m = j W + i and slip state
+s in -3..+3 the expected sample is
+
+  e_s(m) = t0 a(m+s) + t1 a(m+s-1) + t2 a(m+s-2)
+
+with the signed taps of ``TARGET``. The branch metric of a beat is
+BM_s = sum over its unerased y of |y(m) - e_s(m)|. Metrics start at 0 before
+field beat 0, and after each field beat
+
+  M_s = min(M_s, M_(s-1) + PENALTY, M_(s+1) + PENALTY) + BM_s
+
+with only the neighbours that exist. Metrics are 20-bit and compared modulo
+2^20. The decision d is the state with the smallest final metric; ties go in
+the order 0, -1, +1, -2, +2, -3, +3. The second metric is the smallest of the
+others.
+
+Correlations and fit. C(o) = sum over unerased field samples of y(m) a(m+o),
+for o = -6..+4. For s = d-1, d, d+1:
+R(s) = t0 C(s) + t1 C(s-1) + t2 C(s-2). With Rm = R(d-1), R0 = R(d),
+Rp = R(d+1):
+
+  qf = min(floor(|Rp - Rm| 2^15 / (2 R0 - Rm - Rp)), 32768)
+
+and the fraction is +qf if Rp > Rm, -qf if Rp < Rm, 0 if equal, in 2^-16
+sample. The measured offset is sstar = d 2^16 + fraction.
+
+Acceptance. The decision is accepted when the count of unerased field samples
+is at least ``MIN_UNERASED``, the second metric minus the best is at least
+``MARGIN`` and R0 > Rm and R0 > Rp. The fraction is only computed for an
+accepted decision.
+
+Restore. n_c = field_start + ``FIELD_LEN``/2. n_out = N(T_out - 8) + 32,
+where T_out is the cycle in which ``ls_out_valid`` is high; with a continuous
+stream this is the index of the word on ``eq_sample`` in that cycle. Accepted:
+
+  dn = n_c - n_snap;  recip = floor(2^30 / dn)
+
+  corr = (sstar recip) >>> 22;  f' = f - corr, saturated to 20 bits
+
+  phase = phi_snap + ((f dn) >>> 8) - sstar + ((f' (n_out - n_c)) >>> 8)
+
+Not accepted: phase = phi(n_out) and f' = f. Gain is g in both cases. The
+phase is kept modulo 2^24.
+
+End. ``ls_out_valid`` and either ``fmt_done`` (accepted, ``fmt_slip`` = d) or
+``fmt_fail`` (``fmt_slip`` = 0) pulse in the same cycle, T_out. T_out comes at
+most 64 cycles after the last gap beat, and at a fixed distance from it.
+``fmt_busy`` and ``fmt_defect`` are low from T_out + 1. ``fmt_abort`` during a
+recovery ends it within 2 cycles with no pulse on ``ls_out_valid``,
+``fmt_done`` or ``fmt_fail``, and empties the pattern FIFO.
+
+Read path and latency
+---------------------
+
+A read is presented by its lane in cycle t and is granted in that cycle. It
+then passes the central request station, the bank input station, the SRAM, the
+bank output station and the cluster return station, and is registered at the
+lane in cycle t+6. The depth is the same for every lane and bank.
+
+Lanes: replay A, replay B and the drain. Replay A and B read adjacent words,
+so they never meet. The drain presents a request only for a bank that neither
+replay lane reads in that cycle and that holds no pending write, so every
+request is granted in the cycle it is presented.
+
+Writes. Banks have a single port. A write meets its bank at the bank input
+station two cycles after ingest presents it. A write that meets a read waits
+in the bank's one-entry slot and commits in the first later cycle with no read
+of that bank. The committed pointer stays below every word still in a slot.
+
+Drain
+-----
+
+The drain reads the buffer in word order from its read pointer, while the
+word is below the committed pointer and its output has room, at up to one word
+a cycle. Its output holds a word until ``dr_ready``: ``dr_valid``,
+``dr_sample`` and ``dr_erasure`` do not change while ``dr_valid`` is high and
+``dr_ready`` low.
+
+Depth from ``eq_sample`` to ``dr_sample``. When the drain has caught up, its
+output is empty, ``dr_ready`` is high and the word's bank is free, a word taken
+in cycle T is on ``dr_sample`` with ``dr_valid`` in cycle T+13: 3 cycles of
+ingest, 2 of the write path, 1 to commit, 6 of read latency and 1 of output
+register. The read latency of a drain word is therefore its delay minus 7.
+
+Overrun. When ingest takes word w and w + 1 - (drain read pointer) would
+exceed 4,096 - 16, the drain read pointer is pushed ahead by one word, that
+word is never sent and ``DROP_COUNT`` counts it, and ``STATUS.OVERRUN`` is
+set. The drained stream then has one gap of exactly the counted size and no
+repeated word.
+
+Monitor. ``CTRL.MONITOR`` selects what the drain output shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - output
+   * - 0
+     - the drained stream (normal use)
+   * - 1
+     - each word registered at replay lane A, one cycle after the lane
+       register, with its four erasure flags
+   * - 2
+     - the same for replay lane B
+   * - 3
+     - samples y(s..s+3) of each replay beat with their erasure flags, one
+       cycle after the beat
+
+In modes 1 to 3 ``dr_valid`` is a one-cycle pulse for each word, whatever
+``dr_ready`` is, and the drained stream pauses; it may then overrun. A replay
+lane request made in cycle t is therefore seen on ``dr_sample`` in cycle t+7.
+
+Registers
+---------
+
+The APB port has 32-bit registers at word addresses. Reserved bits read 0.
+An access to any other address ends with ``apb_pslverr`` and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52444300 + W
+     - block identity; bits 3:0 give W
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``AMP_EN``; bits 2:1 ``MONITOR``; bit 3 ``IRQ_EN``
+   * - 0x008
+     - ``AMP_THRESH``
+     - RW
+     - 0
+     - bits 10:0 amplitude detector threshold
+   * - 0x00C
+     - ``TARGET``
+     - RW
+     - 0x00102010
+     - bits 7:0 t0, 15:8 t1, 23:16 t2, each signed
+   * - 0x010
+     - ``PENALTY``
+     - RW
+     - 64
+     - bits 11:0 slip step penalty
+   * - 0x014
+     - ``MARGIN``
+     - RW
+     - 16
+     - bits 15:0 least metric margin
+   * - 0x018
+     - ``MIN_UNERASED``
+     - RW
+     - 64
+     - bits 7:0 least count of unerased field samples
+   * - 0x020
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``OVERRUN`` (sticky, write 1 to clear); bit 1 busy;
+       bit 2 defect open
+   * - 0x024
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - bits 23:0 words dropped by overruns; any write clears it
+   * - 0x028
+     - ``LAST_RESULT``
+     - RO
+     - 0
+     - bits 2:0 last slip; bit 4 last recovery failed; bits 31:16 last
+       fraction (2^-16 sample, signed)
+
+``apb_irq`` is ``STATUS.OVERRUN`` and ``CTRL.IRQ_EN``, synchronized into
+``pclk``. A register write takes effect in the core before ``apb_pready``
+rises. A write to ``CTRL``, ``TARGET``, ``PENALTY``, ``MARGIN`` or
+``MIN_UNERASED`` during a recovery takes effect from the next recovery.
+
+APB transfers. The bridge takes the address, direction and write data in the
+setup phase, passes them to the core with a four-phase handshake through
+two-flop synchronizers, and holds ``apb_pready`` low until the core has
+answered. A transfer therefore takes several ``pclk`` cycles. Only one is in
+flight.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Core registers take their reset values and the buffer contents become
+       unknown to the drain: all pointers return to 0, no defect is open and
+       any recovery ends without a pulse. While it is low and for the two
+       cycles of its synchronizer after it rises, nothing is taken on
+       ``eq_``, ``dr_valid``, ``ls_out_valid``, ``fmt_pattern_ready`` and
+       every ``fmt_`` pulse are low, and every APB transfer ends with
+       ``apb_pslverr``. The ``pclk`` side keeps running.
+   * - ``presetn`` alone
+     - The bridge returns to idle and ``apb_pready`` is low while it is low.
+       The core keeps running and keeps its configuration. A transfer cut by
+       the reset is never carried out afterwards, and no later transfer
+       completes with a stale answer.
+   * - both
+     - Each domain leaves reset on its own synchronizer; the order is free.
+
+A transfer that the core has started is finished or abandoned as a whole: a
+write is either done once or not at all, and a read answers with the data of
+the register at one instant.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - replay lanes and drain on one bank
+     - the drain does not present; it presents in a later cycle
+   * - a write and a read on one bank
+     - the read goes; the write waits in the slot, then commits with no
+       read on that bank; the committed pointer waits for it
+   * - a drain read of a word being overwritten
+     - cannot happen: the drain stays 16 words ahead of overwrites (Overrun)
+   * - a map write and a map read of one row
+     - the read returns the row before the write; the drain and replay read
+       only flags of committed words, written at least one cycle before
+   * - ``fmt_relock_req`` during a recovery
+     - ignored
+   * - ``fmt_abort`` and ``fmt_relock_req`` in one cycle
+     - the abort wins; no recovery starts
+   * - a pattern byte beyond ``2 W`` in one recovery
+     - not taken (``fmt_pattern_ready`` low)
+   * - an APB access during the core reset
+     - ends with ``apb_pslverr``; a write is dropped
+   * - APB write to ``STATUS`` and an overrun in one cycle
+     - the overrun wins; the flag stays set
+   * - APB write to ``DROP_COUNT`` and a drop in one cycle
+     - the count becomes 1
