@@ -204,8 +204,8 @@ A word on ``eq_sample`` with ``eq_valid`` high in cycle T is taken and gets
 index ``N(T)``. While the core is in reset nothing is taken and ``N`` stays 0.
 
 Erasures. Sample n is erased when ``eq_ta`` was high with its word, or when
-the amplitude detector is on (``CTRL.AMP_EN``) and the sum of |x| over samples
-n-7 to n is below ``AMP_THRESH``. |-128| counts as 128. The detector's history
+the amplitude detector is on (``CTRL.AMP_EN``) and the sum of abs(x) over samples
+n-7 to n is below ``AMP_THRESH``. abs(-128) counts as 128. The detector's history
 is cleared to zeros by the core reset, so up to seven samples after a reset can
 be marked by the detector alone.
 
@@ -297,7 +297,7 @@ s in -3..+3 the expected sample is
   e_s(m) = t0 a(m+s) + t1 a(m+s-1) + t2 a(m+s-2)
 
 with the signed taps of ``TARGET``. The branch metric of a beat is
-BM_s = sum over its unerased y of |y(m) - e_s(m)|. Metrics start at 0 before
+BM_s = sum over its unerased y of abs(y(m) - e_s(m)). Metrics start at 0 before
 field beat 0, and after each field beat
 
   M_s = min(M_s, M_(s-1) + PENALTY, M_(s+1) + PENALTY) + BM_s
@@ -312,7 +312,7 @@ for o = -6..+4. For s = d-1, d, d+1:
 R(s) = t0 C(s) + t1 C(s-1) + t2 C(s-2). With Rm = R(d-1), R0 = R(d),
 Rp = R(d+1):
 
-  qf = min(floor(|Rp - Rm| 2^15 / (2 R0 - Rm - Rp)), 32768)
+  qf = min(floor(abs(Rp - Rm) 2^15 / (2 R0 - Rm - Rp)), 32768)
 
 and the fraction is +qf if Rp > Rm, -qf if Rp < Rm, 0 if equal, in 2^-16
 sample. The measured offset is sstar = d 2^16 + fraction.

@@ -1,0 +1,670 @@
+Villach-RDC specification
+=========================
+
+Villach-RDC is the defect-recovery and replay unit of one shingled-drive read
+channel. It buffers the equalized sample stream, marks erasures, and on a
+media defect replays the buffered samples through a phase interpolator while a
+predictor coasts the timing loop. A trellis over seven slip hypotheses then
+picks the bit slip from the pattern field that follows the gap, a three-point
+fit refines the fractional phase, and the restored loop state goes back to
+timing recovery.
+
+The block is one flat level in ASAP7 with about 50,000 standard cells and 21
+SRAM macros, clocked at 1.0625 GHz (941 ps). The drive SoC carries one
+instance per actuator, so the block is hardened once and placed twice on
+dual-actuator parts.
+
+Everything seen at the ports and registers, with the exact arithmetic, is in
+the Villach-RDC interface specification.
+
+RTL freeze has not been declared yet. The outline below is the planning one,
+and it will be fixed from the synthesized area at freeze. Figures that rest on
+the kit's typical-only SRAM views are marked as estimates.
+
+Units and data flow
+-------------------
+
+Samples enter on the west edge, are written into the buffer, and leave on the
+east edge through the drain. A recovery reads the same buffer through two more
+lanes, and its result leaves on the south and north edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - unit
+     - function
+     - est. cells
+   * - ``ingest``
+     - takes four samples a cycle, marks erasures from ``eq_ta`` and the
+       amplitude detector, writes words and their flags, keeps the write and
+       committed pointers, tracks defects and requests, writes a loop
+       snapshot every 256 samples
+     - 3,500
+   * - ``xbar``
+     - one write lane and three read lanes to 16 banks, central request
+       station, bank and cluster stations, posted-write slots
+     - 9,000
+   * - ``predictor``
+     - finds the snapshot for a recovery and provides the phase terms of the
+       prediction
+     - 3,000
+   * - ``replay``
+     - replay window, W-wide 4-tap phase interpolator and gain stage
+       (W x 4 coefficient multipliers and W gain multipliers)
+     - 17,000
+   * - ``relock``
+     - pattern FIFO, branch metrics for slips -3 to +3, one-cycle ACS,
+       correlations at offsets -6 to +4, three-point fit, acceptance checks,
+       loop-state restore
+     - 13,000
+   * - ``drain``
+     - reads the buffer in order, attaches erasure flags, valid/ready output,
+       overrun skip and count, monitor modes
+     - 2,000
+   * - ``regs``, ``apb_bridge``
+     - registers in the ``clk`` domain, APB bridge in the ``pclk`` domain
+     - 3,500
+
+The estimates add up to 51,000 cells. W is ``REPLAY_WIDTH``, planned at 8 and
+allowed from 6 to 8. It is set after the first synthesis to bring the logic
+nearest 50,000 cells, and every size below that depends on it is given as a
+function of W.
+
+Sample buffer
+-------------
+
+The buffer holds 16,384 samples as 4,096 words of four samples in 16
+single-port banks of 256 x 32 bits. Word address bits [3:0] select the bank
+and bits [11:4] the row, so a sequential stream visits the banks in rotation
+and each bank sees one write every 16 cycles. A sample address is 14 bits.
+
+Each word's four erasure flags are kept in two copies of the erasure map, one
+read by the replay and relock and one read by the drain. A copy is two
+128 x 64 macros, selected by word bit 4. A map row holds the flags of 16
+consecutive words (row = word bits [11:5], flag i of a word at bit
+4 x word[3:0] + i). The replay reads two macros in a cycle because its two
+words can straddle a 16-word group.
+
+Ingest writes every word's four flags into both copies at once, through the
+macro's write mask, in the cycle in which it presents the word's bank write.
+A map row is therefore complete for every committed word, the end of a stream
+needs no partial-word flush, and no lane ever reads the flags of a group that
+is still being assembled.
+
+Crossbar and read latency
+-------------------------
+
+A read is granted in the cycle its lane presents it and then runs a fixed
+pipeline to the lane register. The register count is the same for every bank
+and lane, so the latency does not depend on the distance to the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - cycle
+     - stage
+     - placed
+   * - t
+     - request presented and granted
+     - lane logic
+   * - t+1
+     - central request station
+     - hub, centre of the block
+   * - t+2
+     - bank input station, drives the SRAM pins
+     - cluster channel beside the bank
+   * - t+3
+     - SRAM access
+     - bank
+   * - t+4
+     - bank output station
+     - cluster channel beside the bank
+   * - t+5
+     - cluster return station
+     - cluster channel, hub side
+   * - t+6
+     - lane register
+     - hub
+
+The read latency is therefore 6 cycles. One spare stage can be added if the
+floorplan needs it and still meets the 7-cycle limit, but it must then be added
+for every bank.
+
+Every request that is presented is granted, for these reasons:
+
+* Replay lanes A and B always read adjacent words, so they never meet.
+* The replay's banks for a cycle are known one cycle ahead. The drain presents
+  a request only on a bank that neither replay lane reads in that cycle and
+  that holds no pending write.
+
+Writes reach their bank's input station two cycles after ingest presents them.
+A write that meets a read there waits in the bank's one-entry slot and commits
+in the first later cycle with no read of that bank. Because the drain never
+presents on a bank with a pending write, a slot write waits at most as long as
+the replay keeps the bank busy, and the bank's next write comes 16 cycles
+later, so one entry is enough. The committed pointer stays below every word
+that is still in a slot, and lanes read only below the committed pointer, so
+no read can return a word older than its last write.
+
+For a write presented in cycle t with no conflict, the committed pointer
+passes the word from cycle t+3 on. When ingest pauses, the pointer catches up
+with the write pointer, so the tail of a stream drains and can be replayed.
+
+Drain
+-----
+
+The drain reads the buffer in word order at up to one word a cycle, attaches
+the word's flags from its own map copy and holds its output until
+``dr_ready``. With the drain caught up, a word taken on ``eq_sample`` in cycle
+T is on ``dr_sample`` in cycle T+13 (3 cycles of ingest, 2 of the write path,
+1 to commit, 6 of read latency and 1 of output register).
+
+While a replay runs, the drain loses at most 2 cycles in 16 to the replay
+lanes. Because ingest also delivers one word a cycle, the drain can only make
+up this lag while ``eq_valid`` is low. A replay of the longest gap at W = 8
+leaves it at most about 130 words behind, against the 4,080 words at which an
+overrun starts. When a write would overtake an unread word, the drain pointer
+is pushed ahead, the word is counted in ``DROP_COUNT`` and ``STATUS.OVERRUN``
+is set, so the drained stream has one gap of known size and no repeated word.
+
+In the monitor modes the drain output shows replay lane A, lane B or the
+replay beats instead of the stream. These modes exist so that the testbench
+can measure the replay lanes' read latency at the ports, since it cannot look
+inside the design.
+
+Replay, predictor and relock
+----------------------------
+
+A recovery runs in this order:
+
+#. The first erased sample opens a defect at index g0. The defect is dropped if
+   no ``fmt_relock_req`` comes within 8,192 samples.
+#. ``fmt_relock_req`` starts the recovery. The pattern field starts at sample 0
+   of the word taken with the request, whatever the erasures around it do.
+   The formatter knows where its field is, whereas the end of the erasures
+   moves with the amplitude detector's window.
+#. A request with no open defect, a gap of more than 8,192 samples or no clean
+   snapshot fails at once, with ``fmt_fail`` and no loop state.
+#. The predictor reads the newest clean snapshot taken at or before g0, while
+   the pattern FIFO fills from ``fmt_pattern``.
+#. The replay starts when the whole pattern field is in the FIFO and ingest
+   has taken the field's samples and 16 more. Its first lane requests come 8
+   cycles after the later of these two events (T_s in the interface
+   specification), by which time those samples are committed. Nothing is
+   then left to wait for, so the field beats never pause.
+#. The replay produces one beat a cycle, first the gap beats from s0 (g0
+   rounded down to a word) and then 16 field beats from the field start.
+#. Relock runs the trellis and the correlations on the field beats only,
+   decides, fits the fraction, checks acceptance and restores the loop state.
+
+Prediction. The phase is coasted as a function of sample index,
+phi(n) = phi_snap + f (n - n_snap), from the snapshot. One phase per beat
+drives all W outputs. Within a beat the phase error grows to (W - 1) f, which
+is 0.014 sample at W = 8 and 2,000 ppm, under the 1/64-sample phase step.
+
+Interpolation. The phase is quantized to 64 steps. A fixed table of 64 x 4
+cubic Lagrange coefficients feeds W x 4 multipliers, followed by a 4-tap sum
+and the gain multiplier. The 8 x 9 products and their sum take more than one
+cycle and are registered. The phase select is replicated in registers, so that
+no copy drives more than about eight multipliers.
+
+Replay window. The two replay lanes bring 8 samples a cycle. At W = 8 this is
+exactly what a beat consumes at zero frequency offset, so the extra samples
+that phase wraps need at +2,000 ppm must come from a lead built up before the
+first beat. Over the longest recovery (8,192 + 3 gap samples and 128 field
+samples) the phase drifts by 16.6 samples. The replay therefore keeps to
+these rules:
+
+* The four prefetched pairs (32 samples) have landed before the first beat,
+  which is at T_s + 10 at the earliest. This leaves a lead of at least
+  32 - (W + 3) - 3 = 18 samples at W = 8.
+* After the prefetch the lanes request a pair in every cycle in which the
+  window has room for it when it lands, and the window holds the lead plus
+  the six cycles of reads in flight.
+
+At W = 7 and W = 6 the lanes have 1 and 2 samples a cycle to spare.
+
+Trellis and fit. Expected samples come from the pattern bits and a
+programmable 3-tap target. Erased samples add nothing to a metric. The ACS over
+seven slip states (stay, or step one slip at a programmable penalty) is a
+one-cycle loop with 20-bit modulo metrics, and the decision is the state with
+the smallest metric at the end of the field. For the fraction the replayed
+samples are correlated with the +/-1 pattern bits at offsets -6 to +4, which
+needs only adds and subtracts. The target's taps are applied to the three sums
+around the decision after the last beat. The peak position is refined by a
+parabolic fit through the three points, as in "Architecture SoC-FPGA pour la
+mesure temps réel par traitement d'image", section 1.2.3, on locating the
+correlation peak. A sequential divider computes it.
+
+Acceptance. A decision is accepted only with a programmable minimum of
+unerased field samples, a best metric that beats the second by a programmable
+margin, and a strict correlation peak. The fraction is clamped to +/-1/2
+sample. Otherwise the recovery ends in ``fmt_fail`` and the predicted state is
+returned with no slip.
+
+Sign convention. Slip s means that replayed field sample m carries pattern bit
+m + s. The restored phase subtracts the measured offset (s plus the fraction),
+so that timing recovery samples earlier by that amount.
+
+Restore. The measured offset at the field centre n_c corrects the frequency.
+The correction is the offset divided by the distance from the snapshot to n_c,
+and the phase at n_out is extrapolated from n_c with the corrected frequency.
+Without the correction, a 500 ppm error in the snapshot's frequency would
+leave timing recovery with the same error after the restore. The reciprocal of
+that distance is computed by a second sequential divider while the replay
+runs.
+
+Snapshots
+---------
+
+Ingest writes the loop state every 256 samples into a 64-entry memory, so the
+entries cover the last 16,384 samples, the same span as the buffer. A snapshot
+is clean only when all of these hold:
+
+* no sample of its 256-sample window was erased,
+* no defect was open while its window was taken,
+* its window began after the end of the last recovery,
+* it was written since the last core reset.
+
+The third rule keeps out states that timing recovery held while it was
+coasting or re-acquiring after a restore. Snapshots taken during an open gap
+are never clean, so the search cannot pick an entry that a later snapshot has
+overwritten.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 8 14 24
+
+   * - instance
+     - macro
+     - count
+     - size (um)
+     - use
+   * - ``u_xbar/u_bank[0..15]``
+     - ``fakeram7_256x32``, single port
+     - 16
+     - 8.36 x 42.0
+     - sample buffer
+   * - ``g_emap[0..1]/u_emap_replay``
+     - ``fakeregfile_128x64``, 1R1W
+     - 2
+     - 8.36 x 33.6
+     - erasure map, replay copy
+   * - ``g_emap[0..1]/u_emap_drain``
+     - ``fakeregfile_128x64``, 1R1W
+     - 2
+     - 8.36 x 33.6
+     - erasure map, drain copy
+   * - ``u_snapshot``
+     - ``fakeregfile_64x64``, 1R1W
+     - 1
+     - 8.36 x 28.0
+     - 64 loop snapshots of 60 bits and a clean flag
+
+The macro area is 16 x 351.1 + 4 x 280.9 + 234.1 = 6,976 um2. Every macro sits
+behind a wrapper (``rdc_sram_sp``, ``rdc_sram_1r1w``) whose macro instance is
+``u_macro``, and the project's own
+simulation models stand in for the kit's. A 1R1W read of a row that is being
+written in the same cycle returns the old row. Lanes read only flags of
+committed words, which were written at least one cycle earlier.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is the channel's sample clock at 941 ps. ``pclk`` is the APB clock at
+5 ns and is asynchronous to ``clk``. In scan shift both run at 10 ns.
+
+Crossings. The APB bridge passes each access to the core with a four-phase
+request and acknowledge through two-flop synchronizers. Address, direction and
+write data stay stable while the request is high, and read data and the error
+flag stay stable while the acknowledge is high. The core's synchronized reset
+and the interrupt are synchronized into ``pclk``. These are the only crossings.
+
+Resets. Each domain has a reset synchronizer (asynchronous assert, synchronous
+release, two stages) behind a wrapper. These are the only flops with an
+asynchronous reset. Every other flop resets synchronously or has no reset. The
+behaviour of each reset alone is given in the interface specification. In
+short, a core reset leaves the APB side running and ends every APB access with
+``apb_pslverr``, and an APB reset leaves the core running with its
+configuration. Neither can leave the handshake able to complete a stale
+access.
+
+Clock gates. Four ICG cells behind the ``rdc_clock_gate`` wrapper stop
+``replay``, ``predictor`` and ``relock`` outside a recovery and the drain when
+it has nothing to do. Their test enable is ``scan_en``. Each enable is forced
+on while the core's synchronized reset is asserted, so that the gated
+registers see clock edges and their synchronous resets act.
+
+Scan. Every flop but the reset synchronizers' is a scan flop, swapped in after
+the floorplan and stitched by location after the first global placement.
+
+* 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``.
+* At most 800 flops a chain, so the ``clk`` chains hold at most 12,000 flops.
+* No chain ends on a synchronizer's first stage.
+* ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` gets its own
+  buffer tree.
+
+At 100 MHz an 800-flop chain loads in 8 us.
+
+Floorplan
+---------
+
+Outline. The planning outline is derived from the cell estimate and the
+macros at the starting utilization of 56%:
+
+* The cells take 50,000 x 0.144 = 7,200 um2. The figure of 0.144 um2 is our
+  estimate of the mean cell area with scan flops and the clock tree.
+* The macros take 6,976 um2.
+* The core needs (7,200 + 6,976) / 0.56 = 25,314 um2, which we round to
+  195 x 130 um (25,350 um2) at 3:2.
+
+Clusters. The 16 banks form four clusters of four, one in each corner of the
+core and flush with its edges, so that every bank lies at about the same
+distance from the hub at the centre. Cluster c holds banks 4c to 4c+3. A
+cluster is two facing pairs. In each pair one bank is mirrored, so that the
+pins of both face a shared channel of 14 um. Rows under 14 um beside a macro
+get no taps, which sets that width. The banks of the two pairs stand back to
+back with no channel between them. This gives:
+
+* cluster width 2 x (2 x 8.36 + 14) = 61.4 um, cluster height 42.0 um
+* column between the clusters 195 - 2 x 61.4 = 72.1 um
+* band across the middle 130 - 2 x 42.0 = 46.0 um
+
+The bank and cluster stations and the posted-write slots are placed in the
+channels, next to the bank pins. Soft blockages keep other logic out of the
+channel mouths, and macros are placed on the placement grid.
+
+Regions. Each unit is kept near its pins and macros. The south slot reaches
+8 um into the band, so that relock stays under about 60% before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 34 12 12
+
+   * - region
+     - size (um)
+     - area (um2)
+     - contents
+     - cells and macros (um2)
+     - est. use
+   * - west middle band
+     - 61.4 x 46
+     - 2,826
+     - ``ingest``, ``predictor``, ``u_snapshot``
+     - 936 + 234
+     - 41%
+   * - east middle band
+     - 61.4 x 46
+     - 2,826
+     - ``drain``, the four map macros, replay copies on the hub side
+     - 288 + 1,124
+     - 50%
+   * - south slot
+     - 72.1 x 50
+     - 3,606
+     - ``relock``, beside the loop-state pins
+     - 1,872
+     - 52%
+   * - centre and north slot
+     - 72.1 x 80
+     - 5,770
+     - crossbar hub (about 750 cells), ``replay``, ``regs``,
+       ``apb_bridge``
+     - 3,060
+     - 53%
+   * - cluster channels
+     - 8 x (14 x 42)
+     - 4,704
+     - bank and cluster stations, slots (about 8,250 cells), hold buffers
+     - 1,188
+     - 25%
+
+The regions and the 16 banks (5,618 um2) add up to the core area. The whole
+core is at 56.5% with the 51,000-cell estimate. The channels are kept lightly
+filled on purpose, because the station registers, the hold buffers at the
+macro inputs and the return buses all meet there.
+
+Pins. Each interface sits in the middle of its edge, clear of the clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 18 18
+
+   * - edge
+     - groups
+     - pins
+     - free span
+     - mean pitch
+   * - west
+     - ``eq_``
+     - 34
+     - 46 um (band)
+     - 1.35 um
+   * - east
+     - ``dr_``
+     - 38
+     - 46 um (band)
+     - 1.21 um
+   * - south
+     - ``ls_``
+     - 122
+     - 72 um (column)
+     - 0.59 um
+   * - north
+     - ``fmt_``, ``apb_``, clocks, resets, ``scan_``
+     - 139
+     - 72 um (column)
+     - 0.52 um
+
+Even the north edge leaves about ten M5 tracks (48 nm pitch) per pin. The
+``fmt_`` outputs of relock and its ``fmt_pattern`` input cross the whole
+height of the block from the south slot, about 130 um.
+
+Power and clock structure
+-------------------------
+
+Power grid. Rails run on M1 and M2. Straps on M5 and M6 also cross the macros'
+M4 supply pins. The main mesh is on M8 and M9, and the block's supply pins are
+its M9 straps. Signals route on M1 to M7.
+
+IR drop. Static drop is at most 3% per rail at the typical corner, which is
+21 mV at 0.7 V. For the analysis each bank draws 2 mW and each 1R1W macro
+1 mW at the full access rate:
+
+* The macros draw 16 x 2 mW + 5 x 1 mW = 37 mW, or 53 mA at 0.7 V.
+* One bank draws 2.9 mA, so each cluster draws 11.4 mA at a corner of the
+  core.
+* The logic's share comes from the workload run's activity and is not
+  measured yet.
+
+The four clusters are the largest local loads, so the M5 and M6 straps run
+across every bank, and the M8 and M9 mesh covers the corners as densely as the
+centre.
+
+Clock tree. One ``clk`` tree runs from the north pin to the four quadrants.
+The bank clock pins are balanced with their stations' flops, because the
+macros need 50 ps of hold. Our targets are at most 40 ps of skew and at most
+350 ps of insertion delay at the slow corner, measured at the clock tree
+stage. The gated branches start at the four clock gates, which are placed at
+the root of each unit's region. ``pclk`` drives only the APB bridge and its
+synchronizers in the north slot.
+
+Vt mix. Synthesis maps to RVT and LVT. SLVT is used only where the placed
+timing needs it, and stays at most 28% of all cells.
+
+Budgets
+-------
+
+Timing at SS, 0.63 V, 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - clock period
+     - 941 ps
+   * - setup uncertainty
+     - 28 ps, which leaves 913 ps
+   * - OCV derate
+     - 5% early and late on cells and nets, 10% on the macros
+   * - logic between flops
+     - about 870 ps after the 5% data derate, flops included, or 12 to 14
+       gate levels
+   * - SRAM access (estimate)
+     - 218 ps in the typical view, 240 ps with the 10% derate
+   * - SRAM output stage (estimate)
+     - 913 - 240 = 673 ps left for the wire to the bank output station and
+       its setup
+   * - expected critical paths
+     - the ACS loop, the interpolator's phase select and products, the
+       station-to-station wires of up to about 130 um
+
+The SRAM access has its own cycle, so a slow-corner access up to about three
+times the typical figure would still close. The figure rests on the
+typical-only view, and no slow-corner value exists for it.
+
+Port budgets. The specification's limits give the outside delay of each
+interface. The budgets count from the mean clock arrival at the port registers
+(the SDC uses ``at_mean_arrival``), so the tree's insertion delay is not taken
+from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - interface
+     - outside
+     - inside
+     - note
+   * - equalizer in (``eq_``)
+     - 376 ps
+     - 537 ps
+     - ingest in the west band
+   * - drain (``dr_``)
+     - 423 ps
+     - 490 ps
+     - drain in the east band
+   * - loop state (``ls_``)
+     - 470 ps
+     - 443 ps
+     - ``ls_in_state`` runs to ingest in the west band
+   * - formatter (``fmt_``)
+     - 518 ps
+     - 395 ps
+     - relock's ports cross the block
+   * - APB (``apb_``)
+     - 2.5 ns
+     - 2.47 ns
+     - on ``pclk``
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. Had the insertion delay counted, the ``fmt_`` outputs would have
+941 - 518 - 28 - 350 = 45 ps for the register's clock-to-output and 130 um of
+wire. The port registers must still lie close to the mean arrival. The
+sign-off check allows 5% of the period (47 ps), and our 40 ps skew target
+keeps them inside it.
+
+Hold. Hold is checked at SS and FF with 8 ps of uncertainty. The macros need
+50 ps (55 ps derated, an estimate from the typical view), so we leave room for
+about five hold buffers at every macro input in the channels.
+
+Cells. About 50,000 are planned and reported from the first synthesis. The
+sign-off limit ``cells`` is a ceiling at twice that, because synthesis
+settings alone move the count by half. W is the means to reach the estimate.
+
+Latency and throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - figure
+   * - read latency, request to lane register
+     - 6 cycles for every lane and bank (limit 7)
+   * - ``eq_sample`` to ``dr_sample``, drain caught up
+     - 13 cycles
+   * - replay of a 4,096-sample gap, first to last gap beat
+     - ceil(4,096 / W) cycles (512 at W = 8, 586 at W = 7, 683 at W = 6)
+   * - decision, last gap beat to ``ls_out_valid``
+     - at most 64 cycles, at a fixed distance
+   * - pattern field
+     - 16 beats, ``FIELD_LEN`` = 16 W samples (128, 112 or 96) in 2 W bytes
+
+Decision pipeline. The field is 16 beats at every width, so the budget after
+the gap does not depend on W. The 64 cycles after the last gap beat are spent
+as follows. The figures are our allocation, and relock's fixed delay is
+measured by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - 16 field beats
+     - 16
+   * - branch metrics of the last beat
+     - 3
+   * - last ACS update
+     - 1
+   * - best and second metric, tie order
+     - 2
+   * - R(d-1), R(d), R(d+1) with three serial multiplies
+     - 5
+   * - peak test and fit operands
+     - 1
+   * - fit division, one quotient bit a cycle
+     - 17
+   * - sign, clamp and measured offset
+     - 1
+   * - frequency correction (product with the precomputed reciprocal),
+       saturation
+     - 2
+   * - phase extrapolation to n_out and sum
+     - 3
+   * - output register, ``ls_out_valid``
+     - 1
+   * - total
+     - 52
+
+This leaves 12 cycles of margin. n_out is sampled 8 cycles before
+``ls_out_valid``, early enough for the extrapolation. The reciprocal needs
+about 25 quotient bits and starts when the snapshot is known, at least 40
+cycles before the first gap beat.
+
+Verification figures
+--------------------
+
+The testbench prints these lines, and the specification's goals read them.
+Each run that exercises an item prints it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - meaning
+   * - ``FIGURE replay_width W``
+     - ``REPLAY_WIDTH`` of the design under test
+   * - ``FIGURE replay_cycles N``
+     - cycles from the first to the last gap beat of a 4,096-sample gap,
+       inclusive
+   * - ``FIGURE decision_cycles N``
+     - cycles from the last gap beat to ``ls_out_valid``, for recoveries whose
+       pattern was complete before the replay started
+   * - ``FIGURE read_latency_max N``
+     - longest read latency measured in the run, over all lanes and banks
+   * - ``FIGURE read_latency_min N``
+     - shortest such latency in the run
+
+The goals require ``replay_cycles`` less than one cycle above 4,096 / W, a
+decision within 64 cycles, a read latency of at most 7 cycles, and the same
+latency on every lane and bank.

@@ -1,0 +1,46 @@
+include = "signoff/rdc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/rdc/synth.v"
+def = "build/rdc/final.def"
+gds = "build/rdc/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_shift.sdc"]
+
+# MACROS
+# The kit's behavioural views of these ports are stubs or have other pin
+# names, so the project's own models stand in for simulation.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own two-stage synchronizer"
