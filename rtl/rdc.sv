@@ -151,6 +151,10 @@ module rdc
   logic [13:0]       replay_map_raddr;
   logic [127:0]      replay_map_rdata;
   logic              mon_a_valid, mon_b_valid;
+  logic              replay_rst_n;
+  logic              ra_request, rb_request;
+  logic [1:0]        replay_map_request;
+  logic              beat_request, mon_a_request, mon_b_request;
   logic [31:0]       mon_a_word, mon_b_word;
   logic [3:0]        mon_a_flags, mon_b_flags;
 
@@ -278,9 +282,19 @@ module rdc
     .acc_field       (acc_field)
   );
 
+  // The replay restarts at every recovery, and its requests are masked once
+  // the recovery ends, because an abort can stop its clock mid-replay.
+  assign replay_rst_n = core_rst_n & ~rec_start;
+  assign ra_valid = ra_request & rec_active;
+  assign rb_valid = rb_request & rec_active;
+  assign replay_map_re = replay_map_request & {2{rec_active}};
+  assign beat_valid = beat_request & rec_active;
+  assign mon_a_valid = mon_a_request & rec_active;
+  assign mon_b_valid = mon_b_request & rec_active;
+
   rdc_replay u_replay (
     .clk             (clk_replay),
-    .rst_n           (core_rst_n),
+    .rst_n           (replay_rst_n),
     .replay_go       (replay_go),
     .n_gap           (n_gap),
     .s0              (rec_g0 & ~24'd3),
@@ -290,25 +304,25 @@ module rdc
     .gain            (gain),
     .acc_gap         (acc_gap),
     .acc_field       (acc_field),
-    .ra_valid        (ra_valid),
+    .ra_valid        (ra_request),
     .ra_addr         (ra_addr),
-    .rb_valid        (rb_valid),
+    .rb_valid        (rb_request),
     .rb_addr         (rb_addr),
     .ra_data_valid   (ra_data_valid),
     .ra_data         (ra_data),
     .rb_data_valid   (rb_data_valid),
     .rb_data         (rb_data),
-    .map_re          (replay_map_re),
+    .map_re          (replay_map_request),
     .map_raddr       (replay_map_raddr),
     .map_rdata       (replay_map_rdata),
-    .beat_valid      (beat_valid),
+    .beat_valid      (beat_request),
     .beat_field      (beat_field),
     .beat_y          (beat_y),
     .beat_erased     (beat_erased),
-    .mon_a_valid     (mon_a_valid),
+    .mon_a_valid     (mon_a_request),
     .mon_a_word      (mon_a_word),
     .mon_a_flags     (mon_a_flags),
-    .mon_b_valid     (mon_b_valid),
+    .mon_b_valid     (mon_b_request),
     .mon_b_word      (mon_b_word),
     .mon_b_flags     (mon_b_flags)
   );
