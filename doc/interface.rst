@@ -233,15 +233,18 @@ Defects and recovery
 
 Defect. While no defect is open and no recovery runs, the first erased sample
 opens a defect; its index is g0. ``fmt_defect`` is high from cycle T+3, where T
-is the cycle in which the word holding g0 is taken, until the defect closes. A defect closes
-when its recovery ends, on ``fmt_abort``, or when 8,192 samples have been
-taken after g0 without ``fmt_relock_req`` (the defect is then dropped).
+is the cycle in which the word holding g0 is taken, until the defect closes. A defect closes when its recovery ends, on ``fmt_abort`` (``fmt_defect`` is low
+from the cycle after the abort), or when the word holding sample g0 + 8,192 is
+taken with no recovery started (the defect is then dropped and ``fmt_defect``
+falls at T+3 of that word). An erased word taken from the cycle before an abort
+on can open a new defect.
 
 Request. ``fmt_relock_req`` high in a cycle T in which ingest takes a word
 starts a recovery when none runs; it is ignored otherwise. The field starts at
 ``field_start`` = the index of that word. The request is judged together with
 the erasures of its own word, so a defect that this word opens counts.
-``fmt_busy`` is high from cycle T+3 until the recovery ends. If no defect is
+``fmt_busy`` is high from cycle T+3 until the recovery ends. An
+``fmt_abort`` in cycle T, T+1 or T+2 drops the request. If no defect is
 open, or ``field_start`` - s0 exceeds 8,192 (s0 below), or no clean snapshot
 is found, ``fmt_fail`` pulses in cycle T+7, ``ls_out_valid`` stays low and the
 recovery ends.
@@ -267,6 +270,8 @@ and T_b the cycle in which ingest takes the word holding field sample
 ``FIELD_LEN`` + 15 (the ``FIELD_LEN``/4 + 4-th word taken from and including
 the request's word). The replay lanes issue their first request in cycle
 T_s = max(T_a, T_b) + 8.
+
+The first beat comes exactly 15 cycles after T_s.
 
 Beats. The replay starts at s0 = g0 rounded down to a multiple of 4. Gap beats
 b = 0 .. N_gap-1, with N_gap = ceil((field_start - s0) / W), have base sample
@@ -315,7 +320,8 @@ Rp = R(d+1):
   qf = min(floor(abs(Rp - Rm) 2^15 / (2 R0 - Rm - Rp)), 32768)
 
 and the fraction is +qf if Rp > Rm, -qf if Rp < Rm, 0 if equal, in 2^-16
-sample. The measured offset is sstar = d 2^16 + fraction.
+sample. Note that a strict peak keeps qf below 32768, so the clamp never acts
+and the fraction fits 16 bits. The measured offset is sstar = d 2^16 + fraction.
 
 Acceptance. The decision is accepted when the count of unerased field samples
 is at least ``MIN_UNERASED``, the second metric minus the best is at least
@@ -336,8 +342,9 @@ Not accepted: phase = phi(n_out) and f' = f. Gain is g in both cases. The
 phase is kept modulo 2^24.
 
 End. ``ls_out_valid`` and either ``fmt_done`` (accepted, ``fmt_slip`` = d) or
-``fmt_fail`` (``fmt_slip`` = 0) pulse in the same cycle, T_out. T_out comes at
-most 64 cycles after the last gap beat, and at a fixed distance from it.
+``fmt_fail`` (``fmt_slip`` = 0) pulse in the same cycle, T_out. T_out comes exactly 43
+cycles after the last gap beat (with no gap beat, 43 cycles after the cycle
+before field beat 0), within the 64 allowed.
 ``fmt_busy`` and ``fmt_defect`` are low from T_out + 1. ``fmt_abort`` during a
 recovery ends it within 2 cycles with no pulse on ``ls_out_valid``,
 ``fmt_done`` or ``fmt_fail``, and empties the pattern FIFO.
@@ -400,7 +407,11 @@ Monitor. ``CTRL.MONITOR`` selects what the drain output shows:
        cycle after the beat
 
 In modes 1 to 3 ``dr_valid`` is a one-cycle pulse for each word, whatever
-``dr_ready`` is, and the drained stream pauses; it may then overrun. A replay
+``dr_ready`` is, and the drained stream pauses; it may then overrun. A drained
+word that is on the port when a monitor mode starts is shown again when mode 0
+returns. One last monitor pulse can appear in the cycle after mode 0 returns.
+``CTRL.MONITOR`` and ``CTRL.AMP_EN`` written during a recovery take effect
+after it ends. A replay
 lane request made in cycle t is therefore seen on ``dr_sample`` in cycle t+7.
 
 Registers
@@ -472,7 +483,9 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
        fraction (2^-16 sample, signed)
 
 ``apb_irq`` is ``STATUS.OVERRUN`` and ``CTRL.IRQ_EN``, synchronized into
-``pclk``. A register write takes effect in the core before ``apb_pready``
+``pclk``. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
+unaligned and unknown addresses end with ``apb_pslverr``. ``DROP_COUNT``
+saturates at 2^24 - 1. A register write takes effect in the core before ``apb_pready``
 rises. A write to ``CTRL``, ``TARGET``, ``PENALTY``, ``MARGIN`` or
 ``MIN_UNERASED`` during a recovery takes effect from the next recovery.
 
@@ -496,8 +509,12 @@ Resets
        any recovery ends without a pulse. While it is low and for the two
        cycles of its synchronizer after it rises, nothing is taken on
        ``eq_``, ``dr_valid``, ``ls_out_valid``, ``fmt_pattern_ready`` and
-       every ``fmt_`` pulse are low, and every APB transfer ends with
-       ``apb_pslverr``. The ``pclk`` side keeps running.
+       every ``fmt_`` pulse are low. An APB transfer that has not reached the
+       core ends at once with ``apb_pslverr``. One whose request is already
+       with the core waits for its answer, and the core refuses with
+       ``apb_pslverr`` and no effect any request that was up across its
+       reset, so an error always means that a write was not done. The
+       ``pclk`` side keeps running.
    * - ``presetn`` alone
      - The bridge returns to idle and ``apb_pready`` is low while it is low.
        The core keeps running and keeps its configuration. A transfer cut by
@@ -536,7 +553,7 @@ Where requests meet
    * - a pattern byte beyond ``2 W`` in one recovery
      - not taken (``fmt_pattern_ready`` low)
    * - an APB access during the core reset
-     - ends with ``apb_pslverr``; a write is dropped
+     - ends with ``apb_pslverr``; a write is dropped (see Resets)
    * - APB write to ``STATUS`` and an overrun in one cycle
      - the overrun wins; the flag stays set
    * - APB write to ``DROP_COUNT`` and a drop in one cycle
