@@ -23,6 +23,11 @@ Conventions
   the index that a word on ``eq_sample`` in cycle T gets if ``eq_valid`` is
   high.
 * Shifts written ``>>>`` are arithmetic and round toward minus infinity.
+* A difference of two sample indices (n - n_snap, n_out - n_c,
+  field_start - s0) is taken modulo 2^24 into -2^23 .. 2^23 - 1.
+* The amplitude detector's history takes every sample that ingest takes,
+  whatever ``AMP_EN`` and ``eq_ta`` are. An erased output keeps its computed
+  value.
   ``sat8`` clamps to [-128, 127].
 
 Ports
@@ -308,7 +313,8 @@ field beat 0, and after each field beat
   M_s = min(M_s, M_(s-1) + PENALTY, M_(s+1) + PENALTY) + BM_s
 
 with only the neighbours that exist. Metrics are 20-bit and compared modulo
-2^20. The decision d is the state with the smallest final metric; ties go in
+2^20. Over the 16 field beats they stay below 2^17, so the compare never
+wraps and the margin is a plain difference. The decision d is the state with the smallest final metric; ties go in
 the order 0, -1, +1, -2, +2, -3, +3. The second metric is the smallest of the
 others.
 
