@@ -1,0 +1,227 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $result_dir/synth.v
+link_design rdc
+read_sdc $constraint_dir/rdc_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+if {[llength $core_size]} {
+  set core_height [lindex $core_size 1]
+}
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_height * $core_aspect / $site_width))}]
+if {[llength $core_size]} {
+  set sites [expr {int(ceil([lindex $core_size 0] / $site_width))}]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %d rows x %d sites" $cell_area $macro_area $rows $sites]
+
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# MACRO SIZES
+set bank_lib [[ord::get_db] findMaster $bank_master]
+set macro_width [expr {[$bank_lib getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_lib getHeight] / double($dbu)}]
+set map_height [expr {[[[ord::get_db] findMaster $map_master] getHeight] / double($dbu)}]
+set snapshot_height [expr {[[[ord::get_db] findMaster $snapshot_master] getHeight] / double($dbu)}]
+set cluster_width [expr {4 * $macro_width + 2 * $bank_channel}]
+
+proc place_at {inst x y orient} {
+  global core_x0 site_width
+  set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# BANK CLUSTERS
+# Cluster c holds banks 4c to 4c+3: 0 south-west, 1 south-east, 2 north-west,
+# 3 north-east. Each is two facing pairs, the left bank of a pair mirrored so
+# that both pin edges face the channel between them.
+set south_y [snap $core_y0 $macro_y_grid]
+if {$south_y < $core_y0} {
+  set south_y [expr {$south_y + $macro_y_grid}]
+}
+set north_y [snap [expr {$core_y1 - $bank_height}] $macro_y_grid]
+set cluster_x [dict create 0 $core_x0 1 [expr {$core_x1 - $cluster_width}] 2 $core_x0 3 [expr {$core_x1 - $cluster_width}]]
+set cluster_y [dict create 0 $south_y 1 $south_y 2 $north_y 3 $north_y]
+set bank_offsets [list 0 [expr {$macro_width + $bank_channel}] [expr {2 * $macro_width + $bank_channel}] [expr {3 * $macro_width + 2 * $bank_channel}]]
+set bank_orients {MY R0 MY R0}
+
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  if {![regexp {bank\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+    error "floorplan: no bank index in [$inst getName]"
+  }
+  set cluster [expr {$index / 4}]
+  set slot [expr {$index % 4}]
+  place_at $inst [expr {[dict get $cluster_x $cluster] + [lindex $bank_offsets $slot]}] [dict get $cluster_y $cluster] [lindex $bank_orients $slot]
+  incr banks
+}
+if {$banks != 16} {
+  error "floorplan: found $banks banks, expected 16"
+}
+
+# MIDDLE BAND
+set band_y0 [expr {$south_y + $bank_height}]
+set band_y1 $north_y
+set band_middle [expr {($band_y0 + $band_y1) / 2}]
+
+# Erasure maps east, replay copies on the hub side with their pins to the
+# west and drain copies at the east pins. Each pair stands back to back.
+set east_x [expr {$core_x1 - $cluster_width}]
+set map_y [snap [expr {$band_middle - $map_height / 2}] $macro_y_grid]
+set map_slots [dict create \
+  replay0 [list $east_x R0] \
+  replay1 [list [expr {$east_x + $macro_width}] MY] \
+  drain0  [list [expr {$east_x + 2 * $macro_width + $bank_channel}] R0] \
+  drain1  [list [expr {$east_x + 3 * $macro_width + $bank_channel}] MY]]
+set maps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $map_master} {
+    continue
+  }
+  if {![regexp {\[(\d+)\].*u_emap_(replay|drain)} [string map {\\ {}} [$inst getName]] -> copy path]} {
+    error "floorplan: no map copy in [$inst getName]"
+  }
+  lassign [dict get $map_slots $path$copy] x orient
+  place_at $inst $x $map_y $orient
+  incr maps
+}
+
+# Snapshot memory at the east end of the west band, pins towards ingest.
+set west_x1 [expr {$core_x0 + $west_band_width}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $snapshot_master} {
+    set y [snap [expr {$band_middle - $snapshot_height / 2}] $macro_y_grid]
+    place_at $inst [expr {$west_x1 - $macro_width - $macro_halo}] $y R0
+  }
+}
+
+# KEEP-OUTS
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [to_dbu $macro_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Soft blockages at the open end of every channel keep the placer from
+# packing the mouths, where the channel wires turn into the core.
+proc mouth {x0 x1 y} {
+  global mouth_depth block
+  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$y - $mouth_depth}]] [to_dbu $x1] [to_dbu [expr {$y + $mouth_depth}]]]
+  $blockage setSoft
+}
+foreach cluster {0 1 2 3} {
+  set y [expr {$cluster < 2 ? $band_y0 : $band_y1}]
+  foreach slot {0 2} {
+    set x0 [expr {[dict get $cluster_x $cluster] + [lindex $bank_offsets $slot] + $macro_width}]
+    mouth $x0 [expr {$x0 + $bank_channel}] $y
+  }
+}
+set channel_x0 [expr {$east_x + 2 * $macro_width}]
+mouth $channel_x0 [expr {$channel_x0 + $bank_channel}] [expr {$map_y + $map_height}]
+mouth $channel_x0 [expr {$channel_x0 + $bank_channel}] $map_y
+
+# REGIONS
+set column_x0 [expr {$core_x0 + $cluster_width}]
+set column_x1 [expr {$core_x1 - $cluster_width}]
+set south_y1 [expr {$core_y0 + $south_slot_height}]
+set region_boxes [dict create \
+  west   [list [list $core_x0 $band_y0 $west_x1 $band_y1]] \
+  east   [list [list $east_x $band_y0 $core_x1 $band_y1]] \
+  south  [list [list $column_x0 $core_y0 $column_x1 $south_y1]] \
+  centre [list \
+    [list $west_x1 $band_y0 $column_x0 $band_y1] \
+    [list $column_x0 $south_y1 $column_x1 $core_y1]]]
+
+dict for {name boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  dict set region_groups $name $group
+}
+# Gates carry no unit in their names; synthesis lists the unit of each cell,
+# taken from the registers that its logic feeds.
+set cell_units [dict create]
+set unit_file [open $result_dir/synth_units.txt]
+while {[gets $unit_file line] >= 0} {
+  lassign $line name unit
+  if {[dict exists $unit_regions $unit]} {
+    dict set cell_units $name $unit
+  }
+}
+close $unit_file
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isBlock] && [dict exists $cell_units $name]} {
+    [dict get $region_groups [dict get $unit_regions [dict get $cell_units $name]]] addInst $inst
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set edge_count [dict create]
+foreach {name edge patterns} $pin_groups {
+  dict incr edge_count $edge
+}
+set edge_start [dict create]
+foreach {name edge patterns} $pin_groups {
+  set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
+  set share [expr {$length * $pin_spread / [dict get $edge_count $edge]}]
+  if {![dict exists $edge_start $edge]} {
+    dict set edge_start $edge [expr {$length * (1 - $pin_spread) / 2}]
+  }
+  set start [dict get $edge_start $edge]
+  set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "%s:%.2f-%.2f" $edge $start [expr {$start + $share}]]
+  dict set edge_start $edge [expr {$start + $share}]
+}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+write_db $result_dir/2_1_floorplan.odb
+report_design_area

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $result_dir/2_1_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and the mesh on M8 and M9, whose
+# straps are the block's supply pins. M6 and M8 both run east-west, so short
+# M7 straps under the M9 straps join them; M7 is otherwise left to signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $mesh_m8 M9 $mesh_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default cut arrays on V6 and V8 break the via spacing rules, so their
+# cuts are pitched apart.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# The M5 straps run over every macro and pick up its M4 supply bars.
+define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $result_dir/2_floorplan.odb
+write_def $result_dir/2_floorplan.def

@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $result_dir/2_floorplan.odb
+read_sdc $constraint_dir/rdc_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# FLOP SWAP
+# Each plain flop is rebuilt as the scan flop of the same drive and Vt under
+# its own name, so that the netlist still pairs with the RTL by register name.
+# The reset synchronizers use the only flop with an asynchronous reset, which
+# has no scan twin, and stay as they are.
+set swap_masters [dict create]
+foreach {plain scan} $scan_swap {
+  foreach vt $logic_vts {
+    dict set swap_masters ${plain}_ASAP7_75t_$vt [$db findMaster ${scan}_ASAP7_75t_$vt]
+  }
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $swap_masters $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set group [$inst getGroup]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [dict get $swap_masters $master_name] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
+  incr swapped
+}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+puts "scan: $swapped flops swapped"
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its clock pin reaches back to, through
+# the clock gates.
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+set domain_flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domain_flops $port]} {
+    error "scan: [$inst getName] is clocked from '$port'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domain_flops $port [list $x $y $inst]
+}
+
+# CHAINS BY LOCATION
+# The clk flops are cut into horizontal bands, one per chain, and each band is
+# threaded from west to east. Chain 15 takes the pclk flops.
+proc is_sync_first {inst} {
+  global sync_first_stage
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $sync_first_stage {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chains [dict create]
+set clk_flops [lsort -real -index 1 [dict get $domain_flops clk]]
+set clk_chains [expr {$scan_chains - 1}]
+set per_chain [expr {int(ceil([llength $clk_flops] / double($clk_chains)))}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set band [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  dict set chains $chain [lmap flop [lsort -real -index 0 $band] {lindex $flop 2}]
+}
+dict set chains $scan_pclk_chain [lmap flop [lsort -real -index 0 [dict get $domain_flops pclk]] {lindex $flop 2}]
+
+proc connect_input {bterm_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $bterm_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $bterm_name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+dict for {chain flops} $chains {
+  if {[llength $flops] > $scan_max_length} {
+    error "scan: chain $chain has [llength $flops] flops"
+  }
+  if {![llength $flops]} {
+    continue
+  }
+
+  # A chain never ends on the first stage of a synchronizer: such a flop
+  # moves to the head of its chain.
+  set last [lindex $flops end]
+  if {[is_sync_first $last]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 $last]
+  }
+
+  set previous [connect_input "scan_in\[$chain\]"]
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # The RTL ties the scan output low through a port buffer, which now takes
+  # the end of the chain instead.
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set buffer [[$out_net getFirstOutput] getInst]
+  set tie_net [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
+  if {![llength [$tie_net getITerms]] || [llength [$tie_net getITerms]] == 1} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan: chain $chain has [llength $flops] flops"
+}
+
+write_db $result_dir/3_1_scan.odb
+write_def $result_dir/3_1_scan.def

@@ -1,0 +1,88 @@
+# PATHS
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set result_dir $::env(RESULT_DIR)
+set constraint_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+
+# LIBRARIES
+set logic_vts {R L}
+set macro_masters {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
+set bank_master fakeram7_256x32
+set map_master fakeregfile_128x64
+set snapshot_master fakeregfile_64x64
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*}
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area, grown for scan flops,
+# clock tree and repair, with the macros, at 56% and 3:2.
+set core_utilization 0.56
+# Width and height in um once the outline is frozen; empty while it is derived.
+set core_size {}
+set core_aspect 1.5
+set cell_growth 1.12
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+# Macro origins step on 2.16 um in y so that their M4 pins sit on M4 tracks
+# and their edges on row boundaries.
+set macro_y_grid 2.16
+set macro_halo 1.08
+# A channel between facing banks keeps rows of at least 14 um after the halos,
+# because shorter rows beside a macro get no taps.
+set bank_channel 16.2
+set mouth_depth 4.0
+set tap_distance 25
+
+# REGIONS
+# Each unit stays in its band of the plan; the bands are cut in floorplan.tcl
+# from the cluster outlines and these two sizes.
+set west_band_width 45.0
+set south_slot_height 80.0
+set unit_regions {
+  u_ingest     west
+  u_predictor  west
+  u_drain      east
+  u_relock     south
+  u_replay     centre
+  u_regs       centre
+  u_apb_bridge centre
+}
+set region_max_utilization 0.60
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_groups {
+  eq       left   {eq_*}
+  dr       right  {dr_*}
+  ls       bottom {ls_*}
+  fmt      top    {fmt_*}
+  control  top    {clk rst_n pclk presetn scan_en scan_mode scan_in* scan_out*}
+  apb      top    {apb_*}
+}
+# Share of its edge that each group may spread over, centred.
+set pin_spread 0.40
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 1.6 pitch 21.6 offset 2.7}
+set mesh_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.7}
+set mesh_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.7}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains 16
+set scan_pclk_chain 15
+set scan_max_length 800
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+# First stages of two-flop synchronizers never end a chain.
+set sync_first_stage {*_sync.stage1*}
+
+# PLACEMENT
+set place_density 0.62
