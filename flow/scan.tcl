@@ -149,14 +149,16 @@ dict for {chain flops} $chains {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The RTL ties the scan output low through a port buffer, which now takes
-  # the end of the chain instead.
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set buffer [[$out_net getFirstOutput] getInst]
-  set tie_net [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $previous
-  if {![llength [$tie_net getITerms]] || [llength [$tie_net getITerms]] == 1} {
+  # The RTL ends each chain on a gate that holds its scan output low outside
+  # test mode; its chain input is tied low until now.
+  set gate [$block findInst "g_scan_out\\\[$chain\\\].u_gate.u_and"]
+  if {$gate eq "NULL"} {
+    error "scan: no output gate for chain $chain"
+  }
+  set tie_net [[$gate findITerm A] getNet]
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
     foreach iterm [$tie_net getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }

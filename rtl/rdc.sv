@@ -67,8 +67,16 @@ module rdc
     .rst_n     (apb_rst_n)
   );
 
-  // Chains are stitched after placement; the RTL drives the outputs low.
-  assign scan_out = '0;
+  // SCAN OUTPUTS
+  // Chains are stitched after placement onto these gates, whose chain input
+  // the RTL ties low. Outside test mode every scan output stays low.
+  for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
+    rdc_scan_output u_gate (
+      .chain     (1'b0),
+      .scan_mode (scan_mode),
+      .scan_out  (scan_out[chain])
+    );
+  end
 
   // CONFIGURATION AND STATUS
   logic        amp_enable;
