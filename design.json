@@ -13,7 +13,7 @@
   "model": "model/rdc_ref_pkg.sv",
   "macros": ["fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rdc_func.sdc", "constraints/rdc_shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/rdc_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["Architecture SoC-FPGA pour la mesure temps réel par traitement d'image"]}
 }

@@ -70,8 +70,8 @@ set_false_path -hold -from $core_to_apb -to [get_clocks pclk]
 
 # The synchronized core reset and the interrupt into their pclk synchronizers
 set apb_synchronizers [get_cells {u_apb_bridge.u_core_reset_sync.stage1* u_apb_bridge.u_irq_sync.stage1*}]
-set_max_delay $crossing_limit -ignore_clock_latency -to $apb_synchronizers
-set_false_path -hold -to $apb_synchronizers
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
+set_false_path -hold -from [get_clocks clk] -to $apb_synchronizers
 
 # RESETS
 # Both reset pins assert asynchronously at the synchronizers and are released

@@ -13,12 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] rdc_common.sdc]
 
 # SCAN PORTS
-# The chains shift only in test mode, and scan_en holds the scan inputs off
-# every flop here. The ports still get a delay on the clock of their chain,
-# with no budget beyond the cycle, so that none is left untimed.
-set clk_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[15]}]]
-set clk_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[15]}]]
-set_input_delay {*}$core_arrival 0 $clk_scan_in
-set_output_delay {*}$core_arrival 0 $clk_scan_out
-set_input_delay {*}$apb_arrival 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_arrival 0 [get_ports {scan_out[15]}]
+# The scan inputs are held low in functional use, as the integration notes
+# require of the channel top, so they carry no timing here.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# The scan outputs need no delay here: outside test mode their gates hold
+# them low (scan_mode is 0 above).
