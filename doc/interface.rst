@@ -7,7 +7,7 @@ replays the buffered gap and the pattern field after it, decides the bit slip
 and returns a restored loop state to timing recovery. This document gives
 what is seen at the ports and registers, exactly enough to build a
 cycle-accurate testbench from it. Sizes follow from the parameter
-``REPLAY_WIDTH`` (W below), which is 8.
+``REPLAY_WIDTH`` (W below), which is 7.
 
 Conventions
 -----------
@@ -254,8 +254,8 @@ open, or ``field_start`` - s0 exceeds 8,192 (s0 below), or no clean snapshot
 is found, ``fmt_fail`` pulses in cycle T+7, ``ls_out_valid`` stays low and the
 recovery ends.
 
-Pattern. The field is ``FIELD_LEN`` = 16 W samples (128) long, and the
-formatter supplies its ``FIELD_LEN`` bits as ``2 W`` bytes (16), bit 0 of the
+Pattern. The field is ``FIELD_LEN`` = 16 W samples (112) long, and the
+formatter supplies its ``FIELD_LEN`` bits as ``2 W`` bytes (14), bit 0 of the
 first byte first. ``fmt_pattern_ready`` is high from cycle T+4 of a recovery while
 fewer than ``2 W`` bytes of this recovery are in the FIFO; a byte is taken in each
 cycle with ``fmt_pattern_valid`` and ``fmt_pattern_ready`` both high. Bytes

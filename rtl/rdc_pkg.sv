@@ -1,7 +1,7 @@
 // Sizes shared by the Villach-RDC units.
 package rdc_pkg;
 
-  localparam int REPLAY_WIDTH = 8;             // samples per replay beat
+  localparam int REPLAY_WIDTH = 7;             // samples per replay beat
   localparam int FIELD_BEATS = 16;
   localparam int FIELD_LEN = FIELD_BEATS * REPLAY_WIDTH;
   localparam int FIELD_BYTES = FIELD_LEN / 8;
