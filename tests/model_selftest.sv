@@ -7,10 +7,19 @@ module model_selftest;
   int passed;
   int failed;
 
+  localparam int W = REPLAY_WIDTH;
   localparam int N_SNAP = 1024;
   localparam int G0 = 1124;
-  localparam int FIELD_START = 5056;            // n_c - n_snap = 4096
+  localparam int FIELD_START = 5056;
   localparam int N_OUT = 5376;
+
+  // Hand-worked sizes of these cases
+  localparam int S0 = G0 / 4 * 4;
+  localparam int N_GAP = (FIELD_START - S0 + W - 1) / W;   // ceil((field_start - s0) / W)
+  localparam int N_C = FIELD_START + FIELD_LEN / 2;
+  localparam int SPAN = N_C - N_SNAP;                      // dn, 4088 at W = 7
+  localparam longint RECIP = (64'sd1 <<< 30) / SPAN;       // floor, as dn is positive
+  localparam int TAIL = N_OUT - N_C;                       // n_out - n_c
 
   function automatic void check(string name, longint got, longint want);
     if (got == want) begin
@@ -97,6 +106,9 @@ module model_selftest;
     int entry;
     bit [3:0] flags;
     int second;
+    longint correction;
+    longint freq_out;
+    longint phase_out;
 
     passed = 0;
     failed = 0;
@@ -193,14 +205,16 @@ module model_selftest;
     make_pattern(pattern, 3'b111, 3'b111);
     fill_stream(model, pattern, 0, cfg, 50, 1'b0);
     model.recover(G0, FIELD_START, N_SNAP, make_state(4096, 100, 512), pattern, cfg, N_OUT, r);
-    check("flat n_gap", r.n_gap, 492);
-    check("flat beats", r.beat_y.size(), (492 + FIELD_BEATS) * W);
-    check("flat field y", r.beat_y[492 * W], 50);
+    // Every field sample adds abs(50 - 0) to every state, and equal metrics
+    // never take a penalty step, so each ends at 50 FIELD_LEN.
+    check("flat n_gap", r.n_gap, N_GAP);
+    check("flat beats", r.beat_y.size(), (N_GAP + FIELD_BEATS) * W);
+    check("flat field y", r.beat_y[N_GAP * W], 50);
     check("flat gap erased", r.beat_erased[0], 1);
     for (int s = 0; s < 7; s++)
-      check("flat metric", r.metric[s], 6400);
+      check("flat metric", r.metric[s], 50 * FIELD_LEN);
     check("flat decision", r.decision, 0);
-    check("flat second", r.second, 6400);
+    check("flat second", r.second, 50 * FIELD_LEN);
     check("flat accepted", r.accepted, 0);
     check("flat state", r.state_out, {16'd4096, 20'd100, 24'h0008A4});
     check("flat slip", r.slip, 0);
@@ -218,9 +232,9 @@ module model_selftest;
 
     // CLEAN FIELD, SLIP 0
     // With z(n) = t0 a(n) + t1 a(n-1) + t2 a(n-2) and a clean field carrying
-    // z(m+d), Rp - Rm reduces to z(127+d) z(128+d) - z(d-1) z(d). The end bits
-    // of each pattern below make that 0, so the fraction is exactly 0. Here
-    // bits 125 to 127 = 1, 0, 1 give z(127) = 0.
+    // z(m+d), Rp - Rm reduces to z(FIELD_LEN-1+d) z(FIELD_LEN+d) - z(d-1) z(d).
+    // The end bits of each pattern below make that 0, so the fraction is
+    // exactly 0. Here the last three bits 1, 0, 1 give z(FIELD_LEN-1) = 0.
     make_pattern(pattern, 3'b111, 3'b101);
     fill_stream(model, pattern, 0, cfg, 0, 1'b0);
     model.recover(G0, FIELD_START, N_SNAP, make_state(4096, 0, 0), pattern, cfg, N_OUT, r);
@@ -234,7 +248,9 @@ module model_selftest;
     check("slip 0 slip", r.slip, 0);
 
     // CLEAN FIELD, SLIP +2
-    // Bits 0 to 2 = 1, 0, 1 give z(2) = 0, and z(130) is always 0.
+    // Bits 0 to 2 = 1, 0, 1 give z(2) = 0, and z(FIELD_LEN+2) is always 0.
+    // With f = 0 and sstar = 2^17, f' = -((2^17 recip) >>> 22) and
+    // phase = -2^17 + ((f' (n_out - n_c)) >>> 8).
     make_pattern(pattern, 3'b101, 3'b111);
     fill_stream(model, pattern, 2, cfg, 0, 1'b0);
     model.recover(G0, FIELD_START, N_SNAP, make_state(4096, 0, 0), pattern, cfg, N_OUT, r);
@@ -242,11 +258,16 @@ module model_selftest;
     check("slip +2 decision", r.decision, 2);
     check("slip +2 accepted", r.accepted, 1);
     check("slip +2 fraction", r.fraction, 0);
-    check("slip +2 state", r.state_out, {16'd4096, -20'sd8192, 24'hFDE000});
+    correction = (64'sd131072 * RECIP) >>> 22;
+    freq_out = -correction;
+    phase_out = -64'sd131072 + ((freq_out * TAIL) >>> 8);
+    check("slip +2 state", r.state_out, {16'd4096, 20'(freq_out), 24'(phase_out)});
     check("slip +2 slip", r.slip, 3'b010);
 
     // CLEAN FIELD, SLIP -3
-    // Bits 123 to 125 = 1, 0, 1 give z(125) = 0, and z(-4) is always 0.
+    // Bits FIELD_LEN-5 to FIELD_LEN-3 = 1, 0, 1 give z(FIELD_LEN-3) = 0, and
+    // z(-4) is always 0. With f = 0 and sstar = -3 2^16,
+    // f' = -((-3 2^16 recip) >>> 22) and phase = 3 2^16 + ((f' (n_out - n_c)) >>> 8).
     make_pattern(pattern, 3'b111, 3'b111);
     pattern[FIELD_LEN - 5] = 1'b1;
     pattern[FIELD_LEN - 4] = 1'b0;
@@ -256,21 +277,28 @@ module model_selftest;
     check("slip -3 decision", r.decision, -3);
     check("slip -3 accepted", r.accepted, 1);
     check("slip -3 fraction", r.fraction, 0);
-    check("slip -3 state", r.state_out, {16'd4096, 20'sd12288, 24'h033000});
+    correction = (-64'sd196608 * RECIP) >>> 22;
+    freq_out = -correction;
+    phase_out = 64'sd196608 + ((freq_out * TAIL) >>> 8);
+    check("slip -3 state", r.state_out, {16'd4096, 20'(freq_out), 24'(phase_out)});
     check("slip -3 slip", r.slip, 3'b101);
 
     // FREQUENCY OFFSET
-    // The snapshot claims 16 units, the field arrives one sample early over
-    // 4096 samples: f' = 16 - (65536 * 2^18 >>> 22) = -4080.
-    // Bits 0, 1, 126, 127 = 1 give z(0) z(1) = z(128) z(129), so fraction 0.
+    // The snapshot claims 16 units and the field arrives one sample early, so
+    // f' = 16 - ((2^16 recip) >>> 22), which is -4080 at W = 8, and
+    // phase = ((16 dn) >>> 8) - 2^16 + ((f' (n_out - n_c)) >>> 8).
+    // Bits 0, 1, FIELD_LEN-2 and FIELD_LEN-1 = 1 give
+    // z(0) z(1) = z(FIELD_LEN) z(FIELD_LEN+1), so the fraction is 0.
     make_pattern(pattern, 3'b011, 3'b110);
     fill_stream(model, pattern, 1, cfg, 0, 1'b0);
     model.recover(G0, FIELD_START, N_SNAP, make_state(4096, 16, 0), pattern, cfg, N_OUT, r);
     check("offset decision", r.decision, 1);
     check("offset accepted", r.accepted, 1);
     check("offset fraction", r.fraction, 0);
-    check("offset frequency", $signed(r.state_out[43:24]), -4080);
-    check("offset phase", r.state_out[23:0], 24'hFEF110);
+    freq_out = 16 - ((64'sd65536 * RECIP) >>> 22);
+    phase_out = ((64'sd16 * SPAN) >>> 8) - 64'sd65536 + ((freq_out * TAIL) >>> 8);
+    check("offset frequency", $signed(r.state_out[43:24]), freq_out);
+    check("offset phase", r.state_out[23:0], phase_out & 64'hFF_FFFF);
     check("offset gain", r.state_out[59:44], 4096);
     check("offset missing reads", model.missing_reads, 0);
 
