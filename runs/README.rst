@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner unless
+a column says otherwise; hold is the worst hold slack at either corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, W = 8
+     - 91ef1ca
+     - synthesis, placement
+     - +29
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,262 (synthesis)
+     - ``first-synthesis.rst``
+   * - first synthesis, W = 7
+     - 264d9d2
+     - synthesis
+     - -56 (synthesis estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,954
+     - ``first-synthesis.rst``
+   * - first placement, W = 7
+     - 6306093
+     - global and detailed placement
+     - +30.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,232
+     - ``first-placement.rst``
