@@ -16,6 +16,13 @@ define write_reference
 gatesyn ref --top rdc --remove-port scan_out $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --findings $(1).findings -o $(1) $(2)
 endef
 
+# SIMULATION
+# Four-state, without cell timing.
+# $(1) file list, $(2) top module, $(3) log file
+define simulate
+poppy sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+endef
+
 # LAYOUT
 # $(1) stage script, $(2) log file
 define route_stage
