@@ -43,9 +43,11 @@ module rdc_xbar_hub
   word_index_t           write_word;
 
   // REQUEST DECODE
-  assign request_bank[0] = BANKS'(ra_valid) << ra_addr[3:0];
-  assign request_bank[1] = BANKS'(rb_valid) << rb_addr[3:0];
-  assign request_bank[2] = BANKS'(rd_valid) << rd_addr[3:0];
+  // The valid masks the decoded bank, so that an unknown idle address does
+  // not spread into the stations.
+  assign request_bank[0] = {BANKS{ra_valid}} & (BANKS'(1) << ra_addr[3:0]);
+  assign request_bank[1] = {BANKS{rb_valid}} & (BANKS'(1) << rb_addr[3:0]);
+  assign request_bank[2] = {BANKS{rd_valid}} & (BANKS'(1) << rd_addr[3:0]);
 
   assign bank_busy = request_bank[0] | request_bank[1] | slot_full;
 
