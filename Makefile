@@ -86,3 +86,74 @@ clean-flow:
 	rm -rf $(RESULT_DIR)
 
 FORCE:
+
+# SCAN AND RESET SIMULATION
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-netlist reset-x-bad
+
+DFT_DIR := build/dft
+STDCELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+
+# The kit models its cells in RVT only. The LVT cells have the same functions,
+# so their models are renamed copies.
+RVT_MODELS := $(sort $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v))
+LVT_MODELS := $(patsubst $(STDCELL_DIR)/%,$(DFT_DIR)/cells/%,$(subst _RVT_,_LVT_,$(RVT_MODELS)))
+NETLIST_MODELS := $(RVT_MODELS) $(LVT_MODELS) $(STDCELL_DIR)/empty.v $(MACRO_MODELS)
+
+$(LVT_MODELS) &: $(RVT_MODELS)
+	mkdir -p $(DFT_DIR)/cells
+	for model in $(RVT_MODELS); do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(DFT_DIR)/cells/$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	done
+
+# $(1) file list, $(2) top, $(3) log
+define simulate_and_show
+$(call simulate,$(1),$(2),$(3)) || { tail -n 20 $(3); false; }
+endef
+
+scan-shift: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
+	mkdir -p $(DFT_DIR)/scan
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(RESULT_DIR)/3_place.v > $(DFT_DIR)/scan/shift.f
+	$(call simulate_and_show,$(DFT_DIR)/scan/shift.f,scan_shift_tb,$(DFT_DIR)/scan/shift.log)
+	scripts/scan_chains.py $(RESULT_DIR)/3_place.v --log $(RESULT_DIR)/3_1_scan.log \
+	  --measured $(DFT_DIR)/scan/shift.log --list $(DFT_DIR)/scan/chains.txt
+
+# A copy of the netlist has chain 5 cut in the middle. The simulation must
+# refuse that chain, and the comparison with the stitch log must fail.
+scan-shift-bad: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
+	mkdir -p $(DFT_DIR)/scan
+	tests/cases/break_scan_chain.py $(RESULT_DIR)/3_place.v $(DFT_DIR)/scan/broken.v 5
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(DFT_DIR)/scan/broken.v > $(DFT_DIR)/scan/broken.f
+	! $(call simulate,$(DFT_DIR)/scan/broken.f,scan_shift_tb,$(DFT_DIR)/scan/broken.log)
+	grep 'scan_shift: chain 5 ' $(DFT_DIR)/scan/broken.log
+	! scripts/scan_chains.py $(RESULT_DIR)/3_place.v --log $(RESULT_DIR)/3_1_scan.log \
+	  --measured $(DFT_DIR)/scan/broken.log
+
+RESET_RTL_MODELS := $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+RESET_BENCH := tests/reset/reset_x_tb.sv tests/reset/reset_x_gate_check.sv
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	mkdir -p $(DFT_DIR)/reset
+	printf '%s\n' $(RESET_BENCH) $(RTL_FILES) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(DFT_DIR)/reset/rtl.f
+	$(call simulate_and_show,$(DFT_DIR)/reset/rtl.f,reset_x_tb,$(DFT_DIR)/reset/rtl.log)
+	grep 'reset_x:' $(DFT_DIR)/reset/rtl.log
+
+reset-x-netlist: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
+	mkdir -p $(DFT_DIR)/reset
+	printf '%s\n' +gate_level tests/reset/reset_x_tb.sv $(NETLIST_MODELS) $(RESULT_DIR)/3_place.v > $(DFT_DIR)/reset/netlist.f
+	$(call simulate_and_show,$(DFT_DIR)/reset/netlist.f,reset_x_tb,$(DFT_DIR)/reset/netlist.log)
+	grep 'reset_x:' $(DFT_DIR)/reset/netlist.log
+
+# A copy of the RTL leaves the drain clock gate off during the core reset, and
+# the gated clock must be seen unknown.
+RESET_BAD_DIR := $(DFT_DIR)/reset/gate_enable
+
+reset-x-bad:
+	rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	cp -r rtl $(RESET_BAD_DIR)/
+	patch -s -p1 -d $(RESET_BAD_DIR) < tests/cases/reset_gate_enable.patch
+	printf '%s\n' $(RESET_BENCH) $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(RESET_BAD_DIR)/files.f
+	! $(call simulate,$(RESET_BAD_DIR)/files.f,reset_x_tb,$(RESET_BAD_DIR)/sim.log)
+	grep 'reset_x: .*clk_drain is x' $(RESET_BAD_DIR)/sim.log
