@@ -290,15 +290,19 @@ module rdc
     .acc_field       (acc_field)
   );
 
-  // The replay restarts at every recovery, and its requests are masked once
-  // the recovery ends, because an abort can stop its clock mid-replay.
+  // The replay restarts at every recovery, and its outputs are masked from
+  // the end of one recovery to the restart cycle of the next, because an
+  // abort can stop its clock mid-replay with requests and beats held high.
+  logic replay_live;
+
   assign replay_rst_n = core_rst_n & ~rec_start;
-  assign ra_valid = ra_request & rec_active;
-  assign rb_valid = rb_request & rec_active;
-  assign replay_map_re = replay_map_request & {2{rec_active}};
-  assign beat_valid = beat_request & rec_active;
-  assign mon_a_valid = mon_a_request & rec_active;
-  assign mon_b_valid = mon_b_request & rec_active;
+  assign replay_live = rec_active & ~rec_start;
+  assign ra_valid = ra_request & replay_live;
+  assign rb_valid = rb_request & replay_live;
+  assign replay_map_re = replay_map_request & {2{replay_live}};
+  assign beat_valid = beat_request & replay_live;
+  assign mon_a_valid = mon_a_request & replay_live;
+  assign mon_b_valid = mon_b_request & replay_live;
 
   rdc_replay u_replay (
     .clk             (clk_replay),
