@@ -351,9 +351,25 @@ End. ``ls_out_valid`` and either ``fmt_done`` (accepted, ``fmt_slip`` = d) or
 ``fmt_fail`` (``fmt_slip`` = 0) pulse in the same cycle, T_out. T_out comes exactly 43
 cycles after the last gap beat (with no gap beat, 43 cycles after the cycle
 before field beat 0), within the 64 allowed.
-``fmt_busy`` and ``fmt_defect`` are low from T_out + 1. ``fmt_abort`` during a
-recovery ends it within 2 cycles with no pulse on ``ls_out_valid``,
-``fmt_done`` or ``fmt_fail``, and empties the pattern FIFO.
+``fmt_busy`` and ``fmt_defect`` are low from T_out + 1. ``fmt_abort`` in
+cycle A during a recovery ends it with no pulse on ``ls_out_valid``,
+``fmt_done`` or ``fmt_fail`` and empties the pattern FIFO. Beats may go on
+until A+4, and ``fmt_busy`` and ``fmt_defect`` are low from A+4.
+
+After an early fail (pulse in T+7), ``fmt_busy`` is low from T+8, and
+``fmt_pattern_ready`` is low from T+7. ``LAST_RESULT`` then reads failed,
+slip 0 and fraction 0.
+
+A word taken within 3 cycles of the end of a recovery, an abort or a defect
+drop may count on either side of it for the snapshot rules.
+
+Accuracy. The restore takes the whole measured offset as the result of a
+frequency error since the snapshot. A phase step inside the gap is therefore
+partly returned as a frequency error: a step of 1.3 samples becomes about
+290 ppm of frequency and 0.64 sample of phase at n_out. When the offset does
+come from a frequency error, the fitted offset is within 1/8 sample of the
+true one, and a 500 ppm error of the snapshot's frequency is reduced to a
+quarter or less.
 
 Read path and latency
 ---------------------
@@ -392,7 +408,9 @@ Overrun. When ingest takes word w and w + 1 - (drain read pointer) would
 exceed 4,096 - 16, the drain read pointer is pushed ahead by one word, that
 word is never sent and ``DROP_COUNT`` counts it, and ``STATUS.OVERRUN`` is
 set. The drained stream then has one gap of exactly the counted size and no
-repeated word.
+repeated word. The push is judged a few cycles after the word is taken (in
+the cycle ingest presents its write), so a word that the drain takes in that
+window is sent and not counted.
 
 Monitor. ``CTRL.MONITOR`` selects what the drain output shows:
 

@@ -44,3 +44,32 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, each released through its own two-stage synchronizer"
+
+# APB request into the core: a level of the four-phase handshake, taken by a
+# two-flop synchronizer in the core.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.bus_req"]
+reason = "four-phase request level, synchronized in the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.bus_addr", "u_apb_bridge.bus_write", "u_apb_bridge.bus_wdata"]
+reason = "held stable from before the request rises until the acknowledge is seen"
+
+# Core answer back to the bridge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bus_ack"]
+reason = "four-phase acknowledge level, synchronized in the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_slverr"]
+reason = "held stable while the acknowledge is up"
+
+# Core state seen by the bridge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_regs.irq"]
+reason = "the core's synchronized reset and the interrupt level, each synchronized into pclk"
