@@ -4,13 +4,20 @@ Villach-RDC design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R13 come from the first review of the plan, rows S1 to
 S6 from the second review, and rows F1 to F9 from the cases we worked while
-writing the specification. Each row gives the failing case, its severity, the
-fix or the reason for none, and the testbench run or flow run that covers it.
-Testbench runs are named by their plusarg (``test=NAME``).
+writing the specification. Rows V1 to V5 are faults that the testbench and
+the flow checks found later. Each row gives the failing case, its severity,
+the fix or the reason for none, and the testbench run or flow run that covers
+it.
+
+Testbench runs are named by their plusarg (``test=NAME``). Every run compares
+the restored state, slip and result of each recovery with the reference model
+bit for bit, checks each drained word and its flags against the word taken,
+and checks the ``fmt_`` levels and pulses in every cycle. The simulator also
+checks the crossbar's assertions in every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 32 18
+   :widths: 5 30 7 29 29
 
    * - item
      - failing case
@@ -24,7 +31,9 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - high
      - A recovery replays the gap and then the pattern field after it. Only
        the field beats feed the trellis and the correlations.
-     - ``test=recovery``, long asperity gap
+     - ``test=erasure``, with a 1,024-word asperity and a 4,096-sample gap.
+       The recovery must be accepted with the fitted offset within 1/8
+       sample of the true one.
    * - R2
      - The predictor held the phase of the gap's last sample, but timing
        recovery resumes about 2,300 samples later. At 1,000 ppm the restored
@@ -34,7 +43,8 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - The phase is coasted as a function of sample index from the snapshot,
        and the restored state is taken at n_out, which the interface
        specification defines.
-     - ``test=recovery`` at -2,000, 0 and +2,000 ppm
+     - ``test=frequency`` at +2,000, -2,000 and 0 ppm, with the restored
+       phase held to the true timing at n_out.
    * - R3
      - A stream ends at word L and ``eq_valid`` stays low. A 16-word guard
        stops the drain near L - 16 and the last map word is never written, so
@@ -43,20 +53,27 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - Lanes read below a committed pointer that catches up when ingest
        stops. Flags are written word by word (S6), so no partial map word is
        left.
-     - ``test=workload``, stream end and mid-stream pause
+     - ``test=stream_end``. The stream stops mid-group at word 37 and must
+       drain completely, then stops at word 80, when every word taken must
+       leave the drain within 25 cycles. A replay runs with ingest stopped
+       just after T_b.
    * - R4
      - With correlations summed over a long replay at 600 ppm, the phase
        error grows to 2.46 samples and the fit lands about 1.2 samples off.
      - medium
      - Metrics and correlations cover only the 16 field beats.
-     - ``test=recovery`` at the frequency bound
+     - ``test=frequency``, with the loop 450 and 500 ppm off over gaps of
+       4,000 and 4,400 samples, and ``test=replay_timing`` with a
+       4,096-sample gap. The fitted offset must be within 1/8 sample.
    * - R5
      - ``fmt_pattern`` had no ready. At W = 6 the formatter offers 8 bits a
        cycle while 6 are used, and it cannot tell when the first beat starts.
      - low
      - ``fmt_pattern_ready`` and a FIFO that holds the whole field. The replay
        waits for the complete field (S5 and the replay start rule).
-     - ``test=field``, pattern early, late and with gaps
+     - ``test=replay_timing``, with the pattern 70 cycles late, offered in 30%
+       of cycles and held valid past the field. ``fmt_pattern_ready`` is
+       checked in every cycle and the first beat must follow the last byte.
    * - R6
      - The clock-gate enables reset to 0, so the gated units get no clock
        in reset and their synchronous resets never act. ``dr_valid`` can stay
@@ -64,8 +81,10 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - high
      - Each enable is forced on while the core's synchronized reset is
        asserted.
-     - ``test=resets``, four-state reset simulation, netlist simulation from
-       random states
+     - The four-state reset simulation (``make reset-x``) on the RTL and the
+       placed netlist, which must refuse a copy with the drain's enable left
+       off in reset. ``test=core_reset`` checks that no control output is
+       unknown after each core reset.
    * - R7
      - A second asperity erases the whole field. The metrics stay equal and
        ``fmt_done`` reports a slip with no evidence. Correlations of
@@ -74,7 +93,9 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - A decision needs a minimum of unerased field samples, a metric margin
        and a strict correlation peak, and the fraction is clamped to +/-1/2.
        Otherwise ``fmt_fail`` with the predicted state and no slip.
-     - ``test=field``, erased field and flat metrics
+     - ``test=erasure``, where a wholly erased field and a flat field must end
+       in ``fmt_fail`` with slip 0. ``test=boundary`` accepts exactly at
+       ``MARGIN`` and ``MIN_UNERASED`` and refuses one above either.
    * - R8
      - ``dr_ready`` stays low for 5,000 cycles. The drain later sends words
        4,096 newer with no flag, then repeats up to 4,080 words out of order.
@@ -82,7 +103,9 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - An overwrite of an unread word pushes the drain pointer ahead and
        counts the dropped word. The overrun flag is sticky and raises the
        interrupt.
-     - ``test=overrun``
+     - ``test=overrun``. After 5,000 cycles with ``dr_ready`` low the drained
+       stream must have one gap of exactly ``DROP_COUNT`` words and resume
+       4,080 words before the end. ``OVERRUN`` and ``apb_irq`` are checked.
    * - R9
      - A core reset in mid-traffic, then a gap within 256 samples. The last
        clean snapshot is entry 63 of the old stream, or random after
@@ -90,7 +113,9 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - medium
      - A written-since-reset vector qualifies snapshots. No clean snapshot
        ends the recovery in ``fmt_fail``.
-     - ``test=resets``, core reset then a defect at once
+     - ``test=core_reset``. A defect three words after the release must end
+       in ``fmt_fail`` at T+7, and defects follow while only the first
+       snapshots are written.
    * - R10
      - Relock, predictor, the snapshot and the replay maps in the south slot
        fill it to 93% before hold buffers, while the bands sit near 25%.
@@ -98,21 +123,26 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - Region table capped near 60%: predictor and snapshot west, all maps
        east, replay in the centre and north slot, relock alone in the south
        slot.
-     - placement run, per-region utilization from the floorplan check
+     - First placement, with the regions at 39% west, 56% south, 52% centre
+       and 13% east. The floorplan check (``make check-floorplan``) fails any
+       region above 60%.
    * - R11
      - Correlating W samples against expected samples at nine offsets costs
        72 products a beat, 10,800 to 30,600 cells.
      - medium
      - Correlate against the +/-1 bits with adds only, and apply the target
        taps to three sums after the last beat.
-     - first synthesis, cells per unit
+     - First synthesis, where the correlators take 3,590 cells at W = 8.
    * - R12
      - A drain request that loses its bank to the replay is granted a cycle
        later, so the drain latency is 6 or 7 cycles by traffic.
      - medium
      - The drain presents only on a bank that the replay leaves free, so every
        request is granted at once.
-     - ``test=latency``, minimum equal to maximum
+     - ``test=drain_latency`` measures the drain's read latency on all 16
+       banks, alone and beside a 4,096-sample replay, with 6 cycles as both
+       the least and the most. The crossbar asserts that the drain never
+       requests a busy bank.
    * - R13
      - Sign-off passes up to 1.5 times the ``cells`` setting, so
        ``cells = 100000`` lets 150,000 cells pass, three times the estimate.
@@ -120,25 +150,30 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - Not adopted. Synthesis settings alone move the count by half, so the
        ceiling stays at twice the estimate. The 50,000 estimate is tracked
        from the first synthesis and reached through W.
-     - first synthesis, cells against 50,000
+     - First synthesis, with 49,658 cells at W = 7.
    * - S1
      - The restored phase was extrapolated from the field to n_out with the
        snapshot's frequency. With a 500 ppm error in that frequency, timing
        recovery gets the same error back after the restore and slips again.
      - high
-     - The measured offset over the distance from the snapshot to the field
-       centre corrects the frequency, and the phase at n_out is extrapolated
-       with the corrected frequency.
-     - ``test=recovery`` with a 500 ppm frequency error
+     - The phase at n_out is extrapolated with the corrected frequency. Fixed,
+       with the frequency corrected by the measured offset over the distance
+       from the snapshot to the field centre.
+     - ``test=frequency``, with the loop 500 and 450 ppm off. The restored
+       frequency error must be a quarter of the loop's or less.
    * - S2
      - A write that lost its bank to the replay waited in its slot, and the
        drain could read the same bank in the next cycle, either delaying the
        write again or reading the old word.
      - high
-     - A slot write waits for a cycle with no read on its bank, the drain
-       never presents on a bank with a pending write, and the committed
-       pointer stays below every word in a slot.
-     - ``test=workload``, drain reads next to posted writes after a replay
+     - The committed pointer stays below every word in a slot. Fixed, in that
+       the slot write waits for a cycle with no read on its bank and the
+       drain does not present on a bank with a pending write.
+     - ``test=stream_end`` (a drain that lags after a long replay meets
+       posted writes), ``test=workload`` and ``test=drain_latency``. The
+       crossbar's assertions check that a slot is never overwritten, the
+       drain never requests a busy bank and the committed pointer never
+       steps back.
    * - S3
      - A snapshot taken just after a recovery had an unerased window but
        holds the state of a loop that was still coasting, so a second defect
@@ -146,44 +181,61 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - medium
      - A snapshot is clean only if its window has no erased sample, no defect
        was open during it, and it began after the end of the last recovery.
-     - ``test=recovery``, second defect soon after a recovery
+       Fixed, with these rules stated in the interface specification
+       (Ingest).
+     - ``test=erasure``, with defects 40 and 140 words after a recovery. The
+       testbench tracks cleanliness by the same rules, so a wrong snapshot
+       choice shows as a state that differs from the model.
    * - S4
      - With 350 ps of insertion counted, the ``fmt_`` outputs keep
        941 - 518 - 28 - 350 = 45 ps for clock-to-output and 130 um of wire.
      - high
-     - Port budgets count from the mean clock arrival at the port registers
-       (``at_mean_arrival``). The channel top clocks the neighbours to that
-       arrival. The 350 ps and 40 ps targets stay.
-     - sign-off timing (port budgets and skew), clock tree stage
+     - The channel top clocks the neighbours to the mean arrival. The 350 ps
+       and 40 ps targets stay, and the insertion is still measured at the
+       clock tree stage. Wrong for this block, because the port budgets count
+       from the mean clock arrival at the port registers (``at_mean_arrival``
+       in the SDC), so the insertion does not come out of the 518 ps.
+     - The early sign-off run, whose sdc and constrained checks pass on these
+       budgets. The insertion and skew are not covered yet, since the clock
+       tree stage has not run.
    * - S5
      - The field was placed where the erasures end. The amplitude detector's
        window moves that point by up to 7 samples, which the trellis reads as
        a slip.
      - high
-     - The field starts at the word taken with ``fmt_relock_req``, whatever
-       the erasures do. Field samples that are still erased count nothing.
-     - ``test=field``, first field samples erased
+     - Field samples that are still erased count nothing. Fixed, with the
+       field anchored to the word taken with ``fmt_relock_req``, whatever the
+       erasures do.
+     - ``test=erasure``, with a field that starts inside the asperity and a
+       request whose own word opens the defect. ``test=workload`` places
+       requests from two words before the end of the asperity on.
    * - S6
      - Map words were written when their 16-word group was complete. The
        drain could read flags of a group still being assembled, and the tail
        of a stream needed a partial-word flush.
      - medium
      - Ingest writes each word's four flags into both copies through the
-       write mask, in the cycle of its bank write. Removed by construction.
-     - ``test=workload``, flags of every drained word
+       write mask, in the cycle of its bank write. Fixed by construction,
+       since every word's flags are written with the word.
+     - ``test=stream_end``. An erased word in each of six map groups leaves
+       the drain 13 cycles after it is taken, before its group is complete,
+       and a stream that stops at word 37 drains with its flags.
    * - F1
      - The 139 north pins and the 122 south pins each have only the 72 um
        column, and the 34 west and 38 east pins only the 46 um band.
      - none
      - The tightest pitch is 0.52 um, about ten M5 tracks a pin.
-     - floorplan check, pins on their edges
+     - The floorplan check (``make check-floorplan``), which fails a pin off
+       its edge.
    * - F2
      - The 16 field beats, the metrics, the decision, three multiplies, a
        17-cycle division and the restore must all fit in 64 cycles.
      - none
      - 52 cycles allocated, 12 to spare. The reciprocal is divided during the
        replay.
-     - ``test=recovery``, ``decision_cycles``
+     - ``test=replay_timing`` in monitor mode 3. The decision comes 43 cycles
+       after the last gap beat, must be the same in every recovery, and fails
+       above 64.
    * - F3
      - At W = 8 the two lanes bring exactly the 8 samples a beat uses. At
        +2,000 ppm an 8,192-sample gap and its field need 16.6 samples more,
@@ -191,8 +243,11 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - medium
      - The first beat waits for the four prefetched pairs, which leaves a
        lead of 18 samples, and the lanes request a pair in every cycle with
-       room.
-     - ``test=recovery`` at +2,000 ppm with an 8,192-sample gap
+       room. At W = 7 the lanes bring 8 samples for every 7 used.
+     - Not covered. ``test=frequency`` runs +2,000 ppm with 2,400-sample
+       gaps, and the longest gap replayed is 4,096 samples. A
+       ``test=frequency`` case at +2,000 ppm with an 8,192-sample gap in
+       monitor mode 3 would cover it.
    * - F4
      - At W = 6 and 7 the field is 96 and 112 samples in 12 and 14 bytes.
        The reset value 64 of ``MIN_UNERASED`` is half the field at W = 8 but
@@ -201,7 +256,8 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - No design change. The field stays 16 beats, so the 64-cycle budget is
        the same at every width. The driver sets ``MIN_UNERASED`` for the
        chosen W.
-     - ``test=field`` at the chosen W
+     - ``test=boundary`` at W = 7, which accepts at exactly ``MIN_UNERASED``,
+       and ``test=apb_reset`` for the reset value.
    * - F5
      - The formatter delivers the last pattern byte about 2,040 cycles after
        the request on an unbroken stream, with an 8,192-sample gap. Ingest has
@@ -209,9 +265,12 @@ Testbench runs are named by their plusarg (``test=NAME``).
        samples with no flag and no fail.
      - medium
      - Open. The integration notes bound the pattern delivery to 2,000
-       cycles. A ``fmt_fail`` when the replay would start after its first word
-       is overwritten is proposed for the interface specification.
-     - none yet
+       cycles, which the design does not check. A ``fmt_fail`` when the
+       replay would start after its first word is overwritten is proposed
+       for the interface specification.
+     - Not covered. The pattern is at most 70 cycles late in any run. A run
+       that holds the last byte back past the overwrite of the first gap word
+       would cover it once the outcome is specified.
    * - F6
      - On an unbroken stream the drain loses up to 2 cycles in 16 during each
        replay and never catches up. About 31 recoveries of the longest gap
@@ -219,25 +278,79 @@ Testbench runs are named by their plusarg (``test=NAME``).
      - low
      - No change. The channel idles between sectors, and the specification
        states the lag.
-     - ``test=workload``, ``test=overrun``
+     - ``test=workload``, with 20 recoveries on a continuous stream and
+       ``dr_ready`` high 97% of cycles, where every word must be drained in
+       order with no drop. ``test=overrun`` covers the overrun itself.
    * - F7
      - The 15 chains on ``clk`` hold at most 12,000 flops, 24% of 50,000
        cells. The pipelined interpolator and metrics may pass that.
      - low
-     - None yet. The first synthesis reports the flops per domain. Above
-       12,000, more scan ports are needed, which changes the top's ports.
-     - first synthesis, scan stitch
+     - None needed. The design has 9,002 flops at W = 7, so the scan ports
+       stay as they are.
+     - First placement, with chains of 590 to 595 flops on ``clk``. The scan
+       shift simulation (``make scan-shift``) shifts through every chain and
+       compares the lengths with the stitch.
    * - F8
      - Relock in the south slot drives ``fmt_done``, ``fmt_fail``,
        ``fmt_slip`` and ``fmt_pattern_ready`` to the north pins, about 130 um
        away.
      - low
      - No change. With S4 the outputs have 395 ps, enough for buffered wire.
-     - placement run, port paths
+     - First placement, which meets setup on every path, these outputs
+       included, with +30.9 ps at ideal clocks. Not yet checked with the clock
+       tree and parasitics.
    * - F9
      - An 8,192-sample gap writes 32 snapshots over the oldest entries before
        the request, and the search walks back over all 64 entries.
      - none
      - Entries written while a defect is open are never clean, so the search
        skips every overwritten entry and n_snap stays right.
-     - ``test=recovery`` with the longest gap
+     - Partly covered. In ``test=erasure`` the defects soon after a
+       4,096-sample recovery walk back over the 16 entries written during it.
+       A recovery at the 8,192-sample limit would cover the overwritten
+       entries.
+   * - V1
+     - A loop phase of +13.3 samples at the field puts the interpolation 13
+       whole samples ahead. Ingest holds up to 15 samples beyond the field at
+       T_b, so the words were committed, but the replay could not serve that
+       position and the restored state differed from the model.
+     - high
+     - Being fixed in the replay, which must reach every position that the
+       committed words allow.
+     - ``test=frequency``, with the field at +13.3 and -13.3 samples. The
+       first still fails.
+   * - V2
+     - An APB read in the first ``pclk`` cycles after a core reset ended with
+       ``apb_pslverr``, and a write in flight while the core reset was held
+       low never completed.
+     - high
+     - Being fixed to the rules of the interface specification (Resets).
+     - ``test=core_reset``, with a read just after the release and a write
+       cut by a 10-cycle reset. The run still fails.
+   * - V3
+     - In monitor mode 3, a request that followed an ``fmt_abort`` gave a
+       pulse on ``dr_valid`` before any beat. The replay's held beat valid
+       passed in its restart cycle, before its synchronous reset acted.
+     - low
+     - Fixed by masking the replay's outputs in the cycle it restarts.
+     - ``test=replay_timing``, with aborts at five points of the replay, each
+       followed by a request.
+   * - V4
+     - ``bank_busy`` and the station selects were unknown after a clean
+       reset, because an idle lane's unknown address was shifted into the
+       decode.
+     - low
+     - Fixed in the crossbar's decode, which masks the decoded bank with its
+       valid. The function is unchanged.
+     - The four-state reset simulation (``make reset-x``) on the RTL and the
+       placed netlist.
+   * - V5
+     - The restore takes a phase step inside the gap partly as a frequency
+       error. A step of 1.3 samples returns as about 290 ppm of frequency and
+       0.64 sample of phase at n_out.
+     - medium
+     - None. This is a limit of the restore formula in the plan, and the
+       interface specification states it (Defects and recovery, Accuracy).
+     - Not covered. ``test=workload`` applies phase steps of up to one sample
+       but checks only against the model. A ``test=frequency`` case with a
+       phase step in the gap, held to the stated figures, would cover it.
