@@ -8,13 +8,18 @@ PACKAGES := rtl/rdc_pkg.sv rtl/rdc_coef_pkg.sv
 RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+CORNER_COMMON := flow/settings.tcl flow/corners.tcl
 
-.PHONY: synth floorplan place ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-bad picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds signoff ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-bad check-clock picture layout-picture clean-flow FORCE
 
 synth: $(RESULT_DIR)/synth.v
 $(RESULT_DIR)/synth_units.txt: $(RESULT_DIR)/synth.v
 floorplan: $(RESULT_DIR)/2_floorplan.odb
 place: $(RESULT_DIR)/3_place.odb
+cts: $(RESULT_DIR)/4_cts.odb
+route: $(RESULT_DIR)/5_route.odb
+final: $(RESULT_DIR)/final.def
+gds: $(RESULT_DIR)/final.gds
 
 # STAMPS
 # A stage reruns only when the content of one of its inputs changes: each
@@ -31,6 +36,10 @@ $(eval $(call inputs_stamp,floorplan,$(RESULT_DIR)/synth.v $(RESULT_DIR)/synth_u
 $(eval $(call inputs_stamp,pdn,$(RESULT_DIR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call inputs_stamp,scan,$(RESULT_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call inputs_stamp,place,$(RESULT_DIR)/3_1_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,cts,$(RESULT_DIR)/3_place.odb flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,route,$(RESULT_DIR)/4_cts.odb flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,final,$(RESULT_DIR)/5_route.odb flow/finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,gds,$(RESULT_DIR)/final.def scripts/merge_gds.py))
 
 # SYNTHESIS
 $(RESULT_DIR)/synth.v: $(RESULT_DIR)/synth.inputs
@@ -50,6 +59,21 @@ $(RESULT_DIR)/3_1_scan.odb: $(RESULT_DIR)/scan.inputs
 
 $(RESULT_DIR)/3_place.odb: $(RESULT_DIR)/place.inputs
 	$(call route_stage,flow/place.tcl,$(RESULT_DIR)/3_place.log)
+
+$(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/cts.inputs
+	$(call route_stage,flow/cts.tcl,$(RESULT_DIR)/4_cts.log)
+
+$(RESULT_DIR)/5_route.odb: $(RESULT_DIR)/route.inputs
+	$(call route_stage,flow/route.tcl,$(RESULT_DIR)/5_route.log)
+
+$(RESULT_DIR)/final.def: $(RESULT_DIR)/final.inputs
+	$(call route_stage,flow/finish.tcl,$(RESULT_DIR)/6_final.log)
+
+# The SRAM views of the kit have no layout, so the merge lets their cells
+# stay empty.
+$(RESULT_DIR)/final.gds: $(RESULT_DIR)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(RESULT_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(RESULT_DIR)/6_gds.log 2>&1
 
 # CHECKS
 check-floorplan: $(RESULT_DIR)/3_place.odb
@@ -81,6 +105,24 @@ signoff-early: $(RESULT_DIR)/3_place.odb
 
 picture: $(RESULT_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl
+
+layout-picture: $(RESULT_DIR)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(RESULT_DIR)/final.def -rd png_file=doc/layout.png
+
+# Clock skew, insertion delay and the SLVT share of the routed design, held to
+# the specification's targets.
+check-clock: $(RESULT_DIR)/final.def
+	LAYOUT_DEF=$(RESULT_DIR)/final.def openroad -exit -no_splash scripts/clock_report.tcl
+
+# SIGN-OFF
+# Everything is rebuilt from synthesis to GDS first. The project's own
+# checks run even when the sign-off command fails, and the target fails if
+# either does.
+signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v
+	status=0; \
+	signoff run signoff/rdc.toml --out build/signoff || status=1; \
+	$(MAKE) check-floorplan check-clock scan-shift reset-x || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(RESULT_DIR)
@@ -157,3 +199,19 @@ reset-x-bad:
 	printf '%s\n' $(RESET_BENCH) $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(RESET_BAD_DIR)/files.f
 	! $(call simulate,$(RESET_BAD_DIR)/files.f,reset_x_tb,$(RESET_BAD_DIR)/sim.log)
 	grep 'reset_x: .*clk_drain is x' $(RESET_BAD_DIR)/sim.log
+
+# INTEGRATION
+.PHONY: ci model-selftest
+
+MODEL_DIR := build/model
+
+model-selftest:
+	mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -Wno-WIDTH -Wno-DECLFILENAME -Wno-fatal --Mdir $(MODEL_DIR)/obj \
+	  --top-module model_selftest rtl/rdc_pkg.sv model/rdc_ref_pkg.sv tests/model_selftest.sv > $(MODEL_DIR)/build.log 2>&1
+	$(MODEL_DIR)/obj/Vmodel_selftest > $(MODEL_DIR)/run.log
+	grep "passed, " $(MODEL_DIR)/run.log
+	grep -q '^[0-9]* passed, 0 failed' $(MODEL_DIR)/run.log
+
+ci:
+	scripts/ci.sh

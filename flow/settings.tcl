@@ -86,3 +86,33 @@ set sync_first_stage {*_sync.stage1*}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks run, and the tree is built
+# of LVT buffers. The SRAM clock pins join the leaf nets of their stations'
+# flops after the tree is built.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+# Leaves of 16 flops within 15 um keep the clock pin slew under 90 ps at the
+# slow corner, because leaf wires run on the lower layers.
+set clock_sink_cluster 16
+set clock_cluster_diameter 15
+# A macro takes its station's leaf only if the leaf buffer stands this near
+# its clock pin, in um, and the nearest leaf otherwise.
+set macro_leaf_reach 40
+set clock_skew_target 40
+set clock_insertion_target 350
+set slvt_share_limit 0.28
+
+# TIMING REPAIR
+set hold_margin 10
+# Slew is repaired with a margin, because the scan enable tree grows longer
+# in routing than its estimate.
+set slew_margin 10
+set port_buffer BUFx2_ASAP7_75t_R
+
+# FINISH
+# Gaps beside LVT cells need LVT fillers, so both flavours are offered.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
