@@ -29,6 +29,8 @@ read_rtl -top rdc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 # The scan output gates carry a constant until the chains are stitched.
 set_dont_touch [get_cells -hierarchical {*u_gate.u_and}]
+# The reset bypass is kept so that the raw reset pin stays behind scan_mode.
+set_dont_touch [get_cells -hierarchical {*u_bypass}]
 synthesize -stages $out_dir/synth_stages
 report_results
 write_netlist $out_dir/synth.v
