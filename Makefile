@@ -171,7 +171,7 @@ scan-shift-bad: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
 	! scripts/scan_chains.py $(RESULT_DIR)/3_place.v --log $(RESULT_DIR)/3_1_scan.log \
 	  --measured $(DFT_DIR)/scan/broken.log
 
-RESET_RTL_MODELS := $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+RESET_RTL_MODELS := $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(STDCELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
 RESET_BENCH := tests/reset/reset_x_tb.sv tests/reset/reset_x_gate_check.sv
 
 reset-x: reset-x-rtl reset-x-netlist

@@ -125,6 +125,7 @@ module rdc
   sample_index_t     rec_g0;
   sample_index_t     rec_field_start;
   logic              field_tick;
+  logic              abort_seen;
   logic              rec_end;
 
   // CROSSBAR
@@ -244,7 +245,8 @@ module rdc
     .rec_defect_ok   (rec_defect_ok),
     .rec_g0          (rec_g0),
     .rec_field_start (rec_field_start),
-    .field_tick      (field_tick)
+    .field_tick      (field_tick),
+    .abort_seen      (abort_seen)
   );
 
   rdc_xbar u_xbar (
@@ -347,7 +349,7 @@ module rdc
     .rec_g0            (rec_g0),
     .rec_field_start   (rec_field_start),
     .field_tick        (field_tick),
-    .fmt_abort         (fmt_abort),
+    .fmt_abort         (abort_seen),
     .fmt_pattern_valid (fmt_pattern_valid),
     .fmt_pattern       (fmt_pattern),
     .fmt_pattern_ready (fmt_pattern_ready),

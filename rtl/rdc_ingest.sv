@@ -39,7 +39,8 @@ module rdc_ingest
   output logic          rec_defect_ok,
   output sample_index_t rec_g0,
   output sample_index_t rec_field_start,
-  output logic          field_tick
+  output logic          field_tick,
+  output logic          abort_seen     // fmt_abort, registered on the ungated clock
 );
 
   localparam int EXPIRY_WORDS = GAP_MAX / 4;          // words from g0 to the drop
@@ -81,6 +82,15 @@ module rdc_ingest
       in_valid <= eq_valid;
       in_request <= eq_valid & fmt_relock_req & ~fmt_abort;
     end
+  end
+
+  // The relock unit takes the abort from here, so that the port's first
+  // register sits on the ungated clock with the other port registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      abort_seen <= 1'b0;
+    else
+      abort_seen <= fmt_abort;
   end
 
   always_ff @(posedge clk) begin

@@ -21,7 +21,15 @@ module rdc_reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the pin.
-  assign rst_n = scan_mode ? arst_n : stage2;
+  // In test mode the pin drives the reset directly. The bypass is a kept
+  // cell, so that synthesis cannot merge the raw pin into the released reset
+  // in functional mode. When the pin is low, stage2 is low too, so the OR
+  // equals a multiplexer.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (arst_n),
+    .A2 (scan_mode),
+    .B  (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule
