@@ -299,7 +299,12 @@ erased when any of its four x is erased.
 Replay lane reads. The first requests are pairs: lane A reads word w0 + 2k and
 lane B word w0 + 2k + 1 in cycle T_s + k for k = 0..3, where
 w0 = floor((s0 + P0 - 1) / 4) with P0 = phi(s0) >>> 16. Later requests follow
-the replay window and are not specified.
+the replay window and are not specified. No lane reads a word above the one
+holding field sample ``FIELD_LEN`` + 15, and lane B makes no request in a
+cycle whose lane A word is that word. The replay is exact while P is at most
+14 at the last field beat and P - P0 stays within -17 to +19 at every beat;
+outside that range its beats are unspecified. At +/-2,000 ppm the longest gap
+and its field move P by 16.6 samples at most.
 
 Trellis. Only field beats count. For field sample m = j W + i and slip state
 s in -3..+3 the expected sample is

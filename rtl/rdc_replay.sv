@@ -40,11 +40,11 @@ module rdc_replay
   localparam int W = REPLAY_WIDTH;
   localparam int TAPS = W + 3;
   // The taps of every beat stay inside the 14-word window while the integer
-  // phase drifts by -17 to +18 samples over a replay. 2000 ppm over the
-  // longest gap and its field moves it by 17 at most.
+  // phase stays within -17 to +19 samples of P0. 2000 ppm over the longest
+  // gap and its field moves it by 17 at most.
   localparam int WINDOW_WORDS = 14;
   localparam int LOOKAHEAD = 7;                  // samples of early fill, below 8
-  localparam int FIELD_REACH = FIELD_LEN / 4 + 2;  // last lane A word above the field start
+  localparam int FIELD_REACH = (FIELD_LEN + 15) / 4;  // last committed word above the field start
 
   // START VALUES
   logic [9:1]    go_delay;
@@ -168,16 +168,22 @@ module rdc_replay
 
   // LANE REQUESTS
   // Four pairs are always requested from replay_go+7, then one pair for each
-  // planned crossing. Requests stop at the last word that the field can need,
-  // but the window still shifts in those slots so that its alignment holds.
+  // planned crossing. Requests stop at the word holding field sample
+  // FIELD_LEN+15, the last one known to be committed, but the window still
+  // shifts in those slots so that its alignment holds. This serves P up to
+  // +14 at the last field beat. When that word falls to lane A, lane B stays
+  // idle in the last pair.
   logic        slot_next;
   logic        issue_next;
+  logic        issue_high;
   logic        slot;
   logic [11:0] request_word;
   logic [11:0] pairs_left;
+  logic        last_pair_low;                    // last pair reads lane A alone
 
   assign slot_next = (|go_delay[9:6]) | next_want;
   assign issue_next = slot_next & (pairs_left != 12'd0);
+  assign issue_high = issue_next & ~(last_pair_low & (pairs_left == 12'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n || replay_go) begin
@@ -187,7 +193,7 @@ module rdc_replay
     end else begin
       slot <= slot_next;
       ra_valid <= issue_next;
-      rb_valid <= issue_next;
+      rb_valid <= issue_high;
     end
   end
 
@@ -195,6 +201,7 @@ module rdc_replay
     if (go_delay[3]) begin
       request_word <= first_word[11:0];
       pairs_left <= 12'(reach_words >> 1) + 12'd1;
+      last_pair_low <= ~reach_words[0];
     end else if (issue_next) begin
       request_word <= request_word + 12'd2;
       pairs_left <= pairs_left - 12'd1;
@@ -207,8 +214,11 @@ module rdc_replay
 
   // ERASURE FLAGS
   // The map is read 4 cycles after the request, so that the flags are
-  // registered in the cycle in which the lanes return the words.
+  // registered in the cycle in which the lanes return the words. The copy of
+  // the lane B word is not read when lane B is idle, because that word may
+  // still be written.
   logic [3:1]  lookup_valid;
+  logic [3:1]  lookup_high;
   logic [11:0] lookup_word [1:3];
   logic [11:0] lookup_next;
   logic [11:0] map_word;
@@ -220,11 +230,13 @@ module rdc_replay
   always_ff @(posedge clk) begin
     if (!rst_n || replay_go) begin
       lookup_valid <= '0;
+      lookup_high <= '0;
       map_re <= '0;
     end else begin
       lookup_valid <= {lookup_valid[2:1], ra_valid};
-      map_re[0] <= lookup_valid[3] & ~(lookup_word[3][4] & lookup_next[4]);
-      map_re[1] <= lookup_valid[3] & (lookup_word[3][4] | lookup_next[4]);
+      lookup_high <= {lookup_high[2:1], rb_valid};
+      map_re[0] <= (lookup_valid[3] & ~lookup_word[3][4]) | (lookup_high[3] & ~lookup_next[4]);
+      map_re[1] <= (lookup_valid[3] & lookup_word[3][4]) | (lookup_high[3] & lookup_next[4]);
     end
   end
 
