@@ -538,12 +538,18 @@ Resets
        any recovery ends without a pulse. While it is low and for the two
        cycles of its synchronizer after it rises, nothing is taken on
        ``eq_``, ``dr_valid``, ``ls_out_valid``, ``fmt_pattern_ready`` and
-       every ``fmt_`` pulse are low. An APB transfer that has not reached the
-       core ends at once with ``apb_pslverr``. One whose request is already
-       with the core waits for its answer, and the core refuses with
-       ``apb_pslverr`` and no effect any request that was up across its
-       reset, so an error always means that a write was not done. The
-       ``pclk`` side keeps running.
+       every ``fmt_`` pulse are low. An APB transfer whose setup phase is
+       sampled while the core is in reset (``rst_n`` low, or within the two
+       ``clk`` cycles of its synchronizer after it rises) ends with
+       ``apb_pslverr`` and no effect, after two wait states. After
+       ``rst_n`` rises, only a transfer whose setup phase is sampled at the
+       first ``pclk`` edge can still end so; every later one completes
+       normally. A request that reaches the core while it is in reset,
+       including one in flight when ``rst_n`` falls, is answered with
+       ``apb_pslverr`` and no effect. One the core had already taken
+       completes normally, and the reset then returns the register to its
+       reset value. No request is carried out twice, so an error always
+       means that a write was not done. The ``pclk`` side keeps running.
    * - ``presetn`` alone
      - The bridge returns to idle and ``apb_pready`` is low while it is low.
        The core keeps running and keeps its configuration. A transfer cut by
@@ -582,7 +588,9 @@ Where requests meet
    * - a pattern byte beyond ``2 W`` in one recovery
      - not taken (``fmt_pattern_ready`` low)
    * - an APB access during the core reset
-     - ends with ``apb_pslverr``; a write is dropped (see Resets)
+     - ends with ``apb_pslverr`` and a write is not done; an access the core
+       took just before its reset completes without error, and the reset
+       then clears the write (see Resets)
    * - APB write to ``STATUS`` and an overrun in one cycle
      - the overrun wins; the flag stays set
    * - APB write to ``DROP_COUNT`` and a drop in one cycle

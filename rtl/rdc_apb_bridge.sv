@@ -48,21 +48,34 @@ module rdc_apb_bridge (
   );
 
   // TRANSFER CONTROL
-  // The request goes up only after the previous acknowledge has fallen. While
-  // the core is in reset, a transfer that has not raised its request ends at
-  // once with an error. A request already up waits for the core's answer,
-  // because the reset seen here lags the core's own, and the core refuses a
-  // request that was up across its reset. An error then always means not done.
-  logic waiting;
-  logic raise;
-  logic refuse;
+  // The request goes up only after the previous acknowledge has fallen, and
+  // the core answers every request, with an error while it is in reset.
+  // core_up lags the core's own reset by the two stages of its synchronizer,
+  // so a transfer that finds it low is held for two cycles and refused only
+  // if it is still low. core_up then shows the core reset at the edge that
+  // took the setup phase, and a transfer set up just after the core left
+  // reset still goes through.
+  logic       waiting;
+  logic       raise;
+  logic       refuse;
+  logic [1:0] age;                               // cycles waited, up to 2
+
+  assign waiting = psel & ~pready;
+  assign raise = waiting & core_up & ~bus_req & ~ack;
+  assign refuse = waiting & ~core_up & ~bus_req & (age == 2'd2);
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else if (!waiting) begin
+      age <= '0;
+    end else if (age != 2'd2) begin
+      age <= age + 2'd1;
+    end
+  end
 
   // The decision is registered, so pready rises in the access phase even
   // when the decision falls in the setup phase.
-  assign waiting = psel & ~pready;
-  assign raise = waiting & core_up & ~bus_req & ~ack;
-  assign refuse = waiting & ~core_up & ~bus_req;
-
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       bus_req <= 1'b0;

@@ -47,12 +47,11 @@ module rdc_regs
 
   // HANDSHAKE
   // The access is made once, on the rising edge of the synchronized request,
-  // and the acknowledge follows the request one cycle later. A request that
-  // was already high when the reset ended belongs to a transfer cut by the
-  // reset. It is answered with an error and has no effect, so that the bridge
-  // never waits on it.
+  // and the acknowledge follows the request one cycle later. The acknowledge
+  // has no reset and keeps following the request through a core reset, so a
+  // request that meets the reset is answered with an error and no effect
+  // instead of waiting for the release, and is never taken a second time.
   logic request;
-  logic armed;                                   // request seen low since the reset
   logic access;
 
   rdc_sync2 #(.WIDTH(1)) u_request_sync (
@@ -64,15 +63,7 @@ module rdc_regs
   assign access = request & ~bus_ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_ack <= 1'b0;
-      armed <= 1'b0;
-    end else begin
-      bus_ack <= request;
-      if (!request) begin
-        armed <= 1'b1;
-      end
-    end
+    bus_ack <= request;
   end
 
   // DECODE
@@ -106,14 +97,16 @@ module rdc_regs
     endcase
   end
 
+  logic accept;
   logic write;
 
-  assign write = access & armed & known & bus_write;
+  assign accept = rst_n & known;
+  assign write = access & accept & bus_write;
 
   always_ff @(posedge clk) begin
     if (access) begin
-      bus_rdata <= (armed & known & ~bus_write) ? read_value : '0;
-      bus_slverr <= ~(armed & known);
+      bus_rdata <= (accept & ~bus_write) ? read_value : '0;
+      bus_slverr <= ~accept;
     end
   end
 

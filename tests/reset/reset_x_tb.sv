@@ -12,9 +12,9 @@ module reset_x_tb;
   localparam int SETTLE_CYCLES = 64;  // pclk cycles watched after the release
   localparam string CASE_NAME [CASES] = '{"both resets", "rst_n alone", "presetn alone"};
 
-  // On the netlist the core's request synchronizer and its armed flag take
+    // On the netlist the core's request synchronizer and its acknowledge take
   // the unknown request of a bridge that was never reset, and four states
-  // cannot tell that such a request is refused. The copy with the core reset
+  // cannot tell that such a request is answered without effect. The copy with the core reset
   // alone is therefore checked on the RTL only.
   bit checked [CASES];
 
