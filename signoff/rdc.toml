@@ -73,3 +73,14 @@ reason = "held stable while the acknowledge is up"
 scheme = "synchroniser"
 from = ["u_core_reset.stage2", "u_regs.irq"]
 reason = "the core's synchronized reset and the interrupt level, each synchronized into pclk"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has writable bits above bit 23"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a transfer on apb_psel in its idle state and holds apb_pready low until the core answers, so the access phase needs no decoding"

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs each integration step, keeps going after a failure, and counts them.
+set -u
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+signoff_function() {
+  signoff run signoff/rdc.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci
+}
+
+SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+
+step "reference model self-test" make model-selftest
+step "sign-off $SIGNOFF_CHECKS" signoff_function
+step "synthesis to global placement" make ci-flow
+step "floorplan check refuses a bad layout" make check-floorplan-bad
+step "scan shift through every chain" make scan-shift
+step "scan shift refuses a cut chain" make scan-shift-bad
+step "four-state reset simulation" make reset-x
+step "four-state reset simulation refuses a gate left off" make reset-x-bad
+step "equivalence of the placed netlist" make ci-eqcheck
+step "early sign-off of the placed layout" make signoff-early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
