@@ -24,7 +24,7 @@ signoff_function() {
   signoff run signoff/rdc.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci
 }
 
-SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
 step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function

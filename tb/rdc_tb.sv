@@ -1095,6 +1095,7 @@ module rdc_tb;
   // APB MASTER
   int apb_timeout;
   int apb_reset_cycles;
+  int apb_wait_states;                                 // access-phase edges with pready low, last transfer
 
   // The bridge registers leave pready low from the first pclk edge of its reset on.
   always @(negedge pclk) begin
@@ -1148,6 +1149,7 @@ module rdc_tb;
         rdata = apb_prdata;
         slverr = apb_pslverr;
         ok = 1;
+        apb_wait_states = waited;
         if ($isunknown({apb_prdata, apb_pslverr}) && !write)
           fail($sformatf("unknown APB read data from %h", address));
         @(negedge pclk);
@@ -1348,6 +1350,26 @@ module rdc_tb;
     target = n_words + lead + request_after + 1;
     defect_and_request(lead, ta_words, request_after, slip);
     wait_words(target);
+    wait_recovery_end();
+    ta_from.delete();
+    ta_to.delete();
+  endtask
+
+  // Asperity words spread over the gap and the field, so that their flags
+  // pass every position of the replay window. The first one opens the defect.
+  task automatic comb_recovery(int gap_words, int spacing, int skew);
+    int first_word;
+    int field_word;
+    first_word = n_words + 4;
+    field_word = first_word + gap_words;
+    ta_from.push_back(first_word);
+    ta_to.push_back(first_word + 1);
+    for (int word = first_word + 2 + skew; word < field_word + T_B_WORDS; word += spacing) begin
+      ta_from.push_back(word);
+      ta_to.push_back(word + 1);
+    end
+    request_word = field_word;
+    wait_words(field_word + 1);
     wait_recovery_end();
     ta_from.delete();
     ta_to.delete();
@@ -1620,6 +1642,17 @@ module rdc_tb;
     stream_on = 1;
     wait_words(n_words + 100);
 
+    // Erasures on every window position while the phase drifts by up to 16 samples.
+    // The stream keeps a frequency offset, so that no drained word repeats an earlier one.
+    for (int i = 0; i < 4; i++) begin
+      set_loop(300.0, 0.0, 0.0, 0.9);
+      phi_offset = -3.5 - freq_true * real'(4 * (n_words + 200));
+      aim_offset(15.0, 4 * (700 + 100 * i) + FIELD_LEN + 128);
+      wait_words(n_words + 200);
+      comb_recovery(700 + 100 * i, 2 + i, i);
+    end
+    wait_words(n_words + 100);
+
     // The drain paused in monitor mode 3 and overran, so one gap of the counted size is allowed
     finish_stream();
     apb_read(A_DROP_COUNT, value);
@@ -1671,13 +1704,17 @@ module rdc_tb;
     request_word = -1;
     next_cycle(20);
 
-    // Accesses during the reset end with pslverr
+    // Accesses during the reset end with pslverr after exactly two wait states
     apb_transfer(1, A_MARGIN, 32'h55, value, slverr, ok);
     if (!ok || !slverr)
       fail("APB write during the core reset did not end with pslverr");
+    else if (apb_wait_states != 2)
+      fail($sformatf("APB write during the core reset ended after %0d wait states, expected 2", apb_wait_states));
     apb_transfer(0, A_ID, 0, value, slverr, ok);
     if (!ok || !slverr)
       fail("APB read during the core reset did not end with pslverr");
+    else if (apb_wait_states != 2)
+      fail($sformatf("APB read during the core reset ended after %0d wait states, expected 2", apb_wait_states));
 
     // Release with a defect scheduled at once, and accesses right after
     ta_from.push_back(2);
@@ -2149,16 +2186,16 @@ module rdc_tb;
   endtask
 
   // One recovery on a stream that is the same in every pass.
-  task automatic boundary_pass(int margin, int min_unerased);
+  task automatic boundary_pass(int margin, int min_unerased, real offset = 0.8, int span = 800, int penalty = 6);
     finish_stream();
     core_reset(5);
     next_cycle(5);
     next_cycle(60);
     apb_write(A_MARGIN, margin);
     apb_write(A_MIN_UNERASED, min_unerased);
-    apb_write(A_PENALTY, 6);
+    apb_write(A_PENALTY, penalty);
     set_loop(150.0, 0.0, 0.2, 1.0);
-    aim_offset(0.8, 800);
+    aim_offset(offset, span);
     noise_span = 25;
     stream_on = 1;
     wait_words(300);
@@ -2185,6 +2222,20 @@ module rdc_tb;
     boundary_pass(margin, unerased + 1);
     if (last_accepted)
       fail("boundary recovery accepted with MIN_UNERASED one above the count");
+
+    // The same at a slip of -2. The penalty keeps every state on its own path,
+    // so that each final metric is the sum of that state's own branch metrics.
+    boundary_pass(0, 0, -1.9, 288, 4000);
+    margin = last_margin;
+    $display("NOTE boundary at slip -2: decision %0d, margin %0d, accepted %b", last_slip, margin, last_accepted);
+    if (!last_accepted || last_slip != -2)
+      fail("boundary recovery at slip -2 not accepted as -2 with MARGIN at 0");
+    boundary_pass(margin, 0, -1.9, 288, 4000);
+    if (!last_accepted || last_margin != margin)
+      fail("boundary recovery at slip -2 not accepted at the exact margin");
+    boundary_pass(margin + 1, 0, -1.9, 288, 4000);
+    if (last_accepted)
+      fail("boundary recovery at slip -2 accepted with MARGIN one above the margin");
     finish_stream();
   endtask
 
@@ -2280,6 +2331,7 @@ module rdc_tb;
     ls_out_known = 0;
     ls_out_last = '0;
     apb_reset_cycles = 0;
+    apb_wait_states = -1;
     latency_clear();
     tracking_reset();
 
