@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # it high through the whole pattern and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets released while it shifts. With scan_mode
+# high they would otherwise reach every synchronous reset as plain data,
+# bounded only by the 1 ns crossing limit.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 source [file join [file dirname [info script]] rdc_common.sdc]
 
