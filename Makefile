@@ -121,7 +121,7 @@ check-clock: $(RESULT_DIR)/final.def
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff || status=1; \
-	$(MAKE) check-floorplan check-clock scan-shift reset-x || status=1; \
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x || status=1; \
 	exit $$status
 
 clean-flow:
@@ -215,3 +215,29 @@ model-selftest:
 
 ci:
 	scripts/ci.sh
+
+# HAND-OFF VIEWS
+.PHONY: handoff
+
+HANDOFF_DIR := $(RESULT_DIR)/handoff
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+HANDOFF_TIMING := $(foreach corner,slow fast,$(HANDOFF_DIR)/rdc_$(corner).lib $(HANDOFF_DIR)/rdc_$(corner).spef)
+
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_DIR)/rdc.gds
+
+# The finish stage writes the database together with the DEF.
+$(RESULT_DIR)/final.odb: $(RESULT_DIR)/final.def ;
+
+$(eval $(call inputs_stamp,handoff,$(RESULT_DIR)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,handoff_gds,$(RESULT_DIR)/final.gds))
+
+$(HANDOFF_LAYOUT) &: $(RESULT_DIR)/handoff.inputs
+	HANDOFF_CORNER=layout $(call route_stage,flow/handoff.tcl,$(RESULT_DIR)/7_handoff_layout.log)
+
+# One session for each corner, each writing its SPEF and timing model.
+$(HANDOFF_DIR)/rdc_%.lib $(HANDOFF_DIR)/rdc_%.spef: $(RESULT_DIR)/handoff.inputs
+	HANDOFF_CORNER=$* $(call route_stage,flow/handoff.tcl,$(RESULT_DIR)/7_handoff_$*.log)
+
+$(HANDOFF_DIR)/rdc.gds: $(RESULT_DIR)/handoff_gds.inputs
+	mkdir -p $(@D)
+	cp $(RESULT_DIR)/final.gds $@

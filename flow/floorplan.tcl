@@ -58,9 +58,11 @@ set map_height [expr {[[[ord::get_db] findMaster $map_master] getHeight] / doubl
 set snapshot_height [expr {[[[ord::get_db] findMaster $snapshot_master] getHeight] / double($dbu)}]
 set cluster_width [expr {4 * $macro_width + 2 * $bank_channel}]
 
-proc place_at {inst x y orient} {
+proc site_x {x} {
   global core_x0 site_width
-  set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+  return [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+}
+proc place_at {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
@@ -73,9 +75,15 @@ if {$south_y < $core_y0} {
   set south_y [expr {$south_y + $macro_y_grid}]
 }
 set north_y [snap [expr {$core_y1 - $bank_height}] $macro_y_grid]
-set cluster_x [dict create 0 $core_x0 1 [expr {$core_x1 - $cluster_width}] 2 $core_x0 3 [expr {$core_x1 - $cluster_width}]]
+# Banks 1 and 2 of a cluster stand back to back and abut exactly; the other
+# origins step on the site grid. A macro width is no whole number of sites,
+# and snapping both banks of the middle pair left a 10 nm seam between them.
+set east_x [site_x [expr {$core_x1 - $cluster_width}]]
+set cluster_x [dict create 0 $core_x0 1 $east_x 2 $core_x0 3 $east_x]
 set cluster_y [dict create 0 $south_y 1 $south_y 2 $north_y 3 $north_y]
-set bank_offsets [list 0 [expr {$macro_width + $bank_channel}] [expr {2 * $macro_width + $bank_channel}] [expr {3 * $macro_width + 2 * $bank_channel}]]
+set pair_x [expr {[site_x [expr {$core_x0 + $macro_width + $bank_channel}]] - $core_x0}]
+set bank_offsets [list 0 $pair_x [expr {$pair_x + $macro_width}] \
+  [expr {[site_x [expr {$core_x0 + 3 * $macro_width + 2 * $bank_channel}]] - $core_x0}]]
 set bank_orients {MY R0 MY R0}
 
 set banks 0
@@ -101,14 +109,15 @@ set band_y1 $north_y
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
 
 # Erasure maps east, replay copies on the hub side with their pins to the
-# west and drain copies at the east pins. Each pair stands back to back.
-set east_x [expr {$core_x1 - $cluster_width}]
+# west and drain copies with their pins to the east. No two map pin edges face
+# each other: replay1 faces the back of replay0 and drain0 the back of drain1
+# across a routing gap, and replay1 and drain0 stand back to back.
 set map_y [snap [expr {$band_middle - $map_height / 2}] $macro_y_grid]
 set map_slots [dict create \
   replay0 [list $east_x R0] \
-  replay1 [list [expr {$east_x + $macro_width}] MY] \
-  drain0  [list [expr {$east_x + 2 * $macro_width + $bank_channel}] R0] \
-  drain1  [list [expr {$east_x + 3 * $macro_width + $bank_channel}] MY]]
+  replay1 [list [expr {$east_x + $macro_width + $map_gap}] R0] \
+  drain0  [list [expr {$east_x + 2 * $macro_width + $map_gap}] MY] \
+  drain1  [list [expr {$east_x + 3 * $macro_width + 2 * $map_gap}] MY]]
 set maps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $map_master} {
@@ -127,18 +136,73 @@ set west_x1 [expr {$core_x0 + $west_band_width}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $snapshot_master} {
     set y [snap [expr {$band_middle - $snapshot_height / 2}] $macro_y_grid]
-    place_at $inst [expr {$west_x1 - $macro_width - $macro_halo}] $y R0
+    place_at $inst [site_x [expr {$west_x1 - $macro_width - $macro_halo}]] $y R0
   }
 }
 
 # KEEP-OUTS
+set map_keepouts [dict create]
+# A map pin edge keeps cells further off than the halo, so that each pin can
+# be entered on M4 and lifted to M5 clear of the edge. An M5 obstruction
+# along the edge keeps the router from dropping a via straight onto a pin,
+# because its M4 enclosure would reach the supply bars 48 nm inside the map.
+proc pin_side {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set box [$inst getBBox]
+      return [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? "west" : "east"}]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set halo [to_dbu $macro_halo]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set west $halo
+  set east $halo
+  if {[[$inst getMaster] getName] eq $map_master} {
+    set side [pin_side $inst]
+    set $side [to_dbu $map_pin_keepout]
+    set edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+    set clearance [to_dbu $map_pin_via_clearance]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$edge - $clearance}] [$box yMin] [expr {$edge + $clearance}] [$box yMax]
+    dict set map_keepouts $inst [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $east}] [expr {[$box yMax] + $halo}]]
+  }
+  odb::dbBlockage_create $block [expr {[$box xMin] - $west}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $east}] [expr {[$box yMax] + $halo}]
+}
+
+# Rows are cut back over the map keep-outs as well, so that the map power
+# grids may clear their core straps there.
+proc cut_rows_in {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x) / $pitch}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient $direction $left_sites $pitch
+    }
+    set right_x [expr {$row_x + (($x1 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+    set right_sites [expr {([$box xMax] - $right_x) / $pitch}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $row_y $orient $direction $right_sites $pitch
+    }
+  }
+}
+dict for {inst box} $map_keepouts {
+  cut_rows_in {*}$box
 }
 
 # Soft blockages at the open end of every channel keep the placer from
@@ -155,9 +219,10 @@ foreach cluster {0 1 2 3} {
     mouth $x0 [expr {$x0 + $bank_channel}] $y
   }
 }
-set channel_x0 [expr {$east_x + 2 * $macro_width}]
-mouth $channel_x0 [expr {$channel_x0 + $bank_channel}] [expr {$map_y + $map_height}]
-mouth $channel_x0 [expr {$channel_x0 + $bank_channel}] $map_y
+foreach x0 [list [expr {$east_x + $macro_width}] [expr {$east_x + 3 * $macro_width + $map_gap}]] {
+  mouth $x0 [expr {$x0 + $map_gap}] $map_y
+  mouth $x0 [expr {$x0 + $map_gap}] [expr {$map_y + $map_height}]
+}
 
 # REGIONS
 set column_x0 [expr {$core_x0 + $cluster_width}]

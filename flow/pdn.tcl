@@ -28,9 +28,35 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRIDS
-# The M5 straps run over every macro and pick up its M4 supply bars.
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE -halo $macro_halo
+# ERASURE MAPS
+# Each map carries a grid of its own in place of the core straps on M5 and M7:
+# M5 straps at half the core pitch that keep clear of the pin edge, and M7
+# straps that take the current straight up to the M8 mesh. The core straps
+# are cut back over the pin-side keep-out, so that no strap or via lands
+# beside the pins. Offsets count from the west edge of a map, so each
+# orientation gets a grid of its own.
+set map_width [expr {[[[ord::get_db] findMaster $map_master] getWidth] / double([[ord::get_db_block] getDefUnits])}]
+proc map_offset {strap orient} {
+  global map_width
+  set span [expr {[dict get $strap pitch] * ([dict get $strap count] - 1) + 2 * [dict get $strap width] + [dict get $strap spacing]}]
+  return [expr {$orient eq "R0" ? [dict get $strap edge] : $map_width - [dict get $strap edge] - $span}]
+}
+foreach {orient halo} [list R0 [list $map_pin_keepout 0 $macro_halo 0] MY [list $macro_halo 0 $map_pin_keepout 0]] {
+  define_pdn_grid -name maps_$orient -macro -cells $map_master -orient $orient -voltage_domains CORE -halo $halo
+  foreach {layer strap} [list M5 $map_m5 M7 $map_m7] {
+    add_pdn_stripe -grid maps_$orient -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+      -pitch [dict get $strap pitch] -offset [map_offset $strap $orient] -number_of_straps [expr {2 * [dict get $strap count]}]
+  }
+  add_pdn_connect -grid maps_$orient -layers {M4 M5}
+  add_pdn_connect -grid maps_$orient -layers {M5 M6}
+  add_pdn_connect -grid maps_$orient -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid maps_$orient -layers {M7 M8}
+}
+
+# OTHER MACROS
+# The core M5 straps run over the banks and the snapshot memory and pick up
+# their M4 supply bars.
+define_pdn_grid -name macros -macro -cells "$bank_master|$snapshot_master" -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

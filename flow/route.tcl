@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc -mode func $constraint_dir/rdc_func.sdc
 set_propagated_clock [all_clocks]
 read_sdc -mode shift $constraint_dir/rdc_shift.sdc
+# A mode is timed only in scenes of its own, so shift gets one per corner.
+dict for {corner files} $corner_libraries {
+  define_scene shift_$corner -mode shift -liberty $files
+}
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
@@ -25,14 +29,22 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # The scan inputs are constant in functional mode, so hold from them into the
-# chains is repaired under the shift constraints.
+# chains, and the slew of the long nets from the scan port buffers, are
+# repaired under the shift constraints. So is setup from the reset ports,
+# which reach every register through the synchronizer bypass in shift.
 set_mode shift
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -case_ports -slew_margin $slew_margin
 set_mode func
+
+# The shift-mode hold cells load the scan inputs of the flops, so slew is
+# repaired once more behind them.
+repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -47,6 +59,13 @@ write_db $result_dir/5_1_grt.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $result_dir/5_route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# The formatter port paths into the gated relock registers read worse on
+# extracted wires than on global routes, so setup and hold are repaired once
+# more on extraction, with the wires that change routed again.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # REPORTS
 report_design_area

@@ -17,8 +17,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF
 # The core is sized from the synthesized cell area, grown for scan flops,
 # clock tree and repair, with the macros, at 56% and 3:2.
 set core_utilization 0.56
-# Width and height in um once the outline is frozen; empty while it is derived.
-set core_size {}
+# Frozen at RTL freeze: 7,827 um2 of cells after the scan swap and 6,976 um2
+# of macros at 56% need 26,434 um2, which is 492 rows by 3,688 sites at 3:2.
+set core_size {199.152 132.84}
 set core_aspect 1.5
 set cell_growth 1.12
 set core_margin 2.16
@@ -32,6 +33,14 @@ set macro_halo 1.08
 # because shorter rows beside a macro get no taps.
 set bank_channel 16.2
 set mouth_depth 4.0
+# The erasure maps carry 212 pins on one edge at 0.144 um pitch, with their
+# M4 supply bars 48 nm inside it. A map pin edge keeps 3.24 um free of cells,
+# and where it faces the back of another map the two stand a routing gap of
+# that keep-out and one halo apart. M5 is closed 0.2 um either side of a map
+# pin edge.
+set map_pin_keepout 3.24
+set map_gap 4.32
+set map_pin_via_clearance 0.2
 set tap_distance 25
 
 # REGIONS
@@ -69,8 +78,12 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 1.6 pitch 21.6 offset 2.7}
-set mesh_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 2.7}
-set mesh_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.7}
+set mesh_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
+set mesh_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
+# Over each erasure map three M5 pairs and two M7 pairs, the first of each
+# the given edge distance from the pin edge.
+set map_m5 {width 0.12 spacing 0.072 pitch 2.7 edge 1.5 count 3}
+set map_m7 {width 0.544 spacing 1.6 pitch 4.32 edge 1.0 count 2}
 
 # ROUTING
 set signal_layers M2-M7
@@ -110,7 +123,11 @@ set slvt_share_limit 0.28
 set hold_margin 10
 # Slew is repaired with a margin, because the scan enable tree grows longer
 # in routing than its estimate.
-set slew_margin 10
+set slew_margin 15
+# Setup margin of the repair on global routes. Extracted port paths read
+# about 26 ps later at sign-off than on the global routes.
+set route_setup_margin 30
+set routed_setup_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
 
 # FINISH

@@ -148,6 +148,59 @@ foreach inst $macros {
     fail "macro [plain [$inst getName]] has no keep-out"
   }
 }
+# Map pins keep the wider keep-out on their own side, and no map pin edge
+# faces another across open space.
+proc pin_side {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set box [$inst getBBox]
+      return [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? "west" : "east"}]
+    }
+  }
+}
+set map_edges {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $map_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set side [pin_side $inst]
+  set reach 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
+        && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+      set reach [expr {max($reach, $side eq "west" ? [$box xMin] - [$area xMin] : [$area xMax] - [$box xMax])}]
+    }
+  }
+  if {$reach < round($map_pin_keepout * $dbu) - 1} {
+    fail [format "map %s keeps %.2f um clear at its pins" [plain [$inst getName]] [um $reach]]
+  }
+  lappend map_edges [list $inst $side [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
+}
+foreach east_facing $map_edges {
+  lassign $east_facing left left_side left_edge
+  foreach west_facing $map_edges {
+    lassign $west_facing right right_side right_edge
+    set y0 [expr {max([[$left getBBox] yMin], [[$right getBBox] yMin])}]
+    set y1 [expr {min([[$left getBBox] yMax], [[$right getBBox] yMax])}]
+    if {$left_side ne "east" || $right_side ne "west" || $right_edge <= $left_edge || $y1 <= $y0} {
+      continue
+    }
+    set between 0
+    foreach inst $macros {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $left_edge && [$box xMax] <= $right_edge && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set between 1
+      }
+    }
+    if {!$between} {
+      fail "pins of maps [plain [$left getName]] and [plain [$right getName]] face each other"
+    }
+  }
+}
+
 set soft 0
 foreach blockage [$block getBlockages] {
   incr soft [$blockage isSoft]
