@@ -159,30 +159,70 @@ yet.
 Hand-off views
 --------------
 
-None of these has been built yet. They are made from the routed block at
-RTL freeze and after each later release.
+``make handoff`` writes the views from the routed database into
+``build/rdc/handoff/``. The step is redone only when the database, its
+script, the flow settings or the constraints change. The views describe the
+block in R0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 22 62
 
    * - view
+     - file
      - content
    * - GDS
-     - full layout, kit cells and macros merged
+     - ``rdc.gds``
+     - the merged layout, a copy of the flow's GDS. The SRAM cells are empty,
+       because the kit's memory views have no layout.
    * - LEF
-     - outline, pins with layers and positions, M9 supply pins, routing
-       obstructions on M1 to M7
-   * - Liberty
-     - timing model at SS (setup) and FF (hold), with the clock insertion to
-       the port registers
+     - ``rdc.lef``
+     - abstract of 204.822 x 138.24 um with the 333 signal pins on M4 and M5
+       and ``VDD`` and ``VSS`` on M9. Every layer from M1 to M9 is blocked
+       over the whole outline, so the channel top routes no signal across
+       the block.
    * - netlist
-     - routed Verilog with scan flops, chains and clock gates
+     - ``rdc.v``, ``rdc_pg.v``
+     - routed Verilog with scan flops, chains and clock gates. ``rdc.v`` has
+       no supply pins and leaves out the fillers and taps, which have no
+       timing view. ``rdc_pg.v`` connects ``VDD`` and ``VSS`` and keeps every
+       cell, for LVS at the channel top.
    * - SPEF
-     - parasitics of the routed block
+     - ``rdc_slow.spef``, ``rdc_fast.spef``
+     - parasitics with coupling capacitance, extracted with the kit's rules.
+       These rules hold a single process corner, so the two files carry the
+       same values.
+   * - Liberty
+     - ``rdc_slow.lib``, ``rdc_fast.lib``
+     - one cell ``rdc`` at SS (0.63 V, 100 C) and at FF, with setup and hold
+       at the inputs, clock-to-output at the outputs, the clock insertion of
+       ``clk`` and ``pclk``, and their minimum period and pulse width
    * - SDC
-     - the block's constraints, one file for each mode (functional and scan
-       shift)
+     - ``rdc_func.sdc``, ``rdc_shift.sdc``
+     - the functional and scan-shift constraints, written out flat
+
+Each timing model is written in a session that has only its own corner
+loaded, because with both corners loaded the fast model takes the slow
+clock-to-output. The models are timed from the functional constraints
+without the input driving cell, since the driver would otherwise be counted
+into every input arc. The channel top applies its own drivers, clock
+uncertainty and derates to the model. The 5% OCV and the SRAM derates of the
+block are already inside the arcs.
+
+The models describe functional mode only. The scan ports carry no arcs,
+because ``scan_en``, ``scan_mode`` and ``scan_in`` are held low there, and
+the reset pins have a setup check without a hold check. The crossing bounds
+inside the block are not carried into the models, which changes no port arc.
+
+The written SDC names a register clock pin as the reference of every port
+budget (the register nearest the mean clock arrival at SS). The files
+therefore need no helper script, but they hold only for this layout.
+
+Every view was read back in openroad or OpenSTA: the LEF as a block, both
+Liberty models linked into a top-level netlist, and the netlist with the SDC
+and SPEF in flat timing. Note that ``report_lib_cell`` in OpenSTA stops with
+a crash at the clock insertion arcs of the models, while linking and timing
+with them work.
 
 Two instances
 -------------

@@ -17,8 +17,9 @@ dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-RTL freeze has not been declared yet. The outline below is the planning one,
-and it will be fixed from the synthesized area at freeze. Figures that rest on
+The RTL is frozen, and the outline is fixed from the synthesized area (see
+Floorplan). After the freeze an RTL change needs a reason from a report, a
+review or a failing test. Figures that rest on
 the kit's typical-only SRAM views are marked as estimates.
 
 Units and data flow
@@ -354,8 +355,16 @@ At 100 MHz an 800-flop chain loads in 8 us.
 Floorplan
 ---------
 
-Outline. The planning outline is derived from the cell estimate and the
-macros at the starting utilization of 56%:
+Frozen outline. At RTL freeze the synthesized netlist, with every flop
+swapped to a scan flop, holds 7,827 um2 of standard cells, and the macros take
+6,976 um2. At the starting utilization of 56% they need
+(7,827 + 6,976) / 0.56 = 26,434 um2 of core. At 3:2 that is 199.1 x 132.7 um,
+which we round up to whole rows and sites: 492 rows of 0.27 um and 3,688
+sites of 0.054 um, a core of 199.152 x 132.840 um (26,455 um2). With a
+2.16 um margin on each side the die is 203.472 x 137.160 um (27,908 um2).
+
+Planning outline. Before the freeze the outline was derived from the cell
+estimate and the macros at the same utilization:
 
 * The cells take 50,000 x 0.144 = 7,200 um2. The figure of 0.144 um2 is our
   estimate of the mean cell area with scan flops and the clock tree.

@@ -47,3 +47,33 @@ a column says otherwise; hold is the worst hold slack at either corner.
      - not run
      - 15,232
      - ``first-placement.rst``
+   * - second layout, run A
+     - aa9efe8
+     - sign-off
+     - -340.5 (shift), +13.5 (functional)
+     - -149,500 (shift)
+     - +2.5
+     - 0
+     - 0 (318 router markers)
+     - 15,761
+     - ``second-layout.rst``
+   * - second layout, run B
+     - aa9efe8
+     - sign-off
+     - -37.2 (shift), +48.2 (functional)
+     - -52 (shift)
+     - +7.0
+     - 0
+     - 0
+     - 15,780
+     - ``second-layout.rst``
+   * - second layout, run C
+     - aa9efe8
+     - sign-off
+     - +48.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 15,787
+     - ``second-layout.rst``
