@@ -438,6 +438,18 @@ core is at 56.5% with the 51,000-cell estimate. The channels are kept lightly
 filled on purpose, because the station registers, the hold buffers at the
 macro inputs and the return buses all meet there.
 
+As built, the channels between facing banks are 16.2 um (14 um of rows after
+the 1.08 um halos), and banks that stand back to back abut exactly. The
+erasure maps carry 212 pins at 0.144 um pitch on one edge, with their M4
+supply bars just inside it, and the router could not reach them cleanly
+where two pin edges faced each other. In the east band, from west to east,
+the two replay copies therefore face the hub with their pins to the west,
+the two drain copies face the drain pins with their pins to the east, the
+middle pair stands back to back, and each outer map faces the back of its
+neighbour across a 4.32 um routing gap. A map pin edge keeps 3.24 um free of
+cells, M5 is closed 0.2 um either side of it, and each map has M5 and M7
+straps of its own (see the run record of the second layout round).
+
 Pins. Each interface sits in the middle of its edge, clear of the clusters:
 
 .. list-table::

@@ -48,7 +48,7 @@ a column says otherwise; hold is the worst hold slack at either corner.
      - 15,232
      - ``first-placement.rst``
    * - second layout, run A
-     - aa9efe8
+     - aa9efe8 and uncommitted layout scripts
      - sign-off
      - -340.5 (shift), +13.5 (functional)
      - -149,500 (shift)
@@ -58,7 +58,7 @@ a column says otherwise; hold is the worst hold slack at either corner.
      - 15,761
      - ``second-layout.rst``
    * - second layout, run B
-     - aa9efe8
+     - aa9efe8 and uncommitted layout scripts
      - sign-off
      - -37.2 (shift), +48.2 (functional)
      - -52 (shift)
@@ -68,7 +68,7 @@ a column says otherwise; hold is the worst hold slack at either corner.
      - 15,780
      - ``second-layout.rst``
    * - second layout, run C
-     - aa9efe8
+     - 4e794a6
      - sign-off
      - +48.2
      - 0
