@@ -35,17 +35,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # are cut back over the pin-side keep-out, so that no strap or via lands
 # beside the pins. Offsets count from the west edge of a map, so each
 # orientation gets a grid of its own.
-set map_width [expr {[[[ord::get_db] findMaster $map_master] getWidth] / double([[ord::get_db_block] getDefUnits])}]
-proc map_offset {strap orient} {
-  global map_width
-  set span [expr {[dict get $strap pitch] * ([dict get $strap count] - 1) + 2 * [dict get $strap width] + [dict get $strap spacing]}]
-  return [expr {$orient eq "R0" ? [dict get $strap edge] : $map_width - [dict get $strap edge] - $span}]
+proc master_width {name} {
+  return [expr {[[[ord::get_db] findMaster $name] getWidth] / double([[ord::get_db_block] getDefUnits])}]
 }
+proc macro_offset {strap orient width} {
+  set span [expr {[dict get $strap pitch] * ([dict get $strap count] - 1) + 2 * [dict get $strap width] + [dict get $strap spacing]}]
+  return [expr {$orient eq "R0" ? [dict get $strap edge] : $width - [dict get $strap edge] - $span}]
+}
+set map_width [master_width $map_master]
 foreach {orient halo} [list R0 [list $map_pin_keepout 0 $macro_halo 0] MY [list $macro_halo 0 $map_pin_keepout 0]] {
   define_pdn_grid -name maps_$orient -macro -cells $map_master -orient $orient -voltage_domains CORE -halo $halo
   foreach {layer strap} [list M5 $map_m5 M7 $map_m7] {
     add_pdn_stripe -grid maps_$orient -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-      -pitch [dict get $strap pitch] -offset [map_offset $strap $orient] -number_of_straps [expr {2 * [dict get $strap count]}]
+      -pitch [dict get $strap pitch] -offset [macro_offset $strap $orient $map_width] -number_of_straps [expr {2 * [dict get $strap count]}]
   }
   add_pdn_connect -grid maps_$orient -layers {M4 M5}
   add_pdn_connect -grid maps_$orient -layers {M5 M6}
@@ -53,11 +55,24 @@ foreach {orient halo} [list R0 [list $map_pin_keepout 0 $macro_halo 0] MY [list 
   add_pdn_connect -grid maps_$orient -layers {M7 M8}
 }
 
-# OTHER MACROS
-# The core M5 straps run over the banks and the snapshot memory and pick up
-# their M4 supply bars.
-define_pdn_grid -name macros -macro -cells "$bank_master|$snapshot_master" -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M5}
+# BANKS
+# The core M5 straps run over the banks and pick up their M4 supply bars. A
+# bank has one or two core M5 pairs and may fall between the core M7 straps,
+# so each bank gets two M7 pairs of its own that join the M6 straps to the M8
+# mesh. They count from the pin edge like the map straps.
+set bank_width [master_width $bank_master]
+foreach orient {R0 MY} {
+  define_pdn_grid -name banks_$orient -macro -cells $bank_master -orient $orient -voltage_domains CORE -halo $macro_halo
+  add_pdn_stripe -grid banks_$orient -layer M7 -width [dict get $bank_m7 width] -spacing [dict get $bank_m7 spacing] \
+    -pitch [dict get $bank_m7 pitch] -offset [macro_offset $bank_m7 $orient $bank_width] -number_of_straps [expr {2 * [dict get $bank_m7 count]}]
+  add_pdn_connect -grid banks_$orient -layers {M4 M5}
+  add_pdn_connect -grid banks_$orient -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid banks_$orient -layers {M7 M8}
+}
+
+# SNAPSHOT MEMORY
+define_pdn_grid -name snapshot -macro -cells $snapshot_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid snapshot -layers {M4 M5}
 
 pdngen
 

@@ -45,6 +45,13 @@ set_mode func
 # The shift-mode hold cells load the scan inputs of the flops, so slew is
 # repaired once more behind them.
 repair_design -case_ports -slew_margin $slew_margin
+
+# SCAN ENABLE TREE
+# scan_en is held by case analysis in both modes, so no repair above sees the
+# slew of its tree. The case is lifted for one slew repair and then restored.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 check_placement

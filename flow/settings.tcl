@@ -84,6 +84,8 @@ set mesh_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
 # the given edge distance from the pin edge.
 set map_m5 {width 0.12 spacing 0.072 pitch 2.7 edge 1.5 count 3}
 set map_m7 {width 0.544 spacing 1.6 pitch 4.32 edge 1.0 count 2}
+# Over each bank two M7 pairs, placed as over the maps.
+set bank_m7 {width 0.544 spacing 1.6 pitch 4.32 edge 1.0 count 2}
 
 # ROUTING
 set signal_layers M2-M7
