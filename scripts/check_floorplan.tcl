@@ -282,12 +282,45 @@ proc next_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+            if {[pass_through [$inst getMaster]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
   return ""
+}
+
+# Repair puts buffers, inverters (clock inverters too) and hold delay cells
+# on chain nets.
+proc pass_through {master} {
+  set name [$master getName]
+  return [expr {[string match {*BUF*} $name] || [string match {*INV*} $name] || [string match {HB*} $name]}]
+}
+
+# A chain must end on its output gate, or the trace stopped early.
+proc reaches_output {net chain} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string map {\\ ""} [$inst getName]] eq "g_scan_out\[$chain\].u_gate.u_and"} {
+        return 1
+      }
+      if {[pass_through [$inst getMaster]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -295,8 +328,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length 0
   set clocks {}
   set flop [expr {$net eq "NULL" ? "" : [next_flop $net]}]
+    set last ""
   while {$flop ne "" && $length <= 10000} {
     incr length
+    set last $flop
     set port [clock_port [[$flop findITerm CLK] getNet]]
     if {$port ni $clocks} {
       lappend clocks $port
@@ -309,8 +344,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   } elseif {$length > $scan_max_length} {
     fail "chain $chain holds $length flops"
   }
-  if {[llength $clocks] > 1} {
+    if {[llength $clocks] > 1} {
     fail "chain $chain mixes clocks $clocks"
+  }
+  if {$last ne "" && ![reaches_output [[$last findITerm QN] getNet] $chain]} {
+    fail "chain $chain stops after $length flops, short of its output"
   }
 }
 
