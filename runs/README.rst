@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner unless
-a column says otherwise; hold is the worst hold slack at either corner.
+a column says otherwise; hold is the worst hold slack at either corner, and
+cell area counts standard cells and the 6,976 um2 of macros.
 
 .. list-table::
    :header-rows: 1
@@ -76,4 +77,14 @@ a column says otherwise; hold is the worst hold slack at either corner.
      - 0
      - 0
      - 15,787
+     - ``second-layout.rst``
+   * - second layout, run D
+     - 539febf
+     - sign-off, recorded
+     - +15.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 15,718
      - ``second-layout.rst``

@@ -237,3 +237,54 @@ Not checked or still open:
 - The maps and banks have no drawn layout, so DRC and LVS take their LEF
   pins and obstructions, and the IR and macro timing figures rest on the
   kit's abstract views. They are estimates.
+
+Run D: the last two misses
+--------------------------
+
+Both misses of run C were cured in one step, each at its cause:
+
+- Each bank now gets two M7 pairs of its own, placed from its pin edge as
+  over the maps, in one grid per orientation, with the M6 to M7 cut pitch
+  that already passed DRC over the maps. Bank 15 has M7 VDD straps either
+  side of the old hot spot.
+- After the last design repair of the route stage, the case analysis on
+  ``scan_en`` is lifted for one more slew repair, before detailed placement
+  and routing. It found 25 slew violations on the scan-enable tree and added
+  33 buffers.
+
+The whole sign-off of this layout was run with ``--record`` (which wrote
+``runs/signoff.csv``) and then once more without it, on the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run C
+     - run D
+   * - IR drop VDD / VSS
+     - 3.015% / 2.00%
+     - 2.17% / 1.97%
+   * - worst slew at SS
+     - 0.343 ns (over 0.32)
+     - 0.267 ns
+   * - setup, func SS
+     - +48.2 ps
+     - +15.3 ps
+   * - setup, shift SS
+     - +275.4 ps
+     - +144.2 ps
+   * - hold, FF
+     - +6.2 ps
+     - +5.3 ps
+   * - port skew (limit 47 ps)
+     - 44.3 ps
+     - 25.0 ps
+   * - clock skew and insertion, own script
+     - 226.7 / 368 ps (rebuilt layout)
+     - 103.1 / 333.9 ps
+
+The functional setup margin fell from 48 to 15 ps, with the worst path now
+on the APB side (``u_apb_bridge.bus_addr[5]`` to ``u_regs.bus_rdata[8]``).
+The layout was rebuilt from the floorplan on because the grid settings
+changed, so placement drift is the likely cause; it was not analysed. Our own
+skew target of 40 ps is still missed and stays in the pending list.
