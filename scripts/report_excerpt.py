@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
-"""Writes a short text excerpt of a sign-off report.json: verdict, checks, failing items and figures."""
+"""Writes a short text excerpt of a sign-off report.json (and the run's closing line from its log, if given)."""
 import json
 import sys
 
 
-def main(report_path, out_path):
+def main(report_path, out_path, log_path=None):
     with open(report_path) as handle:
         report = json.load(handle)
     lines = [f"Excerpt of {report_path}, written by scripts/report_excerpt.py.", ""]
-    lines.append(f"verdict: {report['verdict']}")
+    verdict = report["verdict"]
+    if log_path:
+        with open(log_path) as handle:
+            closing = [line.strip() for line in handle if line.startswith("SIGNOFF ")]
+        if closing:
+            verdict = f"{verdict} ({closing[-1]})"
+    lines.append(f"verdict: {verdict}")
     lines.append("")
     lines.append("checks:")
     for name, check in report["checks"].items():
@@ -37,4 +43,4 @@ def main(report_path, out_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])
