@@ -196,8 +196,10 @@ checks the crossbar's assertions in every run.
        from the mean clock arrival at the port registers (``at_mean_arrival``
        in the SDC), so the insertion does not come out of the 518 ps.
      - The early sign-off run, whose sdc and constrained checks pass on these
-       budgets. The insertion and skew are not covered yet, since the clock
-       tree stage has not run.
+       budgets. The routed block meets every port budget and the
+       sign-off's port skew (25 ps against 47). ``make check-clock`` measures
+       333.9 ps of insertion, within 350, and 103.1 ps of skew, which misses
+       the 40 ps target and stays open.
    * - S5
      - The field was placed where the erasures end. The amplitude detector's
        window moves that point by up to 7 samples, which the trellis reads as
@@ -315,18 +317,23 @@ checks the crossbar's assertions in every run.
        T_b, so the words were committed, but the replay could not serve that
        position and the restored state differed from the model.
      - high
-     - Being fixed in the replay, which must reach every position that the
-       committed words allow.
-     - ``test=frequency``, with the field at +13.3 and -13.3 samples. The
-       first still fails.
+     - Fixed. The lanes now read up to the word holding field sample
+       ``FIELD_LEN`` + 15, with lane B idle when that word falls to lane A,
+       so every offset up to 14 at the last field beat is served.
+     - ``test=frequency``, with the field at +13.3 and -13.3 samples; both
+       pass.
    * - V2
      - An APB read in the first ``pclk`` cycles after a core reset ended with
        ``apb_pslverr``, and a write in flight while the core reset was held
        low never completed.
      - high
-     - Being fixed to the rules of the interface specification (Resets).
-     - ``test=core_reset``, with a read just after the release and a write
-       cut by a 10-cycle reset. The run still fails.
+     - Fixed. The acknowledge follows the synchronized request through a core
+       reset, a request met in reset is answered with an error and no
+       effect, and the bridge waits two cycles before it refuses on its own
+       view of the reset.
+     - ``test=core_reset``, with a read just after the release, a write cut
+       by a 10-cycle reset and the exact wait states of a refused transfer;
+       it passes.
    * - V3
      - In monitor mode 3, a request that followed an ``fmt_abort`` gave a
        pulse on ``dr_valid`` before any beat. The replay's held beat valid
