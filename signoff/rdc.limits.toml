@@ -107,3 +107,9 @@ max = 7
 figure = "read_latency_spread"
 value = "bench_max_read_latency_max - bench_min_read_latency_min"
 max = 0
+
+# Outline fixed at RTL freeze: 56% starting utilization, about 3:2
+# (die 203.472 x 137.160 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27908.3
