@@ -117,11 +117,11 @@ check-clock: $(RESULT_DIR)/final.def
 # SIGN-OFF
 # Everything is rebuilt from synthesis to GDS first. The project's own
 # checks run even when the sign-off command fails, and the target fails if
-# either does.
+# either does. Scan shift and the reset simulation take the routed netlist.
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff || status=1; \
-	$(MAKE) -k check-floorplan check-clock scan-shift reset-x || status=1; \
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
 	exit $$status
 
 clean-flow:
@@ -136,11 +136,20 @@ DFT_DIR := build/dft
 STDCELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard models/*.v))
 
+# The netlist simulations take the placed netlist, which CI builds. Sign-off
+# sets GATE_NETLIST to the routed one. Each netlist is written together with
+# the database of its stage.
+PLACED_NETLIST := $(RESULT_DIR)/3_place.v
+GATE_NETLIST ?= $(PLACED_NETLIST)
+
+$(RESULT_DIR)/3_place.v: $(RESULT_DIR)/3_place.odb ;
+$(RESULT_DIR)/final.v: $(RESULT_DIR)/final.def ;
+
 # The kit models its cells in RVT only. The LVT cells have the same functions,
-# so their models are renamed copies.
-RVT_MODELS := $(sort $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v))
+# so their models are renamed copies, the empty filler and tap models included.
+RVT_MODELS := $(sort $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(STDCELL_DIR)/empty.v
 LVT_MODELS := $(patsubst $(STDCELL_DIR)/%,$(DFT_DIR)/cells/%,$(subst _RVT_,_LVT_,$(RVT_MODELS)))
-NETLIST_MODELS := $(RVT_MODELS) $(LVT_MODELS) $(STDCELL_DIR)/empty.v $(MACRO_MODELS)
+NETLIST_MODELS := $(RVT_MODELS) $(LVT_MODELS) $(MACRO_MODELS)
 
 $(LVT_MODELS) &: $(RVT_MODELS)
 	mkdir -p $(DFT_DIR)/cells
@@ -153,26 +162,38 @@ define simulate_and_show
 $(call simulate,$(1),$(2),$(3)) || { tail -n 20 $(3); false; }
 endef
 
-scan-shift: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
+# Buffers on the scan paths may differ between the placed and the routed
+# netlist, but the chains must hold the same flops in the same order.
+scan-shift: $(GATE_NETLIST) $(PLACED_NETLIST) $(LVT_MODELS)
 	mkdir -p $(DFT_DIR)/scan
-	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(RESULT_DIR)/3_place.v > $(DFT_DIR)/scan/shift.f
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/scan/shift.f
 	$(call simulate_and_show,$(DFT_DIR)/scan/shift.f,scan_shift_tb,$(DFT_DIR)/scan/shift.log)
-	scripts/scan_chains.py $(RESULT_DIR)/3_place.v --log $(RESULT_DIR)/3_1_scan.log \
+	scripts/scan_chains.py $(GATE_NETLIST) --log $(RESULT_DIR)/3_1_scan.log --same-as $(PLACED_NETLIST) \
 	  --measured $(DFT_DIR)/scan/shift.log --list $(DFT_DIR)/scan/chains.txt
 
-# A copy of the netlist has chain 5 cut in the middle. The simulation must
-# refuse that chain, and the comparison with the stitch log must fail.
-scan-shift-bad: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
+# Two copies of the netlist: one has chain 5 cut in the middle, the other has
+# the scan_mode input of chain 13's output gate tied low. The simulation must
+# refuse each chain, and the comparison with the stitch log must fail.
+scan-shift-bad: $(GATE_NETLIST) $(LVT_MODELS)
 	mkdir -p $(DFT_DIR)/scan
-	tests/cases/break_scan_chain.py $(RESULT_DIR)/3_place.v $(DFT_DIR)/scan/broken.v 5
+	tests/cases/break_scan_chain.py $(GATE_NETLIST) $(DFT_DIR)/scan/broken.v 5
 	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(DFT_DIR)/scan/broken.v > $(DFT_DIR)/scan/broken.f
 	! $(call simulate,$(DFT_DIR)/scan/broken.f,scan_shift_tb,$(DFT_DIR)/scan/broken.log)
-	grep 'scan_shift: chain 5 ' $(DFT_DIR)/scan/broken.log
-	! scripts/scan_chains.py $(RESULT_DIR)/3_place.v --log $(RESULT_DIR)/3_1_scan.log \
-	  --measured $(DFT_DIR)/scan/broken.log
+	grep 'ERROR: .*scan_shift: chain 5 ' $(DFT_DIR)/scan/broken.log
+	! scripts/scan_chains.py $(GATE_NETLIST) --log $(RESULT_DIR)/3_1_scan.log \
+	  --measured $(DFT_DIR)/scan/broken.log > $(DFT_DIR)/scan/broken_chains.txt
+	grep 'scan_chains: chain 5:' $(DFT_DIR)/scan/broken_chains.txt
+	tests/cases/tie_scan_output.py $(GATE_NETLIST) $(DFT_DIR)/scan/tied.v 13
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(DFT_DIR)/scan/tied.v > $(DFT_DIR)/scan/tied.f
+	! $(call simulate,$(DFT_DIR)/scan/tied.f,scan_shift_tb,$(DFT_DIR)/scan/tied.log)
+	grep 'ERROR: .*scan_shift: chain 13 ' $(DFT_DIR)/scan/tied.log
+	! scripts/scan_chains.py $(GATE_NETLIST) --log $(RESULT_DIR)/3_1_scan.log \
+	  --measured $(DFT_DIR)/scan/tied.log > $(DFT_DIR)/scan/tied_chains.txt
+	grep 'scan_chains: chain 13:' $(DFT_DIR)/scan/tied_chains.txt
 
 RESET_RTL_MODELS := $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(STDCELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
 RESET_BENCH := tests/reset/reset_x_tb.sv tests/reset/reset_x_gate_check.sv
+RESET_PASS := reset_x: every control output known after
 
 reset-x: reset-x-rtl reset-x-netlist
 
@@ -181,12 +202,16 @@ reset-x-rtl:
 	printf '%s\n' $(RESET_BENCH) $(RTL_FILES) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(DFT_DIR)/reset/rtl.f
 	$(call simulate_and_show,$(DFT_DIR)/reset/rtl.f,reset_x_tb,$(DFT_DIR)/reset/rtl.log)
 	grep 'reset_x:' $(DFT_DIR)/reset/rtl.log
+	grep -q '$(RESET_PASS)' $(DFT_DIR)/reset/rtl.log
 
-reset-x-netlist: $(RESULT_DIR)/3_place.odb $(LVT_MODELS)
+# On a netlist the census counts the scan flops that are still unknown.
+reset-x-netlist: $(GATE_NETLIST) $(LVT_MODELS)
 	mkdir -p $(DFT_DIR)/reset
-	printf '%s\n' +gate_level tests/reset/reset_x_tb.sv $(NETLIST_MODELS) $(RESULT_DIR)/3_place.v > $(DFT_DIR)/reset/netlist.f
+	printf '%s\n' $(RESET_BENCH) tests/reset/reset_x_flop_census.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/reset/netlist.f
 	$(call simulate_and_show,$(DFT_DIR)/reset/netlist.f,reset_x_tb,$(DFT_DIR)/reset/netlist.log)
 	grep 'reset_x:' $(DFT_DIR)/reset/netlist.log
+	grep -q 'reset_x: at the end: [0-9]* of [1-9][0-9]* scan flops unknown' $(DFT_DIR)/reset/netlist.log
+	grep -q '$(RESET_PASS)' $(DFT_DIR)/reset/netlist.log
 
 # A copy of the RTL leaves the drain clock gate off during the core reset, and
 # the gated clock must be seen unknown.
@@ -198,7 +223,7 @@ reset-x-bad:
 	patch -s -p1 -d $(RESET_BAD_DIR) < tests/cases/reset_gate_enable.patch
 	printf '%s\n' $(RESET_BENCH) $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(RESET_BAD_DIR)/files.f
 	! $(call simulate,$(RESET_BAD_DIR)/files.f,reset_x_tb,$(RESET_BAD_DIR)/sim.log)
-	grep 'reset_x: .*clk_drain is x' $(RESET_BAD_DIR)/sim.log
+	grep 'reset_x: .*u_cg_drain\..*gated clock is x' $(RESET_BAD_DIR)/sim.log
 
 # INTEGRATION
 .PHONY: ci model-selftest

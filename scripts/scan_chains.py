@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--log", help="stitch log with the chain lengths")
     parser.add_argument("--measured", help="log of the shift simulation")
     parser.add_argument("--list", help="write the flops of every chain here")
+    parser.add_argument("--same-as", help="netlist whose chains must hold the same flops in the same order")
     arguments = parser.parse_args()
 
     try:
@@ -80,6 +81,21 @@ def main():
     for chain, (scan_in, flops, inversions) in sorted(traced.items()):
         if int(scan_in) != chain:
             faults.append(f"chain {chain} starts at scan_in[{scan_in}]")
+
+    if arguments.same_as:
+        try:
+            reference = chains(arguments.same_as)
+        except ValueError as fault:
+            sys.exit(f"scan_chains: {arguments.same_as}: {fault}")
+        for chain in sorted(set(traced) | set(reference)):
+            ours = traced[chain][1] if chain in traced else []
+            theirs = reference[chain][1] if chain in reference else []
+            if ours == theirs:
+                continue
+            position = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b),
+                            min(len(ours), len(theirs)))
+            faults.append(f"chain {chain} differs from {arguments.same_as} at flop {position}"
+                          f" ({len(ours)} against {len(theirs)} flops)")
 
     if arguments.list:
         with open(arguments.list, "w") as handle:

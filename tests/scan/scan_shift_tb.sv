@@ -112,6 +112,11 @@ module scan_shift_tb;
         faults++;
         continue;
       end
+      if (length == 0) begin
+        $error("scan_shift: chain %0d output is known before the first shift, so no flop drives it", chain);
+        faults++;
+        continue;
+      end
       inversion = seen[chain][length] ^ pattern[chain][0];
       for (int shift = length; shift < SHIFTS; shift++) begin
         if (seen[chain][shift] !== (pattern[chain][shift - length] ^ inversion)) begin
