@@ -118,7 +118,9 @@ check-clock: $(RESULT_DIR)/final.def
 # Everything is rebuilt from synthesis to GDS first. The project's own
 # checks run even when the sign-off command fails, and the target fails if
 # either does. Scan shift and the reset simulation take the routed netlist.
-signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v
+# The hand-off views are built first, so that the sign-off can hold the
+# committed release views against them.
+signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
@@ -242,13 +244,18 @@ ci:
 	scripts/ci.sh
 
 # HAND-OFF VIEWS
-.PHONY: handoff
+.PHONY: handoff views
 
 HANDOFF_DIR := $(RESULT_DIR)/handoff
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
 HANDOFF_TIMING := $(foreach corner,slow fast,$(HANDOFF_DIR)/rdc_$(corner).lib $(HANDOFF_DIR)/rdc_$(corner).spef)
+HANDOFF_ORDER := $(addprefix $(HANDOFF_DIR)/,rdc_pins.txt rdc_scan.txt)
+RELEASE_VIEWS := rdc.lef rdc_pins.txt rdc_slow.lib rdc_fast.lib
+RELEASE_DIR := $(RESULT_DIR)/views
 
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_DIR)/rdc.gds
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_ORDER) $(HANDOFF_DIR)/rdc.gds $(addprefix $(RELEASE_DIR)/,$(RELEASE_VIEWS))
+
+views: $(addprefix views/,$(RELEASE_VIEWS))
 
 # The finish stage writes the database together with the DEF.
 $(RESULT_DIR)/final.odb: $(RESULT_DIR)/final.def ;
@@ -266,3 +273,33 @@ $(HANDOFF_DIR)/rdc_%.lib $(HANDOFF_DIR)/rdc_%.spef: $(RESULT_DIR)/handoff.inputs
 $(HANDOFF_DIR)/rdc.gds: $(RESULT_DIR)/handoff_gds.inputs
 	mkdir -p $(@D)
 	cp $(RESULT_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/rdc_pins.txt: $(RESULT_DIR)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(HANDOFF_DIR)/rdc_scan.txt: $(HANDOFF_DIR)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# RELEASE VIEWS
+# The committed views are the hand-off files with a first line that names
+# their source, and without the writer's own stamp. Sign-off compares views/
+# with the copies in $(RELEASE_DIR).
+# $(1) comment start, $(2) comment end, $(3) script
+define release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(RELEASE_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc.lef
+	$(call release_view,#,,flow/handoff.tcl)
+
+$(RELEASE_DIR)/rdc_%.lib: $(HANDOFF_DIR)/rdc_%.lib
+	$(call release_view,/*,*/,flow/handoff.tcl)
+
+$(RELEASE_DIR)/rdc_pins.txt: $(HANDOFF_DIR)/rdc_pins.txt
+	$(call release_view,#,,scripts/pin_order.py)
+
+views/%: $(RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@

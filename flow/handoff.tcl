@@ -9,11 +9,12 @@ file mkdir $handoff_dir
 set corner $::env(HANDOFF_CORNER)
 set corner_tag [dict get {layout SS slow SS fast FF} $corner]
 define_corners $corner
+# The kit ships a second, later SIMPLE_RVT library at FF. Only the first of
+# each group is read, as in sign-off, so that the fast model is not timed
+# with delays that the sign-off never sees.
 foreach vt $logic_vts {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] {
-      read_liberty $file
-    }
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*]] 0]
   }
 }
 foreach macro $macro_masters {
@@ -74,8 +75,21 @@ puts -nonewline $copy [join $lines \n]
 close $copy
 read_sdc $model_sdc_dir/rdc_func.sdc
 set_propagated_clock [all_clocks]
+# The constraints set loads and ask for clock arrivals, so the parasitics are
+# read once more to reach every net, as sign-off does.
+read_spef $handoff_dir/rdc_$corner.spef
 
 # TIMING MODEL
 report_worst_slack -max
 report_worst_slack -min
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the model cannot carry. Its early and late arrival from the clk and
+# pclk pins go to the log for the record of the model.
+foreach clock {clk pclk} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  puts "reference $clock [get_full_name $reference]"
+  report_arrival $reference
+}
+
 write_timing_model -corner $corner -library_name rdc_$corner -cell_name rdc $handoff_dir/rdc_$corner.lib

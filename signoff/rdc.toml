@@ -84,3 +84,18 @@ reason = "no register has writable bits above bit 23"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts a transfer on apb_psel in its idle state and holds apb_pready low until the core answers, so the access phase needs no decoding"
+
+# RELEASE VIEWS
+# The committed views must equal those that make handoff writes from the
+# final layout.
+[[rebuilt]]
+committed = "views/rdc.lef"
+built = "build/rdc/views/rdc.lef"
+
+[[rebuilt]]
+committed = "views/rdc_pins.txt"
+built = "build/rdc/views/rdc_pins.txt"
+
+[[rebuilt]]
+committed = "views/rdc_*.lib"
+built = "build/rdc/views/rdc_*.lib"
