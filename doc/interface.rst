@@ -278,6 +278,44 @@ T_s = max(T_a, T_b) + 8.
 
 The first beat comes exactly 15 cycles after T_s.
 
+Late pattern. Ingest keeps writing the ring while a recovery waits for its
+pattern, so the wait is bounded. Let T_x be the cycle in which ingest takes
+the word s0/4 + 4,032 (modulo 2^22), the one that holds sample s0 + 16,128,
+and T_L = max(T_a, T_b). The replay starts as above when T_L <= T_x. When
+T_L > T_x, which includes a pattern still incomplete in T_x, the recovery
+fails late and the replay never starts. T_b always comes before T_x, so the
+race is between the last pattern byte and that word: a last byte taken in
+T_x gives T_s = T_x + 8, and one taken in T_x + 1 gives a late fail. On an
+unbroken stream with the longest gap (field_start - s0 = 8,192), T_x is 1,984
+cycles after the request.
+
+A late fail has these outputs:
+
+* ``fmt_fail`` pulses in T_x + 3 with ``fmt_slip`` = 0. ``ls_out_valid``
+  stays low and no replay lane makes a request.
+* ``fmt_pattern_ready`` is low from T_x + 3 and the pattern FIFO is emptied.
+  A byte offered in T_x + 1 or T_x + 2 while ``fmt_pattern_ready`` is high is
+  still taken and then dropped. Later bytes are not taken.
+* ``fmt_busy`` and ``fmt_defect`` are low from T_x + 4.
+* ``LAST_RESULT`` reads failed, slip 0, fraction 0 and ``LATE`` = 1.
+
+An ``fmt_abort`` in cycle T_x + 1 or earlier wins: the recovery ends as an
+abort, with no ``fmt_fail``, and ``LAST_RESULT`` keeps its value. An abort
+in T_x + 2 does not stop the pulse, but ``fmt_defect`` is then low from
+T_x + 3. ``LATE`` reads 0 after every other recovery that ends with
+``fmt_done`` or ``fmt_fail``.
+
+The limit keeps every word that the replay reads intact (w0 and P0 as in
+Replay lane reads). Because P0 >= -128, w0 >= s0/4 - 33. The ring holds
+4,096 words, so word w0 + m is first replaced by word w0 + m + 4,096, which is
+at least s0/4 + 4,063 + m and is taken in T_x + 31 + m or later. Its flags
+reach the erasure map 3 cycles after it is taken and its data the SRAM 5
+cycles after. The replay requests word w0 + m no later than T_s + m, with
+T_s <= T_x + 8, and reads the map 4 cycles and the SRAM 2 cycles after the
+request. The map read therefore comes at least 22 cycles and the SRAM read at
+least 26 cycles before the write that replaces the word. A read and a write
+of one row or bank in the same cycle would still return the old contents.
+
 Beats. The replay starts at s0 = g0 rounded down to a multiple of 4. Gap beats
 b = 0 .. N_gap-1, with N_gap = ceil((field_start - s0) / W), have base sample
 s_b = s0 + b W. Field beats j = 0 .. 15 follow at once and have base sample
@@ -508,8 +546,9 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - ``LAST_RESULT``
      - RO
      - 0
-     - bits 2:0 last slip; bit 4 last recovery failed; bits 31:16 last
-       fraction (2^-16 sample, signed)
+     - bits 2:0 last slip; bit 4 last recovery failed; bit 5 ``LATE``, it
+       failed late (see Late pattern); bits 31:16 last fraction (2^-16
+       sample, signed)
 
 ``apb_irq`` is ``STATUS.OVERRUN`` and ``CTRL.IRQ_EN``, synchronized into
 ``pclk``. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
@@ -595,3 +634,6 @@ Where requests meet
      - the overrun wins; the flag stays set
    * - APB write to ``DROP_COUNT`` and a drop in one cycle
      - the count becomes 1
+   * - ingest reaching a gap word that the replay still has to read
+     - cannot happen: the recovery fails late when ingest takes word
+       s0/4 + 4,032 before the replay starts (see Late pattern)

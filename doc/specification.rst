@@ -689,3 +689,15 @@ Each run that exercises an item prints it.
 The goals require ``replay_cycles`` less than one cycle above 4,096 / W, a
 decision within 64 cycles, a read latency of at most 7 cycles, and the same
 latency on every lane and bank.
+
+Changes after the RTL freeze
+----------------------------
+
+* Late pattern (design review, finding F5). A recovery now fails when ingest
+  takes the word s0/4 + 4,032 before the replay has started, and the new
+  ``LAST_RESULT`` bit 5 (``LATE``) marks such a fail. Without it a pattern
+  that came late let ingest overwrite the first gap words, and the replay
+  interpolated the new samples with no flag. The relock unit adds the limit
+  word, a registered compare and the result bit, and the register file the
+  ``LATE`` bit, 25 flops in all. The rule and its margin are in the interface specification
+  (Late pattern).

@@ -141,6 +141,23 @@ package rdc_ref_pkg;
     return index_distance(field_start, g0 & 32'h00FF_FFFC) > GAP_MAX;
   endfunction
 
+  // LATE PATTERN
+
+  localparam int LATE_WORDS = 4032;             // words from s0/4 to the one that ends the wait
+  localparam int WORD_MASK = 32'h003F_FFFF;
+
+  // Word index of the word that, once taken before the replay starts, ends
+  // the recovery with a late fail. It holds sample s0 + 16,128.
+  function automatic int late_word(int g0);
+    return (((g0 & INDEX_MASK) >> 2) + LATE_WORDS) & WORD_MASK;
+  endfunction
+
+  // t_x is the cycle in which ingest takes late_word, t_l = max(T_a, T_b).
+  // The replay starts when t_l is at or before t_x.
+  function automatic bit late_fail(longint t_x, longint t_l);
+    return t_l > t_x;
+  endfunction
+
   // Word index of the first lane A request, kept modulo 2^22.
   function automatic int first_replay_word(int g0, loop_state_t snap, int n_snap);
     int s0;

@@ -91,6 +91,7 @@ module rdc
   logic        result_valid;
   logic [2:0]  result_slip;
   logic        result_fail;
+  logic        result_late;
   logic [15:0] result_fraction;
   logic        irq_core;
 
@@ -379,6 +380,7 @@ module rdc
     .result_valid      (result_valid),
     .result_slip       (result_slip),
     .result_fail       (result_fail),
+    .result_late       (result_late),
     .result_fraction   (result_fraction)
   );
 
@@ -439,6 +441,7 @@ module rdc
     .result_valid    (result_valid),
     .result_slip     (result_slip),
     .result_fail     (result_fail),
+    .result_late     (result_late),
     .result_fraction (result_fraction),
     .irq             (irq_core)
   );

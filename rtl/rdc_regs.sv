@@ -28,6 +28,7 @@ module rdc_regs
   input  logic        result_valid,
   input  logic [2:0]  result_slip,
   input  logic        result_fail,
+  input  logic        result_late,
   input  logic [15:0] result_fraction,
   output logic        irq
 );
@@ -74,6 +75,7 @@ module rdc_regs
   logic [23:0] drop_count;
   logic [2:0]  last_slip;
   logic        last_fail;
+  logic        last_late;
   logic [15:0] last_fraction;
 
   logic        known;
@@ -92,7 +94,7 @@ module rdc_regs
       ADDR_MIN_UNERASED: read_value = {24'd0, min_unerased};
       ADDR_STATUS:       read_value = {29'd0, defect, busy, overrun};
       ADDR_DROP_COUNT:   read_value = {8'd0, drop_count};
-      ADDR_LAST_RESULT:  read_value = {last_fraction, 11'd0, last_fail, 1'b0, last_slip};
+      ADDR_LAST_RESULT:  read_value = {last_fraction, 10'd0, last_late, last_fail, 1'b0, last_slip};
       default:           known = 1'b0;
     endcase
   end
@@ -183,10 +185,12 @@ module rdc_regs
     if (!rst_n) begin
       last_slip <= '0;
       last_fail <= 1'b0;
+      last_late <= 1'b0;
       last_fraction <= '0;
     end else if (result_valid) begin
       last_slip <= result_slip;
       last_fail <= result_fail;
+      last_late <= result_late;
       last_fraction <= result_fraction;
     end
   end

@@ -39,12 +39,17 @@ module rdc_relock
   output logic                   result_valid,
   output logic [2:0]             result_slip,
   output logic                   result_fail,
+  output logic                   result_late,
   output logic [15:0]            result_fraction
 );
 
   localparam int SPAN = REPLAY_WIDTH + 10;
   localparam int BRANCH_WIDTH = $clog2(REPLAY_WIDTH * 512 + 1);
   localparam int BEAT_BITS = $clog2(FIELD_BEATS);
+  // A recovery fails once ingest takes word s0/4 + LATE_WORDS before the
+  // replay starts. The replay reads no lower than s0/4 - 33, and the last
+  // 31 words of the ring cover its read pipeline with 22 cycles to spare.
+  localparam int LATE_WORDS = 4032;
 
   // Cycles after the last field beat at which each step runs; the outputs
   // pulse one cycle after STEP_FINISH.
@@ -67,6 +72,7 @@ module rdc_relock
   logic       stop;
   logic       check_done;
   logic       early_fail;
+  logic       late_fail;
   logic       finish;
   logic       take_beat;
   logic       last_beat;
@@ -109,16 +115,37 @@ module rdc_relock
     n_gap <= 11'(gap_rounded / sample_index_t'(REPLAY_WIDTH));
   end
 
+  // LATE PATTERN
+  // The limit is one word past LATE_WORDS because sample_count already
+  // counts the word taken in the cycle before. Ingest takes at most one word
+  // a cycle, so an equal compare cannot be passed over. It is registered to
+  // keep the wide compare off replay_go.
+  word_index_t late_limit;
+  logic        late_reached;
+
+  always_ff @(posedge clk) begin
+    if (start)
+      late_limit <= rec_g0[23:2] + word_index_t'(LATE_WORDS + 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      late_reached <= 1'b0;
+    else
+      late_reached <= ~start & (sample_count[23:2] == late_limit);
+  end
+
   // CONTROL
 
   assign stop = fmt_abort & (busy | start);
   assign check_done = checking & (check_count == 2'd2) & pred_valid;
   assign early_fail = ~defect_ok | too_far | ~pred_found;
+  assign late_fail = busy & ~go_done & late_reached;
   assign finish = running & (post_step == STEP_FINISH);
   assign take_beat = running & go_done & beat_valid & beat_field & ~field_count[BEAT_BITS];
   assign last_beat = take_beat & (field_count == (BEAT_BITS+1)'(FIELD_BEATS - 1));
-  assign replay_go = running & ~go_done & pattern_full & (field_tick | tick_seen);
-  assign busy_next = ~stop & (start | (busy & ~(check_done & early_fail) & ~finish));
+  assign replay_go = running & ~go_done & pattern_full & (field_tick | tick_seen) & ~late_reached;
+  assign busy_next = ~stop & (start | (busy & ~(check_done & early_fail) & ~late_fail & ~finish));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,7 +332,7 @@ module rdc_relock
   logic ending;
   logic pass;
 
-  assign ending = check_done & early_fail;
+  assign ending = (check_done & early_fail) | late_fail;
   assign pass = finish & result_accepted;
 
   always_ff @(posedge clk) begin
@@ -319,6 +346,7 @@ module rdc_relock
       result_valid <= 1'b0;
       result_slip <= '0;
       result_fail <= 1'b0;
+      result_late <= 1'b0;
       result_fraction <= '0;
     end else begin
       rec_end <= stop | ending | finish;
@@ -332,9 +360,18 @@ module rdc_relock
       if (!stop && (finish || ending)) begin
         result_slip <= pass ? slip : 3'd0;
         result_fail <= ~pass;
+        result_late <= late_fail;
         result_fraction <= pass ? fraction_held : 16'd0;
       end
     end
   end
+
+  // ASSERTIONS
+  word_index_t late_distance;
+
+  assign late_distance = sample_count[23:2] - gap_start[23:2];
+
+  replay_before_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    !replay_go || late_distance <= word_index_t'(LATE_WORDS + 1));
 
 endmodule

@@ -151,6 +151,16 @@ module model_selftest;
     check("first word behind", first_replay_word(G0, make_state(4096, 0, 24'hFE0000), N_SNAP), 280);
     check("first word wrap", first_replay_word(0, make_state(4096, 0, 24'hFF0000), 0), 22'h3FFFFF);
 
+    // LATE PATTERN
+    // With P0 = -128 the replay starts at word s0/4 - 33, which the ring
+    // replaces 4,096 words later, 31 words after the late word.
+    check("late word", late_word(G0), 281 + 4032);
+    check("late word wrap", late_word(24'hFFFFFE), 4031);
+    check("late last byte with the word", late_fail(5000, 5000), 0);
+    check("late last byte after the word", late_fail(5000, 5001), 1);
+    check("late last byte before the word", late_fail(5000, 4999), 0);
+    check("late margin", (first_replay_word(G0, make_state(4096, 0, 24'h800000), S0) + 4096 - late_word(G0)) & 22'h3FFFFF, 31);
+
     // AMPLITUDE DETECTOR
     model.reset();
     model.amplitude_flags(32'h1E1E_1E1E, 1'b0, 1'b1, 100, flags);
