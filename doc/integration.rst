@@ -7,49 +7,51 @@ formatter of one read channel. Dual-actuator parts carry two instances. Port
 functions and register behaviour are in the Villach-RDC interface
 specification. These notes cover what the integrator needs beyond it.
 
-RTL freeze has not been declared yet. The outline is the planning one, a core
-of 195 x 130 um, and every figure marked as not measured will come from the
-routed block.
+The RTL is frozen and the outline is fixed: a die of 203.472 x 137.160 um
+around a core of 199.152 x 132.840 um. Every figure that the routed block
+gives (power, IR drop, clock arrival, chain lengths) is collected once, in
+Measured figures at the end, and is refreshed from each whole sign-off run.
+The sections before it give the rules and refer to that table.
 
 Pins
 ----
 
-Each interface sits in the middle of its edge, between the corner clusters
-of SRAM banks. Exact positions and layers are in the hand-off LEF.
+The interfaces sit on the edges below. Exact positions are in the hand-off
+LEF, and ``make handoff`` also writes the pin order with the other views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 12 28
+   :widths: 10 10 60 10
 
    * - edge
+     - layer
      - ports
      - count
-     - span (core coordinates)
    * - west
+     - M4
      - ``eq_valid``, ``eq_sample[31:0]``, ``eq_ta``
      - 34
-     - y from 42 to 88 um
    * - east
+     - M4
      - ``dr_valid``, ``dr_ready``, ``dr_sample[31:0]``, ``dr_erasure[3:0]``
      - 38
-     - y from 42 to 88 um
    * - south
+     - M5
      - ``ls_in_valid``, ``ls_in_state[59:0]``, ``ls_out_valid``,
        ``ls_out_state[59:0]``
      - 122
-     - x from 61.4 to 133.6 um
    * - north
+     - M5
      - ``fmt_``, ``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
        ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 139
-     - x from 61.4 to 133.6 um
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
 output to see 5 fF. A heavier load or a weaker driver needs a buffer at the
 channel top.
 
-Clocks and timing reference
----------------------------
+Clocks and port timing
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +67,11 @@ Clocks and timing reference
      - 5 ns (200 MHz)
      - APB clock, asynchronous to ``clk``
    * - both, in scan shift
-     - 10 ns
-     - ``scan_en`` high, shift only
+     - 10 ns (100 MHz)
+     - ``scan_en`` and ``scan_mode`` high
 
-The port budgets below count from the mean clock arrival at the block's port
-registers, not from the ``clk`` pin. The channel top must therefore clock the
-equalizer, soft detector, timing recovery and formatter so that their clock
-arrives with that mean. The insertion delay is not measured yet. Our target is
-at most 350 ps at SS, 0.63 V, 100 C, with at most 40 ps of skew, and the
-port registers must lie within 47 ps of the mean. The hand-off Liberty model
-carries the measured figure.
+The outside delay of each interface is the share of the cycle taken outside
+the block, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +96,31 @@ carries the measured figure.
      - 2.5 ns
      - ``pclk``
 
-The outside delay is the share of the cycle taken outside the block, in both
-modes. The hold checks assume an outside delay of 0 ps, at SS and at FF.
+The budgets do not count from the ``clk`` pin. The constraints take as
+reference the clock pin of the register whose arrival lies nearest the mean
+clock arrival over all registers of that clock, at every corner (macros and
+clock gates are left out of the mean). A budget therefore starts at the mean
+arrival, and the block's insertion delay is not charged to it. The sign-off
+check holds every register on a port path within 5% of the period of that
+mean (47 ps for ``clk`` in functional mode), at every corner and in both
+modes.
+
+For the budgets to hold at the channel top, the neighbours' interface
+registers must be clocked with the block's mean arrival, that is, the
+arrival at the block's ``clk`` pin plus the mean insertion in Measured
+figures. A clock tree tool that balances to the Liberty model's minimum or
+maximum clock tree path instead misses the mean by the difference between
+those paths and the mean, and that error comes out of the outside delay.
+The same holds for ``pclk``, where the 2.5 ns budget leaves ample room.
+
+Hold at the ports is checked with an outside delay of 0 ps, at SS and at FF.
+The least hold slack of the whole block is at an equalizer input, so the
+equalizer's clock must not arrive earlier than the block's mean by more than
+its own clock-to-output and wire delay.
+
+A timing run of the channel top with the Liberty model checks the ports
+against the clocks as built, whatever they are. The budgets above are what
+the neighbours are designed to.
 
 Resets
 ------
@@ -122,45 +142,180 @@ synchronizers.
 Requirements on the neighbours
 ------------------------------
 
-* The formatter must deliver the whole pattern field within 2,000 ``clk``
-  cycles of ``fmt_relock_req`` while the stream runs. If it is later, ingest
-  can overwrite the first words of the longest gap before the replay reads
-  them, and the block does not detect it.
+* The formatter must deliver the whole pattern field no later than the
+  cycle in which ingest takes the word s0/4 + 4,032 of the recovery. On an
+  unbroken stream with the longest gap that is 1,984 ``clk`` cycles after
+  ``fmt_relock_req``. A later field ends the recovery in a late fail
+  (interface specification, Late pattern), because ingest would otherwise
+  overwrite gap words before the replay reads them.
 * The equalizer stream must pause between sectors (``eq_valid`` low) long
   enough for the drain to catch up. Each recovery can leave the drain up to
   about 130 words behind, and 4,080 words of lag start an overrun.
 * Software sets ``MIN_UNERASED`` for the chosen replay width. Its reset value
-  of 64 assumes the 128-sample field of W = 8.
+  of 64 assumes the 128-sample field of W = 8, while the block is built at
+  W = 7 with a 112-sample field.
 
 Scan
 ----
 
-The block has 16 chains with ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
-Chains 0 to 14 are on ``clk`` and chain 15 is on ``pclk``. Each holds at most
-800 flops. Both clocks shift at 100 MHz. ``scan_en`` is also the test enable of
-every clock gate, and ``scan_mode`` bypasses the reset synchronizers. The scan
-ports have a budget of 4.0 ns in shift and are not timed in functional mode.
-The chain order and lengths come with the routed netlist.
+Every flop but the four of the reset synchronizers is a scan flop. The block
+has 16 chains with ports ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to
+14 are on ``clk`` and chain 15 holds the ``pclk`` domain. The chains are
+stitched by location and balanced, and none may exceed 800 flops. Their
+lengths are in Measured figures. The order of the flops in every chain, from
+``scan_in`` to ``scan_out``, is written by ``make handoff`` together with the
+other views.
+
+The tester drives both clocks at 10 ns (100 MHz) in shift, so a chain loads
+in one 10 ns cycle per flop. The test hookup is as follows:
+
+* ``scan_mode`` is held high for the whole test. It bypasses the reset
+  synchronizers, so that ``rst_n`` and ``presetn`` act directly, and it
+  opens the gates in front of ``scan_out``, which stay low otherwise.
+* ``rst_n`` and ``presetn`` are held high (released) while the chains shift.
+* ``scan_en`` high shifts the chains. It is also the test enable of every
+  clock gate, so the gated units shift as well. It is low for capture.
+* In functional use ``scan_mode``, ``scan_en`` and ``scan_in`` must be held
+  low. The functional constraints assume all three low.
+
+The scan ports have a budget of 4.0 ns in shift, from the same mean arrival
+as the functional ports, and are not timed in functional mode. Only the shift
+is a timed mode. The capture cycle with ``scan_mode`` high is not constrained
+on its own.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, over the whole
-block. The channel top connects its own grid to them on M9 or above. Signals
-of the block use M1 to M7 only.
+The supply pins are the block's M9 straps, 18 for ``VDD`` and 19 for
+``VSS``, 1.6 um wide and paired at a pitch of 10.8 um, running north to south
+over the whole core. Their positions are in the hand-off LEF.
 
-The block is held to a static drop of 3% per rail (21 mV at 0.7 V) from its
-M9 pins to the cell rails. The channel top's own drop to those pins adds to
-it, so the chip budget must leave the block this share. For the analysis the
-macros draw 37 mW (about 53 mA at 0.7 V) per instance at the full access rate.
-The logic's current comes from the workload simulation and is not measured
-yet.
+The static drop is limited to 3% per rail (21 mV at 0.7 V) from the chip
+supply to the cell rails, and the block's drop and the channel top's drop
+add. The block's analysis holds every M9 strap at the supply over its whole
+length, so the channel top's share covers everything down to every point of
+those straps. Measured figures gives the block's own drop per rail and the
+share that it leaves to the channel top. The split is refreshed with each
+run, and the chip budget must give the block at least its measured drop.
+
+The channel top feeds the straps from above, through V9 from its supply
+layer over M9, along their length. Feeding a strap only at its ends would add
+the strap's own drop to the top's share. It would also need the LEF's M9
+obstruction cut back between the strap ends and the outline (about 2 um),
+which the hand-off LEF does not do yet.
+
+With two instances, each block's own drop depends on its own current only,
+so each instance still leaves the top the same share in millivolts. The top's
+grid, however, carries twice the supply current in Measured figures wherever
+it serves both instances. A shared part of the grid therefore needs half the
+resistance that one instance would need for the same share. This assumes that
+both instances draw their sign-off workload current at once, which is the
+case when both actuators read with recoveries running.
+
+Placement and routing at the channel top
+----------------------------------------
+
+The LEF obstructs every layer from M1 to M9 over the whole outline. Inside,
+the block routes signals up to M7 across its whole area, and M8 and M9
+carry its supply mesh at 10.8 um pitch. The channel top may therefore route
+no signal over the block on any layer. A signal between neighbours on
+opposite sides of the block goes around it. The top's own M8 and M9 supply
+straps stop at the outline, and over the block the top has only its
+connections to the block's M9 straps (see Power).
+
+Around the block the top keeps this keep-out:
+
+* Its cells keep 1.08 um from the outline on every side, as the block's
+  cells keep from its own macros, so that cell pins next to the block stay
+  reachable.
+* In front of each pin span it keeps 3.24 um free of cells and of supply
+  wires, so that every pin can be entered straight from outside on its own
+  layer. The north pins lie as close as 0.096 um apart. The block needed the
+  same keep-out in front of its densest macro pin edges.
+
+The pins sit on the M4 and M5 tracks of the block's own origin, and the
+outline is a whole number of sites and rows. The top places an R0 copy with
+its origin on its own M4 and M5 track grid (0.048 um) and on its rows.
+
+Two instances
+-------------
+
+Each instance serves its own actuator. It is hooked up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - signal
+     - per instance or shared
+     - note
+   * - ``clk``
+     - own
+     - from that channel's sample synthesizer; the two are unrelated, and
+       no path runs between the instances
+   * - ``rst_n``
+     - own
+     - the channel's core reset
+   * - ``pclk``, ``presetn``
+     - shared or own
+     - one APB subsystem can serve both
+   * - ``apb_psel``
+     - own
+     - each instance decodes 12 address bits, so the top's decoder gives
+       each its own 4 KB window
+   * - ``apb_paddr``, ``apb_pwrite``, ``apb_penable``, ``apb_pwdata``
+     - shared
+     - the APB request bus
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - own
+     - selected by ``apb_psel`` in the top's APB multiplexer
+   * - ``apb_irq``
+     - own
+     - a level on ``pclk``; each goes to its own interrupt input
+   * - ``scan_en``, ``scan_mode``
+     - shared
+     - from one test controller
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - own
+     - 16 chains each; chains of the two instances may be joined at the
+       top only where their shift clocks are the same net in test mode
+
+The views describe the block in R0. Mirroring changes no resistance or
+capacitance, so the timing models and parasitics hold for every copy.
+
+A copy mirrored about the vertical axis (MY) has its ``eq_`` pins on the
+east edge and its ``dr_`` pins on the west edge, and the order of the north
+and south pins along their edges is reversed. The top must then place that
+channel's equalizer east of the copy and its soft detector west of it.
+Routing the two buses around the block instead would add a block width or
+height of wire to every bit, out of the neighbours' outside delay. Two more
+details follow from the mirror:
+
+* The M5 tracks start a quarter pitch (0.012 um) in from the block's
+  origin, and the block is a whole number of pitches wide (4,239), so the
+  M5 pins of a mirrored copy fall half a pitch off the tracks. Its x origin
+  must therefore lie 0.024 um off the M5 track grid that an R0 copy uses.
+* In each pair of M9 straps, VSS lies west of VDD in R0 and east of it in a
+  mirrored copy. The top's V9 connections must follow each copy's own
+  strap positions.
+
+A copy mirrored about the horizontal axis (MX) swaps the north and south
+pins, reverses the order of the west and east pins, and needs no origin
+offset. The hand-off LEF states no ``SYMMETRY``. The block may be placed in
+R0, MY, MX and R180 (R180 with the offset of MY), so a placer that needs the
+statement can take ``SYMMETRY X Y``.
+
+Two copies keep their own keep-outs. Where their pin edges face each other,
+the neighbours' logic and routing must fit between them.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views from the routed database into
-``build/rdc/handoff/``. The step is redone only when the database, its
+``build/rdc/handoff/``. The abstract LEF, the pin order and the two Liberty
+models of the release are also committed in ``views/`` (``make views``
+copies them there), and the sign-off holds them equal to the ones rebuilt
+from the final layout. The step is redone only when the database, its
 script, the flow settings or the constraints change. The views describe the
 block in R0.
 
@@ -177,10 +332,9 @@ block in R0.
        because the kit's memory views have no layout.
    * - LEF
      - ``rdc.lef``
-     - abstract of 204.822 x 138.24 um with the 333 signal pins on M4 and M5
+     - abstract of 203.472 x 137.160 um with the 333 signal pins on M4 and M5
        and ``VDD`` and ``VSS`` on M9. Every layer from M1 to M9 is blocked
-       over the whole outline, so the channel top routes no signal across
-       the block.
+       over the whole outline.
    * - netlist
      - ``rdc.v``, ``rdc_pg.v``
      - routed Verilog with scan flops, chains and clock gates. ``rdc.v`` has
@@ -194,20 +348,34 @@ block in R0.
        same values.
    * - Liberty
      - ``rdc_slow.lib``, ``rdc_fast.lib``
-     - one cell ``rdc`` at SS (0.63 V, 100 C) and at FF, with setup and hold
-       at the inputs, clock-to-output at the outputs, the clock insertion of
-       ``clk`` and ``pclk``, and their minimum period and pulse width
+     - one cell ``rdc`` at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), with
+       setup and hold at the inputs, clock-to-output at the outputs, the
+       clock insertion of ``clk`` and ``pclk``, and their minimum period and
+       pulse width
    * - SDC
      - ``rdc_func.sdc``, ``rdc_shift.sdc``
      - the functional and scan-shift constraints, written out flat
+   * - pin order
+     - ``rdc_pins.txt``
+     - every signal pin and M9 supply strap with its edge, its position in
+       order along the edge, layer, coordinates and width
+       (``scripts/pin_order.py``)
+   * - scan order
+     - ``rdc_scan.txt``
+     - every chain's flops in order from ``scan_in``, with their clock
+       (``scripts/scan_order.py`` on the routed netlist)
 
 Each timing model is written in a session that has only its own corner
 loaded, because with both corners loaded the fast model takes the slow
 clock-to-output. The models are timed from the functional constraints
 without the input driving cell, since the driver would otherwise be counted
-into every input arc. The channel top applies its own drivers, clock
-uncertainty and derates to the model. The 5% OCV and the SRAM derates of the
-block are already inside the arcs.
+into every input arc. The channel top applies its own drivers and clock
+uncertainty to the model. The setup and hold arcs of the inputs hold the
+block's 5% OCV and SRAM derates, but the clock-to-output arcs do not, so the
+top must derate the model instance like its own cells
+(``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on it). The
+comparison of the models with the flat block is in the run record
+``runs/timing-model.rst``.
 
 The models describe functional mode only. The scan ports carry no arcs,
 because ``scan_en``, ``scan_mode`` and ``scan_in`` are held low there, and
@@ -216,24 +384,102 @@ inside the block are not carried into the models, which changes no port arc.
 
 The written SDC names a register clock pin as the reference of every port
 budget (the register nearest the mean clock arrival at SS). The files
-therefore need no helper script, but they hold only for this layout.
+therefore need no script of ours to be read, but they hold only for this
+layout.
 
-Every view was read back in openroad or OpenSTA: the LEF as a block, both
+Every view was read back in OpenROAD or OpenSTA: the LEF as a block, both
 Liberty models linked into a top-level netlist, and the netlist with the SDC
 and SPEF in flat timing. Note that ``report_lib_cell`` in OpenSTA stops with
 a crash at the clock insertion arcs of the models, while linking and timing
 with them work.
 
-Two instances
--------------
+Measured figures
+----------------
 
-Each instance serves its own actuator and gets its own ``clk`` from its
-channel's sample synthesizer, its own ``rst_n`` and its own ``apb_psel``. The
-two ``clk`` clocks are unrelated. ``pclk`` and ``presetn`` can be shared. Each
-instance has its own interrupt and its own 16 scan chains.
+Unless a row names another source, every figure comes from the whole
+sign-off run of commit ``539febf`` (run D in the run record of the second
+layout round, recorded in ``runs/signoff.csv``). Figures that rest on the
+kit's typical-only SRAM views are estimates.
 
-The views describe the block in its R0 orientation. A copy mirrored about the
-vertical axis swaps the west and east pins, and one mirrored about the
-horizontal axis swaps the north and south pins. The neighbours must follow the
-pin sides of each copy. The top grid carries the current of both instances,
-and each still needs its own 3% share.
+Power is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode,
+with the activity of the testbench's workload run (19,109 cycles of
+``clk`` at 941 ps with 20 recoveries, from a simulation without cell delays,
+so glitches are left out). Each macro is priced at its Liberty power for that
+activity plus the specification's figure at full access rate (2 mW a bank,
+1 mW a 1R1W macro). The IR drop is static, at the same power.
+
+.. list-table:: Power and IR drop, one instance
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - value
+   * - total power (estimate)
+     - 131.3 mW
+   * - macros (estimate)
+     - 114.1 mW
+   * - standard cells
+     - 17.2 mW, of which the clock network takes 5.3 mW
+   * - leakage, included above
+     - 2.7 mW, almost all in the macro views
+   * - supply current at 0.7 V (estimate)
+     - 188 mA (375 mA for two instances)
+   * - block's drop on ``VDD`` (estimate)
+     - 2.17% (15.2 mV), worst at the snapshot memory
+   * - block's drop on ``VSS`` (estimate)
+     - 1.97% (13.8 mV), at the same place
+   * - share left to the channel top on ``VDD``, 3% less the block's drop
+     - 0.83% (5.8 mV) at each instance
+   * - share left to the channel top on ``VSS``
+     - 1.03% (7.2 mV) at each instance
+
+.. list-table:: Clock arrival and timing
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - value
+   * - mean ``clk`` arrival at the registers, SS / TT / FF
+     - 250.1 / 184.7 / 149.4 ps
+   * - mean ``pclk`` arrival at the registers, SS / TT / FF
+     - 95.8 / 70.5 / 57.3 ps
+   * - ``clk`` port registers, farthest from the mean (limit 47 ps)
+     - 24.7 ps functional, 25.0 ps shift
+   * - ``pclk`` port registers, farthest from the mean
+     - 2.8 ps
+   * - ``clk`` clock tree path in the SS model, minimum and maximum at
+       the smallest input slew of its table (written by ``make handoff``
+       from the same database)
+     - 174 and 279 ps
+   * - ``clk`` skew and latest arrival at SS, macros included (our clock
+       report, ``make check-clock`` on the same layout; targets 40 and
+       350 ps)
+     - 103.1 and 333.9 ps
+   * - setup slack at SS
+     - +15.3 ps functional, +144.2 ps shift
+   * - least hold slack (FF, at ``eq_sample[25]``)
+     - +5.3 ps
+
+.. list-table:: Scan chains (stitch log, and traced on the routed netlist)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - ``clk``
+     - 595
+     - inverted
+   * - 14
+     - ``clk``
+     - 594
+     - true
+   * - 15
+     - ``pclk``
+     - 80
+     - true
+
+The chains hold 9,004 scan flops in all, and the longest loads in 5.95 us at
+100 MHz.

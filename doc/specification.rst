@@ -31,46 +31,73 @@ lanes, and its result leaves on the south and north edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 64 20
+   :widths: 16 54 15 15
 
    * - unit
      - function
-     - est. cells
+     - plan
+     - synthesized
    * - ``ingest``
      - takes four samples a cycle, marks erasures from ``eq_ta`` and the
        amplitude detector, writes words and their flags, keeps the write and
        committed pointers, tracks defects and requests, writes a loop
        snapshot every 256 samples
      - 3,500
+     - 2,077
    * - ``xbar``
      - one write lane and three read lanes to 16 banks, central request
        station, bank and cluster stations, posted-write slots
      - 9,000
+     - 7,770
    * - ``predictor``
      - finds the snapshot for a recovery and provides the phase terms of the
        prediction
      - 3,000
+     - 2,597
    * - ``replay``
      - replay window, W-wide 4-tap phase interpolator and gain stage
        (W x 4 coefficient multipliers and W gain multipliers)
      - 17,000
+     - 14,780
    * - ``relock``
      - pattern FIFO, branch metrics for slips -3 to +3, one-cycle ACS,
        correlations at offsets -6 to +4, three-point fit, acceptance checks,
        loop-state restore
      - 13,000
+     - 20,349
    * - ``drain``
      - reads the buffer in order, attaches erasure flags, valid/ready output,
        overrun skip and count, monitor modes
      - 2,000
+     - 1,404
    * - ``regs``, ``apb_bridge``
      - registers in the ``clk`` domain, APB bridge in the ``pclk`` domain
      - 3,500
+     - 888
+   * - other
+     - clock gates, reset synchronizers, memory wrappers, scan output gates
+     - not planned
+     - 77
+   * - whole block
+     -
+     - 51,000
+     - 49,942
 
-The estimates add up to 51,000 cells. W is ``REPLAY_WIDTH``, planned at 8 and
-allowed from 6 to 8. It is set after the first synthesis to bring the logic
-nearest 50,000 cells, and every size below that depends on it is given as a
-function of W.
+The plan column holds the estimates, which add up to 51,000 cells. The
+synthesized counts are the standard cells of the netlist that the whole
+sign-off run of commit ``539febf`` took (synthesis at W = 7, before the scan
+swap), with buffers and ties included and the 21 macros left out. Each gate
+is counted in the unit that reads its output, as in the per-unit report of
+the synthesis step. Relock is 57% over its estimate because its restore and
+fit arithmetic (a 20 x 26 multiplier, two radix-4 dividers and three tap
+products, about 6,800 cells in the same netlist) and its seven 20-bit ACS
+metrics (about 2,700) do not shrink with W, while the branch metrics and
+correlations, which do, take about 7,600. The block total stays on plan, so
+relock was left as it is.
+
+W is ``REPLAY_WIDTH``, planned at 8 and allowed from 6 to 8. It is set after
+the first synthesis to bring the logic nearest 50,000 cells, and every size
+below that depends on it is given as a function of W.
 
 Sample buffer
 -------------
