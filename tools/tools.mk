@@ -62,3 +62,13 @@ space := $(empty) $(empty)
 comma := ,
 EQUIVALENCE_LIBS = $(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# PRESENCE
+# CI stops at once when one of the commands above is missing.
+FLOW_TOOLS := gatesyn laypnr poppy eqcheck
+
+define check_tools
+for tool in $(FLOW_TOOLS); do \
+  command -v $$tool > /dev/null || { echo "ci: required tool $$tool is not installed"; exit 1; }; \
+done
+endef
