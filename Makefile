@@ -10,7 +10,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 CORNER_COMMON := flow/settings.tcl flow/corners.tcl
 
-.PHONY: synth floorplan place cts route final gds signoff ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-bad check-clock picture layout-picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds signoff ci-flow ci-equivalence check-tools signoff-early check-floorplan check-floorplan-bad check-clock picture layout-picture clean-flow FORCE
 
 synth: $(RESULT_DIR)/synth.v
 $(RESULT_DIR)/synth_units.txt: $(RESULT_DIR)/synth.v
@@ -90,15 +90,18 @@ check-floorplan-bad:
 ci-flow: synth place check-floorplan
 	! grep -E "not found|names nothing|does nothing|SDC-002" $(RESULT_DIR)/synth.log $(RESULT_DIR)/3_place.log
 
-EQUIVALENCE_DIR = $(realpath build)/rdc/eqcheck
+EQUIVALENCE_DIR = $(realpath build)/rdc/equivalence
 
-ci-eqcheck: $(RESULT_DIR)/3_place.odb
+ci-equivalence: $(RESULT_DIR)/3_place.odb
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call write_reference,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_FILES))
 	scripts/drop_output_port.py $(RESULT_DIR)/3_place.v $(EQUIVALENCE_DIR)/in/placed.v scan_out
 	cp -r $(RESULT_DIR)/synth_stages $(EQUIVALENCE_DIR)/in/stages
 	$(call equivalence_job,$(EQUIVALENCE_DIR),reference.v,placed.v,stages)
 	$(call check_equivalence,$(EQUIVALENCE_DIR))
+
+check-tools:
+	@$(check_tools)
 
 signoff-early: $(RESULT_DIR)/3_place.odb
 	signoff run signoff/rdc.toml --early $(RESULT_DIR)/3_place.def --out build/signoff-early

@@ -34,7 +34,7 @@ step "scan shift through every chain" make scan-shift
 step "scan shift refuses a cut chain" make scan-shift-bad
 step "four-state reset simulation" make reset-x
 step "four-state reset simulation refuses a gate left off" make reset-x-bad
-step "equivalence of the placed netlist" make ci-eqcheck
+step "equivalence of the placed netlist" make ci-equivalence
 step "early sign-off of the placed layout" make signoff-early
 
 for name in "${failures[@]}"; do
