@@ -601,6 +601,27 @@ A transfer that the core has started is finished or abandoned as a whole: a
 write is either done once or not at all, and a read answers with the data of
 the register at one instant.
 
+Power-up. After power-up both resets must be asserted once, low together for
+at least two ``pclk`` cycles with both clocks running. From then on either
+reset may be asserted alone.
+
+Registers without reset. Registers that only hold data have no reset: the
+sample and word registers of ingest, the crossbar stations and the replay
+window, the arithmetic of the predictor, replay and relock units, the staged
+address and data of the APB bridge, and the read data of both domains. The
+two-flop synchronizers between the domains (request, acknowledge, core reset
+and interrupt) and the core's acknowledge register have no reset either, so
+that they keep following the other domain through a reset of their own.
+Every data register is loaded before it is read, and it is read only under a
+valid, state or count register that the core reset clears or the start of a
+recovery loads. An unknown value can therefore reach ``dr_sample``,
+``dr_erasure``, ``ls_out_state`` and ``apb_prdata``, but no control output.
+The synchronizers and the acknowledge become known within three cycles of
+their own clock once their sources are known, which is why both resets are
+needed once after power-up. The four-state reset simulation shows every
+control output known after each reset, on the RTL and on the routed
+netlist.
+
 Where requests meet
 -------------------
 
