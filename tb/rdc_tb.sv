@@ -9,9 +9,11 @@ module rdc_tb;
   localparam int W = REPLAY_WIDTH;
   localparam int FIELD_WORDS = FIELD_LEN / 4;
   localparam int T_B_WORDS = FIELD_WORDS + 4;          // words from the request's word to T_b, inclusive
-  localparam int DRAIN_DEPTH = 13;                     // eq_sample to dr_sample, unobstructed
-  localparam int LANE_DEPTH = 7;                       // lane request to dr_sample in monitor modes 1 and 2
+  localparam int READ_LATENCY = 6;                     // request to data registered at the lane
+  localparam int DRAIN_STAGES = 7;                     // eq_sample to dr_sample, less the read latency
+  localparam int LANE_STAGES = 1;                      // lane register to dr_sample in monitor modes 1 and 2
   localparam int GUARD_WORDS = 4096 - OVERRUN_GUARD;
+  localparam int LATE_WORDS = 4032;                    // words from s0/4 to the word taken in T_x
   localparam real OFFSET_TOLERANCE = 0.125;            // samples, for the fitted offset at the field centre
 
   localparam logic [11:0] A_ID = 12'h000;
@@ -104,9 +106,10 @@ module rdc_tb;
   int errors;
   int notes;
 
-  function automatic void fail(string message);
+  // Summary failures are shown even after the first 40.
+  function automatic void fail(string message, bit summary = 0);
     errors++;
-    if (errors <= 40)
+    if (errors <= 40 || summary)
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
@@ -269,6 +272,8 @@ module rdc_tb;
   int  pattern_delay;                                  // cycles from the request to the first byte
   int  pattern_pct;
   bit  pattern_hold;                                   // keep offering beyond the field
+  int  pattern_last_word;                              // last byte only once this many words are taken
+  bit  reset_noise;                                    // requests, erasures and bytes while the core is in reset
   bit  loop_reports;
 
   // TRACKING OF THE STREAM
@@ -315,6 +320,8 @@ module rdc_tb;
   int          rec_t_a;
   int          rec_t_b;
   int          rec_t_s;
+  int          rec_t_x;                               // ingest takes word s0/4 + LATE_WORDS
+  bit          rec_late;                              // the replay cannot start, fmt_fail in T_x + 3
   int          pulse_cycle[$];
   logic [31:0] pulse_data[$];
   logic [3:0]  pulse_flags[$];
@@ -329,6 +336,7 @@ module rdc_tb;
   bit          last_failed;
   int          last_slip;
   int          last_fraction;
+  bit          last_late;
   logic [59:0] last_state;
   int          last_dn;
   int          last_margin;                           // second metric less the best, from the model
@@ -355,6 +363,7 @@ module rdc_tb;
   int          drain_handshakes;
 
   // LATENCY
+  int          expected_latency;                      // READ_LATENCY unless +expect_latency gives another
   int          latency_min[4][16];                    // lane A, lane B, drain alone, drain beside a replay
   int          latency_max[4][16];
   bit          latency_seen;
@@ -496,6 +505,8 @@ module rdc_tb;
 
     if (rec_on && rec_t_b < 0 && n_words == (rec_field_start >> 2) + T_B_WORDS - 1)
       rec_t_b = t;
+    if (rec_on && rec_t_x < 0 && n_words == (rec_s0 >> 2) + LATE_WORDS)
+      rec_t_x = t;
 
     if (defect_open && !rec_on && n_words == defect_drop_word) begin
       defect_open = 0;
@@ -523,6 +534,8 @@ module rdc_tb;
     rec_t_a = -1;
     rec_t_b = -1;
     rec_t_s = -1;
+    rec_t_x = -1;
+    rec_late = 0;
     pulse_cycle.delete();
     pulse_data.delete();
     pulse_flags.delete();
@@ -649,6 +662,7 @@ module rdc_tb;
 
     last_accepted = best.accepted;
     last_failed = !best.accepted;
+    last_late = 0;
     last_slip = best.accepted ? best.decision : 0;
     last_fraction = best.fraction;
     last_state = state_seen;
@@ -672,10 +686,11 @@ module rdc_tb;
           fail($sformatf("lane %s word %0d (request in cycle %0d) never shown in monitor mode %0d",
                          lane ? "B" : "A", word, rec_t_s + k, rec_monitor));
         end else begin
-          record_latency(lane, word & 15, pulse_cycle[found] - (rec_t_s + k) - 1);
-          if (pulse_cycle[found] != rec_t_s + k + LANE_DEPTH)
+          record_latency(lane, word & 15, pulse_cycle[found] - (rec_t_s + k) - LANE_STAGES);
+          if (pulse_cycle[found] != rec_t_s + k + expected_latency + LANE_STAGES)
             fail($sformatf("lane %s word %0d (bank %0d) requested in cycle %0d shown in cycle %0d, expected %0d",
-                           lane ? "B" : "A", word, word & 15, rec_t_s + k, pulse_cycle[found], rec_t_s + k + LANE_DEPTH));
+                           lane ? "B" : "A", word, word & 15, rec_t_s + k, pulse_cycle[found],
+                           rec_t_s + k + expected_latency + LANE_STAGES));
         end
       end
     end
@@ -699,8 +714,8 @@ module rdc_tb;
       end
       if (pulse_cycle.size() > 0) begin
         first_beat = pulse_cycle[0] - 1;
-        if (first_beat < rec_t_s)
-          fail($sformatf("first beat in cycle %0d, before the first lane request in %0d", first_beat, rec_t_s));
+        if (first_beat != rec_t_s + 15)
+          fail($sformatf("first beat in cycle %0d, expected 15 cycles after the first lane request in %0d", first_beat, rec_t_s));
         if (rec_t_a >= first_beat)
           fail($sformatf("first beat in cycle %0d, but the last pattern byte came in %0d", first_beat, rec_t_a));
         if (best.n_gap > 0 && pulse_cycle.size() >= best.n_gap) begin
@@ -797,7 +812,7 @@ module rdc_tb;
         phi_offset += slip_at[n_words];
         slip_at.delete(n_words);
       end
-      if (request_word == n_words) begin
+      if (request_word == n_words && core_on) begin
         fmt_relock_req = 1'b1;
         request_word = -1;
       end
@@ -818,6 +833,10 @@ module rdc_tb;
     if (abort_now) begin
       fmt_abort = 1'b1;
       abort_now = 0;
+    end
+    if (reset_noise && !core_on) begin
+      fmt_relock_req = 1'b1;
+      eq_ta = 1'b1;
     end
 
     // An abort closes what is open and wins over a request in the same cycle.
@@ -855,7 +874,9 @@ module rdc_tb;
     fmt_pattern_valid = 1'b0;
     fmt_pattern = 8'(mix32(t + 17));
     if (rec_on && t >= rec_cycle + pattern_delay && (pattern_pct >= 100 || draw(100) < pattern_pct)) begin
-      if (rec_bytes < FIELD_BYTES) begin
+      if (rec_bytes == FIELD_BYTES - 1 && n_words < pattern_last_word) begin
+        // last byte held back
+      end else if (rec_bytes < FIELD_BYTES) begin
         for (int i = 0; i < 8; i++)
           value[i] = rec_pattern[8 * rec_bytes + i];
         fmt_pattern_valid = 1'b1;
@@ -863,7 +884,7 @@ module rdc_tb;
       end else if (pattern_hold) begin
         fmt_pattern_valid = 1'b1;
       end
-    end else if (!rec_on && pattern_hold) begin
+    end else if (!rec_on && (pattern_hold || (reset_noise && !core_on))) begin
       fmt_pattern_valid = 1'b1;
     end
     if (fmt_pattern_valid && fmt_pattern_ready === 1'b1 && rec_on && rec_bytes < FIELD_BYTES) begin
@@ -915,6 +936,12 @@ module rdc_tb;
       busy_plan.delete(t);
     end
 
+    // The RTL ties the chain input of every scan output gate low, so no input
+    // makes the gate's scan_mode pin visible at scan_out. The chains are joined
+    // to these gates after placement and are checked by the scan shift simulation.
+    if (scan_mode === 1'b0 && scan_out !== '0)
+      fail($sformatf("scan_out is %h outside test mode", scan_out));
+
     if (!core_on || !core_on_previous) begin
       // Quiet outputs in reset and its first cycles
       if (!core_on_previous && (core_on_seen || t >= 2)) begin
@@ -947,6 +974,8 @@ module rdc_tb;
       bit ready_expected;
       ready_expected = rec_on && t >= rec_cycle + 4 && rec_bytes < FIELD_BYTES;
       if (rec_on && rec_early_fail && t > rec_cycle + 7)
+        ready_expected = 0;
+      if (rec_on && rec_late && t >= rec_t_x + 3)
         ready_expected = 0;
       if ((rec_on && rec_none_possible && t > rec_cycle + 7) || (rec_on && (rec_early_fail || rec_none_possible) && t == rec_cycle + 7)) begin
         // either outcome may hold
@@ -990,9 +1019,12 @@ module rdc_tb;
       end
     end
 
-    // Replay start
-    if (rec_on && rec_t_s < 0 && rec_t_a >= 0 && rec_t_b >= 0) begin
-      rec_t_s = (rec_t_a > rec_t_b ? rec_t_a : rec_t_b) + 8;
+    // Replay start, unless ingest took the word of T_x before the pattern and T_b were both in
+    if (rec_on && rec_t_s < 0 && !rec_late) begin
+      if (rec_t_a >= 0 && rec_t_b >= 0 && (rec_t_x < 0 || rec_t_a <= rec_t_x && rec_t_b <= rec_t_x))
+        rec_t_s = (rec_t_a > rec_t_b ? rec_t_a : rec_t_b) + 8;
+      else if (rec_t_x >= 0 && !rec_early_fail)
+        rec_late = 1;
     end
   endtask
 
@@ -1011,6 +1043,7 @@ module rdc_tb;
         if (!rec_early_fail && !rec_none_possible)
           fail("fmt_fail at T+7 although a clean snapshot exists");
         last_failed = 1;
+        last_late = 0;
         last_accepted = 0;
         last_slip = 0;
         last_fraction = 0;
@@ -1028,6 +1061,23 @@ module rdc_tb;
       end
       busy_plan[t + 1] = 1;
       defect_plan[t + 1] = 1;
+    end
+
+    // Late end
+    if (rec_late && t == rec_t_x + 3) begin
+      if (fmt_fail !== 1'b1 || out_seen || fmt_done === 1'b1)
+        fail($sformatf("late pattern: ls_out_valid %b fmt_done %b fmt_fail %b in T_x + 3, expected a lone fmt_fail (T %0d, T_x %0d, T_a %0d)",
+                       ls_out_valid, fmt_done, fmt_fail, rec_cycle, rec_t_x, rec_t_a));
+      last_failed = 1;
+      last_late = 1;
+      last_accepted = 0;
+      last_slip = 0;
+      last_fraction = 0;
+      last_out_cycle = t;
+      close_recovery(t);
+      busy_plan[t + 1] = 0;
+      defect_plan[t + 1] = 0;
+      return;
     end
 
     if (out_seen || fmt_done === 1'b1 || fmt_fail === 1'b1) begin
@@ -1079,14 +1129,15 @@ module rdc_tb;
       drain_next = match;
     end
     delay = t - word_cycle[drain_next];
-    if (strict_depth && delay != DRAIN_DEPTH)
+    if (strict_depth && delay != expected_latency + DRAIN_STAGES)
       fail($sformatf("drain word %0d (bank %0d) taken in cycle %0d left in %0d: %0d cycles, expected %0d",
-                     drain_next, drain_next & 15, word_cycle[drain_next], t, delay, DRAIN_DEPTH));
+                     drain_next, drain_next & 15, word_cycle[drain_next], t, delay, expected_latency + DRAIN_STAGES));
     if (latency_by_phase) begin
-      if (rec_on && rec_t_s >= 0 && t >= rec_t_s + LANE_DEPTH && t <= rec_t_s + rec_n_gap + FIELD_BEATS + LANE_DEPTH)
-        record_latency(3, drain_next & 15, delay - LANE_DEPTH);
-      else if (!rec_on)
-        record_latency(2, drain_next & 15, delay - LANE_DEPTH);
+      if (rec_on && rec_t_s >= 0 && t >= rec_t_s + READ_LATENCY + LANE_STAGES
+          && t <= rec_t_s + rec_n_gap + FIELD_BEATS + READ_LATENCY + LANE_STAGES)
+        record_latency(3, drain_next & 15, delay - DRAIN_STAGES);
+      else if (!rec_on && strict_depth)
+        record_latency(2, drain_next & 15, delay - DRAIN_STAGES);
     end
     drain_next++;
   endtask
@@ -1125,13 +1176,22 @@ module rdc_tb;
 
   task automatic apb_transfer_on_pclk(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                       output logic [31:0] rdata, output bit slverr, output bit ok);
-    int waited;
     ok = 0;
     slverr = 0;
     rdata = 'x;
     @(negedge pclk);
     if (!presetn)
       return;
+    apb_transfer_now(write, address, wdata, rdata, slverr, ok);
+  endtask
+
+  // Starts at a falling pclk edge, so that the next rising edge samples the setup phase.
+  task automatic apb_transfer_now(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                  output logic [31:0] rdata, output bit slverr, output bit ok);
+    int waited;
+    ok = 0;
+    slverr = 0;
+    rdata = 'x;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -1296,13 +1356,35 @@ module rdc_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic power_on();
+  // Both resets go low together for three pclk cycles. The order of release
+  // is free, so the reset tests release one of them later.
+  task automatic power_on(int apb_lag = 0);
     rst_n = 1'b0;
     presetn = 1'b0;
+    next_cycle(16);
+    if (apb_lag >= 0) begin
+      rst_n = 1'b1;
+      next_cycle(apb_lag);
+      presetn = 1'b1;
+    end else begin
+      presetn = 1'b1;
+      next_cycle(-apb_lag);
+      rst_n = 1'b1;
+    end
     next_cycle(10);
+  endtask
+
+  // Called at a falling pclk edge. rst_n rises just after the last clk edge
+  // before the next rising pclk edge, so that a setup phase driven now is
+  // sampled at the first pclk edge after the release.
+  task automatic release_core_before_pclk();
+    real pclk_rise;
+    pclk_rise = $realtime + 2.5;
+    @(posedge clk);
+    while ($realtime + period_ns + 0.15 < pclk_rise)
+      @(posedge clk);
+    #100ps;
     rst_n = 1'b1;
-    presetn = 1'b1;
-    next_cycle(10);
   endtask
 
   // Schedules an asperity of the given words and a request, both relative to now.
@@ -1339,7 +1421,7 @@ module rdc_tb;
     logic [31:0] value;
     logic [31:0] expected;
     apb_read(A_LAST_RESULT, value);
-    expected = {16'(last_fraction), 11'h0, last_failed, 1'b0, 3'(last_slip)};
+    expected = {16'(last_fraction), 10'h0, last_late, last_failed, 1'b0, 3'(last_slip)};
     if (value !== expected)
       fail($sformatf("%s: LAST_RESULT %h, expected %h", what, value, expected));
   endtask
@@ -1377,6 +1459,15 @@ module rdc_tb;
 
   // ------------------------------------------------------------------
   // FIGURES
+  function automatic string lane_name(int lane);
+    case (lane)
+      0: return "lane A";
+      1: return "lane B";
+      2: return "drain alone";
+      default: return "drain with replay";
+    endcase
+  endfunction
+
   task automatic print_latency();
     int low;
     int high;
@@ -1398,12 +1489,29 @@ module rdc_tb;
       line = "";
       for (int bank = 0; bank < 16; bank++)
         line = {line, $sformatf(" %0d", latency_max[lane][bank] >= 0 ? latency_min[lane][bank] : -1)};
-      $display("NOTE read latency by bank, %s:%s", lane == 0 ? "lane A" : lane == 1 ? "lane B" : lane == 2 ? "drain alone" : "drain with replay", line);
+      $display("NOTE read latency by bank, %s:%s", lane_name(lane), line);
     end
     if (high >= 0) begin
       $display("FIGURE read_latency_max %0d", high);
       $display("FIGURE read_latency_min %0d", low);
     end
+    check_latency();
+  endtask
+
+  // Beside a replay the drain may wait for a free bank, so there only its
+  // shortest delay on a bank is a read latency.
+  task automatic check_latency();
+    int low;
+    int high;
+    for (int lane = 0; lane < 4; lane++)
+      for (int bank = 0; bank < 16; bank++)
+        if (latency_max[lane][bank] >= 0) begin
+          low = latency_min[lane][bank];
+          high = (lane == 3) ? low : latency_max[lane][bank];
+          if (low != expected_latency || high != expected_latency)
+            fail($sformatf("read latency of %s on bank %0d measured %0d to %0d cycles, expected %0d",
+                           lane_name(lane), bank, low, high, expected_latency), 1);
+        end
   endtask
 
   task automatic require_all_banks(int lane, string what);
@@ -1414,9 +1522,9 @@ module rdc_tb;
 
   // ------------------------------------------------------------------
   // TESTS
-  task automatic bring_up();
+  task automatic bring_up(int apb_lag = 0);
     logic [31:0] identity;
-    power_on();
+    power_on(apb_lag);
     apb_read(A_ID, identity);
     if (identity !== 32'h52444300 + W)
       fail($sformatf("ID reads %h, expected %h", identity, 32'h52444300 + W));
@@ -1517,6 +1625,10 @@ module rdc_tb;
     bring_up();
     data_mode = DATA_HASH;
     set_loop(0.0, 0.0, 0.2, 1.0);
+    // The drain's clock gate is also enabled while words wait for the drain.
+    // In modes 1 to 3 the drain reads nothing, so every word that a recovery
+    // takes keeps it enabled from the request to the last lane word, and the
+    // gate's own monitor term cannot change what the port shows.
     set_monitor(1);
     stream_on = 1;
     wait_words(300);
@@ -1553,6 +1665,8 @@ module rdc_tb;
   task automatic test_replay_timing();
     int first_word;
     int abort_offset[5];
+    int late_offsets[3];
+    string outcome;
     logic [31:0] value;
     abort_offset = '{0, 7, 30, 60, 160};
     bring_up();
@@ -1653,6 +1767,39 @@ module rdc_tb;
     end
     wait_words(n_words + 100);
 
+    // Late pattern with the longest gap. The last byte is held until the word
+    // s0/4 + 4,096 has replaced the first gap word, then until the cycle after
+    // T_x, and then it comes exactly in T_x, where the replay still starts and
+    // every beat must come from the samples first taken for its indices.
+    late_offsets = '{65, 2, 1};
+    foreach (late_offsets[i]) begin
+      set_loop(300.0, 0.0, 0.0, 0.9);
+      first_word = n_words + 200;
+      phi_offset = 0.4 - freq_true * real'(4 * (first_word + 1024));
+      ta_from.push_back(first_word);
+      ta_to.push_back(first_word + 1);
+      request_word = first_word + 2048;
+      pattern_last_word = first_word + LATE_WORDS + late_offsets[i];
+      pattern_hold = (late_offsets[i] > 1);
+      wait_words(first_word + 2049);
+      wait_recovery_end();
+      pattern_hold = 0;
+      pattern_last_word = -1;
+      ta_from.delete();
+      ta_to.delete();
+      if (last_late != (late_offsets[i] > 1))
+        fail($sformatf("late pattern %0d words after s0/4 + %0d: the bench expected %s", late_offsets[i], LATE_WORDS,
+                       last_late ? "a late fail" : "a replay"));
+      check_last_result("late pattern");
+      if (last_late)
+        outcome = "late fail";
+      else
+        outcome = last_accepted ? "done" : "fail";
+      $display("NOTE late pattern, last byte held to word s0/4 + %0d: %s in cycle %0d", LATE_WORDS + late_offsets[i] - 1,
+               outcome, last_out_cycle);
+      wait_words(n_words + 150);
+    end
+
     // The drain paused in monitor mode 3 and overran, so one gap of the counted size is allowed
     finish_stream();
     apb_read(A_DROP_COUNT, value);
@@ -1671,7 +1818,7 @@ module rdc_tb;
     logic [31:0] value;
     bit slverr;
     bit ok;
-    bring_up();
+    bring_up(-7);
     set_loop(-400.0, 0.0, 0.1, 1.1);
     apb_write(A_MARGIN, 20);
     ready_pct = 90;
@@ -1759,6 +1906,9 @@ module rdc_tb;
     ready_hold_low = 0;
     wait_words(300);
 
+    // Reset at every point of an APB transfer, and accesses in the first cycles after
+    core_reset_in_transfers();
+
     // Reset while idle with an APB write in flight
     stream_on = 0;
     next_cycle(30);
@@ -1796,6 +1946,112 @@ module rdc_tb;
     next_cycle(5);
   endtask
 
+  // Core reset alone at points spread over an APB transfer, with the stream
+  // running. Each release is followed by a write whose setup phase is sampled
+  // at the first pclk edge after rst_n rises, and by a word, a request and
+  // pattern bytes in the first clk cycle in which the core takes inputs.
+  task automatic core_reset_in_transfers();
+    logic [31:0] value;
+    bit slverr;
+    bit ok;
+    bit write;
+    int first_errors;
+    first_errors = 0;
+    reset_noise = 1;
+    for (int trial = 0; trial < 12; trial++) begin
+      write = (trial % 2 == 0);
+      apb_write(A_PENALTY, 100 + trial);
+      apb_write(A_MARGIN, 20 + trial);
+
+      // Transfer in flight when rst_n falls
+      fork
+        apb_transfer_on_pclk(write, write ? A_PENALTY : A_MARGIN, 200 + trial, value, slverr, ok);
+        begin
+          @(negedge pclk);
+          next_cycle(2 * trial);
+          rst_n = 1'b0;
+        end
+      join
+      if (!ok)
+        fail($sformatf("APB %s in flight at the core reset never completed", write ? "write" : "read"));
+      else if (!write && !slverr && value !== 20 + trial)
+        fail($sformatf("APB read in flight at the core reset returned %h, expected %h or pslverr", value, 20 + trial));
+      next_cycle(4);
+
+      // First cycle after the reset: the word that opens a defect and its request
+      ta_from.push_back(0);
+      ta_to.push_back(1);
+      request_word = 0;
+      fork
+        apb_transfer_on_pclk(1, A_PENALTY, 300 + trial, value, slverr, ok);
+        begin
+          @(negedge pclk);
+          release_core_before_pclk();
+        end
+      join
+      next_cycle();
+      if (!ok)
+        fail("APB write at the first pclk edge after the core reset never completed");
+      if (slverr)
+        first_errors++;
+      apb_expect(A_PENALTY, slverr ? 32'd64 : 300 + trial, "PENALTY after a write at the first pclk edge after the core reset");
+      apb_expect(A_MARGIN, 32'd16, "MARGIN after the core reset");
+      wait_recovery_end();
+      check_last_result("request in the first cycle after the core reset");
+      ta_from.delete();
+      ta_to.delete();
+      wait_words(n_words + 20 + 3 * trial);
+    end
+    reset_noise = 0;
+    apb_write(A_PENALTY, 64);
+    apb_write(A_MARGIN, 16);
+    $display("NOTE core reset in transfers: %0d of 12 writes at the first pclk edge ended with pslverr", first_errors);
+  endtask
+
+  // APB reset alone at points spread over a transfer, with the core running.
+  // The transfer whose setup phase is sampled at the first pclk edge after
+  // presetn rises must complete with its own answer.
+  task automatic apb_reset_in_transfers();
+    logic [31:0] value;
+    logic [31:0] first_value;
+    bit slverr;
+    bit ok;
+    bit write;
+    for (int trial = 0; trial < 12; trial++) begin
+      write = (trial % 2 == 0);
+      apb_write(A_PENALTY, 100 + trial);
+
+      // Transfer in flight when presetn falls
+      fork
+        apb_transfer_on_pclk(write, write ? A_PENALTY : A_TARGET, 200 + trial, value, slverr, ok);
+        begin
+          @(negedge pclk);
+          next_cycle(2 * trial);
+          presetn = 1'b0;
+        end
+      join
+      if (ok && slverr)
+        fail($sformatf("APB %s before the APB reset ended with pslverr", write ? "write" : "read"));
+      if (ok && !write && value !== {8'h0, cfg_target})
+        fail($sformatf("APB read before the APB reset returned %h, expected %h", value, cfg_target));
+      repeat (4) @(negedge pclk);
+
+      // First pclk cycle after the reset
+      presetn = 1'b1;
+      apb_transfer_now(0, A_PENALTY, 0, first_value, slverr, ok);
+      next_cycle();
+      if (!ok || slverr || (first_value !== 100 + trial && !(write && first_value === 200 + trial)))
+        fail($sformatf("read at the first pclk edge after the APB reset: %h, pslverr %b, complete %b (cut %s)",
+                       first_value, slverr, ok, write ? "write" : "read"));
+      next_cycle(60);
+      apb_expect(A_PENALTY, first_value, "PENALTY some cycles after the APB reset");
+      cfg_penalty = first_value;
+      apb_expect(A_TARGET, {8'h0, cfg_target}, "TARGET kept over the APB reset");
+      apb_expect(A_MARGIN, cfg_margin, "MARGIN kept over the APB reset");
+    end
+    apb_write(A_PENALTY, 50);
+  endtask
+
   // APB reset alone and the register map.
   task automatic test_apb_reset();
     logic [31:0] value;
@@ -1803,7 +2059,7 @@ module rdc_tb;
     bit slverr;
     bit ok;
     logic [11:0] bad[6];
-    bring_up();
+    bring_up(9);
 
     // Reset values
     apb_expect(A_CTRL, 32'h0, "CTRL reset");
@@ -1917,6 +2173,9 @@ module rdc_tb;
     apb_transfer(0, A_TARGET, 0, value, slverr, ok);
     if (!ok || slverr || value !== 32'h00102010)
       fail($sformatf("first read after a read cut by the APB reset: %h, pslverr %b", value, slverr));
+
+    // APB reset at every point of a transfer, and a read at the first pclk edge after
+    apb_reset_in_transfers();
 
     // The core still recovers with its configuration
     aim_offset(-0.5, 500);
@@ -2144,6 +2403,28 @@ module rdc_tb;
     recovery(200, 6, 12, 0.0);
     check_last_result("flat field");
 
+    // A snapshot 32 entries back, whose entry is written again during the
+    // replay, so the restore must use the state read at the request. Erased
+    // words up to a dropped defect leave the snapshots in between unclean.
+    // The predictor reads the snapshot memory only at a request, so this
+    // run and no other can tell apart where its start values are captured.
+    wait_words(n_words + 300);
+    first_word = n_words + 4;
+    ta_from.push_back(first_word);
+    ta_to.push_back(first_word + 2040);
+    ta_from.push_back(first_word + 2060);
+    ta_to.push_back(first_word + 2061);
+    request_word = first_word + 3810;
+    wait_words(first_word + 3811);
+    if (cand_n_snap.size() == 0 || rec_g0 - cand_n_snap[cand_n_snap.size() - 1] < 8000)
+      fail("bench schedule: the snapshot far back was not chosen");
+    wait_recovery_end();
+    ta_from.delete();
+    ta_to.delete();
+    if (n_samples - 16384 < cand_n_snap[cand_n_snap.size() - 1])
+      fail("bench schedule: the chosen snapshot entry was not written again before the restore");
+    check_last_result("snapshot written again during the replay");
+
     // A defect with no request is dropped after 8,192 samples
     wait_words(n_words + 200);
     first_word = n_words + 4;
@@ -2299,6 +2580,8 @@ module rdc_tb;
     pattern_delay = 0;
     pattern_pct = 100;
     pattern_hold = 0;
+    pattern_last_word = -1;
+    reset_noise = 0;
     drops_allowed = 0;
     strict_depth = 0;
     latency_by_phase = 0;
@@ -2326,6 +2609,7 @@ module rdc_tb;
     last_failed = 0;
     last_slip = 0;
     last_fraction = 0;
+    last_late = 0;
     last_state = '0;
     last_dn = 1;
     ls_out_known = 0;
@@ -2337,6 +2621,8 @@ module rdc_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    expected_latency = READ_LATENCY;
+    void'($value$plusargs("expect_latency=%d", expected_latency));
 
     run_test();
     finish_run();
