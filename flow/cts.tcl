@@ -11,6 +11,19 @@ set_signoff_aim -placed
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# UNIT REGIONS
+# The regions have held each unit to its band through placement. They are
+# removed before the tree, because a region keeps out every cell that is not
+# in its group, and the tree's buffers and clock gates belong to none: with
+# the regions in place they were legalized onto the band edges, up to 88 um
+# from their loads, and the clock skew reached 103 ps.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN PORT BUFFERS
 # The scan ports are held by case analysis in functional mode, so placement
 # left them unbuffered; each gets a buffer at its pin.
@@ -33,6 +46,12 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# Clock gates have a scan enable too, so a scan flop is told apart by its
+# missing gated clock output.
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SE] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
 # STATION FLOPS
 # Each macro is clocked from the leaf of the flops that drive its inputs,
 # where one lies near its clock pin, so that it sees the same edge as its own
@@ -44,7 +63,7 @@ proc driving_flop {net depth} {
     return ""
   }
   set inst [$driver getInst]
-  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+  if {[is_scan_flop $inst]} {
     return $inst
   }
   set inputs [lmap iterm [$inst getITerms] {
@@ -126,7 +145,7 @@ proc leaf_distance {iterm net} {
 # drives flops only.
 set leaf_nets {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] eq "NULL"} {
+  if {![is_scan_flop $inst]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -136,7 +155,7 @@ foreach inst [$block getInsts] {
   set loads [lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {set iterm} else continue
   }]
-  if {[llength [lmap iterm $loads {if {[[$iterm getInst] findITerm SE] eq "NULL"} {set iterm} else continue}]] == 0} {
+  if {[llength [lmap iterm $loads {if {![is_scan_flop [$iterm getInst]]} {set iterm} else continue}]] == 0} {
     lappend leaf_nets $net
   }
 }

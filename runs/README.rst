@@ -88,3 +88,33 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,718
      - ``second-layout.rst``
+   * - clock skew, tree stages a to j
+     - 539febf placed database
+     - clock tree
+     - +9.9 to +26.2
+     - 0
+     - +10.0 to +10.2
+     - not run
+     - not run
+     - not read
+     - ``clock-skew.rst``
+   * - clock skew, first routed run
+     - b8f842e and the tree stage without regions
+     - GDS, own clock report
+     - +40.1 (flow)
+     - 0
+     - +14.6 (flow)
+     - 0
+     - 0
+     - 15,754
+     - ``clock-skew.rst``
+   * - clock skew, second routed run
+     - b8f842e and the tree stage with the gate fix
+     - GDS, own clock report
+     - +42.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 15,737
+     - ``clock-skew.rst``
