@@ -178,7 +178,9 @@ dict for {inst pins} $macro_clock_pins {
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_$macro_index]
+  # The strongest tree buffer, because a register file's two clock pins
+  # load it like a whole leaf and its clock otherwise came 25 ps late.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] macro_clock_buffer_$macro_index]
   set net [odb::dbNet_create $block macro_clock_net_$macro_index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent

@@ -118,3 +118,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,737
      - ``clock-skew.rst``
+   * - clock skew, macro buffers
+     - 9cf3170, snapshot fix and the macro buffer change
+     - GDS, own clock report
+     - +41.7 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - 15,690
+     - ``clock-skew.rst``

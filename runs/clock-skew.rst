@@ -172,10 +172,22 @@ gate's GCLK output. The second routed run read::
      - 22,814 um
      - 12,664 um
 
-The rest of the skew is in the macros: the bank and map clock pins arrive 10
-to 25 ps after the flops, since each hangs on a buffer of its own beside its
-station's leaf. The sign-off figures of this layout, the clock power among
-them, are in the record of the closing run.
+The rest of the skew was in the macros. On the layout with the snapshot
+fix (commit ``9cf3170`` and the RTL of the closing run) the skew read
+39.7 ps, with the flops within 16.5 ps (233.5 to 250.0 ps) and the macros at
+246.8 to 273.2 ps. The latest were the four erasure maps and the snapshot
+memory, whose two clock pins (read and write) both hang on the macro's own
+buffer. The tree stage now gives each macro the strongest tree buffer
+(``BUFx16f``) instead of its leaf's cell. Judged at the tree stage with
+estimated wires, this took the macros 8 ps earlier (skew 52.2 to 43.7 ps);
+placing the buffer halfway to the leaf instead gained nothing. The routed
+layout then read::
+
+    PASS clk skew             32.0 ps, target 40
+    PASS clk insertion       264.3 ps, target 350
+
+The sign-off figures of this layout, the clock power among them, are in the
+record of the closing run.
 
 .. image:: clock_tree_after.png
    :width: 600
