@@ -122,10 +122,11 @@ check-clock: $(RESULT_DIR)/final.def
 # checks run even when the sign-off command fails, and the target fails if
 # either does. Scan shift and the reset simulation take the routed netlist.
 # The hand-off views are built first, so that the sign-off can hold the
-# committed release views against them.
+# committed release views against them. SIGNOFF_ARGS=--record records the
+# run's figures in runs/signoff.csv.
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff
 	status=0; \
-	signoff run signoff/rdc.toml --out build/signoff || status=1; \
+	signoff run signoff/rdc.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
 	exit $$status
 
