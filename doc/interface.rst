@@ -231,28 +231,50 @@ hold:
   snapshot after a recovery ends is never clean, and the one after it is
   clean if its window is.
 
-The first snapshot after a core reset (index 0) is not clean.
+The last rule is judged when the snapshot is used, not when it is written:
+the end of a recovery, however it ends (``fmt_done``, an early or late
+``fmt_fail``, or ``fmt_abort``), makes every snapshot taken before it
+unclean, because the loop state that the recovery restores replaces the one
+they hold. A defect soon after a recovery therefore finds no clean snapshot
+until the second snapshot after its end, and its recovery fails early. The
+first snapshot after a core reset (index 0) is not clean.
+
+Ingest judges each word two cycles after it takes it (see Defect). For these
+rules a word taken in cycle t was therefore taken while a defect was open when
+``fmt_defect`` is high in cycle t + 2. The first word taken after the end of a
+recovery is the one taken two cycles before the first cycle in which
+``fmt_busy`` is low again, and the word whose request starts a recovery counts
+as taken during it.
 
 Defects and recovery
 --------------------
 
 Defect. While no defect is open and no recovery runs, the first erased sample
-opens a defect; its index is g0. ``fmt_defect`` is high from cycle T+3, where T
-is the cycle in which the word holding g0 is taken, until the defect closes. A defect closes when its recovery ends, on ``fmt_abort`` (``fmt_defect`` is low
-from the cycle after the abort), or when the word holding sample g0 + 8,192 is
-taken with no recovery started (the defect is then dropped and ``fmt_defect``
-falls at T+3 of that word). An erased word taken from the cycle before an abort
-on can open a new defect.
+opens a defect; its index is g0. Ingest judges the word taken in cycle t in
+cycle t + 2, so an erased word opens a defect when ``fmt_defect`` and
+``fmt_busy`` are both low in cycle t + 2 and ``fmt_abort`` is not high in that
+cycle. ``fmt_defect`` is high from cycle T+3, where T is the cycle in which the
+word holding g0 is taken, until the defect closes. A defect closes when its
+recovery ends, on ``fmt_abort`` (``fmt_defect`` is low from the cycle after
+the abort), or when the word holding sample g0 + 8,192 is taken with no
+recovery started (the defect is then dropped and ``fmt_defect`` falls at T+3
+of that word). After an abort of a defect that has no recovery, an erased word
+taken from the cycle before the abort on can open a new defect. After a
+recovery, the first word that can open one is the word taken two cycles before
+the first cycle in which ``fmt_busy`` is low again (see End).
 
 Request. ``fmt_relock_req`` high in a cycle T in which ingest takes a word
-starts a recovery when none runs; it is ignored otherwise. The field starts at
-``field_start`` = the index of that word. The request is judged together with
+starts a recovery when ``fmt_busy`` is low in cycle T+2, in which the word is
+judged; it is ignored otherwise. The field starts at ``field_start`` = the
+index of that word. The request is judged together with
 the erasures of its own word, so a defect that this word opens counts.
 ``fmt_busy`` is high from cycle T+3 until the recovery ends. An
 ``fmt_abort`` in cycle T, T+1 or T+2 drops the request. If no defect is
-open, or ``field_start`` - s0 exceeds 8,192 (s0 below), or no clean snapshot
-is found, ``fmt_fail`` pulses in cycle T+7, ``ls_out_valid`` stays low and the
-recovery ends.
+open or no clean snapshot is found, ``fmt_fail`` pulses in cycle T+7,
+``ls_out_valid`` stays low and the recovery ends (an early fail). The gap
+never exceeds 8,192 samples: a request on the word s0/4 + 2,048 (s0 below),
+which holds g0 + 8,192, starts the recovery with ``field_start`` - s0 = 8,192,
+and a request on a later word finds the defect dropped.
 
 Pattern. The field is ``FIELD_LEN`` = 16 W samples (112) long, and the
 formatter supplies its ``FIELD_LEN`` bits as ``2 W`` bytes (14), bit 0 of the
@@ -279,15 +301,16 @@ T_s = max(T_a, T_b) + 8.
 The first beat comes exactly 15 cycles after T_s.
 
 Late pattern. Ingest keeps writing the ring while a recovery waits for its
-pattern, so the wait is bounded. Let T_x be the cycle in which ingest takes
-the word s0/4 + 4,032 (modulo 2^22), the one that holds sample s0 + 16,128,
-and T_L = max(T_a, T_b). The replay starts as above when T_L <= T_x. When
+pattern, so the wait is bounded in words taken, not in cycles. Let T_x be the
+cycle in which ingest takes the word s0/4 + 4,032 (modulo 2^22), the one that
+holds sample s0 + 16,128, and T_L = max(T_a, T_b). The replay starts as above when T_L <= T_x. When
 T_L > T_x, which includes a pattern still incomplete in T_x, the recovery
 fails late and the replay never starts. T_b always comes before T_x, so the
 race is between the last pattern byte and that word: a last byte taken in
 T_x gives T_s = T_x + 8, and one taken in T_x + 1 gives a late fail. On an
 unbroken stream with the longest gap (field_start - s0 = 8,192), T_x is 1,984
-cycles after the request.
+cycles after the request. While ingest takes no word, T_x cannot come, and
+the recovery waits until its pattern is complete or ``fmt_abort`` ends it.
 
 A late fail has these outputs:
 
@@ -296,24 +319,38 @@ A late fail has these outputs:
 * ``fmt_pattern_ready`` is low from T_x + 3 and the pattern FIFO is emptied.
   A byte offered in T_x + 1 or T_x + 2 while ``fmt_pattern_ready`` is high is
   still taken and then dropped. Later bytes are not taken.
-* ``fmt_busy`` and ``fmt_defect`` are low from T_x + 4.
-* ``LAST_RESULT`` reads failed, slip 0, fraction 0 and ``LATE`` = 1.
+* ``fmt_busy`` and ``fmt_defect`` are low from T_x + 4, and the recovery has
+  ended for every word taken from T_x + 2 on. A request in T_x + 2 starts a
+  new recovery, with ``fmt_busy`` high again from T_x + 5, and an erased word
+  taken in T_x + 2 opens a defect, with ``fmt_defect`` high from T_x + 5. A
+  request taken in T_x + 1 or earlier is ignored, and an erased word taken
+  then opens no defect.
+* For the snapshot rules the first word taken after the end is the one taken
+  in T_x + 2. A write to ``CTRL.AMP_EN`` made during the wait marks the words
+  taken from T_x + 4 on, and one to ``CTRL.MONITOR`` acts from T_x + 5.
+* ``LAST_RESULT`` reads failed, slip 0, fraction 0 and ``LATE`` = 1 from
+  T_x + 4.
 
 An ``fmt_abort`` in cycle T_x + 1 or earlier wins: the recovery ends as an
 abort, with no ``fmt_fail``, and ``LAST_RESULT`` keeps its value. An abort
 in T_x + 2 does not stop the pulse, but ``fmt_defect`` is then low from
-T_x + 3. ``LATE`` reads 0 after every other recovery that ends with
-``fmt_done`` or ``fmt_fail``.
+T_x + 3. An abort in T_x + 3 changes nothing. In each of these cases
+``fmt_busy`` is low from T_x + 4.
+
+``LATE`` describes only the last recovery that ended with ``fmt_done`` or
+``fmt_fail``. It is 1 after a late fail and 0 after every other such
+recovery, and an abort leaves it as it was. No ``STATUS`` bit and no
+interrupt records a late fail.
 
 The limit keeps every word that the replay reads intact (w0 and P0 as in
 Replay lane reads). Because P0 >= -128, w0 >= s0/4 - 33. The ring holds
 4,096 words, so word w0 + m is first replaced by word w0 + m + 4,096, which is
 at least s0/4 + 4,063 + m and is taken in T_x + 31 + m or later. Its flags
 reach the erasure map 3 cycles after it is taken and its data the SRAM 5
-cycles after. The replay requests word w0 + m no later than T_s + m, with
-T_s <= T_x + 8, and reads the map 4 cycles and the SRAM 2 cycles after the
-request. The map read therefore comes at least 22 cycles and the SRAM read at
-least 26 cycles before the write that replaces the word. A read and a write
+cycles after. Word w0 + m is requested no later than T_s + m (Replay lane
+reads), with T_s <= T_x + 8, and the map is read 4 cycles and the SRAM 2
+cycles after the request. The map read therefore comes at least 22 cycles
+and the SRAM read at least 26 cycles before the write that replaces the word. A read and a write
 of one row or bank in the same cycle would still return the old contents.
 
 Beats. The replay starts at s0 = g0 rounded down to a multiple of 4. Gap beats
@@ -337,8 +374,9 @@ erased when any of its four x is erased.
 Replay lane reads. The first requests are pairs: lane A reads word w0 + 2k and
 lane B word w0 + 2k + 1 in cycle T_s + k for k = 0..3, where
 w0 = floor((s0 + P0 - 1) / 4) with P0 = phi(s0) >>> 16. Later requests follow
-the replay window and are not specified. No lane reads a word above the one
-holding field sample ``FIELD_LEN`` + 15, and lane B makes no request in a
+the replay window. They come in word order, each word once, and word w0 + m is
+requested no later than T_s + m. No lane reads a word above the one holding
+field sample ``FIELD_LEN`` + 15, and lane B makes no request in a
 cycle whose lane A word is that word. The replay is exact while P is at most
 14 at the last field beat and P - P0 stays within -17 to +19 at every beat;
 outside that range its beats are unspecified. At +/-2,000 ppm the longest gap
@@ -394,17 +432,27 @@ End. ``ls_out_valid`` and either ``fmt_done`` (accepted, ``fmt_slip`` = d) or
 ``fmt_fail`` (``fmt_slip`` = 0) pulse in the same cycle, T_out. T_out comes exactly 43
 cycles after the last gap beat (with no gap beat, 43 cycles after the cycle
 before field beat 0), within the 64 allowed.
-``fmt_busy`` and ``fmt_defect`` are low from T_out + 1. ``fmt_abort`` in
-cycle A during a recovery ends it with no pulse on ``ls_out_valid``,
-``fmt_done`` or ``fmt_fail`` and empties the pattern FIFO. Beats may go on
-until A+4, and ``fmt_busy`` and ``fmt_defect`` are low from A+4.
+``fmt_busy`` and ``fmt_defect`` are low from T_out + 1.
 
-After an early fail (pulse in T+7), ``fmt_busy`` is low from T+8, and
-``fmt_pattern_ready`` is low from T+7. ``LAST_RESULT`` then reads failed,
-slip 0 and fraction 0.
+After an early fail (pulse in T+7), ``fmt_pattern_ready`` is low from T+7,
+and ``fmt_busy`` and ``fmt_defect`` are low from T+8. The recovery has then
+ended for every word taken from T+6 on, so a request in T+6 starts a new
+recovery and an erased word taken in T+6 opens a defect. ``LAST_RESULT``
+then reads failed, slip 0, fraction 0 and ``LATE`` = 0.
 
-A word taken within 3 cycles of the end of a recovery, an abort or a defect
-drop may count on either side of it for the snapshot rules.
+``fmt_abort`` in cycle A during a recovery ends it with no pulse on
+``ls_out_valid``, ``fmt_done`` or ``fmt_fail`` and empties the pattern FIFO.
+Lane requests and beats may go on until A+2. ``fmt_defect`` is low from A+1,
+``fmt_pattern_ready`` from A+2 and ``fmt_busy`` from A+3, so the recovery has
+ended for every word taken from A+1 on. An abort wins only when it comes two
+or more cycles before the pulse that would end the recovery (T_out, T+7 or
+T_x + 3). An abort in the cycle before that pulse does not stop it, but
+``fmt_defect`` is then low from the pulse cycle, and an abort in the pulse
+cycle changes nothing.
+
+``LAST_RESULT`` takes its new value in the cycle after the pulse (T_out + 1,
+T+8 or T_x + 4). An APB read whose setup phase is sampled in the cycle before
+the pulse or later returns the new value.
 
 Accuracy. The restore takes the whole measured offset as the result of a
 frequency error since the snapshot. A phase step inside the gap is therefore
@@ -477,9 +525,12 @@ In modes 1 to 3 ``dr_valid`` is a one-cycle pulse for each word, whatever
 ``dr_ready`` is, and the drained stream pauses; it may then overrun. A drained
 word that is on the port when a monitor mode starts is shown again when mode 0
 returns. One last monitor pulse can appear in the cycle after mode 0 returns.
+A replay lane request made in cycle t is seen on ``dr_sample`` in cycle t+7.
+
 ``CTRL.MONITOR`` and ``CTRL.AMP_EN`` written during a recovery take effect
-after it ends. A replay
-lane request made in cycle t is therefore seen on ``dr_sample`` in cycle t+7.
+when ``fmt_busy`` falls. The new ``AMP_EN`` marks the words taken from the
+first cycle with ``fmt_busy`` low, and the new ``MONITOR`` acts from the cycle
+after it.
 
 Registers
 ---------
@@ -645,6 +696,13 @@ Where requests meet
      - ignored
    * - ``fmt_abort`` and ``fmt_relock_req`` in one cycle
      - the abort wins; no recovery starts
+   * - ``fmt_abort`` next to the pulse that ends a recovery
+     - an abort two or more cycles before the pulse wins and no pulse
+       comes; one in the cycle before lets the pulse through, with
+       ``fmt_defect`` low a cycle early (see End)
+   * - ``fmt_relock_req`` on the word s0/4 + 2,048, which drops the defect
+     - the request wins: the recovery starts with its defect open and
+       ``field_start`` - s0 = 8,192
    * - a pattern byte beyond ``2 W`` in one recovery
      - not taken (``fmt_pattern_ready`` low)
    * - an APB access during the core reset
@@ -656,5 +714,7 @@ Where requests meet
    * - APB write to ``DROP_COUNT`` and a drop in one cycle
      - the count becomes 1
    * - ingest reaching a gap word that the replay still has to read
-     - cannot happen: the recovery fails late when ingest takes word
-       s0/4 + 4,032 before the replay starts (see Late pattern)
+     - cannot happen: the recovery fails late when its last pattern byte is
+       taken after the cycle in which ingest takes word s0/4 + 4,032
+       (T_L > T_x), so the replay reads no word that has been replaced,
+       including the words below s0 (see Late pattern)

@@ -17,6 +17,7 @@ dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
+This is version 1.0 of the block, the release handed to chip integration.
 The RTL is frozen, and the outline is fixed from the synthesized area (see
 Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
@@ -213,8 +214,10 @@ A recovery runs in this order:
    of the word taken with the request, whatever the erasures around it do.
    The formatter knows where its field is, whereas the end of the erasures
    moves with the amplitude detector's window.
-#. A request with no open defect, a gap of more than 8,192 samples or no clean
-   snapshot fails at once, with ``fmt_fail`` and no loop state.
+#. A request with no open defect or no clean snapshot fails at once, with
+   ``fmt_fail`` and no loop state. The gap cannot exceed 8,192 samples,
+   because a request on the word that drops the defect still starts the
+   recovery.
 #. The predictor reads the newest clean snapshot taken at or before g0, while
    the pattern FIFO fills from ``fmt_pattern``.
 #. The replay starts when the whole pattern field is in the FIFO and ingest
@@ -222,6 +225,11 @@ A recovery runs in this order:
    cycles after the later of these two events (T_s in the interface
    specification), by which time those samples are committed. Nothing is
    then left to wait for, so the field beats never pause.
+#. The wait for the pattern is bounded in words taken. If the last pattern
+   byte comes after the cycle in which ingest takes the word s0/4 + 4,032,
+   the recovery fails late instead, with ``fmt_fail``, no loop state and
+   ``LAST_RESULT.LATE`` set. Ingest would otherwise overwrite the words that
+   the replay still has to read.
 #. The replay produces one beat a cycle, first the gap beats from s0 (g0
    rounded down to a word) and then 16 field beats from the field start.
 #. Relock runs the trellis and the correlations on the field beats only,
@@ -241,12 +249,12 @@ no copy drives more than about eight multipliers.
 Replay window. The two replay lanes bring 8 samples a cycle. At W = 8 this is
 exactly what a beat consumes at zero frequency offset, so the extra samples
 that phase wraps need at +2,000 ppm must come from a lead built up before the
-first beat. Over the longest recovery (8,192 + 3 gap samples and 128 field
+first beat. Over the longest recovery (8,192 gap samples and 128 field
 samples) the phase drifts by 16.6 samples. The replay therefore keeps to
 these rules:
 
 * The four prefetched pairs (32 samples) have landed before the first beat,
-  which is at T_s + 10 at the earliest. This leaves a lead of at least
+  which comes 15 cycles after T_s. This leaves a lead of at least
   32 - (W + 3) - 3 = 18 samples at W = 8.
 * After the prefetch the lanes request a pair in every cycle in which the
   window has room for it when it lands, and the window holds the lead plus
@@ -297,7 +305,11 @@ is clean only when all of these hold:
 * it was written since the last core reset.
 
 The third rule keeps out states that timing recovery held while it was
-coasting or re-acquiring after a restore. Snapshots taken during an open gap
+coasting or re-acquiring after a restore, and states from before the last
+restore, which its slip and phase correction replaced. It is judged when a
+snapshot is used: ingest clears every clean flag at the end of each
+recovery, so after a recovery the search finds nothing until the second
+snapshot after its end. Snapshots taken during an open gap
 are never clean, so the search cannot pick an entry that a later snapshot has
 overwritten.
 
@@ -720,11 +732,26 @@ latency on every lane and bank.
 Changes after the RTL freeze
 ----------------------------
 
-* Late pattern (design review, finding F5). A recovery now fails when ingest
-  takes the word s0/4 + 4,032 before the replay has started, and the new
-  ``LAST_RESULT`` bit 5 (``LATE``) marks such a fail. Without it a pattern
-  that came late let ingest overwrite the first gap words, and the replay
-  interpolated the new samples with no flag. The relock unit adds the limit
-  word, a registered compare and the result bit, and the register file the
-  ``LATE`` bit, 25 flops in all. The rule and its margin are in the interface specification
-  (Late pattern).
+* Late pattern (design review, finding F5). A recovery now fails late when
+  its last pattern byte is taken after the cycle in which ingest takes the
+  word s0/4 + 4,032, and the new ``LAST_RESULT`` bit 5 (``LATE``) marks such
+  a fail. Without the limit a pattern that came late let ingest overwrite the
+  first gap words, and the replay interpolated the new samples with no flag.
+  With it the replay reads no word that has been replaced, including the
+  words below s0. The relock unit adds the limit word, a registered compare
+  and the result bit, and the register file the ``LATE`` bit, 25 flops in
+  all. The rule and its margin are in the interface specification (Late
+  pattern).
+* Snapshots after a recovery (design review, row V6). Ingest clears every
+  clean flag of the snapshot memory at the end of each recovery, so a defect
+  soon after a recovery no longer coasts from a loop state that the restore
+  replaced. It fails early until the second snapshot after the end. One
+  clear term on the 64 clean flags.
+* Gap length check removed (design review, row L5). A request on the word
+  that drops the defect still starts the recovery with a gap of exactly
+  8,192 samples, so the relock unit's compare of the gap against 8,192 could
+  never decide an outcome. Its compare and flop are gone.
+* Clock tree (flow only, ``runs/clock-skew.rst``). The tree stage removes the
+  unit regions before it builds the tree, because they kept the tree's
+  buffers and clock gates out of the units' bands. The RTL is unchanged by
+  this.

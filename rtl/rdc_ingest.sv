@@ -245,13 +245,21 @@ module rdc_ingest
     snap_wdata <= {3'b000, window_clean, loop_state};
   end
 
+  // The end of a recovery makes every older snapshot unclean, because the
+  // loop state that the recovery restores replaces the one they hold. An
+  // entry written in that cycle has the recovery in its window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_written <= '0;
       snap_clean <= '0;
-    end else if (snap_we) begin
-      snap_written[snap_waddr] <= 1'b1;
-      snap_clean[snap_waddr] <= snap_wdata[60];
+    end else begin
+      if (rec_active && rec_end) begin
+        snap_clean <= '0;
+      end
+      if (snap_we) begin
+        snap_written[snap_waddr] <= 1'b1;
+        snap_clean[snap_waddr] <= snap_wdata[60];
+      end
     end
   end
 

@@ -105,13 +105,11 @@ module rdc_relock
 
   sample_index_t gap_span;
   sample_index_t gap_rounded;
-  logic          too_far;
 
   assign gap_span = field_start - gap_start;
   assign gap_rounded = gap_span + sample_index_t'(REPLAY_WIDTH - 1);
 
   always_ff @(posedge clk) begin
-    too_far <= (gap_span > sample_index_t'(GAP_MAX));
     n_gap <= 11'(gap_rounded / sample_index_t'(REPLAY_WIDTH));
   end
 
@@ -139,7 +137,7 @@ module rdc_relock
 
   assign stop = fmt_abort & (busy | start);
   assign check_done = checking & (check_count == 2'd2) & pred_valid;
-  assign early_fail = ~defect_ok | too_far | ~pred_found;
+  assign early_fail = ~defect_ok | ~pred_found;
   assign late_fail = busy & ~go_done & late_reached;
   assign finish = running & (post_step == STEP_FINISH);
   assign take_beat = running & go_done & beat_valid & beat_field & ~field_count[BEAT_BITS];

@@ -295,12 +295,11 @@ module rdc_tb;
   int          defect_drop_word;                      // word index that completes 8,192 samples after g0
   logic [59:0] loop_last;                             // last ls_in_state sent with ls_in_valid
   bit [63:0]   snap_written;
-  int          snap_state[64];                        // 0 dirty, 1 clean, 2 either
   int          snap_index[64];
   logic [59:0] snap_value[64];
-  bit          window_dirty;
-  bit          window_either;
-  int          either_until;                          // samples taken up to this cycle are ambiguous
+  bit          word_in_defect[int];                   // fmt_defect high two cycles after the word
+  int          end_from;                              // words taken from this cycle on follow the last recovery
+  int          last_request_cycle;
 
   // RECOVERY UNDER WAY
   bit          rec_on;
@@ -310,8 +309,7 @@ module rdc_tb;
   int          rec_s0;
   int          rec_n_gap;
   int          rec_monitor;
-  bit          rec_early_fail;                        // fmt_fail at T+7 is certain
-  bit          rec_none_possible;                     // no clean snapshot is one outcome
+  bit          rec_early_fail;                        // fmt_fail at T+7
   int          cand_n_snap[$];
   logic [59:0] cand_value[$];
   relock_cfg_t rec_cfg;
@@ -390,19 +388,18 @@ module rdc_tb;
     word_data.delete();
     word_flags.delete();
     word_cycle.delete();
+    word_in_defect.delete();
     foreach (amp_history[i])
       amp_history[i] = 0;
     defect_open = 0;
     loop_last = '0;
     snap_written = '0;
-    foreach (snap_state[i]) begin
-      snap_state[i] = 0;
+    foreach (snap_index[i]) begin
       snap_index[i] = 0;
       snap_value[i] = '0;
     end
-    window_dirty = 0;
-    window_either = 0;
-    either_until = -100;
+    end_from = -100;
+    last_request_cycle = -100;
     rec_on = 0;
     drain_next = 0;
     held_valid = 0;
@@ -415,26 +412,27 @@ module rdc_tb;
 
   // ------------------------------------------------------------------
   // SNAPSHOT WINDOWS
-  function automatic void end_event(int at);
-    // Samples taken near the end of a recovery or defect may fall on either side of it.
-    window_dirty = 1;
-    either_until = at + 3;
-  endfunction
-
   function automatic void write_snapshot(int index);
     int entry;
     entry = (index >> 8) & 63;
     snap_written[entry] = 1;
     snap_index[entry] = index;
     snap_value[entry] = loop_last;
-    if (index == 0 || window_dirty)
-      snap_state[entry] = 0;
-    else if (window_either)
-      snap_state[entry] = 2;
-    else
-      snap_state[entry] = 1;
-    window_dirty = 0;
-    window_either = 0;
+  endfunction
+
+  // A snapshot is judged when it is used, because the end of a recovery
+  // makes every window taken before it unclean. With since_end clear the
+  // last rule is left out, which is how a snapshot reads if judged when written.
+  function automatic bit window_clean(int n_snap, bit since_end);
+    if (n_snap < 256)
+      return 0;
+    for (int word = (n_snap - 256) >> 2; word < n_snap >> 2; word++) begin
+      if (!word_cycle.exists(word) || word_flags[word] != 4'b0 || word_in_defect[word])
+        return 0;
+      if (since_end && word_cycle[word] < end_from)
+        return 0;
+    end
+    return 1;
   endfunction
 
   function automatic void find_snapshots(int g0);
@@ -442,19 +440,62 @@ module rdc_tb;
     int entry;
     cand_n_snap.delete();
     cand_value.delete();
-    rec_none_possible = 1;
     block = g0 >> 8;
     for (int step = 0; step < 64; step++) begin
       entry = (block - step) & 63;
-      if (snap_written[entry] && snap_state[entry] != 0 && snap_index[entry] == 256 * (block - step)) begin
+      if (snap_written[entry] && snap_index[entry] == 256 * (block - step) && window_clean(snap_index[entry], 1)) begin
         cand_n_snap.push_back(snap_index[entry]);
         cand_value.push_back(snap_value[entry]);
-        if (snap_state[entry] == 1) begin
-          rec_none_possible = 0;
-          break;
-        end
+        break;
       end
     end
+  endfunction
+
+  // Count of written snapshots at or before g0 that only the end of the last
+  // recovery makes unclean.
+  function automatic int stale_snapshots(int g0);
+    int block;
+    int entry;
+    int count;
+    block = g0 >> 8;
+    count = 0;
+    for (int step = 0; step < 64; step++) begin
+      entry = (block - step) & 63;
+      if (snap_written[entry] && snap_index[entry] == 256 * (block - step)
+          && window_clean(snap_index[entry], 0) && !window_clean(snap_index[entry], 1))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // First word taken after the end of the last recovery
+  function automatic int first_word_after_end();
+    int word;
+    word = n_words;
+    while (word > 0 && word_cycle.exists(word - 1) && word_cycle[word - 1] >= end_from)
+      word--;
+    return word;
+  endfunction
+
+  // Samples from this index on find a clean snapshot: the second one taken
+  // after the end of the last recovery, if its window is clean.
+  function automatic int clean_snapshot_from();
+    return (((4 * first_word_after_end() + 255) >> 8) + 1) << 8;
+  endfunction
+
+  // The bench learns of an end at its pulse or abort. Words taken from the
+  // end's first cycle up to then were tracked as inside the recovery, so
+  // their defect marks are taken back, and an erasure or request among them,
+  // which would open a defect or start a recovery, is a fault of the schedule.
+  function automatic void mark_end(int boundary);
+    end_from = boundary;
+    for (int word = n_words - 1; word >= 0 && word_cycle.exists(word) && word_cycle[word] >= boundary; word--) begin
+      word_in_defect[word] = 0;
+      if (word_flags[word] != 4'b0)
+        fail("bench schedule: an erasure falls next to the end of a recovery");
+    end
+    if (last_request_cycle >= boundary)
+      fail("bench schedule: a request falls next to the end of a recovery");
   endfunction
 
   // ------------------------------------------------------------------
@@ -468,6 +509,7 @@ module rdc_tb;
 
     if ((index & 255) == 0)
       write_snapshot(index);
+    word_in_defect[n_words] = defect_open;
 
     for (int i = 0; i < 4; i++) begin
       level = int'($signed(data[8 * i +: 8]));
@@ -481,25 +523,21 @@ module rdc_tb;
       amp_history[0] = level;
       flags[i] = ta || (cfg_amp_en && sum < cfg_amp_thresh);
 
-      if (flags[i] && !defect_open && !rec_on) begin
-        if (t <= either_until)
-          fail("bench schedule: an erasure falls next to the end of a recovery");
+      if (flags[i] && !defect_open && !rec_on && t >= end_from) begin
         defect_open = 1;
         defect_g0 = index + i;
         defect_drop_word = (index + i + 8192) >> 2;
         defect_plan[t + 3] = 1;
       end
-      if (flags[i] || defect_open || rec_on)
-        window_dirty = 1;
     end
-    if (t <= either_until)
-      window_either = 1;
 
     word_data[n_words] = data;
     word_flags[n_words] = flags;
     word_cycle[n_words] = t;
     model.put_word(index, data, flags);
 
+    if (request)
+      last_request_cycle = t;
     if (request && !rec_on)
       start_recovery(t, index);
 
@@ -510,10 +548,7 @@ module rdc_tb;
 
     if (defect_open && !rec_on && n_words == defect_drop_word) begin
       defect_open = 0;
-      end_event(t);
-      for (int c = t + 1; c <= t + 4; c++)
-        defect_plan[c] = 2;
-      defect_plan[t + 5] = 0;
+      defect_plan[t + 3] = 0;
     end
 
     n_samples += 4;
@@ -553,7 +588,6 @@ module rdc_tb;
     rec_early_fail = 0;
     cand_n_snap.delete();
     cand_value.delete();
-    rec_none_possible = 0;
     if (!defect_open || index - rec_s0 > GAP_MAX) begin
       rec_early_fail = 1;
     end else begin
@@ -564,19 +598,18 @@ module rdc_tb;
     rec_n_gap = (index - rec_s0 + W - 1) / W;
     if (!defect_open)
       rec_n_gap = 0;
-    if (rec_early_fail || rec_none_possible)
-      busy_plan[t + 8] = rec_early_fail ? 0 : 2;
-    if (rec_none_possible && !rec_early_fail)
-      defect_plan[t + 8] = 2;
+    if (rec_early_fail)
+      busy_plan[t + 8] = 0;
     if (rec_early_fail && defect_open)
       defect_plan[t + 8] = 0;
   endfunction
 
-  function automatic void close_recovery(int at);
+  // boundary is the first cycle whose word is taken after the end.
+  function automatic void close_recovery(int boundary);
     rec_on = 0;
     if (defect_open)
       defect_open = 0;
-    end_event(at);
+    mark_end(boundary);
     recoveries_ended++;
     rec_truth = 0;
     rec_expect_accept = 0;
@@ -843,20 +876,30 @@ module rdc_tb;
     if (fmt_abort && core_on) begin
       if (rec_on) begin
         last_abort_cycle = t;
-        close_recovery(t);
-        for (int c = t + 1; c <= t + 3; c++) begin
-          busy_plan[c] = 2;
-          defect_plan[c] = 2;
+        close_recovery(t + 1);
+        if (t >= rec_cycle + 3) begin
+          defect_plan[t + 1] = 0;
+          busy_plan[t + 3] = 0;
+          ready_quiet_until = t + 1;
+        end else begin
+          for (int c = t + 1; c <= t + 3; c++) begin
+            busy_plan[c] = 2;
+            defect_plan[c] = 2;
+          end
+          busy_plan[t + 4] = 0;
+          defect_plan[t + 4] = 0;
+          ready_quiet_until = t + 3;
         end
-        busy_plan[t + 4] = 0;
-        defect_plan[t + 4] = 0;
-        ready_quiet_until = t + 3;
       end else if (defect_open) begin
+        // fmt_defect is low from the next cycle, so the word taken in the
+        // cycle before the abort was not taken in the defect and can open one.
         defect_open = 0;
-        end_event(t);
-        for (int c = t + 1; c <= t + 3; c++)
-          defect_plan[c] = 2;
-        defect_plan[t + 4] = 0;
+        for (int word = n_words - 1; word >= 0 && word_cycle[word] >= t - 1; word--) begin
+          word_in_defect[word] = 0;
+          if (word_flags[word] != 4'b0)
+            fail("bench schedule: an erasure falls next to an abort");
+        end
+        defect_plan[t + 1] = 0;
       end
     end
     request = fmt_relock_req && !fmt_abort;
@@ -977,8 +1020,8 @@ module rdc_tb;
         ready_expected = 0;
       if (rec_on && rec_late && t >= rec_t_x + 3)
         ready_expected = 0;
-      if ((rec_on && rec_none_possible && t > rec_cycle + 7) || (rec_on && (rec_early_fail || rec_none_possible) && t == rec_cycle + 7)) begin
-        // either outcome may hold
+      if (rec_on && rec_early_fail && t == rec_cycle + 7) begin
+        // low from T+7, whatever the bytes taken
       end else if (fmt_pattern_ready !== ready_expected)
         fail($sformatf("fmt_pattern_ready is %b, expected %b (bytes %0d)", fmt_pattern_ready, ready_expected, rec_bytes));
     end
@@ -1038,29 +1081,25 @@ module rdc_tb;
     end
 
     // Early end
-    if (t == rec_cycle + 7 && (rec_early_fail || rec_none_possible)) begin
+    if (t == rec_cycle + 7 && rec_early_fail) begin
+      if (rec_truth && rec_expect_accept)
+        fail($sformatf("recovery of field %0d was to be accepted, but it has no defect or no clean snapshot", rec_field_start));
       if (fmt_fail === 1'b1 && !out_seen && fmt_done !== 1'b1) begin
-        if (!rec_early_fail && !rec_none_possible)
-          fail("fmt_fail at T+7 although a clean snapshot exists");
         last_failed = 1;
         last_late = 0;
         last_accepted = 0;
         last_slip = 0;
         last_fraction = 0;
         last_out_cycle = t;
-        close_recovery(t);
+        close_recovery(t - 1);
         busy_plan[t + 1] = 0;
         defect_plan[t + 1] = 0;
         return;
       end
-      if (rec_early_fail) begin
-        fail($sformatf("no fmt_fail pulse in cycle T+7 = %0d (defect open %b, field %0d, s0 %0d)",
-                       t, defect_open, rec_field_start, rec_s0));
-        close_recovery(t);
-        return;
-      end
-      busy_plan[t + 1] = 1;
-      defect_plan[t + 1] = 1;
+      fail($sformatf("no fmt_fail pulse in cycle T+7 = %0d (defect open %b, field %0d, s0 %0d)",
+                     t, defect_open, rec_field_start, rec_s0));
+      close_recovery(t - 1);
+      return;
     end
 
     // Late end
@@ -1074,7 +1113,7 @@ module rdc_tb;
       last_slip = 0;
       last_fraction = 0;
       last_out_cycle = t;
-      close_recovery(t);
+      close_recovery(t - 1);
       busy_plan[t + 1] = 0;
       defect_plan[t + 1] = 0;
       return;
@@ -1084,12 +1123,12 @@ module rdc_tb;
       if (rec_early_fail || !out_seen || (fmt_done === fmt_fail) || rec_t_s < 0 || t <= rec_t_s) begin
         fail($sformatf("unexpected end pulses: ls_out_valid %b fmt_done %b fmt_fail %b (T %0d, T_s %0d)",
                        ls_out_valid, fmt_done, fmt_fail, rec_cycle, rec_t_s));
-        close_recovery(t);
+        close_recovery(t - 1);
         return;
       end
       finish_recovery(t, fmt_done === 1'b1, fmt_slip, ls_out_state);
       last_out_cycle = t;
-      close_recovery(t);
+      close_recovery(t - 1);
       busy_plan[t + 1] = 0;
       defect_plan[t + 1] = 0;
       return;
@@ -1097,7 +1136,7 @@ module rdc_tb;
 
     if (rec_t_s >= 0 && t > rec_t_s + rec_n_gap + FIELD_BEATS + 400) begin
       fail($sformatf("recovery of field %0d never ended", rec_field_start));
-      close_recovery(t);
+      close_recovery(t + 1);
     end
   endtask
 
@@ -1294,6 +1333,12 @@ module rdc_tb;
         return;
       end
     end
+  endtask
+
+  // A defect from the next word on finds the second snapshot after the last
+  // recovery, or a later one.
+  task automatic wait_clean_snapshot();
+    wait_words(clean_snapshot_from() / 4);
   endtask
 
   task automatic wait_recovery_end();
@@ -1622,9 +1667,13 @@ module rdc_tb;
   // Replay lanes A and B through monitor modes 1 and 2, first word on every bank.
   task automatic test_lane_latency();
     int word;
+    logic [31:0] value;
     bring_up();
     data_mode = DATA_HASH;
     set_loop(0.0, 0.0, 0.2, 1.0);
+    // Each defect waits for a clean snapshot after the last recovery, so the
+    // stream outgrows the buffer while the drain pauses, and it overruns once.
+    drops_allowed = 1;
     // The drain's clock gate is also enabled while words wait for the drain.
     // In modes 1 to 3 the drain reads nothing, so every word that a recovery
     // takes keeps it enabled from the request to the last lane word, and the
@@ -1640,6 +1689,7 @@ module rdc_tb;
         stream_on = 1;
       end
       for (int bank = 0; bank < 16; bank++) begin
+        wait_clean_snapshot();
         word = n_words + 4;
         while (((word - 1 + lane) & 15) != bank)
           word++;
@@ -1656,6 +1706,9 @@ module rdc_tb;
       end
     end
     finish_stream();
+    apb_read(A_DROP_COUNT, value);
+    if (drain_gaps > 1 || value !== drain_dropped)
+      fail($sformatf("after the monitor modes: %0d gaps, %0d words skipped, DROP_COUNT %0d", drain_gaps, drain_dropped, value));
     require_all_banks(0, "lane A");
     require_all_banks(1, "lane B");
     print_latency();
@@ -1891,8 +1944,8 @@ module rdc_tb;
     recovery(0, 6, 9, 0.0);
 
     // A recovery works after the reset
-    aim_offset(-1.4, 600);
-    wait_words(400);
+    aim_offset(-1.0, 190);
+    wait_clean_snapshot();
     expect_result(1, 0);
     recovery(4, 20, 30, 0.0);
     check_last_result("recovery after the core reset");
@@ -2366,9 +2419,10 @@ module rdc_tb;
       fail($sformatf("drained stream has %0d gaps after the overrun", drain_gaps));
   endtask
 
-  // Long asperity, erased and flat fields, snapshot choice after a gap, dropped and aborted defects.
+  // Long asperity, snapshots after a recovery, erased and flat fields, snapshot choice after a gap, dropped and aborted defects.
   task automatic test_erasure();
     int first_word;
+    int window_word;
     bring_up();
     set_loop(200.0, 0.0, 0.25, 1.0);
     aim_offset(1.6, 4400);
@@ -2379,11 +2433,36 @@ module rdc_tb;
     recovery(4, 1024, 1024, 0.0);
     check_last_result("long asperity");
 
-    // Defects soon after a recovery, when the snapshots in between are not clean
+    // A defect just before the second snapshot after a recovery fails early,
+    // although the snapshots from before that recovery are still written and
+    // their windows are clean. The early fail is an end as well, and a defect
+    // on the word of the second snapshot after it recovers from that snapshot.
+    wait_clean_snapshot();
     expect_result(1, 0);
-    recovery(40, 3, 12, 0.0);
-    expect_result(1, 0);
-    recovery(140, 3, 12, 0.0);
+    recovery(4, 3, 12, 0.0);
+    defect_at(clean_snapshot_from() / 4 - 1, -1, "defect one word before the second snapshot after a recovery");
+    defect_at(clean_snapshot_from() / 4, clean_snapshot_from(), "defect on the second snapshot after an early fail");
+
+    // The first word after an early fail is the one taken in T+6. A window
+    // that starts with that word gives a clean snapshot, one that starts a
+    // cycle earlier does not.
+    for (int after = 0; after < 2; after++) begin
+      wait_clean_snapshot();
+      first_word = n_words + 8;
+      while (((first_word + 5 + after) & 63) != 0)
+        first_word++;
+      request_word = first_word;
+      wait_words(first_word + 1);
+      if (!rec_early_fail)
+        fail("bench schedule: the request without a defect was not taken as an early fail");
+      wait_recovery_end();
+      check_last_result("request without a defect");
+      window_word = first_word + 5 + after;
+      if (word_cycle[window_word] != end_from + after - 1)
+        fail("bench schedule: the window's first word is not next to the end of the early fail");
+      defect_at(window_word + 66, after ? 4 * (window_word + 64) : -1,
+                after ? "window from the first word after an early fail" : "window from the last word before an early fail");
+    end
 
     // Field that starts inside the asperity
     aim_offset(-1.2, 900);
@@ -2464,6 +2543,31 @@ module rdc_tb;
     expect_result(1, 0);
     recovery(4, 8, 10, 0.0);
     finish_stream();
+  endtask
+
+  // A defect opened by first_word, with its request 12 words later. It must
+  // be accepted with the snapshot at the given index, or fail early where
+  // that is -1 although snapshots from before the last recovery are written.
+  task automatic defect_at(int first_word, int snapshot, string what);
+    if (first_word < n_words + 1)
+      fail($sformatf("bench schedule: %s comes too late", what));
+    ta_from.push_back(first_word);
+    ta_to.push_back(first_word + 1);
+    request_word = first_word + 12;
+    expect_result(snapshot >= 0, 0);
+    wait_words(first_word + 13);
+    if (snapshot >= 0 && (cand_n_snap.size() != 1 || cand_n_snap[0] != snapshot))
+      fail($sformatf("bench schedule: %s does not take the snapshot at %0d", what, snapshot));
+    if (snapshot < 0 && (!rec_early_fail || stale_snapshots(rec_g0) == 0))
+      fail($sformatf("bench schedule: %s finds a clean snapshot or none from before the recovery", what));
+    wait_recovery_end();
+    ta_from.delete();
+    ta_to.delete();
+    if (last_failed != (snapshot < 0))
+      fail($sformatf("%s: recovery %s", what, last_failed ? "failed" : "accepted"));
+    check_last_result(what);
+    $display("NOTE %s: g0 %0d, request in cycle %0d, %s in cycle %0d", what, rec_g0, rec_cycle,
+             last_failed ? "failed" : $sformatf("accepted from the snapshot at %0d", snapshot), last_out_cycle);
   endtask
 
   // One recovery on a stream that is the same in every pass.
@@ -2593,7 +2697,6 @@ module rdc_tb;
     decision_cycles_min = -1;
     ready_quiet_until = -1;
     last_out_cycle = -100;
-    either_until = -100;
     core_on = 0;
     core_on_previous = 0;
     high_cycles = 0;
