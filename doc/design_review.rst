@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R13 come from the first review of the plan, rows S1 to
 S6 from the second review, and rows F1 to F9 from the cases we worked while
 writing the specification. Rows V1 to V5 are faults that the testbench and
-the flow checks found later. Each row gives the failing case, its severity,
+the flow checks found later. Rows L1 to L8 come from a review of the
+late-pattern rule (F5) by a reader who had no part in it, with only the
+requirements and the changed specification. Each row gives the failing case, its severity,
 the fix or the reason for none, and the testbench run or flow run that covers
 it.
 
@@ -81,10 +83,11 @@ checks the crossbar's assertions in every run.
      - high
      - Each enable is forced on while the core's synchronized reset is
        asserted.
-     - The four-state reset simulation (``make reset-x``) on the RTL and the
-       placed netlist, which must refuse a copy with the drain's enable left
-       off in reset. ``test=core_reset`` checks that no control output is
-       unknown after each core reset.
+     - The four-state reset simulation (``make reset-x``) on the RTL and on
+       the placed netlist in CI and the routed netlist in ``make signoff``. A
+       copy of the RTL with the drain's enable left off in reset must fail it.
+       ``test=core_reset`` checks that no control output is unknown after
+       each core reset.
    * - R7
      - A second asperity erases the whole field. The metrics stay equal and
        ``fmt_done`` reports a slip with no evidence. Correlations of
@@ -266,13 +269,18 @@ checks the crossbar's assertions in every run.
        then overwritten the first gap words, and the replay interpolates new
        samples with no flag and no fail.
      - medium
-     - Open. The integration notes bound the pattern delivery to 2,000
-       cycles, which the design does not check. A ``fmt_fail`` when the
-       replay would start after its first word is overwritten is proposed
-       for the interface specification.
-     - Not covered. The pattern is at most 70 cycles late in any run. A run
-       that holds the last byte back past the overwrite of the first gap word
-       would cover it once the outcome is specified.
+     - Fixed. The recovery fails late, with ``fmt_fail`` and
+       ``LAST_RESULT.LATE``, when its last pattern byte comes after the cycle
+       in which ingest takes word s0/4 + 4,032 (1,984 cycles after the
+       request on an unbroken stream with the longest gap). The replay reads
+       no word below s0/4 - 33, and the 31 words between leave 22 cycles of
+       margin on the map read and 26 on the SRAM read (interface
+       specification, Late pattern).
+     - ``test=replay_timing``: three 8,192-sample gaps with the last byte
+       held past the overwrite of the first gap word, to T_x + 1 (both late
+       fails, no beat, no byte taken afterwards) and to T_x, where the replay
+       starts and every beat equals the model built from the samples first
+       taken.
    * - F6
      - On an unbroken stream the drain loses up to 2 cycles in 16 during each
        replay and never catches up. About 31 recoveries of the longest gap
@@ -291,7 +299,8 @@ checks the crossbar's assertions in every run.
        stay as they are.
      - First placement, with chains of 590 to 595 flops on ``clk``. The scan
        shift simulation (``make scan-shift``) shifts through every chain and
-       compares the lengths with the stitch.
+       compares the lengths with the stitch, and on the routed netlist checks
+       that each chain holds the same flops in the same order as placed.
    * - F8
      - Relock in the south slot drives ``fmt_done``, ``fmt_fail``,
        ``fmt_slip`` and ``fmt_pattern_ready`` to the north pins, about 130 um
@@ -361,3 +370,95 @@ checks the crossbar's assertions in every run.
      - Not covered. ``test=workload`` applies phase steps of up to one sample
        but checks only against the model. A ``test=frequency`` case with a
        phase step in the gap, held to the stated figures, would cover it.
+   * - V6
+     - A recovery ends, and a defect with a request follows within two
+       snapshots. The old rule judged a snapshot's window when it was
+       written, so the predictor took a clean entry from before the
+       recovery and coasted from a loop state that the restore had replaced,
+       turning the last slip into a frequency correction.
+     - medium
+     - Fixed. The specification now judges the rule "none of its samples
+       taken before the end of the last recovery" when the snapshot is used,
+       and ingest clears every clean flag at the end of each recovery, however
+       it ends. The defect then finds no clean snapshot and fails early.
+     - ``test=erasure``: a defect soon after a recovery fails early at
+       T+7, and one after the second snapshot after the end succeeds with
+       that snapshot.
+   * - L1
+     - The row on ingest reaching a gap word and the change list said the
+       recovery fails when ingest takes word s0/4 + 4,032 before the replay
+       starts, which contradicts Late pattern for a last byte in T_x - 7 to
+       T_x, where the replay starts after T_x and completes.
+     - medium
+     - Fixed. Both now give the exact rule (T_L > T_x), measured on the RTL:
+       a last byte in T_x - 7 starts the replay at T_x + 1 and every beat
+       matches the model.
+     - ``test=replay_timing`` (last byte in T_x and in T_x + 1).
+   * - L2
+     - The cycle in which a late-failed recovery ends was not stated, so a
+       request, an erased word or an abort near the pulse had no defined
+       outcome. The abort text (``fmt_defect`` low from A+4) also clashed with
+       the rule that an erased word from the cycle before an abort can open a
+       new defect.
+     - medium
+     - Fixed. Ingest judges a word two cycles after it takes it, and the
+       specification now states every end (normal, early fail, late fail,
+       abort) through that rule, with the cycles measured on the RTL: a
+       request or an erased word in T_x + 2 starts a new recovery or defect,
+       an abort wins two or more cycles before the ending pulse, and an abort
+       drops ``fmt_defect`` at A+1, ``fmt_pattern_ready`` at A+2 and
+       ``fmt_busy`` at A+3.
+     - Directed runs on the RTL while the text was written. The testbench
+       treats the cycles A+1 to A+3 as free and does not test requests or
+       aborts next to a late fail.
+   * - L3
+     - The margin of 22 and 26 cycles assumed each word is requested by
+       T_s + m, while later lane requests were unspecified.
+     - low
+     - Fixed. The specification now states that lane requests come in word
+       order, each word once, word w0 + m no later than T_s + m, as measured
+       over 51 replays of every gap length modulo 7 at 0 and +/-2,000 ppm.
+     - ``test=lane_latency`` and ``test=replay_timing`` check the first
+       requests; the bound on later requests is not checked by the bench.
+   * - L4
+     - The limit fails recoveries that would still have completed: at
+       P0 = 0 a last byte 40 cycles after T_x would still have read intact
+       words.
+     - low
+     - No change. The limit counts from s0, which the formatter can know
+       (three cycles before ``fmt_defect`` rises), not from P0, which it
+       cannot. The cost is 2 to 4% of the wait.
+     - Not needed.
+   * - L5
+     - A request on word s0/4 + 2,048, which holds g0 + 8,192, meets the
+       defect drop in the same cycle.
+     - low
+     - Specified as measured: the request wins, and the recovery starts
+       with ``field_start`` - s0 = 8,192. A request on a later word finds
+       the defect dropped. The relock unit's own check of the gap length
+       could therefore never decide an outcome and was removed.
+     - ``test=boundary`` and ``test=erasure`` cover the drop; the
+       same-cycle case is not in the bench.
+   * - L6
+     - A late fail followed by a successful recovery leaves no trace for
+       software, since ``LATE`` describes only the last recovery.
+     - low
+     - Stated, not changed. ``fmt_fail`` tells the formatter at once, and the
+       requirements ask for no software record. ``LAST_RESULT`` takes its new
+       value in the cycle after the pulse.
+     - ``test=replay_timing`` reads ``LAST_RESULT`` after a late fail.
+   * - L7
+     - With ingest stopped, T_x never comes, so the wait for the pattern is
+       bounded in words taken, not in cycles.
+     - low
+     - Stated: the recovery then waits until its pattern is complete or
+       ``fmt_abort`` ends it.
+     - Not covered by the bench. A directed run with the stream paused
+       during the wait completed its recovery once the pattern came.
+   * - L8
+     - The F5 row, the integration notes and the plan's list of recovery
+       steps still described the old 2,000-cycle bound and only the early
+       fail.
+     - low
+     - Fixed in all three.
+     - Not needed.
