@@ -316,10 +316,10 @@ checks the crossbar's assertions in every run.
      - none
      - Entries written while a defect is open are never clean, so the search
        skips every overwritten entry and n_snap stays right.
-     - Partly covered. In ``test=erasure`` the defects soon after a
-       4,096-sample recovery walk back over the 16 entries written during it.
-       A recovery at the 8,192-sample limit would cover the overwritten
-       entries.
+     - Partly covered. The 8,192-sample gaps of ``test=replay_timing``
+       write 32 unclean entries over the oldest ones before their request, and
+       the recovery that replays must still coast from the right snapshot.
+       No run makes the search walk back past the overwritten entries.
    * - V1
      - A loop phase of +13.3 samples at the field puts the interpolation 13
        whole samples ahead. Ingest holds up to 15 samples beyond the field at
