@@ -31,7 +31,7 @@ $(RESULT_DIR)/$(1).inputs: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call inputs_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
+$(eval $(call inputs_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
 $(eval $(call inputs_stamp,floorplan,$(RESULT_DIR)/synth.v $(RESULT_DIR)/synth_units.txt flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call inputs_stamp,pdn,$(RESULT_DIR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call inputs_stamp,scan,$(RESULT_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))

@@ -45,7 +45,9 @@ for neighbours in (readers, writers):
         for name, unit in units.items():
             if unit is not None:
                 continue
-            votes = collections.Counter(units[other] for other in neighbours[name] if units.get(other))
+            # Neighbours in name order, so that a tie goes the same way in
+            # every run: the order of a set changes from one process to the next.
+            votes = collections.Counter(units[other] for other in sorted(neighbours[name]) if units.get(other))
             if votes:
                 units[name] = votes.most_common(1)[0][0]
                 changed = True
