@@ -199,10 +199,10 @@ checks the crossbar's assertions in every run.
        from the mean clock arrival at the port registers (``at_mean_arrival``
        in the SDC), so the insertion does not come out of the 518 ps.
      - The early sign-off run, whose sdc and constrained checks pass on these
-       budgets. The routed block meets every port budget and the
-       sign-off's port skew (25 ps against 47). ``make check-clock`` measures
-       333.9 ps of insertion, within 350, and 103.1 ps of skew, which misses
-       the 40 ps target and stays open.
+       budgets. The routed block of the closing run meets every port budget
+       and the sign-off's port skew (7.9 ps against 47). ``make check-clock``
+       measures 261.7 ps of insertion, within 350, and 33.1 ps of skew,
+       within 40 (``runs/clock-skew.rst``).
    * - S5
      - The field was placed where the erasures end. The amplitude detector's
        window moves that point by up to 7 samples, which the trellis reads as

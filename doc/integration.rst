@@ -113,9 +113,8 @@ maximum clock tree path instead misses the mean by the difference between
 those paths and the mean, and that error comes out of the outside delay.
 The same holds for ``pclk``, where the 2.5 ns budget leaves ample room.
 
-Hold at the ports is checked with an outside delay of 0 ps, at SS and at FF.
-The least hold slack of the whole block is at an equalizer input, so the
-equalizer's clock must not arrive earlier than the block's mean by more than
+Hold at the ports is checked with an outside delay of 0 ps, at SS and at FF,
+so no neighbour's clock may arrive earlier than the block's mean by more than
 its own clock-to-output and wire delay.
 
 A timing run of the channel top with the Liberty model checks the ports
@@ -396,13 +395,13 @@ with them work.
 Measured figures
 ----------------
 
-Unless a row names another source, every figure comes from the whole
-sign-off run of commit ``539febf`` (run D in the run record of the second
-layout round, recorded in ``runs/signoff.csv``). Figures that rest on the
-kit's typical-only SRAM views are estimates.
+Unless a row names another source, every figure comes from the closing
+sign-off run of release 1.0, made from a clean checkout of commit
+``62c4eea`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
+Figures that rest on the kit's typical-only SRAM views are estimates.
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode,
-with the activity of the testbench's workload run (19,109 cycles of
+with the activity of the testbench's workload run (21,135 cycles of
 ``clk`` at 941 ps with 20 recoveries, from a simulation without cell delays,
 so glitches are left out). Each macro is priced at its Liberty power for that
 activity plus the specification's figure at full access rate (2 mW a bank,
@@ -415,23 +414,23 @@ activity plus the specification's figure at full access rate (2 mW a bank,
    * - figure
      - value
    * - total power (estimate)
-     - 131.3 mW
+     - 131.4 mW
    * - macros (estimate)
      - 114.1 mW
    * - standard cells
-     - 17.2 mW, of which the clock network takes 5.3 mW
+     - 17.3 mW, of which the clock network takes 5.2 mW
    * - leakage, included above
      - 2.7 mW, almost all in the macro views
    * - supply current at 0.7 V (estimate)
      - 188 mA (375 mA for two instances)
    * - block's drop on ``VDD`` (estimate)
-     - 2.17% (15.2 mV), worst at the snapshot memory
+     - 2.19% (15.3 mV), worst at the snapshot memory
    * - block's drop on ``VSS`` (estimate)
-     - 1.97% (13.8 mV), at the same place
+     - 1.99% (13.9 mV), at the same place
    * - share left to the channel top on ``VDD``, 3% less the block's drop
-     - 0.83% (5.8 mV) at each instance
+     - 0.81% (5.7 mV) at each instance
    * - share left to the channel top on ``VSS``
-     - 1.03% (7.2 mV) at each instance
+     - 1.01% (7.1 mV) at each instance
 
 .. list-table:: Clock arrival and timing
    :header-rows: 1
@@ -440,25 +439,25 @@ activity plus the specification's figure at full access rate (2 mW a bank,
    * - figure
      - value
    * - mean ``clk`` arrival at the registers, SS / TT / FF
-     - 250.1 / 184.7 / 149.4 ps
+     - 220.4 / 162.3 / 130.4 ps
    * - mean ``pclk`` arrival at the registers, SS / TT / FF
-     - 95.8 / 70.5 / 57.3 ps
+     - 78.7 / 58.4 / 47.6 ps
    * - ``clk`` port registers, farthest from the mean (limit 47 ps)
-     - 24.7 ps functional, 25.0 ps shift
+     - 7.9 ps functional, 7.9 ps shift
    * - ``pclk`` port registers, farthest from the mean
-     - 2.8 ps
+     - 1.7 ps
    * - ``clk`` clock tree path in the SS model, minimum and maximum at
        the smallest input slew of its table (written by ``make handoff``
-       from the same database)
-     - 174 and 279 ps
+       from the same database, ``views/rdc_slow.lib``)
+     - 180 and 222 ps
    * - ``clk`` skew and latest arrival at SS, macros included (our clock
-       report, ``make check-clock`` on the same layout; targets 40 and
+       report, ``make check-clock`` in the same run; targets 40 and
        350 ps)
-     - 103.1 and 333.9 ps
+     - 33.1 and 261.7 ps
    * - setup slack at SS
-     - +15.3 ps functional, +144.2 ps shift
-   * - least hold slack (FF, at ``eq_sample[25]``)
-     - +5.3 ps
+     - +47.7 ps functional, +277.0 ps shift
+   * - least hold slack (FF, inside relock on a scan path)
+     - +14.6 ps
 
 .. list-table:: Scan chains (stitch log, and traced on the routed netlist)
    :header-rows: 1
@@ -470,16 +469,16 @@ activity plus the specification's figure at full access rate (2 mW a bank,
      - ``scan_out`` against ``scan_in``
    * - 0 to 13
      - ``clk``
-     - 595
+     - 597
      - inverted
    * - 14
      - ``clk``
-     - 594
+     - 590
      - true
    * - 15
      - ``pclk``
      - 80
      - true
 
-The chains hold 9,004 scan flops in all, and the longest loads in 5.95 us at
+The chains hold 9,028 scan flops in all, and the longest loads in 5.97 us at
 100 MHz.

@@ -128,3 +128,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,690
      - ``clock-skew.rst``
+   * - closing run, release 1.0
+     - 62c4eea, clean checkout
+     - sign-off, recorded, own checks
+     - +47.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 15,591
+     - ``closing-run.rst``

@@ -186,8 +186,11 @@ layout then read::
     PASS clk skew             32.0 ps, target 40
     PASS clk insertion       264.3 ps, target 350
 
-The sign-off figures of this layout, the clock power among them, are in the
-record of the closing run.
+The closing run (``runs/closing-run.rst``) rebuilt this layout from a
+clean checkout and read 33.1 ps of skew and 261.7 ps of insertion by our
+report, 20.6 ps of skew by the sign-off's own figure, port-register skew of
+7.9 ps, and 5.18 mW of clock power at TT on the workload (5.30 mW on
+``539febf``).
 
 .. image:: clock_tree_after.png
    :width: 600
