@@ -31,7 +31,7 @@ step "sign-off $SIGNOFF_CHECKS" signoff_function
 step "synthesis to global placement" make ci-flow
 step "floorplan check refuses a bad layout" make check-floorplan-bad
 step "scan shift through every chain" make scan-shift
-step "scan shift refuses a cut chain" make scan-shift-bad
+step "scan shift refuses a cut chain and a tied output gate" make scan-shift-bad
 step "four-state reset simulation" make reset-x
 step "four-state reset simulation refuses a gate left off" make reset-x-bad
 step "equivalence of the placed netlist" make ci-equivalence
