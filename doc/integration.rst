@@ -374,7 +374,12 @@ block's 5% OCV and SRAM derates, but the clock-to-output arcs do not, so the
 top must derate the model instance like its own cells
 (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on it). The
 comparison of the models with the flat block is in the run record
-``runs/timing-model.rst``.
+``runs/timing-model.rst``. With that derate the model reads the output
+checks up to 6.5 ps better than the flat block at SS, because the hand-off
+SPEF comes from the router's extraction rather than the sign-off's, and the
+``eq_sample`` input hold up to 2.5 ps better at FF, so the channel top must
+not spend the last 7 ps of output margin or the last 3 ps of equalizer hold
+margin that the model shows.
 
 The models describe functional mode only. The scan ports carry no arcs,
 because ``scan_en``, ``scan_mode`` and ``scan_in`` are held low there, and

@@ -17,8 +17,8 @@ with SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults,
 and record, since the run recorded its figures) and every one of our own
 checks passing. The run and its figures are in `runs/closing-run.rst`; the
 report excerpt is `signoff/reports/rdc-signoff.txt`. `signoff/pending` is
-empty. The commits after `62c4eea` change only documents and run records,
-none of the files that the flow or the sign-off reads.
+empty. The commits after `62c4eea` change only documents, run records and a
+CI step name, none of the files that the flow or the sign-off reads.
 
 ## Targets and results
 
@@ -75,8 +75,11 @@ Open and noticed, none of them a miss of a target:
   the RTL, and the reasons are in `doc/verification.rst`. Mutant 28 is caught
   by the netlist-level `make scan-shift-bad`.
 - The Liberty models' clock-to-output arcs carry no OCV: the channel top must
-  derate the model instance (`doc/integration.rst`). The model comparison was
-  made on the layout before the last clock changes and not repeated.
+  derate the model instance (`doc/integration.rst`). Even so, on the release
+  layout the model reads outputs up to 6.5 ps and the equalizer input hold up
+  to 2.5 ps better than the flat block (`runs/timing-model.rst`); the output
+  part comes from the hand-off SPEF's own extraction, and reading the
+  sign-off's SPEF in the hand-off step would remove it (not applied).
 - The restore returns a phase step inside the gap partly as a frequency error
   (interface specification, Accuracy; review row V5, not covered by a run).
 - A late fail leaves no sticky status bit for software (review row L6).
