@@ -7,8 +7,8 @@ export TMPDIR := /tmp
 PACKAGES := rtl/rdc_pkg.sv rtl/rdc_coef_pkg.sv
 RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
-CORNER_COMMON := flow/settings.tcl flow/corners.tcl
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/hooks.tcl
+CORNER_COMMON := flow/settings.tcl flow/corners.tcl tools/hooks.tcl
 
 .PHONY: synth floorplan place cts route final gds signoff ci-flow ci-equivalence check-tools signoff-early check-floorplan check-floorplan-bad check-clock picture layout-picture clean-flow FORCE
 

@@ -6,7 +6,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_signoff_aim -placed
+aim_at_signoff
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
@@ -205,7 +205,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $constraint_dir/rdc_func.sdc
 set_propagated_clock [all_clocks]
-set_signoff_aim -placed
+aim_at_signoff
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

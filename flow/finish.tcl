@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_sdc $constraint_dir/rdc_func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_signoff_aim -placed
+aim_at_signoff
 
 # FILL
 filler_placement $fill_cells

@@ -42,7 +42,7 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %d rows x %d site
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]

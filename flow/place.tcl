@@ -5,7 +5,7 @@ read_sdc $constraint_dir/rdc_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_signoff_aim -placed
+aim_at_signoff
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
@@ -34,7 +34,7 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end > $result_dir/3_place_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $result_dir/3_place_paths.rpt
-report_failing_paths -format tsv -max_count 200 -file $result_dir/3_place_failing.tsv
+report_failing_endpoints $result_dir/3_place_failing.tsv
 
 write_db $result_dir/3_place.odb
 write_def $result_dir/3_place.def

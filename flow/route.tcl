@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_signoff_aim -placed
+aim_at_signoff
 
 # GLOBAL ROUTE
 # The route must end without overflow, so congestion stops the stage here
@@ -71,8 +71,7 @@ detailed_route -output_drc $result_dir/5_route_drc.rpt -verbose 1
 # The formatter port paths into the gated relock registers read worse on
 # extracted wires than on global routes, so setup and hold are repaired once
 # more on extraction, with the wires that change routed again.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_on_extraction $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 
 # REPORTS
 report_design_area

@@ -4,6 +4,7 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set result_dir $::env(RESULT_DIR)
 set constraint_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+source [file normalize [file join [file dirname [info script]] .. tools hooks.tcl]]
 
 # LIBRARIES
 set logic_vts {R L}
