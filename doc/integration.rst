@@ -402,7 +402,7 @@ Measured figures
 
 Unless a row names another source, every figure comes from the closing
 sign-off run of release 1.0, made from a clean checkout of commit
-``62c4eea`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
+``6aa861d`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode,

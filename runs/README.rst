@@ -129,7 +129,7 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 15,690
      - ``clock-skew.rst``
    * - closing run, release 1.0
-     - 62c4eea, clean checkout
+     - 6aa861d (and 62c4eea, the same layout), clean checkout
      - sign-off, recorded, own checks
      - +47.7
      - 0

@@ -2,7 +2,7 @@ Closing run, release 1.0
 ========================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
-``62c4eea`` with an empty ``HOME``. It rebuilt synthesis, the layout, the GDS
+``6aa861d``, the release commit, with an empty ``HOME``. It rebuilt synthesis, the layout, the GDS
 and the hand-off views, ran the whole sign-off and then our own checks, and
 ended with exit status 0::
 
@@ -13,6 +13,11 @@ ended with exit status 0::
     PASS SLVT share            0.0 %, target 28
     scan_shift: 16 chains pass
     reset_x: every control output known after power-up, rst_n alone and presetn alone
+
+The same run was made first on ``62c4eea``. The release commit then moved
+the router's own commands of the layout stages into ``tools/hooks.tcl``, and
+its run rebuilt the same layout bit for bit (equal DEF, views and recorded
+figures), so both runs give the figures below.
 
 ``record`` is not applicable because the run wrote its figures to
 ``runs/signoff.csv`` instead of comparing them. ``rebuilt`` passed: the
@@ -35,7 +40,7 @@ the scan shift were brought to the required cases.
 
    * - figure
      - ``539febf``
-     - ``62c4eea``
+     - ``6aa861d``
    * - setup at SS, functional
      - +15.3 ps
      - +47.7 ps (``u_relock.field_start[3]`` to ``u_relock.n_gap[5]``)

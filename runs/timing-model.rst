@@ -5,7 +5,7 @@ The hand-off Liberty models (``rdc_slow.lib``, ``rdc_fast.lib``) stand for the
 block at the channel top. We timed every signal port with each model in an
 empty top and with the flat routed netlist, and compared setup and hold slack
 port by port at SS and FF. The comparison below is on the release layout
-(commit 62c4eea, the closing run of release 1.0), with the models that
+(commit 62c4eea, rebuilt bit for bit by the release commit 6aa861d), with the models that
 ``make handoff`` wrote from it. The committed views differ from those only
 in their first comment line.
 

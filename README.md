@@ -12,17 +12,17 @@ flat ASAP7 block of about 50,000 standard cells and 21 SRAM macros, clocked at
 ![Placed and routed layout: banks in the four corners, maps east, snapshot west; cells coloured by unit](doc/layout.png)
 
 **Status: signed off.** `make signoff` from a clean checkout of commit
-`62c4eea` rebuilt synthesis, layout, GDS and the hand-off views, and ended
+`6aa861d` rebuilt synthesis, layout, GDS and the hand-off views, and ended
 with SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels, faults,
 and record, since the run recorded its figures) and every one of our own
 checks passing. The run and its figures are in `runs/closing-run.rst`; the
 report excerpt is `signoff/reports/rdc-signoff.txt`. `signoff/pending` is
-empty. The commits after `62c4eea` change only documents, run records and a
-CI step name, none of the files that the flow or the sign-off reads.
+empty. The commits after `6aa861d` change only documents and run records,
+none of the files that the flow or the sign-off reads.
 
 ## Targets and results
 
-Every figure comes from that run of commit `62c4eea`.
+Every figure comes from that run of commit `6aa861d`.
 
 | target | limit | measured | source |
 |---|---|---|---|
