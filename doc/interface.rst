@@ -9,6 +9,10 @@ what is seen at the ports and registers, exactly enough to build a
 cycle-accurate testbench from it. Sizes follow from the parameter
 ``REPLAY_WIDTH`` (W below), which is 7.
 
+This is the specification of release 1.1. Its additions to release 1.0, the
+sticky recovery status and its interrupt, are marked (1.1) where they appear
+and listed at the end.
+
 Conventions
 -----------
 
@@ -339,8 +343,9 @@ T_x + 3. An abort in T_x + 3 changes nothing. In each of these cases
 
 ``LATE`` describes only the last recovery that ended with ``fmt_done`` or
 ``fmt_fail``. It is 1 after a late fail and 0 after every other such
-recovery, and an abort leaves it as it was. No ``STATUS`` bit and no
-interrupt records a late fail.
+recovery, and an abort leaves it as it was. From release 1.1 the sticky
+``STATUS.LATE`` and ``STATUS.FAILED`` also record a late fail until software
+clears them (see Recovery status).
 
 The limit keeps every word that the replay reads intact (w0 and P0 as in
 Replay lane reads). Because P0 >= -128, w0 >= s0/4 - 33. The ring holds
@@ -452,7 +457,8 @@ cycle changes nothing.
 
 ``LAST_RESULT`` takes its new value in the cycle after the pulse (T_out + 1,
 T+8 or T_x + 4). An APB read whose setup phase is sampled in the cycle before
-the pulse or later returns the new value.
+the pulse or later returns the new value. The sticky ``STATUS`` bits of a
+failed recovery are set in the same cycle (1.1, see Recovery status).
 
 Accuracy. The restore takes the whole measured offset as the result of a
 frequency error since the snapshot. A phase step inside the gap is therefore
@@ -550,13 +556,15 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x52444300 + W
-     - block identity; bits 3:0 give W
+     - 0x52444310 + W
+     - block identity; bits 3:0 give W; bits 7:4 ``REV`` give the release,
+       0 in 1.0 and 1 in 1.1
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``AMP_EN``; bits 2:1 ``MONITOR``; bit 3 ``IRQ_EN``
+     - bit 0 ``AMP_EN``; bits 2:1 ``MONITOR``; bit 3 ``IRQ_EN``;
+       bit 4 ``FAIL_IRQ_EN`` (1.1)
    * - 0x008
      - ``AMP_THRESH``
      - RW
@@ -587,7 +595,8 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - RO, W1C
      - 0
      - bit 0 ``OVERRUN`` (sticky, write 1 to clear); bit 1 busy;
-       bit 2 defect open
+       bit 2 defect open; bit 3 ``FAILED`` (1.1, sticky, write 1 to clear);
+       bit 4 ``LATE`` (1.1, sticky, write 1 to clear)
    * - 0x024
      - ``DROP_COUNT``
      - RO
@@ -601,12 +610,28 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
        failed late (see Late pattern); bits 31:16 last fraction (2^-16
        sample, signed)
 
-``apb_irq`` is ``STATUS.OVERRUN`` and ``CTRL.IRQ_EN``, synchronized into
-``pclk``. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
+``apb_irq`` is (``STATUS.OVERRUN`` and ``CTRL.IRQ_EN``) or, from 1.1,
+((``STATUS.FAILED`` or ``STATUS.LATE``) and ``CTRL.FAIL_IRQ_EN``), registered
+in the core and synchronized into ``pclk``. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
 unaligned and unknown addresses end with ``apb_pslverr``. ``DROP_COUNT``
 saturates at 2^24 - 1. A register write takes effect in the core before ``apb_pready``
 rises. A write to ``CTRL``, ``TARGET``, ``PENALTY``, ``MARGIN`` or
 ``MIN_UNERASED`` during a recovery takes effect from the next recovery.
+
+Recovery status (1.1). ``STATUS.FAILED`` is set by every recovery that ends
+with ``fmt_fail``, early or late, and ``STATUS.LATE`` by a late fail only.
+Each is set in the cycle in which ``LAST_RESULT`` takes the failed result
+(T+8 after an early fail, T_x + 4 after a late fail), so a read that returns
+the failed ``LAST_RESULT`` also returns the bit set. A recovery that ends
+with ``fmt_done`` and one that ends on ``fmt_abort`` leave both bits as they
+are. A write to ``STATUS`` clears each of ``OVERRUN``, ``FAILED`` and
+``LATE`` whose bit is 1 in the write data and leaves the others; writing 0
+changes nothing. When the write that clears a bit takes effect in the cycle
+in which a failed recovery sets it, the bit stays set. A late fail sets both
+bits, so software that clears ``FAILED`` alone still sees ``LATE``. The core
+reset clears both bits and ``CTRL.FAIL_IRQ_EN``, and so lowers ``apb_irq``;
+``presetn`` alone leaves them. Software tells a 1.1 block from a 1.0 block by
+``ID.REV``. In 1.0 these bits read 0 and writes to them have no effect.
 
 APB transfers. The bridge takes the address, direction and write data in the
 setup phase, passes them to the core with a four-phase handshake through
@@ -642,7 +667,8 @@ Resets
        means that a write was not done. The ``pclk`` side keeps running.
    * - ``presetn`` alone
      - The bridge returns to idle and ``apb_pready`` is low while it is low.
-       The core keeps running and keeps its configuration. A transfer cut by
+       The core keeps running and keeps its configuration and status,
+       the sticky ``STATUS`` bits included. A transfer cut by
        the reset is never carried out afterwards, and no later transfer
        completes with a stale answer.
    * - both
@@ -713,8 +739,23 @@ Where requests meet
      - the overrun wins; the flag stays set
    * - APB write to ``DROP_COUNT`` and a drop in one cycle
      - the count becomes 1
+   * - APB write of 1 to ``STATUS.FAILED`` or ``STATUS.LATE`` and a failed
+       recovery setting that bit in one cycle (1.1)
+     - the failure wins; the bit stays set
    * - ingest reaching a gap word that the replay still has to read
      - cannot happen: the recovery fails late when its last pattern byte is
        taken after the cycle in which ingest takes word s0/4 + 4,032
        (T_L > T_x), so the replay reads no word that has been replaced,
        including the words below s0 (see Late pattern)
+
+Changes in release 1.1
+----------------------
+
+* ``STATUS`` bit 3 ``FAILED`` and bit 4 ``LATE``: sticky, write 1 to clear,
+  set with ``LAST_RESULT`` by a failed and by a late recovery (Recovery
+  status).
+* ``CTRL`` bit 4 ``FAIL_IRQ_EN``: either new bit raises ``apb_irq``.
+* ``ID`` bits 7:4 ``REV`` read 1, so ``ID`` reads 0x52444317.
+
+Every other port, register and timing figure is that of release 1.0, and the
+ports, their pins and their order are unchanged.
