@@ -76,8 +76,12 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/gds.inputs
 	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(RESULT_DIR)/6_gds.log 2>&1
 
 # CHECKS
-check-floorplan: $(RESULT_DIR)/3_place.odb
-	LAYOUT_DEF=$(RESULT_DIR)/3_place.def openroad -exit -no_splash scripts/check_floorplan.tcl
+# FLOORPLAN_DEF and CLOCK_DEF name another layout, such as the ECO's.
+FLOORPLAN_DEF ?= $(RESULT_DIR)/3_place.def
+CLOCK_DEF ?= $(RESULT_DIR)/final.def
+
+check-floorplan: $(FLOORPLAN_DEF)
+	LAYOUT_DEF=$(FLOORPLAN_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The stored floorplan has bank 5 turned away from its channel, bank 4 pushed
 # into the channel past its keep-out, and neither chains nor the supply mesh;
@@ -114,8 +118,8 @@ layout-picture: $(RESULT_DIR)/final.def
 
 # Clock skew, insertion delay and the SLVT share of the routed design, held to
 # the specification's targets.
-check-clock: $(RESULT_DIR)/final.def
-	LAYOUT_DEF=$(RESULT_DIR)/final.def openroad -exit -no_splash scripts/clock_report.tcl
+check-clock: $(CLOCK_DEF)
+	LAYOUT_DEF=$(CLOCK_DEF) openroad -exit -no_splash scripts/clock_report.tcl
 
 # SIGN-OFF
 # Everything is rebuilt from synthesis to GDS first. The project's own
@@ -138,7 +142,7 @@ FORCE:
 # SCAN AND RESET SIMULATION
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-netlist reset-x-bad
 
-DFT_DIR := build/dft
+DFT_DIR ?= build/dft
 STDCELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard models/*.v))
 
@@ -147,8 +151,13 @@ MACRO_MODELS := $(sort $(wildcard models/*.v))
 # the database of its stage.
 PLACED_NETLIST := $(RESULT_DIR)/3_place.v
 GATE_NETLIST ?= $(PLACED_NETLIST)
+# The ECO's checks name its own stitch log and RTL, and no reference
+# netlist, since the ECO adds flops to the chains.
+SCAN_LOG ?= $(RESULT_DIR)/3_1_scan.log
+SCAN_REFERENCE ?= $(PLACED_NETLIST)
+RESET_RTL ?= $(RTL_FILES)
 
-$(RESULT_DIR)/3_place.v: $(RESULT_DIR)/3_place.odb ;
+$(RESULT_DIR)/3_place.v $(RESULT_DIR)/3_place.def: $(RESULT_DIR)/3_place.odb ;
 $(RESULT_DIR)/final.v: $(RESULT_DIR)/final.def ;
 
 # The kit models its cells in RVT only. The LVT cells have the same functions,
@@ -170,11 +179,11 @@ endef
 
 # Buffers on the scan paths may differ between the placed and the routed
 # netlist, but the chains must hold the same flops in the same order.
-scan-shift: $(GATE_NETLIST) $(PLACED_NETLIST) $(LVT_MODELS)
+scan-shift: $(GATE_NETLIST) $(SCAN_REFERENCE) $(LVT_MODELS)
 	mkdir -p $(DFT_DIR)/scan
 	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/scan/shift.f
 	$(call simulate_and_show,$(DFT_DIR)/scan/shift.f,scan_shift_tb,$(DFT_DIR)/scan/shift.log)
-	scripts/scan_chains.py $(GATE_NETLIST) --log $(RESULT_DIR)/3_1_scan.log --same-as $(PLACED_NETLIST) \
+	scripts/scan_chains.py $(GATE_NETLIST) --log $(SCAN_LOG) $(if $(SCAN_REFERENCE),--same-as $(SCAN_REFERENCE)) \
 	  --measured $(DFT_DIR)/scan/shift.log --list $(DFT_DIR)/scan/chains.txt
 
 # Two copies of the netlist: one has chain 5 cut in the middle, the other has
@@ -186,14 +195,14 @@ scan-shift-bad: $(GATE_NETLIST) $(LVT_MODELS)
 	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(DFT_DIR)/scan/broken.v > $(DFT_DIR)/scan/broken.f
 	! $(call simulate,$(DFT_DIR)/scan/broken.f,scan_shift_tb,$(DFT_DIR)/scan/broken.log)
 	grep 'ERROR: .*scan_shift: chain 5 ' $(DFT_DIR)/scan/broken.log
-	! scripts/scan_chains.py $(GATE_NETLIST) --log $(RESULT_DIR)/3_1_scan.log \
+	! scripts/scan_chains.py $(GATE_NETLIST) --log $(SCAN_LOG) \
 	  --measured $(DFT_DIR)/scan/broken.log > $(DFT_DIR)/scan/broken_chains.txt
 	grep 'scan_chains: chain 5:' $(DFT_DIR)/scan/broken_chains.txt
 	tests/cases/tie_scan_output.py $(GATE_NETLIST) $(DFT_DIR)/scan/tied.v 13
 	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(DFT_DIR)/scan/tied.v > $(DFT_DIR)/scan/tied.f
 	! $(call simulate,$(DFT_DIR)/scan/tied.f,scan_shift_tb,$(DFT_DIR)/scan/tied.log)
 	grep 'ERROR: .*scan_shift: chain 13 ' $(DFT_DIR)/scan/tied.log
-	! scripts/scan_chains.py $(GATE_NETLIST) --log $(RESULT_DIR)/3_1_scan.log \
+	! scripts/scan_chains.py $(GATE_NETLIST) --log $(SCAN_LOG) \
 	  --measured $(DFT_DIR)/scan/tied.log > $(DFT_DIR)/scan/tied_chains.txt
 	grep 'scan_chains: chain 13:' $(DFT_DIR)/scan/tied_chains.txt
 
@@ -205,7 +214,7 @@ reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl:
 	mkdir -p $(DFT_DIR)/reset
-	printf '%s\n' $(RESET_BENCH) $(RTL_FILES) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(DFT_DIR)/reset/rtl.f
+	printf '%s\n' $(RESET_BENCH) $(RESET_RTL) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(DFT_DIR)/reset/rtl.f
 	$(call simulate_and_show,$(DFT_DIR)/reset/rtl.f,reset_x_tb,$(DFT_DIR)/reset/rtl.log)
 	grep 'reset_x:' $(DFT_DIR)/reset/rtl.log
 	grep -q '$(RESET_PASS)' $(DFT_DIR)/reset/rtl.log
@@ -307,3 +316,170 @@ $(RELEASE_DIR)/rdc_pins.txt: $(HANDOFF_DIR)/rdc_pins.txt
 views/%: $(RELEASE_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
+
+# RELEASE 1.1 ECO
+# Release 1.0 stays as it is built above. The 1.1 change is a set of patches
+# in eco/ that are applied to a copy of the sources, and a layout stage that
+# changes the routed 1.0 database.
+.PHONY: eco-source
+
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(shell find rtl tb model tests -type f))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+# $(1) folder, $(2) stamp name, $(3) input files
+define inputs_stamp_in
+$(1)/$(2).inputs: FORCE $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call inputs_stamp_in,$(ECO_DIR),source,$(ECO_COPIED) $(ECO_PATCHES)))
+
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/patched: $(ECO_DIR)/source.inputs
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL_FILES): $(ECO_SOURCE)/patched ;
+
+# SYNTHESIS OF 1.1
+# The patched RTL is synthesized with the script and constraints of 1.0. Its
+# netlist is what the ECO takes the changed logic from, and what the
+# equivalence check holds the ECO layout to.
+.PHONY: eco-synth
+
+eco-synth: $(ECO_DIR)/synth.v
+
+$(eval $(call inputs_stamp_in,$(ECO_DIR),synth,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
+	$(call synthesize,$(ECO_DIR),constraints/rdc_func.sdc,$(ECO_RTL_FILES))
+
+# ECO LAYOUT
+# The start is the routed 1.0 database, which the rules above rebuild from the
+# unchanged sources.
+.PHONY: eco-layout eco-gds
+
+ECO_LAYOUT := $(ECO_DIR)/layout
+
+eco-layout: $(ECO_LAYOUT)/final.def
+
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),edits,$(ECO_DIR)/synth.v $(RESULT_DIR)/final.v eco/registers.txt scripts/eco_import.py))
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),eco,$(ECO_LAYOUT)/eco_edits.tcl $(RESULT_DIR)/final.odb flow/eco.tcl tools/eco_hooks.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+
+$(ECO_LAYOUT)/eco_edits.tcl: $(ECO_LAYOUT)/edits.inputs
+	scripts/eco_import.py $(ECO_DIR)/synth.v $(RESULT_DIR)/final.v eco/registers.txt --output $@
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.inputs
+	RESULT_DIR=$(ECO_LAYOUT) ECO_START=$(RESULT_DIR)/final.odb ECO_EDITS=$(ECO_LAYOUT)/eco_edits.tcl \
+	  $(call route_stage,flow/eco.tcl,$(ECO_LAYOUT)/eco.log)
+
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.def ;
+
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),gds,$(ECO_LAYOUT)/final.def scripts/merge_gds.py))
+
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_LAYOUT)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(ECO_LAYOUT)/gds.log 2>&1
+
+# ECO CHECKS
+# The project's own checks, run on the ECO layout and the patched RTL.
+.PHONY: eco-checks
+
+ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_LAYOUT)/final.def CLOCK_DEF=$(ECO_LAYOUT)/final.def \
+  GATE_NETLIST=$(ECO_LAYOUT)/final.v SCAN_LOG=$(ECO_LAYOUT)/eco.log SCAN_REFERENCE= \
+  RESET_RTL="$(ECO_RTL_FILES)" DFT_DIR=build/dft-eco
+
+eco-checks: $(ECO_LAYOUT)/final.def
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(ECO_CHECK_VARS)
+
+# ECO HAND-OFF VIEWS
+# The layout views come from the 1.0 script. The timing models are written
+# from the sign-off's own parasitics of the ECO layout, one session for each
+# corner and mode, so that they agree with the flat sign-off timing; the
+# shift mode has models of its own. The sign-off's parasitics are taken from
+# a run of its parasitics check alone.
+.PHONY: eco-handoff eco-views eco-model-check
+
+ECO_HANDOFF := $(ECO_LAYOUT)/handoff
+ECO_PARASITICS := build/signoff-eco-parasitics
+ECO_HANDOFF_LAYOUT := $(addprefix $(ECO_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+ECO_MODELS := $(foreach corner,slow fast,$(ECO_HANDOFF)/rdc_$(corner).lib $(ECO_HANDOFF)/rdc_shift_$(corner).lib)
+ECO_RELEASE_VIEWS := rdc.lef rdc_pins.txt rdc_slow.lib rdc_fast.lib rdc_shift_slow.lib rdc_shift_fast.lib
+ECO_RELEASE_DIR := $(ECO_DIR)/views
+
+eco-handoff: $(ECO_HANDOFF_LAYOUT) $(ECO_MODELS) $(ECO_HANDOFF)/rdc_slow.spef $(ECO_HANDOFF)/rdc_fast.spef \
+  $(ECO_HANDOFF)/rdc_pins.txt $(ECO_HANDOFF)/rdc_scan.txt $(ECO_HANDOFF)/rdc.gds $(addprefix $(ECO_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+eco-views: $(addprefix views/1.1/,$(ECO_RELEASE_VIEWS))
+
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),parasitics,$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds signoff/rdc_eco.toml signoff/rdc.limits.toml))
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),handoff,$(ECO_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),models,$(ECO_LAYOUT)/final.odb $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef flow/handoff_eco.tcl flow/settings.tcl $(CONSTRAINTS)))
+
+$(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef &: $(ECO_LAYOUT)/parasitics.inputs
+	signoff run signoff/rdc_eco.toml --only parasitics --out $(ECO_PARASITICS) > $(ECO_LAYOUT)/parasitics.log 2>&1 || { tail -n 5 $(ECO_LAYOUT)/parasitics.log; false; }
+
+$(ECO_HANDOFF_LAYOUT) &: $(ECO_LAYOUT)/handoff.inputs
+	RESULT_DIR=$(ECO_LAYOUT) HANDOFF_CORNER=layout $(call route_stage,flow/handoff.tcl,$(ECO_LAYOUT)/handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define eco_model_rule
+$(4): $(ECO_LAYOUT)/models.inputs
+	RESULT_DIR=$(ECO_LAYOUT) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO_PARASITICS)/parasitics/$(2).spef \
+	  $$(call route_stage,flow/handoff_eco.tcl,$(ECO_LAYOUT)/handoff_$(3)_$(1).log)
+endef
+$(eval $(call eco_model_rule,slow,SS,func,$(ECO_HANDOFF)/rdc_slow.lib))
+$(eval $(call eco_model_rule,fast,FF,func,$(ECO_HANDOFF)/rdc_fast.lib))
+$(eval $(call eco_model_rule,slow,SS,shift,$(ECO_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call eco_model_rule,fast,FF,shift,$(ECO_HANDOFF)/rdc_shift_fast.lib))
+
+$(ECO_HANDOFF)/rdc_slow.spef: $(ECO_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_HANDOFF)/rdc_fast.spef: $(ECO_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_HANDOFF)/rdc.gds: $(ECO_LAYOUT)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_HANDOFF)/rdc_pins.txt: $(ECO_LAYOUT)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(ECO_HANDOFF)/rdc_scan.txt: $(ECO_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define eco_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make eco-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(ECO_RELEASE_DIR)/rdc.lef: $(ECO_HANDOFF)/rdc.lef
+	$(call eco_release_view,#,,flow/handoff.tcl)
+
+$(ECO_RELEASE_DIR)/rdc_%.lib: $(ECO_HANDOFF)/rdc_%.lib
+	$(call eco_release_view,/*,*/,flow/handoff_eco.tcl)
+
+$(ECO_RELEASE_DIR)/rdc_pins.txt: $(ECO_HANDOFF)/rdc_pins.txt
+	$(call eco_release_view,#,,scripts/pin_order.py)
+
+views/1.1/%: $(ECO_RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every port of the 1.1 models against the flat ECO layout with the
+# sign-off's parasitics, in both modes at SS and FF.
+eco-model-check: $(ECO_MODELS)
+	scripts/compare_timing_model.py --models $(ECO_HANDOFF) --signoff $(ECO_PARASITICS) \
+	  --database $(ECO_LAYOUT)/final.odb --out $(ECO_DIR)/model-compare

@@ -1,7 +1,12 @@
 """Draws a placed or routed DEF as a PNG: macros, and standard cells coloured by unit.
 
 Run as: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE -rd png_file=FILE
+
+With -rd changed=PATTERNS (comma-separated name patterns) and -rd spares=PATTERNS,
+the units are drawn pale and the matching cells in strong colours, each with a
+ring around it, so that an ECO can be seen at the size of the picture.
 """
+import fnmatch
 import glob
 import os
 
@@ -22,6 +27,9 @@ UNITS = [
 ]
 OTHER = "#7f7f7f"
 MACRO = "#303030"
+CHANGED = "#e00000"
+SPARE = "#0050ff"
+RING_UM = 1.6
 
 # LIBRARY SIZES
 sizes = {}
@@ -65,7 +73,15 @@ for statement in text.split(";"):
 picture = pya.Layout()
 picture.dbu = 1.0 / units_per_um
 canvas = picture.create_cell("picture")
-palette = UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000")]
+changed_patterns = [p for p in globals().get("changed", "").split(",") if p]
+spare_patterns = [p for p in globals().get("spares", "").split(",") if p]
+marking = bool(changed_patterns or spare_patterns)
+if marking:
+    UNITS = [(prefix, "#dcdcdc") for prefix, _ in UNITS]
+    OTHER = "#e8e8e8"
+    MACRO = "#a0a0a0"
+palette = UNITS + [("other", OTHER), ("macro", MACRO), ("die", "#000000"),
+                   ("changed", CHANGED), ("spare", SPARE)]
 layers = {}
 for index, (prefix, colour) in enumerate(palette):
     layers[prefix] = picture.layer(index + 1, 0)
@@ -75,6 +91,7 @@ edge = int(0.3 * units_per_um)
 for box in (pya.Box(left, bottom, right, bottom + edge), pya.Box(left, top - edge, right, top),
             pya.Box(left, bottom, left + edge, top), pya.Box(right - edge, bottom, right, top)):
     canvas.shapes(layers["die"]).insert(box)
+marks = []
 for name, master, x, y, orient in components:
     if master not in sizes or "TAPCELL" in master or "FILLER" in master or "DECAP" in master:
         continue
@@ -87,11 +104,28 @@ for name, master, x, y, orient in components:
         continue
     layer = layers["other"]
     clean = name.replace("\\", "")
+    mark = None
+    if any(fnmatch.fnmatchcase(clean, pattern) for pattern in changed_patterns):
+        mark = "changed"
+    elif any(fnmatch.fnmatchcase(clean, pattern) for pattern in spare_patterns):
+        mark = "spare"
+    if mark:
+        centre = box.center()
+        ring = int(RING_UM * units_per_um)
+        outer = pya.Box(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring)
+        inner = pya.Box(centre.x - ring // 2, centre.y - ring // 2, centre.x + ring // 2, centre.y + ring // 2)
+        marks.append((mark, pya.Region(outer) - pya.Region(inner), box))
+        continue
     for prefix, _ in UNITS:
         if clean.startswith(prefix + ".") or clean.startswith(prefix + "/"):
             layer = layers[prefix]
             break
     canvas.shapes(layer).insert(box)
+
+# Marked cells go on top of the others.
+for mark, ring, box in marks:
+    canvas.shapes(layers[mark]).insert(ring)
+    canvas.shapes(layers[mark]).insert(box)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
