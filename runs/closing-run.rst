@@ -96,6 +96,8 @@ Not checked here
 ----------------
 
 The run covers one flat level at SS, TT and FF with one set of extraction
-rules. The comparison of the Liberty models with the flat block
-(``runs/timing-model.rst``) was made on an earlier layout and not repeated.
+rules. The comparison of the Liberty models with the flat block is not part of
+``make signoff``. It was first made on an earlier layout and then repeated on
+this release layout, with the models that ``make handoff`` wrote from it
+(``runs/timing-model.rst``).
 The scan shift and reset simulations run without cell delays.
