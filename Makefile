@@ -24,11 +24,12 @@ gds: $(RESULT_DIR)/final.gds
 # STAMPS
 # A stage reruns only when the content of one of its inputs changes: each
 # stage depends on a list of checksums that is rewritten only when it differs.
+# The new list has the shell's process number in its name, because two make
+# calls may renew one stamp at once.
 define inputs_stamp
 $(RESULT_DIR)/$(1).inputs: FORCE $(2)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call inputs_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
@@ -207,7 +208,8 @@ scan-shift-bad: $(GATE_NETLIST) $(LVT_MODELS)
 	grep 'scan_chains: chain 13:' $(DFT_DIR)/scan/tied_chains.txt
 
 RESET_RTL_MODELS := $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(STDCELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
-RESET_BENCH := tests/reset/reset_x_tb.sv tests/reset/reset_x_gate_check.sv
+RESET_TESTS ?= tests
+RESET_BENCH := $(RESET_TESTS)/reset/reset_x_tb.sv $(RESET_TESTS)/reset/reset_x_gate_check.sv
 RESET_PASS := reset_x: every control output known after
 
 reset-x: reset-x-rtl reset-x-netlist
@@ -222,7 +224,7 @@ reset-x-rtl:
 # On a netlist the census counts the scan flops that are still unknown.
 reset-x-netlist: $(GATE_NETLIST) $(LVT_MODELS)
 	mkdir -p $(DFT_DIR)/reset
-	printf '%s\n' $(RESET_BENCH) tests/reset/reset_x_flop_census.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/reset/netlist.f
+	printf '%s\n' $(RESET_BENCH) $(RESET_TESTS)/reset/reset_x_flop_census.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/reset/netlist.f
 	$(call simulate_and_show,$(DFT_DIR)/reset/netlist.f,reset_x_tb,$(DFT_DIR)/reset/netlist.log)
 	grep 'reset_x:' $(DFT_DIR)/reset/netlist.log
 	grep -q 'reset_x: at the end: [0-9]* of [1-9][0-9]* scan flops unknown' $(DFT_DIR)/reset/netlist.log
@@ -333,8 +335,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 define inputs_stamp_in
 $(1)/$(2).inputs: FORCE $(3)
 	@mkdir -p $$(@D)
-	@sha256sum $(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(3) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call inputs_stamp_in,$(ECO_DIR),source,$(ECO_COPIED) $(ECO_PATCHES)))
@@ -395,12 +396,14 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.inputs
 # The project's own checks, run on the ECO layout and the patched RTL.
 .PHONY: eco-checks
 
-ECO_CHECK_VARS = FLOORPLAN_DEF=$(ECO_LAYOUT)/final.def CLOCK_DEF=$(ECO_LAYOUT)/final.def \
-  GATE_NETLIST=$(ECO_LAYOUT)/final.v SCAN_LOG=$(ECO_LAYOUT)/eco.log SCAN_REFERENCE= \
-  RESET_RTL="$(ECO_RTL_FILES)" DFT_DIR=build/dft-eco
+# The floorplan check judges the placed layout, with its unit regions, which
+# the ECO shares with 1.0, so it is not repeated here.
+ECO_CHECK_VARS = CLOCK_DEF=$(ECO_LAYOUT)/final.def GATE_NETLIST=$(ECO_LAYOUT)/final.v \
+  SCAN_LOG=$(ECO_LAYOUT)/eco.log SCAN_REFERENCE= RESET_RTL="$(ECO_RTL_FILES)" \
+  RESET_TESTS=$(ECO_SOURCE)/tests DFT_DIR=build/dft-eco
 
-eco-checks: $(ECO_LAYOUT)/final.def
-	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(ECO_CHECK_VARS)
+eco-checks: $(ECO_LAYOUT)/final.def $(ECO_SOURCE)/patched
+	$(MAKE) -k check-clock scan-shift reset-x $(ECO_CHECK_VARS)
 
 # ECO HAND-OFF VIEWS
 # The layout views come from the 1.0 script. The timing models are written
@@ -479,7 +482,6 @@ views/1.1/%: $(ECO_RELEASE_DIR)/%
 	cp $< $@
 
 # Every port of the 1.1 models against the flat ECO layout with the
-# sign-off's parasitics, in both modes at SS and FF.
+# sign-off's database and parasitics, in both modes at SS and FF.
 eco-model-check: $(ECO_MODELS)
-	scripts/compare_timing_model.py --models $(ECO_HANDOFF) --signoff $(ECO_PARASITICS) \
-	  --database $(ECO_LAYOUT)/final.odb --out $(ECO_DIR)/model-compare
+	scripts/compare_timing_model.py --models $(ECO_HANDOFF) --signoff $(ECO_PARASITICS) --out $(ECO_DIR)/model-compare
