@@ -4,7 +4,7 @@ Villach-RDC design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R13 come from the first review of the plan, rows S1 to
 S6 from the second review, and rows F1 to F9 from the cases we worked while
-writing the specification. Rows V1 to V5 are faults that the testbench and
+writing the specification. Rows V1 to V7 are faults that the testbench and
 the flow checks found later. Rows L1 to L8 come from a review of the
 late-pattern rule (F5) by a reader who had no part in it, with only the
 requirements and the changed specification. Each row gives the failing case, its severity,
@@ -367,9 +367,10 @@ checks the crossbar's assertions in every run.
      - medium
      - None. This is a limit of the restore formula in the plan, and the
        interface specification states it (Defects and recovery, Accuracy).
-     - Not covered. ``test=workload`` applies phase steps of up to one sample
-       but checks only against the model. A ``test=frequency`` case with a
-       phase step in the gap, held to the stated figures, would cover it.
+     - Release 1.1 bench: ``test=phase_step`` puts steps of +1.3 and -1.3
+       samples in the middle of a 4,096-sample gap, compares the restored
+       state with the model bit for bit, and holds the frequency and the
+       phase at n_out to the specification's figures (see V7).
    * - V6
      - A recovery ends, and a defect with a request follows within two
        snapshots. The old rule judged a snapshot's window when it was
@@ -384,6 +385,20 @@ checks the crossbar's assertions in every run.
      - ``test=erasure``: a defect soon after a recovery fails early at
        T+7, and one after the second snapshot after the end succeeds with
        that snapshot.
+   * - V7
+     - The Accuracy paragraph stated that a phase step of 1.3 samples in
+       the gap returns as about 290 ppm and 0.64 sample of phase at n_out.
+       The first run of ``test=phase_step`` measured 299.7 ppm and 0.784
+       sample (-293.6 ppm and -0.740 for -1.3), with the restored state equal
+       to the model's, and failed against 0.64 within 15%. The restore
+       formula gives x (n_out - n_c) / dn, and the End timing puts n_out
+       about 2,670 samples after n_c, where the 0.64 assumed about 2,200.
+     - low
+     - The specification was wrong, not the design. The paragraph now gives
+       the formula and the figures for the case (about 300 ppm and 0.8
+       sample). The case holds both figures to 10% of the formula taken with
+       each recovery's own dn and n_out - n_c.
+     - ``test=phase_step`` (release 1.1 bench).
    * - L1
      - The row on ingest reaching a gap word and the change list said the
        recovery fails when ingest takes word s0/4 + 4,032 before the replay
@@ -437,16 +452,21 @@ checks the crossbar's assertions in every run.
        with ``field_start`` - s0 = 8,192. A request on a later word finds
        the defect dropped. The relock unit's own check of the gap length
        could therefore never decide an outcome and was removed.
-     - ``test=boundary`` and ``test=erasure`` cover the drop; the
-       same-cycle case is not in the bench.
+     - ``test=boundary`` and ``test=erasure`` cover the drop. The release
+       1.1 bench adds ``test=drop_request``: a request on word s0/4 + 2,048
+       with g0 inside a word starts the recovery with ``fmt_defect`` high
+       and ``field_start`` - s0 = 8,192, and one on the next word fails
+       early.
    * - L6
      - A late fail followed by a successful recovery leaves no trace for
        software, since ``LATE`` describes only the last recovery.
      - low
-     - Stated, not changed. ``fmt_fail`` tells the formatter at once, and the
-       requirements ask for no software record. ``LAST_RESULT`` takes its new
-       value in the cycle after the pulse.
-     - ``test=replay_timing`` reads ``LAST_RESULT`` after a late fail.
+     - Fixed in release 1.1: the sticky ``STATUS.FAILED`` and ``STATUS.LATE``
+       bits with the interrupt enable ``CTRL.FAIL_IRQ_EN``. In 1.0
+       ``fmt_fail`` tells the formatter at once and ``LAST_RESULT`` takes its
+       new value in the cycle after the pulse.
+     - ``test=replay_timing`` reads ``LAST_RESULT`` after a late fail, and the
+       release 1.1 bench's ``test=recovery_status`` covers both bits.
    * - L7
      - With ingest stopped, T_x never comes, so the wait for the pattern is
        bounded in words taken, not in cycles.

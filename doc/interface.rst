@@ -461,9 +461,14 @@ the pulse or later returns the new value. The sticky ``STATUS`` bits of a
 failed recovery are set in the same cycle (1.1, see Recovery status).
 
 Accuracy. The restore takes the whole measured offset as the result of a
-frequency error since the snapshot. A phase step inside the gap is therefore
-partly returned as a frequency error: a step of 1.3 samples becomes about
-290 ppm of frequency and 0.64 sample of phase at n_out. When the offset does
+frequency error since the snapshot. A phase step of x samples inside the gap
+is therefore returned as a frequency error of x / dn, and leaves a phase
+error of x (n_out - n_c) / dn at n_out, within the fit error below. For a
+4,096-sample gap whose g0 lies half a snapshot interval after its snapshot,
+with the pattern on time, dn is about 4,300 and n_out - n_c about 2,670, so
+a step of 1.3 samples becomes about 300 ppm of frequency and 0.8 sample of
+phase at n_out. These figures are corrected in 1.1; the 1.0 text gave 290 ppm
+and 0.64 sample, from an earlier estimate of n_out. When the offset does
 come from a frequency error, the fitted offset is within 1/8 sample of the
 true one, and a 500 ppm error of the snapshot's frequency is reduced to a
 quarter or less.
@@ -507,7 +512,9 @@ word is never sent and ``DROP_COUNT`` counts it, and ``STATUS.OVERRUN`` is
 set. The drained stream then has one gap of exactly the counted size and no
 repeated word. The push is judged a few cycles after the word is taken (in
 the cycle ingest presents its write), so a word that the drain takes in that
-window is sent and not counted.
+window is sent and not counted. A word taken in cycle T that is pushed out is
+counted, and sets ``OVERRUN``, in cycle T+4, the cycle against which an APB
+write to ``STATUS`` or ``DROP_COUNT`` is weighed (see Where requests meet).
 
 Monitor. ``CTRL.MONITOR`` selects what the drain output shows:
 
@@ -756,6 +763,9 @@ Changes in release 1.1
   status).
 * ``CTRL`` bit 4 ``FAIL_IRQ_EN``: either new bit raises ``apb_irq``.
 * ``ID`` bits 7:4 ``REV`` read 1, so ``ID`` reads 0x52444317.
+* Text only: the Accuracy figures for a phase step in the gap are corrected
+  and given as a formula, and the cycle in which an overrun is counted is
+  stated (Drain, Overrun). The design did not change for either.
 
 Every other port, register and timing figure is that of release 1.0, and the
 ports, their pins and their order are unchanged.
