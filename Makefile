@@ -123,16 +123,19 @@ check-clock: $(CLOCK_DEF)
 	LAYOUT_DEF=$(CLOCK_DEF) openroad -exit -no_splash scripts/clock_report.tcl
 
 # SIGN-OFF
-# Everything is rebuilt from synthesis to GDS first. The project's own
-# checks run even when the sign-off command fails, and the target fails if
-# either does. Scan shift and the reset simulation take the routed netlist.
-# The hand-off views are built first, so that the sign-off can hold the
-# committed release views against them. SIGNOFF_ARGS=--record records the
-# run's figures in runs/signoff.csv.
-signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff
+# Everything is rebuilt from synthesis to GDS first, release 1.0 and then the
+# 1.1 ECO on its routed database. The project's own checks run even when the
+# sign-off command fails, and the target fails if either does. Scan shift and
+# the reset simulation take the routed netlists. The hand-off views are built
+# first, so that the sign-off can hold the committed release views against
+# them. SIGNOFF_ARGS=--record records the figures of both runs in
+# runs/signoff.csv.
+signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
+	signoff run signoff/rdc_eco.toml --out build/signoff-eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-checks eco-model-check || status=1; \
 	exit $$status
 
 clean-flow:
@@ -366,7 +369,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
 # ECO LAYOUT
 # The start is the routed 1.0 database, which the rules above rebuild from the
 # unchanged sources.
-.PHONY: eco-layout eco-gds
+.PHONY: eco-layout eco-gds eco-layout-picture
 
 ECO_LAYOUT := $(ECO_DIR)/layout
 
@@ -404,6 +407,25 @@ ECO_CHECK_VARS = CLOCK_DEF=$(ECO_LAYOUT)/final.def GATE_NETLIST=$(ECO_LAYOUT)/fi
 
 eco-checks: $(ECO_LAYOUT)/final.def $(ECO_SOURCE)/patched
 	$(MAKE) -k check-clock scan-shift reset-x $(ECO_CHECK_VARS)
+
+# LISTED MISS
+# The phase-step case held to the Accuracy figures of the 1.0 text (290 ppm
+# and 0.64 sample within 15%) fails: the design returns 0.784 sample, as the
+# restore formula gives, and the 1.1 text corrects the figures. The run is
+# kept so that the miss can be seen; this target fails while it stands, and
+# neither CI nor the sign-off calls it.
+.PHONY: eco-listed-miss
+
+ECO_MISS_DIR := $(ECO_DIR)/listed-miss
+
+eco-listed-miss: $(ECO_SOURCE)/patched
+	mkdir -p $(ECO_MISS_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-WIDTH -Wno-DECLFILENAME -Wno-fatal --timescale 1ns/1ps --Mdir $(ECO_MISS_DIR)/obj \
+	  --top-module rdc_tb $(ECO_SOURCE)/model/rdc_ref_pkg.sv $(ECO_SOURCE)/tb/rdc_tb.sv $(ECO_RTL_FILES) $(MACRO_MODELS) $(RESET_RTL_MODELS) \
+	  > $(ECO_MISS_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_MISS_DIR)/build.log; false; }
+	status=0; $(ECO_MISS_DIR)/obj/Vrdc_tb +test=phase_step +stated_figures=1.0 > $(ECO_MISS_DIR)/run.log 2>&1 || status=1; \
+	grep -E 'NOTE phase step|BENCH' $(ECO_MISS_DIR)/run.log; \
+	exit $$status
 
 # ECO HAND-OFF VIEWS
 # The layout views come from the 1.0 script. The timing models are written
@@ -485,3 +507,8 @@ views/1.1/%: $(ECO_RELEASE_DIR)/%
 # sign-off's database and parasitics, in both modes at SS and FF.
 eco-model-check: $(ECO_MODELS)
 	scripts/compare_timing_model.py --models $(ECO_HANDOFF) --signoff $(ECO_PARASITICS) --out $(ECO_DIR)/model-compare
+
+# The ECO's new cells in red and its spare cells in blue.
+eco-layout-picture: $(ECO_LAYOUT)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO_LAYOUT)/final.def -rd png_file=doc/layout-1.1.png \
+	  -rd changed='eco_*,u_regs.failed*,u_regs.fail_irq_enable*' -rd spares='spare_*'

@@ -126,3 +126,105 @@ survive, and none of them can change a specified port behaviour of the RTL:
   least 17 cycles later, so every capture stores the same values. The
   ``erasure`` run rewrites the chosen snapshot entry during the replay and
   checks the restore bit-exact, and the mutants still survive it.
+
+Release 1.1
+-----------
+
+The 1.1 bench is ``tb/rdc_tb.sv`` with ``eco/tb.patch``, which ``make
+eco-source`` applies to a copy together with the RTL patch. The ECO
+configuration (``signoff/rdc_eco.toml``) runs it on the patched RTL, for
+coverage and mutants, and on the 1.1 netlists, with the runs of 1.0 and
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``recovery_status``
+     - ``STATUS.FAILED`` and ``STATUS.LATE`` against the model: no bit after
+       a success or an abort (in the replay and in the cycle after T_x);
+       ``FAILED`` alone after an early fail (no defect, no clean snapshot)
+       and after a decision that is not accepted; both after a late fail;
+       each cleared alone by a write of 1 and kept by writes of 0 and over a
+       success and an abort; ``apb_irq`` with ``FAIL_IRQ_EN`` and
+       ``IRQ_EN`` each on and off; a write of 1 aimed at the cycle in which
+       a failure sets the bits (the failure wins) and at the cycle after
+       (the write clears), for an early and a late fail; ``presetn`` alone
+       (bits, enable and interrupt kept, first access at the first pclk
+       edge) and ``rst_n`` alone (bits and enable cleared, a defect and its
+       request in the first core cycle)
+   * - ``drop_request``
+     - review row L5: a request on word s0/4 + 2,048, with g0 inside a word,
+       starts a recovery of the longest gap with ``fmt_defect`` high and
+       ``field_start`` - s0 = 8,192; a request on the next word fails early
+   * - ``phase_step``
+     - review row V5: phase steps of +1.3 and -1.3 samples in the middle of
+       a 4,096-sample gap; the restored state equals the model's, and the
+       frequency and the phase at n_out are held within 10% to the
+       Accuracy formula taken with each recovery's own dn and n_out - n_c
+
+Short runs share one simulation: ``+test`` takes a list separated by commas
+(``stream_end,overrun`` and ``recovery_status,drop_request``), each test
+starting from its own power-on, so that the ECO configuration keeps to the
+sign-off's limit of twelve bench runs.
+
+No port shows the cycle in which a register write takes effect in the core.
+``recovery_status`` therefore measures it against the drops of an overrun:
+with the drain stalled, every word is dropped, and a write to
+``DROP_COUNT`` leaves the count of the drops from its own cycle on. Each
+aimed write is measured before and after, and repeated when the two differ.
+The run prints the cycle of each aimed write against the cycle of the
+failure.
+
+Phase step. The first run of ``phase_step`` held the case to the figures
+that the 1.0 text gave (290 ppm and 0.64 sample, within 15%) and failed:
+the design returned 299.7 ppm and 0.784 sample for +1.3 and -293.6 ppm and
+-0.740 sample for -1.3, with the restored state equal to the model's. The
+text's figure came from an estimate of n_out - n_c; the restore formula
+gives 304 ppm and 0.81 sample for this case (dn 4,280 and n_out - n_c
+2,672). The 1.1 text gives the formula and corrected
+figures (design review, row V7), and the sign-off run holds the case to
+them. The run against the 1.0 figures is kept as a listed miss:
+``+stated_figures=1.0`` selects them, and ``make eco-listed-miss`` runs it
+on the 1.1 RTL and fails while the miss stands. Neither CI nor the sign-off
+calls it.
+
+Weaknesses of the 1.1 bench, found while it was written and left as they
+are:
+
+* A write at the first pclk edge after ``rst_n`` always ends with
+  ``apb_pslverr`` in this bench, so the branch in which that write of
+  ``FAIL_IRQ_EN`` is taken is never exercised; the run prints which branch
+  it saw.
+* ``release_core_before_pclk``, a task of the 1.0 bench that the reset
+  cases use, aims the release of ``rst_n`` at a point before a pclk edge
+  with ``$realtime`` in arithmetic. One simulator takes ``$realtime`` as a
+  whole number of ns there, so the release may land elsewhere than aimed,
+  and no check would see it. The 1.1 write-timing code keeps the edge times
+  in variables as read, and the 1.0 task was left as it is.
+* The reset cases read the sticky bits only through APB. The bench never
+  looks inside the design, so a fault that set a bit one cycle late would
+  be seen only through the aimed writes, which run for the clear against a
+  failure and not for every path that sets a bit.
+
+Mutants of 1.1. The ECO configuration draws its mutants over the patched
+RTL, and the draw differs from that of 1.0. In the run of
+``signoff run signoff/rdc_eco.toml --only coverage,mutants`` on the 1.1
+sources, five survive:
+
+* 10 and 28 are the faults of 1.0's mutants 10 and 28 above.
+* 103 and 105 capture the replay's start values and the predicted frequency
+  in every cycle but the intended one: the faults of 1.0's mutants 103 and
+  106, under the same argument.
+* 111 loads the reciprocal divider's ``divisor_3`` (three times the
+  divisor) in every cycle instead of at ``start``. The divisor is the
+  restore's ``span``, which changes only in the cycle of ``prepare``, and
+  ``start`` is ``prepare`` one cycle later, so every extra load stores the
+  value already held; the next ``prepare`` comes with the next recovery,
+  long after the 13 cycles of the division. This was traced in the RTL and
+  not proved, and no bench case can tell the mutant from the design.
+
+No bench case was found that kills any of the five, and the design and the
+draw were left as they are.

@@ -77,12 +77,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=frequency",
-      "+test=stream_end",
-      "+test=overrun",
+      "+test=stream_end,overrun",
       "+test=erasure",
       "+test=boundary",
-      "+test=recovery_status",
-      "+test=drop_request",
+      "+test=recovery_status,drop_request",
       "+test=phase_step"
     ]
   },
