@@ -8,7 +8,9 @@ functions and register behaviour are in the Villach-RDC interface
 specification. These notes cover what the integrator needs beyond it.
 
 The RTL is frozen and the outline is fixed: a die of 203.472 x 137.160 um
-around a core of 199.152 x 132.840 um. Every figure that the routed block
+around a core of 199.152 x 132.840 um. Release 1.1 is a functional ECO on the
+routed layout of release 1.0 (see Release 1.1 below). It keeps the outline,
+the pins, their order and every placed cell of 1.0. Every figure that the routed block
 gives (power, IR drop, clock arrival, chain lengths) is collected once, in
 Measured figures at the end, and is refreshed from each whole sign-off run.
 The sections before it give the rules and refer to that table.
@@ -307,14 +309,89 @@ statement can take ``SYMMETRY X Y``.
 Two copies keep their own keep-outs. Where their pin edges face each other,
 the neighbours' logic and routing must fit between them.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky ``STATUS.FAILED`` and ``STATUS.LATE`` bits, the
+interrupt enable ``CTRL.FAIL_IRQ_EN`` and ``ID.REV`` (interface
+specification, Recovery status). No port changes, and ``apb_irq`` keeps its
+timing. In the layout the change is 79 cells and three registers placed in
+free sites next to the register block, 11 cells of the old read-back logic
+removed, and 96 spare cells. No cell of 1.0 moved. The three new registers
+are on a leaf of the existing ``clk`` tree and in scan chain 10, which now
+holds 600 flops.
+
+.. list-table:: Views to take for 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - 1.1 against 1.0
+   * - LEF, pin order
+     - the same (``views/1.1/rdc.lef`` and ``rdc_pins.txt`` differ from
+       ``views/`` only in their first comment line); nothing to replace
+   * - SDC of both modes
+     - the same; the reference registers of the port budgets did not move
+   * - GDS, netlists, SPEF
+     - replace
+   * - Liberty models
+     - replace ``rdc_slow.lib`` and ``rdc_fast.lib``, and add
+       ``rdc_shift_slow.lib`` and ``rdc_shift_fast.lib`` for scan shift
+       (``views/1.1/``); the top applies the settings of Timing models
+       below
+   * - scan order
+     - replace: chain 10 gains ``u_regs.fail_irq_enable``, ``u_regs.failed``
+       and ``u_regs.failed_late``
+
+Spare cells. The 1.0 layout has none, so the ECO places six sets of 16 spare
+cells, each beside the registers of a unit whose control logic is the most
+likely to change next, so that a later fix of that size can be made in metal
+alone. A set is one ``TIELOx1`` and two each of ``INVx2``, ``BUFx2``,
+``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``SDFHx1``, with one each of
+``OAI22x1``, ``AO22x1`` (with an inverter, the 2:1 multiplexer that the kit
+lacks) and ``XOR2x1``, all RVT. Every input, the flops' clocks included, is
+tied to the set's ``TIELOx1``, and every output is open. The count follows
+from the 1.1 change: one sticky bit with its set, clear, enable and read-back
+takes a flop and six to eight gates when it can tap nets that exist, so a set
+holds two such changes. The cells are named ``spare_UNIT_KIND_N``
+(``spare_regs_nand2_0``, for example).
+
+.. list-table:: Spare cell sets (placed, in um)
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - set
+     - beside
+     - x and y span
+   * - ``regs``
+     - the register block (``u_regs``)
+     - 107.5 to 109.9, 87.5 to 90.7
+   * - ``relock``
+     - the relock result registers
+     - 98.1 to 100.5, 70.5 to 72.6
+   * - ``decide``
+     - the slip decision (``u_relock.u_decide``)
+     - 110.4 to 112.5, 73.4 to 76.1
+   * - ``restore``
+     - the loop state restore (``u_relock.u_restore``)
+     - 79.1 to 84.5, 57.0 to 58.9
+   * - ``ingest``
+     - ingest, with the defect and snapshot control
+     - 23.4 to 25.4, 73.2 to 77.0
+   * - ``drain``
+     - the drain and its overrun control
+     - 173.4 to 177.4, 84.8 to 86.9
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into
-``build/rdc/handoff/``. The abstract LEF, the pin order and the two Liberty
-models of the release are also committed in ``views/`` (``make views``
-copies them there), and the sign-off holds them equal to the ones rebuilt
-from the final layout. The step is redone only when the database, its
+``make handoff`` writes the views of release 1.0 from its routed database
+into ``build/rdc/handoff/``, and ``make eco-handoff`` those of release 1.1
+into ``build/eco/layout/handoff/``. The abstract LEF, the pin order and the
+Liberty models are also committed, those of 1.0 in ``views/`` (``make
+views``) and those of 1.1 in ``views/1.1/`` (``make eco-views``), and each
+release's sign-off configuration holds them equal to the ones rebuilt from
+its final layout. The step is redone only when the database, its
 script, the flow settings or the constraints change. The views describe the
 block in R0.
 
@@ -342,15 +419,17 @@ block in R0.
        cell, for LVS at the channel top.
    * - SPEF
      - ``rdc_slow.spef``, ``rdc_fast.spef``
-     - parasitics with coupling capacitance, extracted with the kit's rules.
-       These rules hold a single process corner, so the two files carry the
-       same values.
+     - parasitics with coupling capacitance, extracted with the kit's rules
+       (1.0: the router's extraction; 1.1: a copy of the sign-off's). These
+       rules hold a single process corner, so the two files carry the same
+       values.
    * - Liberty
-     - ``rdc_slow.lib``, ``rdc_fast.lib``
+     - ``rdc_slow.lib``, ``rdc_fast.lib``; in 1.1 also
+       ``rdc_shift_slow.lib``, ``rdc_shift_fast.lib``
      - one cell ``rdc`` at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), with
        setup and hold at the inputs, clock-to-output at the outputs, the
        clock insertion of ``clk`` and ``pclk``, and their minimum period and
-       pulse width
+       pulse width; the shift models for scan shift
    * - SDC
      - ``rdc_func.sdc``, ``rdc_shift.sdc``
      - the functional and scan-shift constraints, written out flat
@@ -366,24 +445,74 @@ block in R0.
 
 Each timing model is written in a session that has only its own corner
 loaded, because with both corners loaded the fast model takes the slow
-clock-to-output. The models are timed from the functional constraints
-without the input driving cell, since the driver would otherwise be counted
-into every input arc. The channel top applies its own drivers and clock
-uncertainty to the model. The setup and hold arcs of the inputs hold the
-block's 5% OCV and SRAM derates, but the clock-to-output arcs do not, so the
-top must derate the model instance like its own cells
-(``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on it). The
-comparison of the models with the flat block is in the run record
-``runs/timing-model.rst``. With that derate the model reads the output
-checks up to 6.5 ps better than the flat block at SS, because the hand-off
-SPEF comes from the router's extraction rather than the sign-off's, and the
-``eq_sample`` input hold up to 2.5 ps better at FF, so the channel top must
-not spend the last 7 ps of output margin or the last 3 ps of equalizer hold
-margin that the model shows.
+clock-to-output. The models are timed from the constraints without the input
+driving cell, since the driver would otherwise be counted into every input
+arc. The channel top applies its own drivers and clock uncertainty to the
+model.
 
-The models describe functional mode only. The scan ports carry no arcs,
-because ``scan_en``, ``scan_mode`` and ``scan_in`` are held low there, and
-the reset pins have a setup check without a hold check. The crossing bounds
+Timing models of 1.1. ``rdc_slow.lib`` and ``rdc_fast.lib`` describe
+functional mode and ``rdc_shift_slow.lib`` and ``rdc_shift_fast.lib`` scan
+shift. Each is written from the sign-off's own extraction of its corner, and
+the reset pins carry the arcs of a second model written with ideal clocks,
+because the writer takes the clock insertion off arcs that are bounded
+without clock latency. A timing run of the channel top applies the following
+to the model instance:
+
+* a ``BUFx4_ASAP7_75t_R`` or stronger driver and no more than 5 fF of load
+  on every pin, with the clocks and uncertainty of the block's constraints;
+* ``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on the instance,
+  because the clock-to-output arcs carry no on-chip variation (the check arcs
+  already hold it);
+* the neighbours' interface registers clocked at the block's reference
+  arrival (table below), where the port budgets start;
+* ``set_max_delay 1000 -ignore_clock_latency`` on ``rst_n`` and ``presetn``
+  in functional mode, with no hold check (both are held high in shift);
+* a margin of 3 ps of hold on every path into and out of the model in
+  functional mode, and of 2 ps of setup and 8 ps of hold in shift.
+
+.. list-table:: Reference arrival of the port budgets, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 200.7
+     - 240.2
+     - 71.9
+     - 85.5
+   * - FF
+     - 121.2
+     - 139.7
+     - 44.0
+     - 51.2
+
+The margins are there because a Liberty pin is one capacitance. The top's
+driver then sees the model's pin where the flat block has a port wire behind
+it, and the flat driver delay comes out longer: 18.9 ps into ``clk`` at SS
+against 16.5 ps into the model, and up to 7 ps more on the long scan input
+wires. With these settings ``make eco-model-check`` finds no port of the 1.1
+models more than 1 ps better than the flat block with the sign-off's
+parasitics, in either mode at SS and FF (``runs/timing-model-1.1.rst``).
+The models read the loop state input hold up to 20 ps and the equalizer input
+setup up to 6 ps worse than the flat block, which costs margin but hides no
+miss.
+
+Timing models of 1.0. These describe functional mode only and were written
+from the router's own extraction. They need the same instance derate, and
+even so read the output checks up to 6.5 ps better than the flat block at SS
+and the ``eq_sample`` input hold up to 2.5 ps better at FF
+(``runs/timing-model.rst``). Their reset arcs lack the clock insertion and
+read ``rst_n`` up to 192 ps optimistic, and their scan ports carry no arcs. A
+top that still uses them must not spend the last 7 ps of output margin or the
+last 3 ps of equalizer hold margin, and must time the resets from the flat
+block. The 1.1 models replace them.
+
+In the functional models the scan ports carry no arcs, because ``scan_en``,
+``scan_mode`` and ``scan_in`` are held low there, and the reset pins have a
+setup check without a hold check. The crossing bounds
 inside the block are not carried into the models, which changes no port arc.
 
 The written SDC names a register clock pin as the reference of every port

@@ -17,8 +17,10 @@ dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.0 of the block, the release handed to chip integration.
-The RTL is frozen, and the outline is fixed from the synthesized area (see
+This is version 1.1 of the block. Version 1.0 is the release first handed
+to chip integration; 1.1 adds a sticky record of failed recoveries as a
+functional ECO on the routed 1.0 layout (see Changes in release 1.1). The
+RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
 Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
 the kit's typical-only SRAM views are marked as estimates.
@@ -755,3 +757,51 @@ Changes after the RTL freeze
   unit regions before it builds the tree, because they kept the tree's
   buffers and clock gates out of the units' bands. The RTL is unchanged by
   this.
+
+Changes in release 1.1
+----------------------
+
+Firmware polls the block between tracks, and a failed recovery, a late fail
+above all, was overwritten in ``LAST_RESULT`` by the next recovery (design
+review, row L6). Release 1.1 keeps a record:
+
+* ``STATUS.FAILED`` and ``STATUS.LATE``, sticky and cleared by writing 1,
+  set in the cycle in which ``LAST_RESULT`` takes a failed or a late result;
+* ``CTRL.FAIL_IRQ_EN``, with which either bit raises ``apb_irq`` as
+  ``OVERRUN`` does with ``IRQ_EN``;
+* ``ID.REV`` = 1, so that software can tell 1.1 from 1.0.
+
+The interface specification gives the cycle of each bit, the same-cycle
+cases and what an abort and each reset leave.
+
+The change was made as an ECO, so that the 1.0 layout and its views stay as
+they were signed off. The 1.0 sources and scripts are unchanged and rebuild
+the 1.0 database. The RTL, testbench and test changes are patches in
+``eco/`` that ``make eco-source`` applies to a copy, and ``flow/eco.tcl``
+changes the routed 1.0 database:
+
+* The patched RTL is synthesized with the 1.0 script. Its netlist differs
+  from the 1.0 netlist in three registers of the register block
+  (``bus_rdata[3]``, ``bus_rdata[4]``, ``irq``) and in three new ones
+  (``fail_irq_enable``, ``failed``, ``failed_late``), listed in
+  ``eco/registers.txt``. An equivalence run between the two netlists found
+  exactly these six points.
+* ``scripts/eco_import.py`` copies the data cones of these registers from the
+  new netlist into the layout, down to registers, ports and named cells of
+  the 1.0 layout: 79 cells with the three registers. The 11 cells of the old
+  cones that then drive nothing are removed.
+* The new cells are placed in free sites near the cells they connect to, with
+  every 1.0 cell locked, and only the changed nets are routed again. The new
+  registers take the clock leaf and scan enable of the nearest register of
+  the block and join scan chain 10 ahead of it.
+* 96 spare cells in six sets are placed beside the units whose control logic
+  is the most likely to change (integration notes, Release 1.1).
+
+The sign-off configuration ``signoff/rdc_eco.toml`` holds the ECO layout to
+the resynthesized 1.1 RTL, the locked limits and a frozen table against the
+1.0 layout (pins, pin order, outline and placement, with the 11 removed
+cells named), and sets its own bounds on cells added and removed, cells
+moved and nets rerouted. The run record is ``runs/eco-1.1.rst``. The hand-off
+views of 1.1 are written from the sign-off's extraction and come with shift
+models (``runs/timing-model-1.1.rst``).
+
