@@ -532,7 +532,10 @@ Measured figures
 Unless a row names another source, every figure comes from the closing
 sign-off run of release 1.0, made from a clean checkout of commit
 ``6aa861d`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
-Figures that rest on the kit's typical-only SRAM views are estimates.
+The closing run of release 1.1, from a clean checkout of ``0b94cc9``
+(``runs/closing-run-1.1.rst``), repeated every 1.0 figure and measured the
+ECO layout; where 1.1 differs, the 1.1 figure follows the 1.0 one. Figures
+that rest on the kit's typical-only SRAM views are estimates.
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode,
 with the activity of the testbench's workload run (21,135 cycles of
@@ -587,11 +590,12 @@ activity plus the specification's figure at full access rate (2 mW a bank,
    * - ``clk`` skew and latest arrival at SS, macros included (our clock
        report, ``make check-clock`` in the same run; targets 40 and
        350 ps)
-     - 33.1 and 261.7 ps
+     - 33.1 and 261.7 ps (1.1: 33.2 and 261.8 ps)
    * - setup slack at SS
-     - +47.7 ps functional, +277.0 ps shift
+     - +47.7 ps functional, +277.0 ps shift (1.1: +46.4 ps and
+       +187.2 ps)
    * - least hold slack (FF, inside relock on a scan path)
-     - +14.6 ps
+     - +14.6 ps (1.1: the same)
 
 .. list-table:: Scan chains (stitch log, and traced on the routed netlist)
    :header-rows: 1
@@ -601,10 +605,14 @@ activity plus the specification's figure at full access rate (2 mW a bank,
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 13
+   * - 0 to 13 (1.1: 0 to 9 and 11 to 13)
      - ``clk``
      - 597
      - inverted
+   * - 10 in 1.1
+     - ``clk``
+     - 600
+     - true
    * - 14
      - ``clk``
      - 590
@@ -614,5 +622,5 @@ activity plus the specification's figure at full access rate (2 mW a bank,
      - 80
      - true
 
-The chains hold 9,028 scan flops in all, and the longest loads in 5.97 us at
-100 MHz.
+The chains hold 9,028 scan flops in all (9,031 in 1.1), and the longest
+loads in 5.97 us at 100 MHz (6.00 us in 1.1).

@@ -138,3 +138,33 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,591
      - ``closing-run.rst``
+   * - ECO 1.1 stage on the routed 1.0 database
+     - 0b94cc9
+     - ECO layout, GDS, own checks
+     - +41.3 (stage's timing)
+     - 0
+     - +14.8 (stage's timing)
+     - 0
+     - 0
+     - not read
+     - ``eco-1.1.rst``
+   * - timing models 1.1 against the flat ECO layout
+     - 0b94cc9
+     - hand-off views, model comparison
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``timing-model-1.1.rst``
+   * - closing run, release 1.1
+     - 0b94cc9, clean checkout
+     - sign-off of 1.0 and of the ECO, recorded, own checks on both
+     - +46.4
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 15,610
+     - ``closing-run-1.1.rst``

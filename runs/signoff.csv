@@ -21,3 +21,25 @@ rdc,setup_slack_ns,0.047683
 rdc,synth_cells,50131
 rdc,timed_endpoints,39037
 rdc,wire_length_um,419823
+rdc-eco,bench_cycles,21135
+rdc-eco,bench_decision_cycles,43
+rdc-eco,bench_drain_words,20329
+rdc-eco,bench_read_latency_max,6
+rdc-eco,bench_read_latency_min,6
+rdc-eco,bench_replay_cycles,586
+rdc-eco,bench_replay_width,7
+rdc-eco,cell_area_um2,8634.73
+rdc-eco,core_area_um2,26455.4
+rdc-eco,die_area_um2,27908.2
+rdc-eco,excepted_endpoints,702
+rdc-eco,exceptions,14
+rdc-eco,hold_slack_ns,0.014611
+rdc-eco,max_delays_ns,1
+rdc-eco,period_ns,0.941
+rdc-eco,power_mw,131.401
+rdc-eco,read_latency_spread,0
+rdc-eco,replay_excess_cycles,0.857143
+rdc-eco,setup_slack_ns,0.046386
+rdc-eco,synth_cells,50408
+rdc-eco,timed_endpoints,39049
+rdc-eco,wire_length_um,420986
