@@ -155,7 +155,7 @@ configurations and the project's own checks on both layouts (floorplan and
 scan targets on 1.0, clock skew, insertion and SLVT share, scan shift and
 four-state reset on each routed netlist, and the comparison of the 1.1
 timing models with the flat ECO layout); `SIGNOFF_ARGS=--record` records
-the figures of both runs. It takes about an hour on 15 cores.
+the figures of both runs. The run of `0b94cc9` took 36 minutes on 15 cores.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `layout-picture`, `check-floorplan`, `check-clock`, `scan-shift`,
