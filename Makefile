@@ -512,3 +512,36 @@ eco-model-check: $(ECO_MODELS)
 eco-layout-picture: $(ECO_LAYOUT)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO_LAYOUT)/final.def -rd png_file=doc/layout-1.1.png \
 	  -rd changed='eco_*,u_regs.failed*,u_regs.fail_irq_enable*' -rd spares='spare_*'
+
+# RELEASE 1.2 ECO
+# Release 1.2 is made in metal alone on the routed 1.1 database, which the
+# rules above rebuild. Its patches in eco/1.2/ go on a copy of the patched
+# 1.1 sources.
+.PHONY: eco12-source eco12-synth
+
+ECO12_DIR := build/eco12
+ECO12_SOURCE := $(ECO12_DIR)/source
+ECO12_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
+ECO12_RTL_FILES := $(addprefix $(ECO12_SOURCE)/,$(RTL_FILES))
+
+$(eval $(call inputs_stamp_in,$(ECO12_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES)))
+
+eco12-source: $(ECO12_SOURCE)/patched
+
+$(ECO12_SOURCE)/patched: $(ECO12_DIR)/source.inputs $(ECO_SOURCE)/patched
+	rm -rf $(ECO12_SOURCE) && mkdir -p $(ECO12_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO12_SOURCE)/
+	for patch in $(ECO12_PATCHES); do patch -s -p1 -d $(ECO12_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(ECO12_RTL_FILES): $(ECO12_SOURCE)/patched ;
+
+# SYNTHESIS OF 1.2
+# The resynthesized 1.2 RTL is what the equivalence check holds the metal
+# change to. The layout takes nothing from it.
+eco12-synth: $(ECO12_DIR)/synth.v
+
+$(eval $(call inputs_stamp_in,$(ECO12_DIR),synth,$(ECO12_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
+
+$(ECO12_DIR)/synth.v: $(ECO12_DIR)/synth.inputs
+	$(call synthesize,$(ECO12_DIR),constraints/rdc_func.sdc,$(ECO12_RTL_FILES))

@@ -9,9 +9,10 @@ what is seen at the ports and registers, exactly enough to build a
 cycle-accurate testbench from it. Sizes follow from the parameter
 ``REPLAY_WIDTH`` (W below), which is 7.
 
-This is the specification of release 1.1. Its additions to release 1.0, the
-sticky recovery status and its interrupt, are marked (1.1) where they appear
-and listed at the end.
+This is the specification of release 1.2. The additions of release 1.1 to
+release 1.0, the sticky recovery status and its interrupt, are marked (1.1)
+where they appear, and those of release 1.2, the sticky record of an aborted
+recovery, are marked (1.2). Both are listed at the end.
 
 Conventions
 -----------
@@ -345,7 +346,8 @@ T_x + 3. An abort in T_x + 3 changes nothing. In each of these cases
 ``fmt_fail``. It is 1 after a late fail and 0 after every other such
 recovery, and an abort leaves it as it was. From release 1.1 the sticky
 ``STATUS.LATE`` and ``STATUS.FAILED`` also record a late fail until software
-clears them (see Recovery status).
+clears them, and from release 1.2 ``STATUS.ABORTED`` records an abort that
+wins (see Recovery status).
 
 The limit keeps every word that the replay reads intact (w0 and P0 as in
 Replay lane reads). Because P0 >= -128, w0 >= s0/4 - 33. The ring holds
@@ -453,7 +455,8 @@ ended for every word taken from A+1 on. An abort wins only when it comes two
 or more cycles before the pulse that would end the recovery (T_out, T+7 or
 T_x + 3). An abort in the cycle before that pulse does not stop it, but
 ``fmt_defect`` is then low from the pulse cycle, and an abort in the pulse
-cycle changes nothing.
+cycle changes nothing. From release 1.2 an abort that wins sets
+``STATUS.ABORTED`` in cycle A+3 (see Recovery status).
 
 ``LAST_RESULT`` takes its new value in the cycle after the pulse (T_out + 1,
 T+8 or T_x + 4). An APB read whose setup phase is sampled in the cycle before
@@ -563,9 +566,9 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x52444310 + W
+     - 0x52444320 + W
      - block identity; bits 3:0 give W; bits 7:4 ``REV`` give the release,
-       0 in 1.0 and 1 in 1.1
+       0 in 1.0, 1 in 1.1 and 2 in 1.2
    * - 0x004
      - ``CTRL``
      - RW
@@ -603,7 +606,8 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - 0
      - bit 0 ``OVERRUN`` (sticky, write 1 to clear); bit 1 busy;
        bit 2 defect open; bit 3 ``FAILED`` (1.1, sticky, write 1 to clear);
-       bit 4 ``LATE`` (1.1, sticky, write 1 to clear)
+       bit 4 ``LATE`` (1.1, sticky, write 1 to clear); bit 5 ``ABORTED``
+       (1.2, sticky, write 1 to clear)
    * - 0x024
      - ``DROP_COUNT``
      - RO
@@ -639,6 +643,30 @@ bits, so software that clears ``FAILED`` alone still sees ``LATE``. The core
 reset clears both bits and ``CTRL.FAIL_IRQ_EN``, and so lowers ``apb_irq``;
 ``presetn`` alone leaves them. Software tells a 1.1 block from a 1.0 block by
 ``ID.REV``. In 1.0 these bits read 0 and writes to them have no effect.
+
+Aborted recoveries (1.2). ``STATUS.ABORTED`` is set by every recovery that
+ends on ``fmt_abort``, that is, by an abort in cycle A that wins (see End):
+
+* from T+3, the first cycle in which ``fmt_busy`` is high, where T is the
+  cycle in which the request's word is taken, during the check that follows
+  the request (up to T+5 for a recovery that fails early in T+7);
+* while the recovery waits for its pattern or its field (up to T_x + 1);
+* during the replay and the relock that follows it (up to T_out - 2).
+
+The bit is set in cycle A+3, the first cycle in which ``fmt_busy`` is low, so
+a read that sees ``STATUS`` bit 1 low after the abort also sees bit 5 set.
+An abort that wins leaves ``LAST_RESULT``, ``FAILED`` and ``LATE`` as they
+are, and a recovery that ends with ``fmt_done`` or ``fmt_fail`` leaves
+``ABORTED`` as it is. An abort that changes nothing sets no bit: one while no
+recovery runs (it may close a defect), one in the cycle of a request or in
+the two cycles after it (T to T+2), which drop the request, and one in the
+cycle before an ending pulse or in the pulse cycle, after which the recovery
+still ends with its pulse. A write to ``STATUS`` with bit 5 set clears
+``ABORTED``. When that write takes effect in cycle A+3, the bit stays set,
+and a write that takes effect in cycle A+4 or later clears it. ``ABORTED``
+raises no interrupt. The core reset clears it and ``presetn`` alone leaves
+it. ``ID.REV`` is 2 from release 1.2, and in 1.0 and 1.1 bit 5 reads 0 and
+writes to it have no effect.
 
 APB transfers. The bridge takes the address, direction and write data in the
 setup phase, passes them to the core with a four-phase handshake through
@@ -728,11 +756,13 @@ Where requests meet
    * - ``fmt_relock_req`` during a recovery
      - ignored
    * - ``fmt_abort`` and ``fmt_relock_req`` in one cycle
-     - the abort wins; no recovery starts
+     - the abort wins; no recovery starts, and ``STATUS.ABORTED`` is not
+       set (1.2)
    * - ``fmt_abort`` next to the pulse that ends a recovery
      - an abort two or more cycles before the pulse wins and no pulse
-       comes; one in the cycle before lets the pulse through, with
-       ``fmt_defect`` low a cycle early (see End)
+       comes, and ``STATUS.ABORTED`` is set (1.2); one in the cycle before
+       lets the pulse through, with ``fmt_defect`` low a cycle early (see
+       End), and sets no ``ABORTED``
    * - ``fmt_relock_req`` on the word s0/4 + 2,048, which drops the defect
      - the request wins: the recovery starts with its defect open and
        ``field_start`` - s0 = 8,192
@@ -749,6 +779,9 @@ Where requests meet
    * - APB write of 1 to ``STATUS.FAILED`` or ``STATUS.LATE`` and a failed
        recovery setting that bit in one cycle (1.1)
      - the failure wins; the bit stays set
+   * - APB write of 1 to ``STATUS.ABORTED`` and an abort setting it in one
+       cycle (1.2)
+     - the abort wins; the bit stays set
    * - ingest reaching a gap word that the replay still has to read
      - cannot happen: the recovery fails late when its last pattern byte is
        taken after the cycle in which ingest takes word s0/4 + 4,032
@@ -766,6 +799,14 @@ Changes in release 1.1
 * Text only: the Accuracy figures for a phase step in the gap are corrected
   and given as a formula, and the cycle in which an overrun is counted is
   stated (Drain, Overrun). The design did not change for either.
+
+Changes in release 1.2
+----------------------
+
+* ``STATUS`` bit 5 ``ABORTED``: sticky, write 1 to clear, set in cycle A+3
+  by an abort in cycle A that ends a recovery (Aborted recoveries). It
+  raises no interrupt.
+* ``ID`` bits 7:4 ``REV`` read 2, so ``ID`` reads 0x52444327.
 
 Every other port, register and timing figure is that of release 1.0, and the
 ports, their pins and their order are unchanged.

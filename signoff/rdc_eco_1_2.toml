@@ -1,0 +1,97 @@
+include = "signoff/rdc.limits.toml"
+name = "rdc-eco-1.2"
+design = "eco/1.2/design.json"
+patience = 3
+
+# Release 1.2: the metal-only ECO on the routed 1.1 layout, carried by the
+# spare cells that 1.1 placed. The equivalence check holds the layout to the
+# resynthesized 1.2 RTL.
+[files]
+synth = "build/eco12/synth.v"
+def = "build/eco12/layout/final.def"
+gds = "build/eco12/layout/final.gds"
+
+# FROZEN
+[frozen]
+start = "build/eco/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = []
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_shift.sdc"]
+
+# MACROS
+# The kit's behavioural views of these ports are stubs or have other pin
+# names, so the project's own models stand in for simulation.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own two-stage synchronizer"
+
+# APB request into the core: a level of the four-phase handshake, taken by a
+# two-flop synchronizer in the core.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.bus_req"]
+reason = "four-phase request level, synchronized in the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.bus_addr", "u_apb_bridge.bus_write", "u_apb_bridge.bus_wdata"]
+reason = "held stable from before the request rises until the acknowledge is seen"
+
+# Core answer back to the bridge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bus_ack"]
+reason = "four-phase acknowledge level, synchronized in the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_slverr"]
+reason = "held stable while the acknowledge is up"
+
+# Core state seen by the bridge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_regs.irq"]
+reason = "the core's synchronized reset and the interrupt level, each synchronized into pclk"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has writable bits above bit 23"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a transfer on apb_psel in its idle state and holds apb_pready low until the core answers, so the access phase needs no decoding"
+
