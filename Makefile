@@ -123,19 +123,21 @@ check-clock: $(CLOCK_DEF)
 	LAYOUT_DEF=$(CLOCK_DEF) openroad -exit -no_splash scripts/clock_report.tcl
 
 # SIGN-OFF
-# Everything is rebuilt from synthesis to GDS first, release 1.0 and then the
-# 1.1 ECO on its routed database. The project's own checks run even when the
-# sign-off command fails, and the target fails if either does. Scan shift and
-# the reset simulation take the routed netlists. The hand-off views are built
-# first, so that the sign-off can hold the committed release views against
-# them. SIGNOFF_ARGS=--record records the figures of both runs in
-# runs/signoff.csv.
-signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff
+# Everything is rebuilt from synthesis to GDS first: release 1.0, the 1.1 ECO
+# on its routed database and the 1.2 metal change on the 1.1 database. The
+# project's own checks run even when the sign-off command fails, and the
+# target fails if either does. Scan shift and the reset simulation take the
+# routed netlists. The hand-off views are built first, so that the sign-off
+# can hold the committed release views against them. SIGNOFF_ARGS=--record
+# records the figures of the three runs in runs/signoff.csv.
+signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
 	signoff run signoff/rdc_eco.toml --out build/signoff-eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-checks eco-model-check || status=1; \
+	signoff run signoff/rdc_eco_1_2.toml --out build/signoff-eco12 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco12-checks eco12-model-check eco12-changes || status=1; \
 	exit $$status
 
 clean-flow:
@@ -545,3 +547,126 @@ $(eval $(call inputs_stamp_in,$(ECO12_DIR),synth,$(ECO12_RTL_FILES) $(CONSTRAINT
 
 $(ECO12_DIR)/synth.v: $(ECO12_DIR)/synth.inputs
 	$(call synthesize,$(ECO12_DIR),constraints/rdc_func.sdc,$(ECO12_RTL_FILES))
+
+# ECO 1.2 LAYOUT
+# The start is the routed 1.1 database. Every cell stays as it is; the stage
+# rewires spare cells of the 1.1 sets and routes the changed nets.
+.PHONY: eco12-layout eco12-gds eco12-layout-picture eco12-changes
+
+ECO12_LAYOUT := $(ECO12_DIR)/layout
+ECO12_LAYERS := M2-M3
+ECO12_USED_SPARES := spare_regs_inv_*,spare_regs_aoi22_0,spare_regs_oai22_0,spare_regs_ao22_0,spare_regs_sdfh_0,spare_regs_nand2_*,spare_regs_nor2_*,spare_relock_inv_0,spare_relock_nand2_0
+
+eco12-layout: $(ECO12_LAYOUT)/final.def
+
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),eco,$(ECO_LAYOUT)/final.odb flow/eco12.tcl tools/eco12_hooks.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+
+$(ECO12_LAYOUT)/final.def: $(ECO12_LAYOUT)/eco.inputs
+	RESULT_DIR=$(ECO12_LAYOUT) ECO_START=$(ECO_LAYOUT)/final.odb ECO_LAYERS=$(ECO12_LAYERS) \
+	  $(call route_stage,flow/eco12.tcl,$(ECO12_LAYOUT)/eco.log)
+
+$(ECO12_LAYOUT)/final.odb $(ECO12_LAYOUT)/final.v: $(ECO12_LAYOUT)/final.def ;
+
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),gds,$(ECO12_LAYOUT)/final.def scripts/merge_gds.py))
+
+eco12-gds: $(ECO12_LAYOUT)/final.gds
+
+$(ECO12_LAYOUT)/final.gds: $(ECO12_LAYOUT)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO12_LAYOUT)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(ECO12_LAYOUT)/gds.log 2>&1
+
+# Cells, nets and layers that the change touched, against the 1.1 layout.
+eco12-changes: $(ECO12_LAYOUT)/final.def
+	scripts/layout_changes.py $(ECO_LAYOUT)/final.def $(ECO12_LAYOUT)/final.def --list | tee $(ECO12_LAYOUT)/changes.txt
+
+# The spare cells that 1.2 uses in red, those left in blue.
+eco12-layout-picture: $(ECO12_LAYOUT)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO12_LAYOUT)/final.def -rd png_file=doc/layout-1.2.png \
+	  -rd changed='$(ECO12_USED_SPARES)' -rd spares='spare_*'
+
+# ECO 1.2 CHECKS
+.PHONY: eco12-checks
+
+ECO12_CHECK_VARS = CLOCK_DEF=$(ECO12_LAYOUT)/final.def GATE_NETLIST=$(ECO12_LAYOUT)/final.v \
+  SCAN_LOG=$(ECO12_LAYOUT)/eco.log SCAN_REFERENCE= RESET_RTL="$(ECO12_RTL_FILES)" \
+  RESET_TESTS=$(ECO12_SOURCE)/tests DFT_DIR=build/dft-eco12
+
+eco12-checks: $(ECO12_LAYOUT)/final.def $(ECO12_SOURCE)/patched
+	$(MAKE) -k check-clock scan-shift reset-x $(ECO12_CHECK_VARS)
+
+# ECO 1.2 HAND-OFF VIEWS
+# Written as for 1.1: the layout views from the 1.0 script, the timing models
+# from the sign-off's own parasitics of the 1.2 layout, one session for each
+# corner and mode.
+.PHONY: eco12-handoff eco12-views eco12-model-check
+
+ECO12_HANDOFF := $(ECO12_LAYOUT)/handoff
+ECO12_PARASITICS := build/signoff-eco12-parasitics
+ECO12_HANDOFF_LAYOUT := $(addprefix $(ECO12_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+ECO12_MODELS := $(foreach corner,slow fast,$(ECO12_HANDOFF)/rdc_$(corner).lib $(ECO12_HANDOFF)/rdc_shift_$(corner).lib)
+ECO12_RELEASE_DIR := $(ECO12_DIR)/views
+
+eco12-handoff: $(ECO12_HANDOFF_LAYOUT) $(ECO12_MODELS) $(ECO12_HANDOFF)/rdc_slow.spef $(ECO12_HANDOFF)/rdc_fast.spef \
+  $(ECO12_HANDOFF)/rdc_pins.txt $(ECO12_HANDOFF)/rdc_scan.txt $(ECO12_HANDOFF)/rdc.gds $(addprefix $(ECO12_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+eco12-views: $(addprefix views/1.2/,$(ECO_RELEASE_VIEWS))
+
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),parasitics,$(ECO12_LAYOUT)/final.def $(ECO12_LAYOUT)/final.gds signoff/rdc_eco_1_2.toml signoff/rdc.limits.toml))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),handoff,$(ECO12_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),models,$(ECO12_LAYOUT)/final.odb $(ECO12_PARASITICS)/parasitics/SS.spef $(ECO12_PARASITICS)/parasitics/FF.spef flow/handoff_eco.tcl flow/settings.tcl $(CONSTRAINTS)))
+
+$(ECO12_PARASITICS)/parasitics/SS.spef $(ECO12_PARASITICS)/parasitics/FF.spef &: $(ECO12_LAYOUT)/parasitics.inputs
+	signoff run signoff/rdc_eco_1_2.toml --only parasitics --out $(ECO12_PARASITICS) > $(ECO12_LAYOUT)/parasitics.log 2>&1 || { tail -n 5 $(ECO12_LAYOUT)/parasitics.log; false; }
+
+$(ECO12_HANDOFF_LAYOUT) &: $(ECO12_LAYOUT)/handoff.inputs
+	RESULT_DIR=$(ECO12_LAYOUT) HANDOFF_CORNER=layout $(call route_stage,flow/handoff.tcl,$(ECO12_LAYOUT)/handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define eco12_model_rule
+$(4): $(ECO12_LAYOUT)/models.inputs
+	RESULT_DIR=$(ECO12_LAYOUT) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO12_PARASITICS)/parasitics/$(2).spef \
+	  $$(call route_stage,flow/handoff_eco.tcl,$(ECO12_LAYOUT)/handoff_$(3)_$(1).log)
+endef
+$(eval $(call eco12_model_rule,slow,SS,func,$(ECO12_HANDOFF)/rdc_slow.lib))
+$(eval $(call eco12_model_rule,fast,FF,func,$(ECO12_HANDOFF)/rdc_fast.lib))
+$(eval $(call eco12_model_rule,slow,SS,shift,$(ECO12_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call eco12_model_rule,fast,FF,shift,$(ECO12_HANDOFF)/rdc_shift_fast.lib))
+
+$(ECO12_HANDOFF)/rdc_slow.spef: $(ECO12_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO12_HANDOFF)/rdc_fast.spef: $(ECO12_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO12_HANDOFF)/rdc.gds: $(ECO12_LAYOUT)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO12_HANDOFF)/rdc_pins.txt: $(ECO12_LAYOUT)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(ECO12_HANDOFF)/rdc_scan.txt: $(ECO12_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define eco12_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make eco12-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(ECO12_RELEASE_DIR)/rdc.lef: $(ECO12_HANDOFF)/rdc.lef
+	$(call eco12_release_view,#,,flow/handoff.tcl)
+
+$(ECO12_RELEASE_DIR)/rdc_%.lib: $(ECO12_HANDOFF)/rdc_%.lib
+	$(call eco12_release_view,/*,*/,flow/handoff_eco.tcl)
+
+$(ECO12_RELEASE_DIR)/rdc_pins.txt: $(ECO12_HANDOFF)/rdc_pins.txt
+	$(call eco12_release_view,#,,scripts/pin_order.py)
+
+views/1.2/%: $(ECO12_RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every port of the 1.2 models against the flat 1.2 layout, as for 1.1.
+eco12-model-check: $(ECO12_MODELS)
+	scripts/compare_timing_model.py --models $(ECO12_HANDOFF) --signoff $(ECO12_PARASITICS) --out $(ECO12_DIR)/model-compare

@@ -28,11 +28,16 @@ eco_function() {
   make eco-source && signoff run signoff/rdc_eco.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci-eco
 }
 
+eco12_function() {
+  make eco12-source && signoff run signoff/rdc_eco_1_2.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci-eco12
+}
+
 SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
 step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
 step "sign-off $SIGNOFF_CHECKS of the 1.1 ECO" eco_function
+step "sign-off $SIGNOFF_CHECKS of the 1.2 ECO" eco12_function
 step "synthesis to global placement" make ci-flow
 step "floorplan check refuses a bad layout" make check-floorplan-bad
 step "scan shift through every chain" make scan-shift

@@ -12,10 +12,13 @@ def = "build/eco12/layout/final.def"
 gds = "build/eco12/layout/final.gds"
 
 # FROZEN
+# The change is carried by spare cells and wires alone. Every cell, its place
+# and the fill stay as in 1.1. The new wires lie on M1 to M5, so M6 and above
+# keep every wire and via.
 [frozen]
 start = "build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = []
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
 # MODES
 [[mode]]
@@ -95,3 +98,28 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts a transfer on apb_psel in its idle state and holds apb_pready low until the core answers, so the access phase needs no decoding"
 
+# ECO TARGETS
+# Set from the size of the change before it was routed: no cell added,
+# removed, resized or moved, and 26 changed nets (12 new nets between spare
+# cells, 9 tapped nets that gain a pin, 3 nets that lose one and the tie nets
+# of the two spare sets used). A neighbour that the router moved would be
+# over the bound.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 26
