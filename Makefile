@@ -579,10 +579,13 @@ $(ECO12_LAYOUT)/final.gds: $(ECO12_LAYOUT)/gds.inputs
 eco12-changes: $(ECO12_LAYOUT)/final.def
 	scripts/layout_changes.py $(ECO_LAYOUT)/final.def $(ECO12_LAYOUT)/final.def --list | tee $(ECO12_LAYOUT)/changes.txt
 
-# The spare cells that 1.2 uses in red, those left in blue.
+# The spare cells that 1.2 uses in red, those left in blue: the whole block,
+# and the part that holds the register and relock sets.
 eco12-layout-picture: $(ECO12_LAYOUT)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO12_LAYOUT)/final.def -rd png_file=doc/layout-1.2.png \
 	  -rd changed='$(ECO12_USED_SPARES)' -rd spares='spare_*'
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO12_LAYOUT)/final.def -rd png_file=doc/layout-1.2-spares.png \
+	  -rd changed='$(ECO12_USED_SPARES)' -rd spares='spare_*' -rd window=94,66,116,94
 
 # ECO 1.2 CHECKS
 .PHONY: eco12-checks

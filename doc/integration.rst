@@ -382,6 +382,45 @@ holds two such changes. The cells are named ``spare_UNIT_KIND_N``
      - the drain and its overrun control
      - 173.4 to 177.4, 84.8 to 86.9
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sticky ``STATUS.ABORTED`` bit and ``ID.REV`` = 2
+(interface specification, Aborted recoveries). No port changes. The change
+is made in metal alone: every cell of 1.1, its place and the fill are as in
+1.1, and twelve spare cells carry the change, ten of the ``regs`` set and two
+of the ``relock`` set (``runs/eco-1.2.rst``). The base-layer masks of 1.1
+therefore serve, and M6 to M9 with their vias are unchanged too. The new
+register is ``spare_regs_sdfh_0``, which keeps its spare name in the
+netlists. It is on a leaf of the existing ``clk`` tree and in scan chain 10,
+which now holds 601 flops.
+
+.. list-table:: Views to take for 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - 1.2 against 1.1
+   * - LEF, pin order
+     - the same (``views/1.2/`` differs from ``views/1.1/`` only in the first
+       comment line); nothing to replace
+   * - SDC of both modes
+     - the same
+   * - GDS, netlists, SPEF
+     - replace (GDS: metal and via layers M1 to M5 only)
+   * - Liberty models
+     - replace all four with ``views/1.2/``; the settings of Timing models
+       below stay, with the reference arrivals of 1.2
+   * - scan order
+     - replace: chain 10 gains ``spare_regs_sdfh_0`` (``STATUS.ABORTED``)
+       ahead of ``u_regs.drop_count[18]``
+
+Spare cells left after 1.2: in ``regs`` two BUF, one AOI22, one XOR2 and one
+SDFH; in ``relock`` all but one INV and one NAND2; the ``decide``,
+``restore``, ``ingest`` and ``drain`` sets are whole. A change of the size of
+1.2 in the register block would now have to take most of its gates from the
+``relock`` and ``decide`` sets, 15 to 25 um away.
+
 Hand-off views
 --------------
 

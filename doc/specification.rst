@@ -17,9 +17,12 @@ dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.1 of the block. Version 1.0 is the release first handed
+This is version 1.2 of the block. Version 1.0 is the release first handed
 to chip integration; 1.1 adds a sticky record of failed recoveries as a
-functional ECO on the routed 1.0 layout (see Changes in release 1.1). The
+functional ECO on the routed 1.0 layout (see Changes in release 1.1), and 1.2
+adds a sticky record of aborted recoveries as a change in metal alone on the
+1.1 layout, so that the base-layer masks of 1.1 serve again (see Changes in
+release 1.2). The
 RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
 Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
@@ -804,4 +807,44 @@ cells named), and sets its own bounds on cells added and removed, cells
 moved and nets rerouted. The run record is ``runs/eco-1.1.rst``. The hand-off
 views of 1.1 are written from the sign-off's extraction and come with shift
 models (``runs/timing-model-1.1.rst``).
+
+Changes in release 1.2
+----------------------
+
+An abort leaves ``LAST_RESULT``, ``FAILED`` and ``LATE`` as they were, so
+firmware could not tell that ``fmt_abort`` had ended a recovery. Release 1.2
+adds:
+
+* ``STATUS.ABORTED`` (bit 5), sticky and cleared by writing 1, set in the
+  cycle in which ``fmt_busy`` falls after an abort that ends a recovery; it
+  raises no interrupt;
+* ``ID.REV`` = 2, so ``ID`` reads 0x52444327.
+
+The interface specification gives the phases in which an abort wins, the
+same-cycle cases and what each reset leaves (Aborted recoveries). In the RTL
+the relock unit already ends a recovery without a result only on an abort,
+so the bit is set when ``rec_end`` is high and ``result_valid`` is low.
+
+The change is made in metal alone, so that every cell of the 1.1 layout, its
+place and the fill stay as they are. The 1.0 and 1.1 sources, patches and
+scripts are unchanged and rebuild both databases. The RTL and test changes
+are patches in ``eco/1.2/``, which ``make eco12-source`` applies to a copy of
+the 1.1 sources, and ``flow/eco12.tcl`` changes the routed 1.1 database:
+
+* Twelve spare cells of the 1.1 sets carry the change: ten of the register
+  block's set and two of the relock set. The new register is the set's spare
+  scan flop, on an existing leaf of the ``clk`` tree, with its reset in its
+  data logic as in the RTL. It joins a scan chain ahead of its nearest
+  register, so the chain count and the scan ports stay as they are.
+* Bit 4 of the read data loses the ID term, which a spare inverter with its
+  input tied low replaces by a constant 1. Bit 5 gains the ID term and the
+  ``ABORTED`` term through two NAND and two NOR gates.
+* Only the changed nets are routed again: the new nets on M2 and M3, and the
+  tapped nets joined to their new pins. No other net moves.
+
+The sign-off configuration ``signoff/rdc_eco_1_2.toml`` holds the layout to
+the resynthesized 1.2 RTL, the locked limits and a frozen table against the
+1.1 layout (ports, pins, pin order, outline, placement and base layers, with
+every layer from M6 up unchanged), with no cell added, removed, resized or
+moved. The run record is ``runs/eco-1.2.rst``.
 

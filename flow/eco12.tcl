@@ -127,6 +127,9 @@ proc pin_slack {inst_name pin} {
   return [list [get_property $pins slack_max] [get_property $pins slack_min]]
 }
 
+# The functional constraints time the scan inputs too, because the check
+# arcs of a scan flop hold whatever its enable is. Shift mode is left to the
+# sign-off.
 proc report_touched {title points} {
   set worst {}
   foreach {name pin} $points {
@@ -145,9 +148,22 @@ proc report_touched {title points} {
   return $worst
 }
 
+# The drivers of the tapped nets stand for the paths to their old loads,
+# which the new branches load more.
+proc driver_points {nets} {
+  set points {}
+  foreach net $nets {
+    set output [$net getFirstOutput]
+    lappend points [string map {\\ {}} [[$output getInst] getName]] [[$output getMTerm] getName]
+  }
+  return $points
+}
+
 set touched_points [list \
   {u_regs.bus_rdata[4]$_DFFE_PP_} D {u_regs.bus_rdata[5]$_DFFE_PP_} D \
   $nearest_name SI spare_regs_sdfh_0 D spare_regs_sdfh_0 SI]
+lappend touched_points {*}[driver_points [list $result_valid_n $rec_end_n $wdata5 $status_write_n \
+  $core_running $read_enable $status_address $read5_old_n $id_read_n $chain_in]]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_worst_slack -max
 report_worst_slack -min

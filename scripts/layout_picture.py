@@ -4,7 +4,9 @@ Run as: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE -rd png_file=
 
 With -rd changed=PATTERNS (comma-separated name patterns) and -rd spares=PATTERNS,
 the units are drawn pale and the matching cells in strong colours, each with a
-ring around it, so that an ECO can be seen at the size of the picture.
+ring around it, so that an ECO can be seen at the size of the picture. With
+-rd window=X1,Y1,X2,Y2 (um) the picture shows that part of the die, and marked
+cells are drawn without rings.
 """
 import fnmatch
 import glob
@@ -76,6 +78,9 @@ canvas = picture.create_cell("picture")
 changed_patterns = [p for p in globals().get("changed", "").split(",") if p]
 spare_patterns = [p for p in globals().get("spares", "").split(",") if p]
 marking = bool(changed_patterns or spare_patterns)
+window = [float(value) for value in globals().get("window", "").split(",") if value]
+if window and len(window) != 4:
+    raise SystemExit("layout_picture: window takes four values")
 if marking:
     UNITS = [(prefix, "#dcdcdc") for prefix, _ in UNITS]
     OTHER = "#e8e8e8"
@@ -109,6 +114,9 @@ for name, master, x, y, orient in components:
         mark = "changed"
     elif any(fnmatch.fnmatchcase(clean, pattern) for pattern in spare_patterns):
         mark = "spare"
+    if mark and window:
+        marks.append((mark, None, box))
+        continue
     if mark:
         centre = box.center()
         ring = int(RING_UM * units_per_um)
@@ -124,7 +132,8 @@ for name, master, x, y, orient in components:
 
 # Marked cells go on top of the others.
 for mark, ring, box in marks:
-    canvas.shapes(layers[mark]).insert(ring)
+    if ring is not None:
+        canvas.shapes(layers[mark]).insert(ring)
     canvas.shapes(layers[mark]).insert(box)
 
 view = pya.LayoutView()
@@ -140,6 +149,10 @@ for index, (prefix, colour) in enumerate(palette):
     properties.dither_pattern = 0
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
-view.zoom_fit()
+if window:
+    x1, y1, x2, y2 = window
+    view.zoom_box(pya.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 view.save_image(png_file, 1200, 820)
 print("wrote", png_file)

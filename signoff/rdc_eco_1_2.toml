@@ -123,3 +123,18 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 26
+
+# RELEASE VIEWS
+# The committed 1.2 views must equal those that make eco12-handoff writes from
+# the 1.2 layout.
+[[rebuilt]]
+committed = "views/1.2/rdc.lef"
+built = "build/eco12/views/rdc.lef"
+
+[[rebuilt]]
+committed = "views/1.2/rdc_pins.txt"
+built = "build/eco12/views/rdc_pins.txt"
+
+[[rebuilt]]
+committed = "views/1.2/rdc_*.lib"
+built = "build/eco12/views/rdc_*.lib"
