@@ -22,10 +22,12 @@ FORMAL_028_RULES := chformal -assert -remove
 FORMAL_103_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_coef_pkg.sv rdc_replay_window.sv rdc_replay_lane.sv rdc_replay.sv)
 FORMAL_103_EDITED := $(FORMAL_RTL)/rdc_replay.sv
 FORMAL_103_MODULES := rdc_replay
+FORMAL_103_CUT := phi_start
 FORMAL_103_DIFFER := \.(phi_start|phase|select_offset|select_phase|coefficients|taps|tap_erased)\b|\.g_lane
 FORMAL_105_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_predictor.sv)
 FORMAL_105_EDITED := $(FORMAL_RTL)/rdc_predictor.sv
 FORMAL_105_MODULES := rdc_predictor
+FORMAL_105_CUT := freq
 FORMAL_105_DIFFER := \.(freq|gap_low|gap_high|field_low|field_high|acc_gap|acc_field)\b
 FORMAL_111_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_relock_divider.sv rdc_relock_restore.sv)
 FORMAL_111_EDITED := $(addprefix $(FORMAL_RTL)/,rdc_relock_divider.sv rdc_relock_restore.sv)
@@ -77,7 +79,30 @@ endef
 
 $(foreach mutant,$(FORMAL_MUTANTS),$(eval $(call formal_mutant,$(mutant))))
 
-mutant-proofs: check-formal-tools $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL_DIR)/$(mutant)/proof.pass)
+# STRUCTURE
+# Where the miter leaves an output uncompared, every signal of the unit but
+# the mutated register must be the same function of the same signals in both
+# copies. Each named signal is checked with the others as cut points, which
+# covers the multipliers that the miter cannot compare.
+FORMAL_STRUCTURE := $(foreach mutant,$(FORMAL_MUTANTS),$(if $(FORMAL_$(mutant)_CUT),$(mutant)))
+
+# $(1) mutant number, $(2) unit module
+define formal_structure
+$(FORMAL_DIR)/$(1)/structure.pass: $(FORMAL_DIR)/$(1)/miter.il
+	rm -f $$@
+	yosys -m slang -q -l $(FORMAL_DIR)/$(1)/structure.log -p "read_slang $(FORMAL_$(1)_FILES) \
+	  $(addprefix $(FORMAL_DIR)/$(1)/mutant/rtl/,$(notdir $(FORMAL_$(1)_EDITED))); chformal -remove; proc; memory_map; opt_clean; \
+	  async2sync; equiv_make $(2) $(2)_mutant equiv; hierarchy -top equiv; equiv_simple; equiv_status" > /dev/null
+	grep -h 'Of those cells' $(FORMAL_DIR)/$(1)/structure.log
+	unproven=$$$$(grep -h 'Unproven' $(FORMAL_DIR)/$(1)/structure.log | awk '{print $$$$4}' | sed 's/^\\//; s/_gold$$$$//' | sort -u | xargs); \
+	  echo "unproven: $$$$unproven"; [ "$$$$unproven" = '$(FORMAL_$(1)_CUT)' ]
+	grep -h 'Of those cells' $(FORMAL_DIR)/$(1)/structure.log > $$@
+endef
+
+$(foreach mutant,$(FORMAL_STRUCTURE),$(eval $(call formal_structure,$(mutant),$(lastword $(FORMAL_$(mutant)_MODULES)))))
+
+mutant-proofs: check-formal-tools $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL_DIR)/$(mutant)/proof.pass) \
+  $(foreach mutant,$(FORMAL_STRUCTURE),$(FORMAL_DIR)/$(mutant)/structure.pass)
 	@for mutant in $(FORMAL_MUTANTS); do printf '%s ' $$mutant; tail -n 1 $(FORMAL_DIR)/$$mutant/proof.pass; done
 
 mutant-proofs-bad: check-formal-tools $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL_DIR)/$(mutant)/bad.fail)

@@ -5,9 +5,9 @@ The 1.1 draw (``signoff run signoff/rdc_eco.toml --only coverage,mutants``,
 repeated on the 1.1 sources) leaves the five survivors that the verification
 notes list: 10, 28, 103, 105 and 111. We looked for a bench case for each and
 found none that the specification lets a testbench check. We then tried to
-prove each one unable to change a port. Four are proved, two of them with one
-output path argued from the structure rather than checked, and one stays
-open.
+prove each one unable to change a port. Four are proved and one stays open.
+For two of the four, one data output is proved in two steps rather than by
+the miter alone (below).
 
 Method
 ------
@@ -41,7 +41,13 @@ restore multiplier. Sharing made every proof below finish in under a second.
 It cannot help where the mutant's register feeds a multiplier, because the
 multiplier's inputs then differ in cycles that no output shows. Comparing
 the predictor's start values that way was still undecided after 5 minutes
-with yices, z3 and PDR, so those outputs are argued instead (below).
+with yices, z3 and PDR. For those outputs we add a structure check:
+``equiv_simple`` of yosys pairs the named signals of the two copies and
+proves each pair equal with the other pairs as cut points, that is, the same
+function of the same signals in both copies. Only the mutated register may
+fail. The check compares the multipliers with equal
+inputs, which is easy, where the miter would compare them with inputs that
+are equal only in some cycles.
 
 Results
 -------
@@ -70,7 +76,7 @@ Results
      - k-induction
      - 3
      - < 1 s
-     - proved, ``acc_gap`` and ``acc_field`` by structure (below)
+     - proved, ``acc_gap`` and ``acc_field`` with the structure check
    * - 111
      - ``rdc_relock_restore`` with its divider
      - first cycle in reset
@@ -85,7 +91,7 @@ Results
      - k-induction
      - 3
      - < 1 s
-     - proved, the beat samples by structure (below)
+     - proved, the beat samples with the structure check
    * - 10
      - ``rdc_drain`` behind its clock gate
      - see Open survivor
@@ -94,9 +100,9 @@ Results
      - 
      - open
 
-Times are SymbiYosys's elapsed time. The whole of ``make mutant-proofs``,
-with the yosys reads of the full top for 28, takes about 6 s, and
-``make mutant-proofs-bad`` about 2 s.
+Times are SymbiYosys's elapsed time. From an empty build folder,
+``make mutant-proofs mutant-proofs-bad`` takes about 20 s, most of it in
+reading the whole top for 28 and in the structure checks.
 
 What each proof says
 --------------------
@@ -123,11 +129,12 @@ What each proof says
   or unloaded value. This is the case that the Registers without reset section
   of the interface specification leaves free: these are data registers, and
   the relock and the replay read them only while ``pred_valid`` is high. The
-  start values ``acc_gap`` and ``acc_field`` are not compared by the solver.
-  They are a two-stage function, without feedback, of ``freq`` and of
-  registers that the proof shares, and the mutant does not touch that
-  function, so they are equal from two cycles after ``pred_valid`` rises.
-  This last step is argued and not checked.
+  start values ``acc_gap`` and ``acc_field`` are not compared by the miter.
+  The structure check proves 501 of the predictor's 521 paired signal bits,
+  all but the 20 of ``freq``, the same function of the same signals in both
+  copies. ``acc_gap`` and ``acc_field`` are two register stages after
+  ``freq`` with no feedback, so they are equal from two cycles after
+  ``pred_valid`` rises, which is when the replay may read them.
 * 103. ``phi_start`` of the two copies is equal from ``replay_go`` to the
   next reset of the replay, and equals ``phi_snap`` then. Every valid bit
   (lane requests, map reads, beats, monitor words) is equal in every cycle,
@@ -135,14 +142,14 @@ What each proof says
   wherever their valid is high. Before ``replay_go`` the mutant's
   ``phi_start`` follows the new snapshot while the original's holds the last
   one. The beat samples and their erasure flags are not compared by the
-  solver. They are computed by the phase, tap select, coefficient and lane
-  stages, a pipeline without feedback from ``phi_start``, ``acc`` and shared
-  registers, which the mutant does not touch. The first beat is valid more
-  than 20 cycles after ``replay_go`` (its plan token starts at
-  ``go_delay[9]``), and a beat's samples come from ``phase_sum`` 7 cycles
-  earlier, so every valid beat is computed from the equal ``phi_start``.
-  This step is argued and not checked, because the solver cannot compare two
-  copies of the seven lanes' multipliers.
+  miter. The structure check proves 4,338 of the replay's 4,362 paired
+  signal bits, all but the 24 of ``phi_start``, the same function of the
+  same signals in both copies, the seven lanes included. The samples come from
+  ``phase_sum`` through a pipeline of 7 stages without feedback, and the
+  first beat is valid more than 20 cycles after ``replay_go`` (its plan
+  token starts at ``go_delay[9]``), so every valid beat is computed from the
+  equal ``phi_start``. That last count of stages is read from the RTL and
+  not checked by a tool.
 
 Assumptions
 -----------
@@ -185,6 +192,9 @@ it.
 
 Checks of the method
 --------------------
+
+The structure check fails when it is told to expect any other set of
+unproven registers (tried once for 105 with ``FORMAL_105_CUT=gap_low``).
 
 ``make mutant-proofs-bad`` runs each miter without its assumptions (for 28,
 on the gate alone with its chain input free, as the sign-off's own proof

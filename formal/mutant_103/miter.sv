@@ -89,7 +89,7 @@ module miter
 
   // OUTPUTS
   // Requests, monitor words and beat flags are compared wherever they are
-  // valid. The beat samples are not compared, see the run record.
+  // valid. The beat samples are left to the structure check in formal.mk.
   valid_match: assert property (@(posedge clk)
     {original_ra_valid, original_rb_valid, original_map_re, original_beat_valid,
      original_mon_a_valid, original_mon_b_valid}

@@ -51,10 +51,8 @@ module miter
 
   // OUTPUTS
   // The snapshot state is compared while pred_valid is high. acc_gap and
-  // acc_field are not compared: they are the same two-stage function of freq
-  // and of shared registers in both copies, and the solver cannot compare two
-  // copies of their multipliers. They match two cycles after pred_valid rises
-  // because freq matches from then on.
+  // acc_field are left to the structure check in formal.mk, because the
+  // solver cannot compare two copies of their multipliers here.
   control_match: assert property (@(posedge clk)
     {original_snap_re, original_snap_raddr, original_pred_valid}
     == {mutant_snap_re, mutant_snap_raddr, mutant_pred_valid});
