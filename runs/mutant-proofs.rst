@@ -45,9 +45,9 @@ with yices, z3 and PDR. For those outputs we add a structure check:
 ``equiv_simple`` of yosys pairs the named signals of the two copies and
 proves each pair equal with the other pairs as cut points, that is, the same
 function of the same signals in both copies. Only the mutated register may
-fail. The check compares the multipliers with equal
-inputs, which is easy, where the miter would compare them with inputs that
-are equal only in some cycles.
+fail. The check compares the multipliers with equal inputs, which is easy,
+where the miter would compare them with inputs that are equal only in some
+cycles.
 
 Results
 -------
