@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=drain_latency",
+      "+test=drain_latency,boundary",
       "+test=lane_latency",
       "+test=replay_timing",
       "+test=core_reset",
@@ -79,7 +79,7 @@
       "+test=frequency",
       "+test=stream_end,overrun",
       "+test=erasure",
-      "+test=boundary",
+      "+test=aborted_status",
       "+test=recovery_status,drop_request",
       "+test=phase_step"
     ]
