@@ -26,15 +26,7 @@
  
    // EXPECTED LEVELS
    // Planned levels of fmt_defect and fmt_busy by cycle, 2 where either is right.
-@@ -405,6 +408,7 @@
-   bit          core_on_seen;
-   bit          latency_by_phase;
-   int          last_abort_cycle;
-+  int          release_lead;                          // clk edges from the last core release to its first pclk edge, plus one
-   bit          monitor_switching;
- 
-   // ------------------------------------------------------------------
-@@ -439,11 +443,12 @@
+@@ -439,11 +442,12 @@
      busy_expect = 0;
      status_failed = 0;
      status_late = 0;
@@ -48,7 +40,7 @@
    endfunction
  
    // ------------------------------------------------------------------
-@@ -682,6 +687,21 @@
+@@ -682,6 +686,21 @@
      return (rec_s0 + whole - 1) >>> 2;
    endfunction
  
@@ -70,7 +62,7 @@
    // ------------------------------------------------------------------
    // CHECKS OF A FINISHED RECOVERY
    function automatic bit state_matches(int candidate, int n_out, bit accepted_seen, logic [2:0] slip_seen,
-@@ -902,9 +922,10 @@
+@@ -902,9 +921,10 @@
          request_without_word = 0;
        end
      end
@@ -82,7 +74,7 @@
      end
      if (reset_noise && !core_on) begin
        fmt_relock_req = 1'b1;
-@@ -912,14 +933,21 @@
+@@ -912,14 +932,21 @@
      end
  
      // An abort closes what is open and wins over a request in the same cycle.
@@ -105,7 +97,7 @@
          end else begin
            for (int c = t + 1; c <= t + 3; c++) begin
              busy_plan[c] = 2;
-@@ -1168,6 +1196,8 @@
+@@ -1168,6 +1195,8 @@
          close_recovery(t - 1);
          return;
        end
@@ -114,7 +106,7 @@
        finish_recovery(t, fmt_done === 1'b1, fmt_slip, ls_out_state);
        if (last_failed)
          status_failed = 1;
-@@ -1335,6 +1365,8 @@
+@@ -1335,6 +1364,8 @@
              status_failed = 0;
            if (value[4])
              status_late = 0;
@@ -123,7 +115,7 @@
          end
          A_AMP_THRESH: cfg_amp_thresh = value[10:0];
          A_TARGET: cfg_target = value[23:0];
-@@ -1476,17 +1508,45 @@
+@@ -1476,17 +1507,44 @@
      next_cycle(10);
    endtask
  
@@ -160,7 +152,6 @@
 +    if (pclk_rises != rises + 1 || pclk_rise_cycle - release_cycle != lead - 1)
 +      fail($sformatf("core reset released %0d clk edges before pclk edge %0d, aimed at %0d edges before edge %0d",
 +                     pclk_rise_cycle - release_cycle, pclk_rises, lead - 1, rises + 1));
-+    release_lead = lead;
 +  endtask
 +
 +  // A transfer whose setup phase is sampled at the first pclk edge after
@@ -177,7 +168,7 @@
    endtask
  
    // Schedules an asperity of the given words and a request, both relative to now.
-@@ -2060,13 +2120,20 @@
+@@ -2060,13 +2118,20 @@
    // running. Each release is followed by a write whose setup phase is sampled
    // at the first pclk edge after rst_n rises, and by a word, a request and
    // pattern bytes in the first clk cycle in which the core takes inputs.
@@ -198,7 +189,7 @@
      reset_noise = 1;
      for (int trial = 0; trial < 12; trial++) begin
        write = (trial % 2 == 0);
-@@ -2092,18 +2159,17 @@
+@@ -2092,18 +2157,17 @@
        ta_from.push_back(0);
        ta_to.push_back(1);
        request_word = 0;
@@ -223,7 +214,7 @@
        apb_expect(A_PENALTY, slverr ? 32'd64 : 300 + trial, "PENALTY after a write at the first pclk edge after the core reset");
        apb_expect(A_MARGIN, 32'd16, "MARGIN after the core reset");
        wait_recovery_end();
-@@ -2115,7 +2181,8 @@
+@@ -2115,7 +2179,8 @@
      reset_noise = 0;
      apb_write(A_PENALTY, 64);
      apb_write(A_MARGIN, 16);
@@ -233,7 +224,7 @@
    endtask
  
    // APB reset alone at points spread over a transfer, with the core running.
-@@ -2822,11 +2889,16 @@
+@@ -2822,11 +2887,16 @@
      latency = effect - setup_cycle;
    endtask
  
@@ -255,7 +246,7 @@
      int spacing;
      int first_edge;
      int aimed_edge;
-@@ -2837,6 +2909,7 @@
+@@ -2837,6 +2907,7 @@
      int effect;
      int event_word;
      int event_cycle;
@@ -263,7 +254,7 @@
      int first_word;
      logic [31:0] clear;
      logic [31:0] rdata;
-@@ -2844,15 +2917,33 @@
+@@ -2844,15 +2915,34 @@
      bit ok;
      bit measured;
      bit done;
@@ -271,6 +262,7 @@
      string what;
 +    string end_what;
 +    string aim;
++    string outcome;
      spacing = near_phase_edges();
 -    clear = late_kind ? 32'h18 : 32'h08;
 -    what = $sformatf("write of %h %s the %s fail sets it", clear, offset == 0 ? "in the cycle in which" : "one cycle after",
@@ -301,7 +293,7 @@
          wait_clean_snapshot();
          first_word = n_words + 4;
          ta_from.push_back(first_word);
-@@ -2874,13 +2965,25 @@
+@@ -2874,13 +2964,25 @@
        aimed_edge = first_edge + spacing;
        aimed_cycle = cycle_of_edge(aimed_edge);
        effect = aimed_cycle + first_latency;
@@ -329,7 +321,7 @@
        if (event_cycle < cycle + (event_word - n_words) + 2) begin
          fail($sformatf("bench schedule: %s comes too late for cycle %0d", what, event_cycle));
          return;
-@@ -2897,7 +3000,12 @@
+@@ -2897,7 +2999,12 @@
        pattern_last_word = -1;
        ta_from.delete();
        ta_to.delete();
@@ -343,7 +335,7 @@
          fail($sformatf("bench schedule: %s did not come in cycle %0d", what, event_cycle));
        next_cycle(20);
  
-@@ -2907,18 +3015,24 @@
+@@ -2907,18 +3014,27 @@
        if (second_latency != first_latency || setup_cycle != aimed_cycle) begin
          note($sformatf("%s: write latency %0d before and %0d after, setup phase in cycle %0d for %0d, attempt repeated",
                         what, first_latency, second_latency, setup_cycle, aimed_cycle));
@@ -369,13 +361,16 @@
 -      $display("NOTE %s: write in cycle %0d, bits set at the end of cycle %0d, STATUS %s", what, effect,
 -               event_cycle + (late_kind ? 3 : 7), offset == 0 ? "keeps them" : "cleared");
 -      apb_write(A_STATUS, 32'h18);
++      outcome = "cleared";
++      if (offset == 0)
++        outcome = "keeps them";
 +      $display("NOTE %s: write takes effect in cycle %0d, the bits are set in cycle %0d, STATUS %s", what, effect,
-+               set_cycle, status_failed || status_aborted ? "keeps them" : "cleared");
++               set_cycle, outcome);
 +      apb_write(A_STATUS, clear);
      end
      if (!done)
        fail($sformatf("%s: no attempt had the same write latency before and after", what));
-@@ -2951,7 +3065,7 @@
+@@ -2951,7 +3067,7 @@
      apb_write(A_STATUS, 32'h8);
      expect_status(0, "STATUS after clearing FAILED");
  
@@ -384,7 +379,7 @@
      late_recovery(1, "abort in the cycle after T_x");
      expect_status(0, "STATUS after an abort of a late pattern");
      wait_clean_snapshot();
-@@ -3029,10 +3143,10 @@
+@@ -3029,10 +3145,10 @@
      set_irq_enables(1, 0);
      expect_status(1, "OVERRUN with IRQ_EN set");
      set_irq_enables(0, 1);
@@ -399,7 +394,7 @@
      expect_status(1, "STATUS after the aimed writes");
      stream_on = 0;
      next_cycle(20);
-@@ -3098,7 +3212,9 @@
+@@ -3098,7 +3214,9 @@
      expect_status(0, "STATUS after the core reset");
  
      // The same with both bits set, a defect and its request in the first
@@ -410,7 +405,7 @@
      wait_words(n_words + 300);
      set_irq_enables(1, 1);
      late_recovery(-1, "late fail before the core reset");
-@@ -3109,13 +3225,7 @@
+@@ -3109,13 +3227,7 @@
      ta_from.push_back(0);
      ta_to.push_back(1);
      request_word = 0;
@@ -425,7 +420,7 @@
      next_cycle();
      if (!ok)
        fail("CTRL write at the first pclk edge after the core reset never completed");
-@@ -3135,6 +3245,475 @@
+@@ -3135,6 +3247,475 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -901,7 +896,7 @@
    // REQUEST ON THE WORD THAT DROPS THE DEFECT
    // The amplitude detector opens the defect at sample 2 of a word, so g0
    // and s0 differ. A request on word s0/4 + 2,048 wins over the drop and
-@@ -3310,6 +3889,7 @@
+@@ -3310,6 +3891,7 @@
        "recovery_status": test_recovery_status();
        "drop_request": test_drop_request();
        "phase_step": test_phase_step();
@@ -909,7 +904,7 @@
        default: fail({"unknown test ", name});
      endcase
    endtask
-@@ -3350,6 +3930,7 @@
+@@ -3350,6 +3932,7 @@
      abort_word = -1;
      request_without_word = 0;
      abort_now = 0;
