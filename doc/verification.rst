@@ -228,3 +228,244 @@ sources, five survive:
 
 No bench case was found that kills any of the five, and the design and the
 draw were left as they are.
+
+Release 1.2
+-----------
+
+The 1.2 bench is the 1.1 bench with ``eco/1.2/tb.patch``, which ``make
+eco12-source`` applies to a copy of the 1.1 sources together with the 1.2
+RTL patch. The 1.2 configuration (``signoff/rdc_eco_1_2.toml``) runs it on
+the patched RTL, for coverage and mutants.
+
+The bench keeps the expected ``STATUS.ABORTED`` beside ``OVERRUN``,
+``FAILED`` and ``LATE``, so every read of ``STATUS`` in the older runs also
+checks bit 5, and every run expects ``ID`` to read 0x52444327. Two rules now
+hold in every run:
+
+* The pulse that ends a replay must come in T_s + 57 + N_gap, which is 15
+  cycles to the first beat and 43 from the last gap beat (or from the cycle
+  before field beat 0). The bench needs that cycle to tell an abort that
+  wins from one that does not.
+* An abort in the cycle before an ending pulse leaves the recovery running,
+  with ``fmt_defect`` low from the pulse cycle. An abort two or more cycles
+  before the pulse ends the recovery and sets ``ABORTED`` from A+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``aborted_status`` (new)
+     - ``ABORTED`` set by an abort in T+3, T+4 and T+5 of a request that
+       fails early, while the pattern and while the field are held back, in
+       the gap beats, in the relock (T_out - 10), in T_out - 2 of an accepted
+       and of a failed decision, and in T_x + 1; not set by an abort with
+       nothing open, one that closes a defect, one in T, T+1 or T+2 (with
+       and without a defect), one with a request in the same cycle, one in
+       the cycle before or in the cycle of the pulse (early fail, accepted
+       replay, late fail), nor by a success or a fail; ``LAST_RESULT``,
+       ``FAILED`` and ``LATE`` kept by every winning abort; each sticky bit
+       read against ``fmt_busy`` in the cycle in which it is set (below);
+       writes of 0 and of the other bits keep ``ABORTED``, and a write of
+       bit 5 keeps ``FAILED``, ``LATE`` and ``OVERRUN``; no ``apb_irq``
+       from ``ABORTED`` with each combination of ``IRQ_EN`` and
+       ``FAIL_IRQ_EN``; a write of 1 aimed at the cycle in which an abort
+       sets the bit and at the cycle after; ``presetn`` alone keeps the bit
+       (read at the first pclk edge) and ``rst_n`` alone clears it (read at
+       the first pclk edge, four clk edges after the release)
+   * - ``recovery_status``
+     - the aborts of 1.1 now expect ``ABORTED``; the write of
+       ``FAIL_IRQ_EN`` at the first pclk edge after ``rst_n`` comes four
+       clk edges after the release and is done
+   * - ``core_reset``
+     - the twelve writes at the first pclk edge after ``rst_n`` come 0 to 4
+       clk edges after the release; with at most one edge between, the
+       setup phase lies within the synchronizer's two cycles and the write
+       must end with ``apb_pslverr``
+   * - ``drain_latency,boundary``
+     - the two short runs share one simulation, which keeps the
+       configuration to twelve runs
+
+Sticky bits against fmt_busy
+----------------------------
+
+A read answers with ``STATUS`` as it stood in one cycle, and the
+specification sets every sticky bit in the first cycle in which ``fmt_busy``
+is low: T+8 after an early fail, T_out + 1 after a failed decision, T_x + 4
+after a late fail and A+3 after an abort that wins. Bit 1 of the same read
+therefore tells on which side of the set the read fell. We set the reads up
+at pclk edges of one phase against clk (the near-phase spacing of the 1.1
+write timing, 67 pclk edges for a drift of 4 ps), so that the cycle in which
+the core reads lies a fixed number of cycles after the setup phase. The end
+of each recovery is then placed at a chosen distance d from that setup
+phase, with the request's word, the word of T_b or the word of T_x held back
+until its cycle, or an abort in a given cycle.
+
+A sweep of d over 0 to 10 with aborts while the pattern is held back finds
+the distance. On the 1.2 RTL every read up to d = 2 shows bit 1 low and
+``ABORTED`` set, and every read from d = 3 on shows bit 1 high and the old
+bits. Each end in ``aborted_status`` then runs twice, with d = 2 (the read falls in the
+first cycle with ``fmt_busy`` low and must show the new bits) and d = 3 (the
+read falls in the cycle before and must show the old ones). A bit that is set
+one cycle late fails the first read, and one set a cycle early fails the
+second. The reads were set up between 98 and 642 ps after a clk edge, so
+no setup edge came near enough to a clk edge to move the cycle in which the
+core's synchronizer takes the request.
+
+Write timing of ABORTED
+-----------------------
+
+The aimed writes reuse the 1.1 method: the cycle in which a write takes
+effect is measured against the drops of an overrun before and after the
+aimed write. That measured cycle is the cycle of the drop that the write
+meets. The 1.1 runs aim a clear of ``FAILED`` at T+7 for a bit that reads 1
+from T+8, because a write measured in T+7 and a bit that first reads 1 in
+T+8 are taken at the same clock edge. We aim the clear of ``ABORTED`` the
+same way: the request's word waits until T, the abort comes in T+3, the bit
+first reads 1 in T+6 = A+3, and the write is measured in A+2 (the abort wins
+and the bit stays set) or in A+3 (the write clears it). The run prints both
+cycles.
+
+Bad inputs
+----------
+
+We ran the 1.2 bench on the 1.1 RTL and on copies of the 1.2 RTL with one
+fault each, made in a scratch folder and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - bad input
+     - what the 1.2 bench gave
+   * - 1.1 RTL (no ``ABORTED``, ID 0x52444317)
+     - every run fails on ``ID``; ``aborted_status`` fails 40 checks, from
+       the first sweep read (``STATUS`` 0x18 with bit 1 low, expected 0x38),
+       and ``recovery_status`` fails on every abort
+   * - ``ABORTED`` set one cycle late
+     - ``aborted_status`` fails 15 reads, each the read in the first cycle
+       with ``fmt_busy`` low (0x18 read, 0x38 expected); ``recovery_status``
+       and ``core_reset`` pass, since their reads come later
+   * - ``ABORTED`` also set by a fail
+     - ``aborted_status`` fails 33 checks, from the read after an early fail
+       (0x38 read, 0x18 expected); ``recovery_status`` and ``core_reset``
+       fail on the first early fail
+   * - ``ABORTED`` not cleared by a write of 1
+     - ``aborted_status`` fails 40 checks, from the sweep read before the
+       abort (0x3A read with bit 1 high, 0x18 expected)
+   * - a clear in the cycle of the set wins
+     - ``aborted_status`` fails the write aimed at the cycle in which the
+       abort sets the bit (0x19 read, 0x39 expected) and no other check
+   * - ``ABORTED`` raises the failure interrupt
+     - ``aborted_status`` fails on ``apb_irq`` with ``FAIL_IRQ_EN`` set
+       (three checks); ``recovery_status`` fails seven
+   * - ``FAILED`` set one cycle late
+     - ``aborted_status`` fails the first read with ``fmt_busy`` low after
+       an early fail, a failed decision and a late fail (0x10 read, 0x18
+       expected); ``recovery_status`` sees it only in its two aimed writes
+       one cycle after the failure
+   * - ``ABORTED`` also set by every abort (the design's registered abort
+       added to the end of a recovery)
+     - ``aborted_status`` fails the abort with nothing open, the abort of a
+       defect, the aborts with a request and in T+1 and T+2, and the aborts
+       in the pulse cycle; ``recovery_status`` and ``core_reset`` pass
+   * - ``ABORTED`` kept over the core reset
+     - ``aborted_status`` fails the read at the first pclk edge after
+       ``rst_n`` (0x20) and the read after it; ``recovery_status`` fails on
+       its first core reset
+   * - the end of the relock one cycle later (``ls_out_valid``,
+       ``fmt_done`` and ``fmt_fail`` in T_out + 1)
+     - ``workload`` fails the new check of the ending pulse (in cycle 1,122,
+       expected 1,121 from T_s 952 and 112 gap beats); ``aborted_status``
+       fails on end pulses with no recovery running, which this copy keeps
+       giving after an abort in the relock
+
+One new check was not seen to fail: that a write sampled within the
+synchronizer's two cycles after ``rst_n`` ends with ``apb_pslverr``. We made
+no bad copy of the bridge for it, and the design answers with
+``apb_pslverr`` in all six cases.
+
+The bench was also wrong once. A first version of ``aborted_status`` ran
+the stream at 150 ppm, as ``recovery_status`` does. Over its 77,000 cycles
+the interpolation position passed 14 samples, outside the range in which the
+replay is exact, and the restored state of later recoveries differed from the
+model. The run now keeps the stream's timing phase, and its restored states
+equal the model's.
+
+Weaknesses of the 1.1 bench in 1.2
+----------------------------------
+
+The three weaknesses listed for the 1.1 bench are closed in 1.2. The 1.1
+text above is left as it was written.
+
+* The write at the first pclk edge after ``rst_n``. The release is now
+  placed a given number of clk edges before that pclk edge. In
+  ``recovery_status`` the ``FAIL_IRQ_EN`` write comes four clk edges after
+  the release and is done, so the branch in which the write is taken now
+  runs, with the interrupt of the early fail that follows. In ``core_reset``
+  the twelve writes come 0 to 4 clk edges after the release. The six with at
+  most one edge between end with ``apb_pslverr``, as the specification
+  requires, and the six with two to four edges are done.
+* ``release_core_before_pclk``. The task reads the clk and pclk edge times
+  into variables, works in whole picoseconds and takes the number of clk
+  edges to leave before the pclk edge. It then counts the clk edges that
+  really fell between the release and that pclk edge and fails when they
+  differ from the aim. The check was seen to fail when the task was asked
+  for four edges from a falling pclk edge, where only 2.5 ns are left.
+* Sticky bits read only through APB. Every path that sets a sticky bit is
+  now read in the first cycle with ``fmt_busy`` low and in the cycle before
+  (Sticky bits against fmt_busy). A ``FAILED`` set one cycle late, which the
+  1.1 bench saw only through its aimed writes, now fails the read after an
+  early fail, a failed decision and a late fail. The reset cases still read
+  the bits through APB, which is all the specification gives for a reset.
+
+Mutants of 1.2
+--------------
+
+In the run of ``signoff run signoff/rdc_eco_1_2.toml --only
+coverage,mutants`` on the 1.2 sources, coverage reaches 100% of lines (1,002)
+and of branches (363), and the bench catches 28 of the 30 mutants drawn over
+all modules and 17 of the 20 in control logic, where two more were proved
+equivalent. The twelve runs take 2.8 s of simulation together, well under
+the limit of 40 s. The five
+survivors are those of 1.1, under the same numbers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - mutant
+     - change
+   * - 10
+     - ``u_regs.monitor[0]`` inverted in ``monitor != 2'd0``, in the logic of
+       ``drain_enable`` (``rdc.sv``)
+   * - 28
+     - ``scan_mode`` stuck at 0 at pin B of ``g_scan_out[13].u_gate.u_and``
+       (``rdc_scan_output.sv``)
+   * - 103
+     - ``u_relock.replay_go`` inverted as the condition of the capture of
+       ``u_replay.phi_start`` (``rdc_replay.sv``)
+   * - 105
+     - ``u_predictor.read_pending`` stuck at 1 as the condition of the load
+       of ``u_predictor.freq`` (``rdc_predictor.sv``)
+   * - 111
+     - ``u_relock.u_restore.u_reciprocal.start`` stuck at 1 as the condition
+       of the load of ``divisor_3`` (``rdc_relock_divider.sv``)
+
+The argument of the 1.1 section holds for each of them. No mutant of this
+draw falls in the ``ABORTED`` logic, so the bad copies above are what shows
+that its checks can fail.
+
+Open points in the specification
+--------------------------------
+
+* The 1.2 text says that a clear taking effect in A+3 leaves ``ABORTED``
+  set and one in A+4 clears it. Measured as the 1.1 runs measure a write,
+  the design keeps the bit for a write measured in A+2 and clears it for
+  one measured in A+3, which is the relation that ``FAILED`` has in 1.1
+  (a write measured in T+7 keeps a bit first read in T+8). The bench checks
+  that relation. The text should say which cycle of a write it counts.
+* The specification does not say in so many words that ``STATUS`` bit 1
+  changes in the same cycle as ``fmt_busy``. The abort paragraph of 1.2
+  relies on it, and the sweep reads check it.
