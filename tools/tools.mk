@@ -29,6 +29,9 @@ define route_stage
 laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef
 
+# The router's command line for a script that another program runs.
+ROUTER_COMMAND = laypnr -threads $(THREADS) -exit
+
 # EQUIVALENCE
 # Both clocks are named; with two clocks the pulse rule is off, so glitches
 # and crossings are left to the crossing check. Scan is held in functional
