@@ -549,21 +549,41 @@ $(ECO12_DIR)/synth.v: $(ECO12_DIR)/synth.inputs
 	$(call synthesize,$(ECO12_DIR),constraints/rdc_func.sdc,$(ECO12_RTL_FILES))
 
 # ECO 1.2 LAYOUT
-# The start is the routed 1.1 database. Every cell stays as it is; the stage
-# rewires spare cells of the 1.1 sets and routes the changed nets.
+# The start is the routed 1.1 database. Every cell stays as it is. The edit
+# stage rewires spare cells of the 1.1 sets; the changed nets are then routed
+# in a scratch layout in which every other wire is held, on M2 and M3, and
+# spliced back; the last stage reads the spliced layout and times it.
 .PHONY: eco12-layout eco12-gds eco12-layout-picture eco12-changes
 
 ECO12_LAYOUT := $(ECO12_DIR)/layout
 ECO12_LAYERS := M2-M3
 ECO12_USED_SPARES := spare_regs_inv_*,spare_regs_aoi22_0,spare_regs_oai22_0,spare_regs_ao22_0,spare_regs_sdfh_0,spare_regs_nand2_*,spare_regs_nor2_*,spare_relock_inv_0,spare_relock_nand2_0
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 eco12-layout: $(ECO12_LAYOUT)/final.def
 
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),eco,$(ECO_LAYOUT)/final.odb flow/eco12.tcl tools/eco12_hooks.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),edits,$(ECO_LAYOUT)/final.odb flow/eco12.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),route,$(ECO12_LAYOUT)/edited.def $(ECO_LAYOUT)/final.def scripts/held_route.py flow/eco12_route.tcl flow/settings.tcl tools/hooks.tcl))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),finish,$(ECO12_LAYOUT)/spliced.def flow/eco12_finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
 
-$(ECO12_LAYOUT)/final.def: $(ECO12_LAYOUT)/eco.inputs
-	RESULT_DIR=$(ECO12_LAYOUT) ECO_START=$(ECO_LAYOUT)/final.odb ECO_LAYERS=$(ECO12_LAYERS) \
+$(ECO12_LAYOUT)/edited.def: $(ECO12_LAYOUT)/edits.inputs
+	RESULT_DIR=$(ECO12_LAYOUT) ECO_START=$(ECO_LAYOUT)/final.odb \
 	  $(call route_stage,flow/eco12.tcl,$(ECO12_LAYOUT)/eco.log)
+
+$(ECO12_LAYOUT)/pins.txt $(ECO12_LAYOUT)/touched.txt: $(ECO12_LAYOUT)/edited.def ;
+
+$(ECO12_LAYOUT)/spliced.def: $(ECO12_LAYOUT)/route.inputs
+	mkdir -p $(ECO12_LAYOUT)/held
+	RESULT_DIR=$(ECO12_LAYOUT)/held ECO_LAYERS=$(ECO12_LAYERS) scripts/held_route.py route \
+	  --start $(ECO_LAYOUT)/final.def --edited $(ECO12_LAYOUT)/edited.def --pins $(ECO12_LAYOUT)/pins.txt \
+	  --lef $(CELL_LEFS) --scratch $(ECO12_LAYOUT)/held/scratch.def --plan $(ECO12_LAYOUT)/held/plan.json \
+	  --routed $(ECO12_LAYOUT)/held/routed.def --drc $(ECO12_LAYOUT)/held/drc.rpt --final $@ \
+	  --router "$(ROUTER_COMMAND)" --script flow/eco12_route.tcl --work $(ECO12_LAYOUT)/held \
+	  > $(ECO12_LAYOUT)/held.log 2>&1 || { tail -n 20 $(ECO12_LAYOUT)/held.log; false; }
+
+$(ECO12_LAYOUT)/final.def: $(ECO12_LAYOUT)/finish.inputs
+	RESULT_DIR=$(ECO12_LAYOUT) ECO_SPLICED=$(ECO12_LAYOUT)/spliced.def \
+	  $(call route_stage,flow/eco12_finish.tcl,$(ECO12_LAYOUT)/finish.log)
 
 $(ECO12_LAYOUT)/final.odb $(ECO12_LAYOUT)/final.v: $(ECO12_LAYOUT)/final.def ;
 
@@ -591,7 +611,7 @@ eco12-layout-picture: $(ECO12_LAYOUT)/final.def
 .PHONY: eco12-checks
 
 ECO12_CHECK_VARS = CLOCK_DEF=$(ECO12_LAYOUT)/final.def GATE_NETLIST=$(ECO12_LAYOUT)/final.v \
-  SCAN_LOG=$(ECO12_LAYOUT)/eco.log SCAN_REFERENCE= RESET_RTL="$(ECO12_RTL_FILES)" \
+  SCAN_LOG=$(ECO12_LAYOUT)/finish.log SCAN_REFERENCE= RESET_RTL="$(ECO12_RTL_FILES)" \
   RESET_TESTS=$(ECO12_SOURCE)/tests DFT_DIR=build/dft-eco12
 
 eco12-checks: $(ECO12_LAYOUT)/final.def $(ECO12_SOURCE)/patched
@@ -673,3 +693,5 @@ views/1.2/%: $(ECO12_RELEASE_DIR)/%
 # Every port of the 1.2 models against the flat 1.2 layout, as for 1.1.
 eco12-model-check: $(ECO12_MODELS)
 	scripts/compare_timing_model.py --models $(ECO12_HANDOFF) --signoff $(ECO12_PARASITICS) --out $(ECO12_DIR)/model-compare
+
+include formal/formal.mk

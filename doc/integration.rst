@@ -390,7 +390,8 @@ Release 1.2 adds the sticky ``STATUS.ABORTED`` bit and ``ID.REV`` = 2
 is made in metal alone: every cell of 1.1, its place and the fill are as in
 1.1, and twelve spare cells carry the change, ten of the ``regs`` set and two
 of the ``relock`` set (``runs/eco-1.2.rst``). The base-layer masks of 1.1
-therefore serve, and M6 to M9 with their vias are unchanged too. The new
+therefore serve, and so do those of V3 and every layer above it: only M1,
+V1, M2, V2 and M3 change. The new
 register is ``spare_regs_sdfh_0``, which keeps its spare name in the
 netlists. It is on a leaf of the existing ``clk`` tree and in scan chain 10,
 which now holds 601 flops.
@@ -407,7 +408,7 @@ which now holds 601 flops.
    * - SDC of both modes
      - the same
    * - GDS, netlists, SPEF
-     - replace (GDS: metal and via layers M1 to M5 only)
+     - replace (GDS: M1, V1, M2, V2 and M3 only)
    * - Liberty models
      - replace all four with ``views/1.2/``; the settings of Timing models
        below stay, with the reference arrivals of 1.2

@@ -604,7 +604,7 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``OVERRUN`` (sticky, write 1 to clear); bit 1 busy;
+     - bit 0 ``OVERRUN`` (sticky, write 1 to clear); bit 1 busy (reads ``fmt_busy`` of the same cycle);
        bit 2 defect open; bit 3 ``FAILED`` (1.1, sticky, write 1 to clear);
        bit 4 ``LATE`` (1.1, sticky, write 1 to clear); bit 5 ``ABORTED``
        (1.2, sticky, write 1 to clear)
@@ -625,7 +625,7 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
 ((``STATUS.FAILED`` or ``STATUS.LATE``) and ``CTRL.FAIL_IRQ_EN``), registered
 in the core and synchronized into ``pclk``. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
 unaligned and unknown addresses end with ``apb_pslverr``. ``DROP_COUNT``
-saturates at 2^24 - 1. A register write takes effect in the core before ``apb_pready``
+saturates at 2^24 - 1. A register write takes effect in cycle W when the register reads the written value from W on; the core carries it out in W - 1. Recovery status and Aborted recoveries count cycles this way (stated from 1.2). A register write takes effect in the core before ``apb_pready``
 rises. A write to ``CTRL``, ``TARGET``, ``PENALTY``, ``MARGIN`` or
 ``MIN_UNERASED`` during a recovery takes effect from the next recovery.
 

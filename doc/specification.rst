@@ -839,12 +839,13 @@ the 1.1 sources, and ``flow/eco12.tcl`` changes the routed 1.1 database:
 * Bit 4 of the read data loses the ID term, which a spare inverter with its
   input tied low replaces by a constant 1. Bit 5 gains the ID term and the
   ``ABORTED`` term through two NAND and two NOR gates.
-* Only the changed nets are routed again: the new nets on M2 and M3, and the
-  tapped nets joined to their new pins. No other net moves.
+* Only the changed nets are routed, on M2 and M3, in a scratch layout in
+  which every other wire is held, and the new wires are spliced into the
+  1.1 wiring. No other net moves, and every layer from V3 up is as in 1.1.
 
 The sign-off configuration ``signoff/rdc_eco_1_2.toml`` holds the layout to
 the resynthesized 1.2 RTL, the locked limits and a frozen table against the
 1.1 layout (ports, pins, pin order, outline, placement and base layers, with
-every layer from M6 up unchanged), with no cell added, removed, resized or
+every layer from V3 up unchanged), with no cell added, removed, resized or
 moved. The run record is ``runs/eco-1.2.rst``.
 

@@ -453,19 +453,31 @@ survivors are those of 1.1, under the same numbers:
      - ``u_relock.u_restore.u_reciprocal.start`` stuck at 1 as the condition
        of the load of ``divisor_3`` (``rdc_relock_divider.sv``)
 
-The argument of the 1.1 section holds for each of them. No mutant of this
-draw falls in the ``ABORTED`` logic, so the bad copies above are what shows
-that its checks can fail.
+No bench case was found that kills any of them. Four are proved unable to
+change a port of their unit (``runs/mutant-proofs.rst``, ``make
+mutant-proofs``, which CI runs with ``make mutant-proofs-bad``): 28 on the
+whole top, 111 on the restore with its divider, and 103 and 105 on the
+replay and the predictor, each of the two with one data output covered by a
+structure check instead of the miter. The assumptions of 103 and 105 are
+assertions in the RTL (``eco/1.2/assertions.patch``), so every bench run on
+the 1.2 RTL checks them. Mutant 10, in the drain behind its clock gate, stays
+open: its proof needs a model of the gated clock and two assumptions on the
+crossbar that the specification does not state, and the only difference
+traced is in ``dr_sample`` while ``dr_valid`` is low, which is unspecified.
+No mutant of this draw falls in the ``ABORTED`` logic, so the bad copies
+above are what shows that its checks can fail.
 
-Open points in the specification
---------------------------------
+Points of the specification settled in 1.2
+------------------------------------------
 
-* The 1.2 text says that a clear taking effect in A+3 leaves ``ABORTED``
-  set and one in A+4 clears it. Measured as the 1.1 runs measure a write,
-  the design keeps the bit for a write measured in A+2 and clears it for
-  one measured in A+3, which is the relation that ``FAILED`` has in 1.1
-  (a write measured in T+7 keeps a bit first read in T+8). The bench checks
-  that relation. The text should say which cycle of a write it counts.
-* The specification does not say in so many words that ``STATUS`` bit 1
-  changes in the same cycle as ``fmt_busy``. The abort paragraph of 1.2
-  relies on it, and the sweep reads check it.
+* The first 1.2 text said that a clear taking effect in A+3 leaves
+  ``ABORTED`` set and one in A+4 clears it, without saying which cycle of a
+  write it counts. Measured as the 1.1 runs measure a write, the design
+  keeps the bit for a write carried out in A+2 and clears it for one
+  carried out in A+3, which is the relation that ``FAILED`` has in 1.1. The
+  interface specification now counts a write in the cycle from which the
+  register reads the written value (Registers), which makes both texts
+  agree with the design and with the bench.
+* ``STATUS`` bit 1 reads ``fmt_busy`` of the same cycle, as the register
+  table now states. The abort paragraph of 1.2 relies on it, and the sweep
+  reads check it.

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-source [file normalize [file join [file dirname [info script]] .. tools eco12_hooks.tcl]]
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc -mode func $constraint_dir/rdc_func.sdc
@@ -168,7 +167,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_touched before $touched_points
-open_edits
 
 # SPARE CELLS
 # Each used input leaves the set's tie net for the net it reads. Inputs not
@@ -267,50 +265,24 @@ rewire _083165_ A2 $read5_new_n
 set changed_names [lmap net $changed_nets {$net getName}]
 puts "eco12: [llength $changed_nets] nets changed: [join $changed_names { }]"
 
-# ROUTE THE CHANGE
-# Every cell is locked, and the changed nets are routed on the lowest layers
-# that reach their pins.
-set eco_layers $::env(ECO_LAYERS)
-foreach inst [$block getInsts] {
-  $inst setPlacementStatus LOCKED
-}
-set new_names [lsearch -all -inline $changed_names eco12_*]
-set result [route_changed_nets $new_names $eco_layers $platform_dir/rcx_patterns.rules]
-puts "eco12: route result $result"
-dict for {inst status} $start_status {
-  $inst setPlacementStatus $status
-}
-
-set worst [report_touched after $touched_points]
-if {$worst < 0} {
-  puts "eco12: a touched path fails by [format %.1f $worst] ps"
-}
-
-# SCAN CHAINS
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [[[find_inst "g_scan_out\[$chain\].u_gate.u_and"] findITerm A] getNet]
-  set flops 0
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match SDF* $master]} {
-      incr flops
-      set net [[$driver findITerm SI] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
+# HAND-OVER TO THE HELD ROUTE
+# The router's edit session joins a new pin to its net where the net runs,
+# on M4 or M5 for the long ones, and reroutes a net whole once its layers
+# are limited. The change is therefore routed in a scratch layout in which
+# every other wire is held (scripts/held_route.py): this stage writes the
+# edited layout with the 1.1 wires, the changed nets' pins and the points
+# whose slack the last stage reports again.
+set out [open $result_dir/pins.txt w]
+foreach net $changed_nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    puts $out "[$net getName]\t[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
-  puts "scan: chain $chain has $flops flops"
 }
-
-# REPORTS
-check_placement
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-
-write_db $result_dir/final.odb
-write_def $result_dir/final.def
-write_verilog $result_dir/final.v
+close $out
+set out [open $result_dir/touched.txt w]
+foreach {name pin} $touched_points {
+  puts $out "$name\t$pin"
+}
+close $out
+write_def $result_dir/edited.def

@@ -6,8 +6,8 @@ signed-off 1.1 layout in metal alone, so that the base-layer masks of 1.1
 serve again. The 1.0 and 1.1 sources, patches and scripts are unchanged and
 rebuild both databases; the rebuilt 1.1 ``final.def`` is the one the 1.1
 sign-off read (same checksum). The RTL change is ``eco/1.2/rtl.patch`` on the
-1.1 sources, and ``flow/eco12.tcl`` applies the change to the routed 1.1
-database with the spare cells that 1.1 placed.
+1.1 sources, and ``make eco12-layout`` applies the change to the routed 1.1
+database with the spare cells that 1.1 placed (Routing below).
 
 Logic
 -----
@@ -75,32 +75,58 @@ set; one new net of 28 um then carries the term to the register set.
 Routing
 -------
 
-Every cell is locked, and the router's edit session routes only the nets
-whose pins changed. The 12 new nets are held to M2 and M3. The nets that
-gain a pin keep their wires and get a branch to the new pin, and the router
-joins that branch to the net where it runs, which for the longer nets is on
-M4 or M5. The three nets that lose a pin lose the wire to it. The stage
-takes about three minutes on four threads, and the route ended with no
-violation.
+Every cell keeps its place. The change is routed in three steps:
+
+* ``flow/eco12.tcl`` makes the edits on the 1.1 database and writes the
+  edited layout with every 1.1 wire (``edited.def``).
+* ``scripts/held_route.py`` writes a scratch layout in which every other net
+  is a special net with its wires as fixed shapes, which the router neither
+  moves nor routes. A net that lost a pin loses its wires on that pin, any
+  piece on M1 to M3 that then reaches no pin, and any via left with a landing
+  below the minimum area; the rest stays as it was. A net that gained a pin is routed in the scratch from one of its own
+  pins (its anchor) to the new pin, with its old wires held. The new nets are
+  routed between their pins. ``flow/eco12_route.tcl`` routes the scratch on
+  M2 and M3, and the script splices the new wires into the edited layout.
+* ``flow/eco12_finish.tcl`` reads the spliced layout, writes the database,
+  the DEF and the netlist, and times the touched paths again.
+
+An anchor's own first via stays on its pin, so the router must reach the
+pin beside it. Where the held wires shut a pin in, the router reports that
+it has no access point, or leaves a violation against another net, and the
+script takes the next nearest pin of the net. Eight pins were given up
+that way in seven attempts, and the seventh route ended with no violation
+against any other net. The whole route step takes about 8 minutes on four
+threads.
 
 .. code-block:: text
 
-   eco12: 26 nets changed: spare_regs_low spare_relock_low eco12_id_bit4_one ...
-   eco12: route result overflow 0.0 edges 0 violations 0 setup 41.29 hold 14.76 tns 0.0
+   held_route: attempt 1: router status 1, 0 violations against other nets, anchors given up: _083142_/B _087591_/B1
+   held_route: attempt 3: router status 0, 6 violations against other nets, anchors given up: _083150_/B3 _087623_/B1
+   held_route: attempt 7: router status 0, 0 violations against other nets, anchors given up: none
+   held_route: 26 nets spliced
 
-Three earlier trials decided the method:
+Four trials came before this method:
 
-* With every changed net held to M2 and M3, the router took the tapped nets
-  up completely and routed them again (``net3867`` alone, with 25 loads,
-  232 wire elements), and moved five neighbours: 27 nets and shapes on M1
-  to M6.
+* With the router's edit session and every changed net held to M2 and M3,
+  the router took the nets that gained a pin up completely and routed them
+  again (``net3867`` alone, with 25 loads, 232 wire elements), and moved
+  five neighbours: 27 nets and shapes on M1 to M6.
 * With the routing layers of the whole design set to M2 and M3, it routed
   all 18,894 nets again and left 116,113 violations.
-* With only the new nets held, the tapped nets kept their wires, no
-  neighbour moved, and the branches reached M6 on the write data net, which
-  ran from the APB bridge. Taking the inverted copy of that bit that
-  already runs through the register block (``_013284_``) kept M6 and V5
-  unchanged.
+* With only the new nets held, the nets that gained a pin kept their wires,
+  no neighbour moved, and the router joined each new branch to its net where
+  the net runs: on M4 for 11 nets and on M5 for 6, on M6 for the write data
+  net from the APB bridge. Taking the inverted copy of that bit that runs
+  through the register block (``_013284_``) kept M6 unchanged. That layout
+  passed the sign-off's ``equiv``, ``frozen`` (with M6 and above held),
+  ``slack``, ``drc``, ``lvs`` and ``routing`` checks, and changed nine masks.
+* The held route as above, with the wires of a lost pin cut only at the
+  pin, left the M2 landing of one via of a tie net below the minimum area
+  (sign-off ``routing``). Cutting back every dead end on M1 to M3 made it
+  worse: seven pieces below the minimum area, at the vias down from M4 that
+  must stay. The cut now removes, besides the wires on the pin, any piece on
+  M1 to M3 that reaches no pin and any via whose landing is left below the
+  minimum area.
 
 .. list-table:: Masks (``make eco12-changes`` and the sign-off's frozen check)
    :header-rows: 1
@@ -110,25 +136,64 @@ Three earlier trials decided the method:
    * - base layers, cells, fill
      - unchanged (0 cells added, removed, resized or moved)
    * - M1, V1, M2, V2, M3
-     - changed: pin access and the new nets
-   * - V3, M4, V4, M5
-     - changed: the junctions of 11 nets with their trunks (V3, M4) and of
-       6 of them (V4, M5)
-   * - V5, M6, V6, M7, V7, M8, V8, M9
+     - changed: the new wires, 186 um in all, and the wires removed at the
+       pins that left their nets
+   * - V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
      - unchanged; named under ``layers`` in the frozen table
 
+The two nets that lost their only load, ``_039710_`` (the old read value of
+bit 5) and ``eco_034854`` (the ID term), keep their old wires on M4 and M5,
+which now end in a via down to M3 with nothing below. The router's wiring
+check counts these ends and those of the other three nets that lost pins
+as dead ends (75 in all, on these five nets only; 0 in 1.1). They are metal
+of the driving net that leads nowhere, and the sign-off's routing, DRC and
+LVS checks pass with them.
+
 Wire added per changed net, from the DEF paths (vias not counted): the new
-nets take 1.1 to 14.4 um each, and ``eco12_abort_end_n`` from the relock set
-28.1 um; the tapped nets 0.9 to 17.4 um each, the longest on
-``eco_034854`` (the ID term) and ``_008980_`` (``rec_end``, 14.8 um).
+nets take 1.1 to 15.1 um each, and ``eco12_abort_end_n`` from the relock set
+28.4 um; the nets that gained a pin 0.4 to 25.0 um each, the longest on
+``eco_034854`` (the ID term), ``_013284_`` (write data bit 5, 18.1 um) and
+``_008980_`` (``rec_end``, 16.8 um).
+
+.. list-table:: Where the nets that gained a pin were joined
+   :header-rows: 1
+
+   * - net
+     - anchor
+   * - ``_008959_`` (``result_valid``)
+     - ``u_relock.u_restore.u_reciprocal.remainder[18]/SI``
+   * - ``_008980_`` (``rec_end``)
+     - ``u_relock.rec_end/QN``
+   * - ``_013100_`` (``STATUS`` decode)
+     - ``_058907_/A``
+   * - ``_013284_`` (write data bit 5)
+     - ``rebuffer1568/A``
+   * - ``_039651_`` (read enable)
+     - ``_083105_/Y``
+   * - ``_039710_`` (old read value of bit 5)
+     - ``_083164_/Y``
+   * - ``clknet_leaf_152_clk``
+     - ``u_regs.drop_count[18]/CLK``
+   * - ``eco_034854`` (ID term)
+     - ``eco_078730/Y``
+   * - ``eco_034962`` (write to ``STATUS``)
+     - ``eco_078839/B``
+   * - ``net10757`` (scan chain 10)
+     - ``hold11950/Y``
+   * - ``net3867`` (core reset)
+     - ``_087558_/B``
+   * - ``net526`` (scan enable)
+     - ``u_replay.g_lane[0].u_lane.gain_low[13]/SE``
 
 Touched paths
 -------------
 
-Slack in ps from the stage's own timing on extracted wires in functional
-mode, at the data and scan pins of the changed and new registers and at the
-drivers of the tapped nets, which stand for the paths to their old loads.
-No touched path fails, so no spare buffer was needed.
+Slack in ps from the stages' own timing on extracted wires in functional
+mode (before: the edit stage on the 1.1 layout; after: the last stage on
+the spliced layout), at the data and scan pins of the changed and new
+registers and at the drivers of the nets that gained a pin, which stand for
+the paths to their old loads. No touched path fails, so no spare buffer was
+needed.
 
 .. list-table::
    :header-rows: 1
@@ -140,78 +205,78 @@ No touched path fails, so no spare buffer was needed.
      - hold after
    * - ``u_regs.bus_rdata[4]/D``
      - 168.1
-     - 167.2
+     - 167.7
      - 52.7
-     - 53.0
+     - 52.6
    * - ``u_regs.bus_rdata[5]/D``
      - 268.4
-     - 205.2
+     - 193.0
      - 55.2
-     - 55.6
+     - 55.4
    * - ``spare_regs_sdfh_0/D`` (``ABORTED``)
      - unused
-     - 210.5
+     - 207.2
      - unused
-     - 57.9
+     - 58.6
    * - ``spare_regs_sdfh_0/SI``
      - unused
-     - 645.3
+     - 645.4
      - unused
-     - 53.7
+     - 53.6
    * - ``u_regs.drop_count[18]/SI``
      - 646.6
-     - 770.2
+     - 768.3
      - 53.3
-     - 31.0
+     - 31.7
    * - ``u_relock.result_valid/QN``
      - 435.5
-     - 412.2
+     - 411.1
      - 44.3
-     - 50.4
+     - 51.2
    * - ``u_relock.rec_end/QN``
      - 431.2
-     - 396.0
+     - 386.7
      - 33.1
-     - 45.3
+     - 48.6
    * - write data bit 5 (``_059056_/Y``)
      - 757.8
-     - 679.3
+     - 670.5
      - 43.9
-     - 46.3
+     - 50.7
    * - write to ``STATUS`` (``eco_078838/Y``)
      - 203.0
-     - 173.8
+     - 172.2
      - 118.1
-     - 124.1
+     - 125.0
    * - core reset (``rebuffer3867/Y``)
      - 262.8
-     - 255.5
+     - 256.4
      - 151.8
      - 154.5
    * - read enable (``_083105_/Y``)
      - 339.7
-     - 326.9
+     - 328.4
      - 168.5
-     - 160.6
+     - 160.7
    * - ``STATUS`` decode (``_058906_/Y``)
      - 281.3
-     - 214.3
+     - 198.2
      - no check
      - no check
    * - old read value of bit 5 (``_083164_/Y``)
      - 268.4
-     - 205.2
+     - 193.0
      - 57.7
-     - 77.0
+     - 82.1
    * - ID term (``eco_078730/Y``)
      - 239.2
-     - 222.4
+     - 210.3
      - 136.8
-     - 130.4
+     - 135.4
 
-The whole block's worst slack stayed at +41.3 ps of setup and +14.8 ps of
-hold in the stage's timing. Read data bit 5 lost 63 ps to the two added
-gates and keeps 205 ps.
+The whole block's worst slack stayed at +41.4 ps of setup and +14.8 ps of
+hold in the stages' timing. Read data bit 5 lost 75 ps to the two added
+gates and the longer wires and keeps 193 ps.
 
 Not checked
 -----------
@@ -219,6 +284,8 @@ Not checked
 * The stage's slack is functional mode only; the sign-off times shift mode
   at both corners.
 * The spare cells that stay unused were not simulated.
-* Holding every other net as a special net in a scratch route would have
-  kept the branches of the tapped nets on M1 to M3 as well, and left V3 to
-  M5 unchanged. That method was not tried.
+* The dead ends of the five nets that lost pins were kept so that V3 and
+  above stay as in 1.1; their metal was not removed.
+* The router's scratch route counts the new wires against the held wires of
+  their own net as violations, since they are two nets there. Those shapes
+  are one net after the splice, and the sign-off's DRC judges them there.

@@ -38,6 +38,8 @@ step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
 step "sign-off $SIGNOFF_CHECKS of the 1.1 ECO" eco_function
 step "sign-off $SIGNOFF_CHECKS of the 1.2 ECO" eco12_function
+step "proofs of the surviving mutants" make mutant-proofs
+step "the mutant proofs fail without their assumptions" make mutant-proofs-bad
 step "synthesis to global placement" make ci-flow
 step "floorplan check refuses a bad layout" make check-floorplan-bad
 step "scan shift through every chain" make scan-shift

@@ -13,12 +13,12 @@ gds = "build/eco12/layout/final.gds"
 
 # FROZEN
 # The change is carried by spare cells and wires alone. Every cell, its place
-# and the fill stay as in 1.1. The new wires lie on M1 to M5, so M6 and above
-# keep every wire and via.
+# and the fill stay as in 1.1. The new wires lie on M1 to M3, so V3 and M4
+# and every layer above keep every wire and via.
 [frozen]
 start = "build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # MODES
 [[mode]]
