@@ -235,6 +235,13 @@ stays out of ``rtl/rdc.sv`` and ``rtl/rdc_regs.sv``, so it applies before
 alone to the 1.1 sources and runs all 12 runs of the 1.1 bench in the
 simulator.
 
+The two data comparisons use case equality (``===``). With ``==`` the
+four-state reset simulation of the 1.2 RTL (``make eco12-checks``) failed
+``snapshot_read_held`` just after ``rst_n`` alone, because the register
+file's read data are unknown until the first read and an unknown compare is
+not true there. The proofs and the bench read the design in two states, where
+the two operators agree, and the 1.2 bench and the proofs pass with ``===``.
+
 All 12 runs pass with the assertions in (``workload``, ``drain_latency``,
 ``lane_latency``, ``replay_timing``, ``core_reset``, ``apb_reset``,
 ``frequency``, ``stream_end,overrun``, ``erasure``, ``boundary``,

@@ -6,7 +6,7 @@
  
 +  // ASSERTIONS
 +  snapshot_read_held: assert property (@(posedge clk) disable iff (!rst_n)
-+    $past(snap_re) || snap_rdata == $past(snap_rdata));
++    $past(snap_re) || snap_rdata === $past(snap_rdata));
 +
  endmodule
 --- a/rtl/rdc_replay.sv
@@ -19,7 +19,7 @@
 +  // The predictor loads phi_snap in the second cycle after the replay's
 +  // reset, and replay_go comes later.
 +  snapshot_phase_held: assert property (@(posedge clk) disable iff (!rst_n)
-+    !$past(rst_n) || !$past(rst_n, 2) || phi_snap == $past(phi_snap));
++    !$past(rst_n) || !$past(rst_n, 2) || phi_snap === $past(phi_snap));
 +
 +  replay_go_after_start: assert property (@(posedge clk) disable iff (!rst_n)
 +    !replay_go || ($past(rst_n) && $past(rst_n, 2)));
