@@ -403,8 +403,10 @@ which now holds 601 flops.
    * - view
      - 1.2 against 1.1
    * - LEF, pin order
-     - the same (``views/1.2/`` differs from ``views/1.1/`` only in the first
-       comment line); nothing to replace
+     - the same pins and shapes; nothing to replace. The pin order file
+       differs from 1.1 only in its first comment line. The LEF lists the
+       same pins in another order (the supply pins first), because the 1.2
+       database is read back from the spliced DEF.
    * - SDC of both modes
      - the same
    * - GDS, netlists, SPEF
