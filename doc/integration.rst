@@ -418,6 +418,31 @@ which now holds 601 flops.
      - replace: chain 10 gains ``spare_regs_sdfh_0`` (``STATUS.ABORTED``)
        ahead of ``u_regs.drop_count[18]``
 
+.. list-table:: Reference arrival of the port budgets in 1.2, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 200.9
+     - 240.0
+     - 71.9
+     - 85.5
+   * - FF
+     - 120.6
+     - 140.3
+     - 44.0
+     - 51.2
+
+The arrivals are those of the register nearest the mean clock arrival, as
+for 1.1. The new register on ``clknet_leaf_152_clk`` moved the mean by a
+fraction of a picosecond, so another register is nearest, and its arrivals
+differ from the 1.1 table by up to 0.6 ps. Skew and insertion are those of
+1.1 (33.2 ps and 261.8 ps).
+
 Spare cells left after 1.2: in ``regs`` two BUF, one AOI22, one XOR2 and one
 SDFH; in ``relock`` all but one INV and one NAND2; the ``decide``,
 ``restore``, ``ingest`` and ``drain`` sets are whole. A change of the size of
@@ -428,12 +453,16 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.0 from its routed database
-into ``build/rdc/handoff/``, and ``make eco-handoff`` those of release 1.1
-into ``build/eco/layout/handoff/``. The abstract LEF, the pin order and the
-Liberty models are also committed, those of 1.0 in ``views/`` (``make
-views``) and those of 1.1 in ``views/1.1/`` (``make eco-views``), and each
-release's sign-off configuration holds them equal to the ones rebuilt from
-its final layout. The step is redone only when the database, its
+into ``build/rdc/handoff/``, ``make eco-handoff`` those of release 1.1
+into ``build/eco/layout/handoff/`` and ``make eco12-handoff`` those of
+release 1.2 into ``build/eco12/layout/handoff/``. The abstract LEF, the pin
+order and the Liberty models are also committed, those of 1.0 in ``views/``
+(``make views``), those of 1.1 in ``views/1.1/`` (``make eco-views``) and
+those of 1.2 in ``views/1.2/`` (``make eco12-views``), and each release's
+sign-off configuration holds them equal to the ones rebuilt from its final
+layout. The 1.2 models are written as those of 1.1 (Timing models of 1.1
+below), and ``make eco12-model-check`` compares them with the flat 1.2
+block. The step is redone only when the database, its
 script, the flow settings or the constraints change. The views describe the
 block in R0.
 
