@@ -168,3 +168,43 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,610
      - ``closing-run-1.1.rst``
+   * - ECO 1.2, router's edit session (four trials)
+     - f27412f and earlier, working tree
+     - metal layout, sign-off without the bench
+     - +41.3 (stage's timing)
+     - 0
+     - +14.8 (stage's timing)
+     - 0
+     - 0
+     - not read
+     - ``eco-1.2.rst`` (Routing)
+   * - ECO 1.2, route with every other wire held
+     - 1eebad3
+     - metal layout, GDS, sign-off without the bench, own checks
+     - +41.4 (stage's timing)
+     - 0
+     - +14.8 (stage's timing)
+     - 0
+     - 0
+     - not read
+     - ``eco-1.2.rst``
+   * - mutant proofs of the 1.1 survivors
+     - 65633e1 to 74482b3
+     - formal proofs, bench with the assertions
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``mutant-proofs.rst``
+   * - closing run, release 1.2
+     - 8fd6198, clean checkout
+     - sign-off of 1.0, 1.1 and 1.2, recorded, own checks on the three
+     - +46.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 15,610
+     - ``closing-run-1.2.rst``

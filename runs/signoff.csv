@@ -43,3 +43,25 @@ rdc-eco,setup_slack_ns,0.046386
 rdc-eco,synth_cells,50408
 rdc-eco,timed_endpoints,39049
 rdc-eco,wire_length_um,420986
+rdc-eco-1.2,bench_cycles,21135
+rdc-eco-1.2,bench_decision_cycles,43
+rdc-eco-1.2,bench_drain_words,20329
+rdc-eco-1.2,bench_read_latency_max,6
+rdc-eco-1.2,bench_read_latency_min,6
+rdc-eco-1.2,bench_replay_cycles,586
+rdc-eco-1.2,bench_replay_width,7
+rdc-eco-1.2,cell_area_um2,8634.73
+rdc-eco-1.2,core_area_um2,26455.4
+rdc-eco-1.2,die_area_um2,27908.2
+rdc-eco-1.2,excepted_endpoints,706
+rdc-eco-1.2,exceptions,14
+rdc-eco-1.2,hold_slack_ns,0.014611
+rdc-eco-1.2,max_delays_ns,1
+rdc-eco-1.2,period_ns,0.941
+rdc-eco-1.2,power_mw,131.403
+rdc-eco-1.2,read_latency_spread,0
+rdc-eco-1.2,replay_excess_cycles,0.857143
+rdc-eco-1.2,setup_slack_ns,0.046665
+rdc-eco-1.2,synth_cells,49788
+rdc-eco-1.2,timed_endpoints,39053
+rdc-eco-1.2,wire_length_um,421172
