@@ -829,7 +829,7 @@ The change is made in metal alone, so that every cell of the 1.1 layout, its
 place and the fill stay as they are. The 1.0 and 1.1 sources, patches and
 scripts are unchanged and rebuild both databases. The RTL and test changes
 are patches in ``eco/1.2/``, which ``make eco12-source`` applies to a copy of
-the 1.1 sources, and ``flow/eco12.tcl`` changes the routed 1.1 database:
+the 1.1 sources, and ``make eco12-layout`` changes the routed 1.1 database:
 
 * Twelve spare cells of the 1.1 sets carry the change: ten of the register
   block's set and two of the relock set. The new register is the set's spare

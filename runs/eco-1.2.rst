@@ -82,10 +82,11 @@ Every cell keeps its place. The change is routed in three steps:
 * ``scripts/held_route.py`` writes a scratch layout in which every other net
   is a special net with its wires as fixed shapes, which the router neither
   moves nor routes. A net that lost a pin loses its wires on that pin, any
-  piece on M1 to M3 that then reaches no pin, and any via left with a landing
-  below the minimum area; the rest stays as it was. A net that gained a pin is routed in the scratch from one of its own
-  pins (its anchor) to the new pin, with its old wires held. The new nets are
-  routed between their pins. ``flow/eco12_route.tcl`` routes the scratch on
+  piece on M1 to M3 that then reaches no pin, and any via left with a
+  landing below the minimum area; the rest stays as it was. A net that
+  gained a pin is routed in the scratch from one of its own pins (its
+  anchor) to the new pin, with its old wires held. The new nets are routed
+  between their pins. ``flow/eco12_route.tcl`` routes the scratch on
   M2 and M3, and the script splices the new wires into the edited layout.
 * ``flow/eco12_finish.tcl`` reads the spliced layout, writes the database,
   the DEF and the netlist, and times the touched paths again.
@@ -95,8 +96,8 @@ pin beside it. Where the held wires shut a pin in, the router reports that
 it has no access point, or leaves a violation against another net, and the
 script takes the next nearest pin of the net. Eight pins were given up
 that way in seven attempts, and the seventh route ended with no violation
-against any other net. The whole route step takes about 8 minutes on four
-threads.
+against any other net. The route step, seven attempts included, took 2.5
+minutes on four threads in the closing run.
 
 .. code-block:: text
 
@@ -116,10 +117,11 @@ Four trials came before this method:
 * With only the new nets held, the nets that gained a pin kept their wires,
   no neighbour moved, and the router joined each new branch to its net where
   the net runs: on M4 for 11 nets and on M5 for 6, on M6 for the write data
-  net from the APB bridge. Taking the inverted copy of that bit that runs
-  through the register block (``_013284_``) kept M6 unchanged. That layout
-  passed the sign-off's ``equiv``, ``frozen`` (with M6 and above held),
-  ``slack``, ``drc``, ``lvs`` and ``routing`` checks, and changed nine masks.
+  net from the APB bridge. Taking that bit from the bridge's inverter, whose
+  output already runs through the register block (``_013284_``), kept M6
+  unchanged. That layout passed the sign-off's ``equiv``, ``frozen`` (with
+  M6 and above held), ``slack``, ``drc``, ``lvs`` and ``routing`` checks,
+  and changed nine masks.
 * The held route as above, with the wires of a lost pin cut only at the
   pin, left the M2 landing of one via of a tie net below the minimum area
   (sign-off ``routing``). Cutting back every dead end on M1 to M3 made it
@@ -142,8 +144,8 @@ Four trials came before this method:
      - unchanged; named under ``layers`` in the frozen table
 
 The two nets that lost their only load, ``_039710_`` (the old read value of
-bit 5) and ``eco_034854`` (the ID term), keep their old wires on M4 and M5,
-which now end in a via down to M3 with nothing below. The router's wiring
+bit 5) and ``eco_034854`` (the ID term), keep their old wires, on M4 and M5
+too, up to the pin they left, without the via onto it. The router's wiring
 check counts these ends and those of the other three nets that lost pins
 as dead ends (75 in all, on these five nets only; 0 in 1.1). They are metal
 of the driving net that leads nowhere, and the sign-off's routing, DRC and
