@@ -165,9 +165,9 @@ runs without assumptions, which must fail, synthesis through global
 placement with the floorplan and scan checks, the scan shift and four-state
 reset simulations with their bad cases, the equivalence of the placed
 netlist with the RTL, and the early sign-off run on the placed layout, and
-closes with `N passed, N failed`. The run of commit `8fd6198` from a clean
-checkout with an empty `HOME` took 15 minutes (14 passed, 0 failed), on a
-machine that was running the closing sign-off at the same time.
+closes with `N passed, N failed`. The run of commit `d841981` from a clean
+checkout with an empty `HOME` took 18 minutes (14 passed, 0 failed), 8 of
+them in the 1.2 function checks.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off
 views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, runs the three
