@@ -9,6 +9,11 @@ define synthesize
 gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 endef
 
+# The 1.2 GHz grade offers SLVT too and synthesizes at high effort.
+define synthesize_rdc1200
+gatesyn tools/synth_rdc1200.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+endef
+
 # Word-level reference of the RTL for the equivalence check, without the
 # scan outputs that only the placed netlist drives.
 # $(1) output file, $(2) RTL files
