@@ -81,8 +81,11 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/gds.inputs
 FLOORPLAN_DEF ?= $(RESULT_DIR)/3_place.def
 CLOCK_DEF ?= $(RESULT_DIR)/final.def
 
+# FLOW_DIR names the flow whose settings hold, such as a speed grade's.
+FLOW_DIR ?= flow
+
 check-floorplan: $(FLOORPLAN_DEF)
-	LAYOUT_DEF=$(FLOORPLAN_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
+	LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The stored floorplan has bank 5 turned away from its channel, bank 4 pushed
 # into the channel past its keep-out, and neither chains nor the supply mesh;
@@ -120,17 +123,19 @@ layout-picture: $(RESULT_DIR)/final.def
 # Clock skew, insertion delay and the SLVT share of the routed design, held to
 # the specification's targets.
 check-clock: $(CLOCK_DEF)
-	LAYOUT_DEF=$(CLOCK_DEF) openroad -exit -no_splash scripts/clock_report.tcl
+	LAYOUT_DEF=$(CLOCK_DEF) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_splash scripts/clock_report.tcl
 
 # SIGN-OFF
 # Everything is rebuilt from synthesis to GDS first: release 1.0, the 1.1 ECO
-# on its routed database and the 1.2 metal change on the 1.1 database. The
+# on its routed database, the 1.2 metal change on the 1.1 database and the
+# 1.2 GHz grade from the 1.2 RTL. The
 # project's own checks run even when the sign-off command fails, and the
 # target fails if either does. Scan shift and the reset simulation take the
 # routed netlists. The hand-off views are built first, so that the sign-off
 # can hold the committed release views against them. SIGNOFF_ARGS=--record
-# records the figures of the three runs in runs/signoff.csv.
-signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff
+# records the figures of the four runs in runs/signoff.csv.
+signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff \
+  rdc1200-gds rdc1200-handoff
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
@@ -138,6 +143,8 @@ signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-hando
 	$(MAKE) -k eco-checks eco-model-check || status=1; \
 	signoff run signoff/rdc_eco_1_2.toml --out build/signoff-eco12 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco12-checks eco12-model-check eco12-changes || status=1; \
+	signoff run signoff/rdc1200.toml --out build/signoff-rdc1200 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k rdc1200-checks rdc1200-model-check || status=1; \
 	exit $$status
 
 clean-flow:
@@ -170,7 +177,9 @@ $(RESULT_DIR)/final.v: $(RESULT_DIR)/final.def ;
 # so their models are renamed copies, the empty filler and tap models included.
 RVT_MODELS := $(sort $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(STDCELL_DIR)/empty.v
 LVT_MODELS := $(patsubst $(STDCELL_DIR)/%,$(DFT_DIR)/cells/%,$(subst _RVT_,_LVT_,$(RVT_MODELS)))
-NETLIST_MODELS := $(RVT_MODELS) $(LVT_MODELS) $(MACRO_MODELS)
+# A grade with SLVT cells adds renamed copies of those too.
+GRADE_MODELS ?=
+NETLIST_MODELS = $(RVT_MODELS) $(LVT_MODELS) $(GRADE_MODELS) $(MACRO_MODELS)
 
 $(LVT_MODELS) &: $(RVT_MODELS)
 	mkdir -p $(DFT_DIR)/cells
@@ -185,7 +194,7 @@ endef
 
 # Buffers on the scan paths may differ between the placed and the routed
 # netlist, but the chains must hold the same flops in the same order.
-scan-shift: $(GATE_NETLIST) $(SCAN_REFERENCE) $(LVT_MODELS)
+scan-shift: $(GATE_NETLIST) $(SCAN_REFERENCE) $(LVT_MODELS) $(GRADE_MODELS)
 	mkdir -p $(DFT_DIR)/scan
 	printf '%s\n' tests/scan/scan_shift_tb.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/scan/shift.f
 	$(call simulate_and_show,$(DFT_DIR)/scan/shift.f,scan_shift_tb,$(DFT_DIR)/scan/shift.log)
@@ -227,7 +236,7 @@ reset-x-rtl:
 	grep -q '$(RESET_PASS)' $(DFT_DIR)/reset/rtl.log
 
 # On a netlist the census counts the scan flops that are still unknown.
-reset-x-netlist: $(GATE_NETLIST) $(LVT_MODELS)
+reset-x-netlist: $(GATE_NETLIST) $(LVT_MODELS) $(GRADE_MODELS)
 	mkdir -p $(DFT_DIR)/reset
 	printf '%s\n' $(RESET_BENCH) $(RESET_TESTS)/reset/reset_x_flop_census.sv $(NETLIST_MODELS) $(GATE_NETLIST) > $(DFT_DIR)/reset/netlist.f
 	$(call simulate_and_show,$(DFT_DIR)/reset/netlist.f,reset_x_tb,$(DFT_DIR)/reset/netlist.log)
@@ -693,5 +702,190 @@ views/1.2/%: $(ECO12_RELEASE_DIR)/%
 # Every port of the 1.2 models against the flat 1.2 layout, as for 1.1.
 eco12-model-check: $(ECO12_MODELS)
 	scripts/compare_timing_model.py --models $(ECO12_HANDOFF) --signoff $(ECO12_PARASITICS) --out $(ECO12_DIR)/model-compare
+
+# SPEED GRADE RDC1200
+# The 1.2 GHz grade is a new implementation of the 1.2 RTL, in the outline and
+# with the pins of 1.2. Its flow is a copy of the 1.0 flow in flow/rdc1200/
+# with its own settings, and its constraints are in constraints/rdc1200/.
+.PHONY: rdc1200-synth rdc1200-floorplan rdc1200-place rdc1200-cts rdc1200-route rdc1200-final rdc1200-gds
+
+G12_DIR := build/rdc1200
+G12_FLOW := flow/rdc1200
+G12_CONSTRAINTS := $(wildcard constraints/rdc1200/*.sdc)
+G12_FLOW_COMMON := $(G12_FLOW)/settings.tcl $(G12_FLOW)/libraries.tcl tools/hooks.tcl
+G12_CORNER_COMMON := $(G12_FLOW)/settings.tcl $(G12_FLOW)/corners.tcl tools/hooks.tcl
+
+rdc1200-synth: $(G12_DIR)/synth.v
+rdc1200-floorplan: $(G12_DIR)/2_floorplan.odb
+rdc1200-place: $(G12_DIR)/3_place.odb
+rdc1200-cts: $(G12_DIR)/4_cts.odb
+rdc1200-route: $(G12_DIR)/5_route.odb
+rdc1200-final: $(G12_DIR)/final.def
+rdc1200-gds: $(G12_DIR)/final.gds
+
+$(eval $(call inputs_stamp_in,$(G12_DIR),synth,$(ECO12_RTL_FILES) $(G12_CONSTRAINTS) tools/synth_rdc1200.tcl tools/tools.mk scripts/unit_cells.py))
+$(eval $(call inputs_stamp_in,$(G12_DIR),floorplan,$(G12_DIR)/synth.v $(G12_DIR)/synth_units.txt $(G12_FLOW)/floorplan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(G12_DIR),pdn,$(G12_DIR)/2_1_floorplan.odb $(G12_FLOW)/pdn.tcl $(G12_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),scan,$(G12_DIR)/2_floorplan.odb $(G12_FLOW)/scan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),place,$(G12_DIR)/3_1_scan.odb $(G12_FLOW)/place.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),cts,$(G12_DIR)/3_place.odb $(G12_FLOW)/cts.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),route,$(G12_DIR)/4_cts.odb $(G12_FLOW)/route.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),final,$(G12_DIR)/5_route.odb $(G12_FLOW)/finish.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),gds,$(G12_DIR)/final.def scripts/merge_gds.py))
+
+$(G12_DIR)/synth.v: $(G12_DIR)/synth.inputs
+	$(call synthesize_rdc1200,$(G12_DIR),constraints/rdc1200/rdc_func.sdc,$(ECO12_RTL_FILES))
+	scripts/unit_cells.py $@ $(G12_DIR)/synth_units.txt > $(G12_DIR)/synth_cells.txt
+	@cat $(G12_DIR)/synth_cells.txt
+
+$(G12_DIR)/synth_units.txt: $(G12_DIR)/synth.v ;
+
+# $(1) stage script, $(2) log file
+define grade_stage
+RESULT_DIR=$(G12_DIR) $(call route_stage,$(G12_FLOW)/$(1),$(G12_DIR)/$(2))
+endef
+
+$(G12_DIR)/2_1_floorplan.odb: $(G12_DIR)/floorplan.inputs
+	$(call grade_stage,floorplan.tcl,2_1_floorplan.log)
+
+$(G12_DIR)/2_floorplan.odb: $(G12_DIR)/pdn.inputs
+	$(call grade_stage,pdn.tcl,2_2_pdn.log)
+
+$(G12_DIR)/3_1_scan.odb: $(G12_DIR)/scan.inputs
+	$(call grade_stage,scan.tcl,3_1_scan.log)
+
+$(G12_DIR)/3_place.odb: $(G12_DIR)/place.inputs
+	$(call grade_stage,place.tcl,3_place.log)
+
+$(G12_DIR)/4_cts.odb: $(G12_DIR)/cts.inputs
+	$(call grade_stage,cts.tcl,4_cts.log)
+
+$(G12_DIR)/5_route.odb: $(G12_DIR)/route.inputs
+	$(call grade_stage,route.tcl,5_route.log)
+
+$(G12_DIR)/final.def: $(G12_DIR)/final.inputs
+	$(call grade_stage,finish.tcl,6_final.log)
+
+$(G12_DIR)/final.odb $(G12_DIR)/final.v: $(G12_DIR)/final.def ;
+$(G12_DIR)/3_place.def $(G12_DIR)/3_place.v: $(G12_DIR)/3_place.odb ;
+
+$(G12_DIR)/final.gds: $(G12_DIR)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(G12_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(G12_DIR)/6_gds.log 2>&1
+
+# RDC1200 CHECKS
+# The project's own checks on the grade's layout. The chains are those of its
+# stitch log, in the order of its placed netlist.
+.PHONY: rdc1200-checks rdc1200-check-floorplan-bad
+
+# The filler and tap models of SLVT go into a file of their own name, since
+# the LVT copy of empty.v already takes that name.
+RVT_CELL_MODELS := $(filter-out $(STDCELL_DIR)/empty.v,$(RVT_MODELS))
+SLVT_MODELS := $(patsubst $(STDCELL_DIR)/%,$(DFT_DIR)/cells/%,$(subst _RVT_,_SLVT_,$(RVT_CELL_MODELS))) \
+  $(DFT_DIR)/cells/empty_slvt.v
+
+$(SLVT_MODELS) &: $(RVT_MODELS)
+	mkdir -p $(DFT_DIR)/cells
+	for model in $(RVT_CELL_MODELS); do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(DFT_DIR)/cells/$$(basename $$model | sed 's/_RVT_/_SLVT_/'); \
+	done
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(STDCELL_DIR)/empty.v > $(DFT_DIR)/cells/empty_slvt.v
+
+G12_CHECK_VARS = FLOW_DIR=$(G12_FLOW) FLOORPLAN_DEF=$(G12_DIR)/3_place.def CLOCK_DEF=$(G12_DIR)/final.def \
+  GATE_NETLIST=$(G12_DIR)/final.v SCAN_LOG=$(G12_DIR)/3_1_scan.log SCAN_REFERENCE=$(G12_DIR)/3_place.v \
+  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(ECO12_RTL_FILES)" RESET_TESTS=$(ECO12_SOURCE)/tests DFT_DIR=build/dft-rdc1200
+
+rdc1200-checks: $(G12_DIR)/final.def $(G12_DIR)/3_place.def $(ECO12_SOURCE)/patched $(SLVT_MODELS)
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(G12_CHECK_VARS)
+
+# The placed 1.0 layout, whose chain 15 holds the 80 pclk flops alone, must
+# fail the grade's balance rule.
+rdc1200-check-floorplan-bad: $(RESULT_DIR)/3_place.def
+	! LAYOUT_DEF=$(RESULT_DIR)/3_place.def FLOW_DIR=$(G12_FLOW) openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(G12_DIR)/floorplan_bad.log 2>&1
+	grep 'FAIL chains hold 80 to 597 flops' $(G12_DIR)/floorplan_bad.log
+
+# RDC1200 HAND-OFF VIEWS
+# As for 1.2: the layout views from the grade's copy of the 1.0 script, the
+# timing models from the sign-off's own parasitics, one session for each
+# corner and mode.
+.PHONY: rdc1200-handoff rdc1200-views rdc1200-model-check rdc1200-layout-picture
+
+G12_HANDOFF := $(G12_DIR)/handoff
+G12_PARASITICS := build/signoff-rdc1200-parasitics
+G12_HANDOFF_LAYOUT := $(addprefix $(G12_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+G12_MODELS := $(foreach corner,slow fast,$(G12_HANDOFF)/rdc_$(corner).lib $(G12_HANDOFF)/rdc_shift_$(corner).lib)
+G12_RELEASE_DIR := $(G12_DIR)/views
+
+rdc1200-handoff: $(G12_HANDOFF_LAYOUT) $(G12_MODELS) $(G12_HANDOFF)/rdc_slow.spef $(G12_HANDOFF)/rdc_fast.spef \
+  $(G12_HANDOFF)/rdc_pins.txt $(G12_HANDOFF)/rdc_scan.txt $(G12_HANDOFF)/rdc.gds $(addprefix $(G12_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+rdc1200-views: $(addprefix views/rdc1200/,$(ECO_RELEASE_VIEWS))
+
+$(eval $(call inputs_stamp_in,$(G12_DIR),parasitics,$(G12_DIR)/final.def $(G12_DIR)/final.gds signoff/rdc1200.toml signoff/rdc1200.limits.toml))
+$(eval $(call inputs_stamp_in,$(G12_DIR),handoff,$(G12_DIR)/final.odb $(G12_FLOW)/handoff.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),models,$(G12_DIR)/final.odb $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef $(G12_FLOW)/handoff_eco.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
+
+$(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef &: $(G12_DIR)/parasitics.inputs
+	signoff run signoff/rdc1200.toml --only parasitics --out $(G12_PARASITICS) > $(G12_DIR)/parasitics.log 2>&1 || { tail -n 5 $(G12_DIR)/parasitics.log; false; }
+
+$(G12_HANDOFF_LAYOUT) &: $(G12_DIR)/handoff.inputs
+	HANDOFF_CORNER=layout $(call grade_stage,handoff.tcl,7_handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define g12_model_rule
+$(4): $(G12_DIR)/models.inputs
+	HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(G12_PARASITICS)/parasitics/$(2).spef \
+	  $$(call grade_stage,handoff_eco.tcl,7_handoff_$(3)_$(1).log)
+endef
+$(eval $(call g12_model_rule,slow,SS,func,$(G12_HANDOFF)/rdc_slow.lib))
+$(eval $(call g12_model_rule,fast,FF,func,$(G12_HANDOFF)/rdc_fast.lib))
+$(eval $(call g12_model_rule,slow,SS,shift,$(G12_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call g12_model_rule,fast,FF,shift,$(G12_HANDOFF)/rdc_shift_fast.lib))
+
+$(G12_HANDOFF)/rdc_slow.spef: $(G12_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(G12_HANDOFF)/rdc_fast.spef: $(G12_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(G12_HANDOFF)/rdc.gds: $(G12_DIR)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(G12_HANDOFF)/rdc_pins.txt: $(G12_DIR)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(G12_HANDOFF)/rdc_scan.txt: $(G12_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define g12_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make rdc1200-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(G12_RELEASE_DIR)/rdc.lef: $(G12_HANDOFF)/rdc.lef
+	$(call g12_release_view,#,,$(G12_FLOW)/handoff.tcl)
+
+$(G12_RELEASE_DIR)/rdc_%.lib: $(G12_HANDOFF)/rdc_%.lib
+	$(call g12_release_view,/*,*/,$(G12_FLOW)/handoff_eco.tcl)
+
+$(G12_RELEASE_DIR)/rdc_pins.txt: $(G12_HANDOFF)/rdc_pins.txt
+	$(call g12_release_view,#,,scripts/pin_order.py)
+
+views/rdc1200/%: $(G12_RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every port of the grade's models against its flat layout, at its period
+# and port budgets.
+rdc1200-model-check: $(G12_MODELS)
+	scripts/compare_timing_model.py --grade rdc1200 --models $(G12_HANDOFF) --signoff $(G12_PARASITICS) --out $(G12_DIR)/model-compare
+
+# SLVT cells in red and the spare cells in blue.
+rdc1200-layout-picture: $(G12_DIR)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(G12_DIR)/final.def -rd png_file=doc/layout-rdc1200.png \
+	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 include formal/formal.mk

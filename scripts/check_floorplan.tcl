@@ -1,6 +1,9 @@
-# Usage: LAYOUT_DEF=LAYOUT.def openroad -exit scripts/check_floorplan.tcl
+# Usage: LAYOUT_DEF=LAYOUT.def [FLOW_DIR=flow/GRADE] openroad -exit scripts/check_floorplan.tcl
 set def_file $::env(LAYOUT_DEF)
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_DIR)]
+}
 set ::env(RESULT_DIR) [file dirname $def_file]
 source $flow_dir/settings.tcl
 
@@ -282,12 +285,21 @@ proc next_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-            if {[pass_through [$inst getMaster]]} {
+      if {[pass_through [$inst getMaster]]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_lockup $inst]} {
+        incr ::lockups_passed
+        lappend nets [[$inst findITerm Q] getNet]
       }
     }
   }
   return ""
+}
+
+# A lockup latch may stand where a chain passes from one clock to another.
+proc is_lockup {inst} {
+  global lockup_latch
+  return [expr {[info exists lockup_latch] && [[$inst getMaster] getName] eq $lockup_latch}]
 }
 
 # Repair puts buffers, inverters (clock inverters too) and hold delay cells
@@ -317,18 +329,23 @@ proc reaches_output {net chain} {
       }
       if {[pass_through [$inst getMaster]]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_lockup $inst]} {
+        lappend nets [[$inst findITerm Q] getNet]
       }
     }
   }
   return 0
 }
+set chain_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set clocks {}
+  set ::lockups_passed 0
   set flop [expr {$net eq "NULL" ? "" : [next_flop $net]}]
-    set last ""
+  set last ""
+  set last_port ""
   while {$flop ne "" && $length <= 10000} {
     incr length
     set last $flop
@@ -336,19 +353,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$port ni $clocks} {
       lappend clocks $port
     }
+    if {$last_port ne "" && $port ne $last_port && !$::lockups_passed} {
+      fail "chain $chain passes from $last_port to $port without a lockup latch"
+    }
+    set last_port $port
+    set ::lockups_passed 0
     set flop [next_flop [[$flop findITerm QN] getNet]]
   }
   puts "chain $chain: $length flops on $clocks"
+  lappend chain_lengths $length
   if {$length == 0} {
     fail "chain $chain is not stitched"
   } elseif {$length > $scan_max_length} {
     fail "chain $chain holds $length flops"
   }
-    if {[llength $clocks] > 1} {
+  if {[llength $clocks] > 1 && ![info exists lockup_latch]} {
     fail "chain $chain mixes clocks $clocks"
   }
   if {$last ne "" && ![reaches_output [[$last findITerm QN] getNet] $chain]} {
     fail "chain $chain stops after $length flops, short of its output"
+  }
+}
+
+# Where the plan asks for balanced chains, each holds nearly as many flops as
+# the longest.
+if {[info exists scan_balance]} {
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  if {$shortest < (1.0 - $scan_balance) * $longest} {
+    fail "chains hold $shortest to $longest flops, more than [expr {round(100 * $scan_balance)}]% apart"
   }
 }
 

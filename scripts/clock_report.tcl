@@ -1,6 +1,9 @@
-# Usage: LAYOUT_DEF=LAYOUT.def openroad -exit scripts/clock_report.tcl
+# Usage: LAYOUT_DEF=LAYOUT.def [FLOW_DIR=flow/GRADE] openroad -exit scripts/clock_report.tcl
 set def_file $::env(LAYOUT_DEF)
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_DIR)]
+}
 set ::env(RESULT_DIR) [file dirname $def_file]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl

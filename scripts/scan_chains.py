@@ -21,7 +21,7 @@ def read_netlist(path):
         name = name.lstrip("\\")
         connections = dict(PIN.findall(pins))
         cells[name] = (master, connections)
-        for port in ("Y", "QN"):
+        for port in ("Y", "QN", "Q"):
             if connections.get(port):
                 drivers[connections[port]] = name
     return cells, drivers
@@ -47,6 +47,9 @@ def trace(cells, drivers, chain_end):
             net = connections["A"]
         elif master.startswith(("BUF", "HB")):
             net = connections["A"]
+        elif master.startswith("DLL"):
+            # lockup latch between the clock domains of one chain
+            net = connections["D"]
         else:
             raise ValueError(f"chain passes through {master} {name}")
         if len(flops) > len(cells):
