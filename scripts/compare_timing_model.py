@@ -97,7 +97,7 @@ def flat_side(arguments, mode, corner):
         libraries = signoff_libraries(arguments.signoff, mode, corner)
         spef = os.path.join(arguments.signoff, "parasitics", f"{corner}.spef")
         database = arguments.database or os.path.join(arguments.signoff, "layout", "final.odb")
-        run_session({"PORT_SIDE": "flat", "PORT_MODE": mode, "PORT_LIBS": " ".join(libraries),
+        run_session({"PORT_GRADE": arguments.grade, "PORT_SIDE": "flat", "PORT_MODE": mode, "PORT_LIBS": " ".join(libraries),
                      "PORT_DB": database, "PORT_SPEF": spef, "PORT_OUT": stem + ".tsv.new",
                      "PORT_REFERENCE": stem + ".ref"}, stem + ".log")
         os.replace(stem + ".tsv.new", stem + ".tsv")
@@ -114,7 +114,7 @@ def model_side(arguments, mode, corner, flat_stem):
     libraries = signoff_libraries(arguments.signoff, mode, corner)
     driver_library = [path for path in libraries if "_INVBUF_RVT_" in os.path.basename(path)]
     margin = {"PORT_MARGIN": "setup 0 hold 0"} if arguments.no_margin else {}
-    run_session({**margin, "PORT_SIDE": "model", "PORT_MODE": mode,
+    run_session({**margin, "PORT_GRADE": arguments.grade, "PORT_SIDE": "model", "PORT_MODE": mode,
                  "PORT_LIBS": " ".join(driver_library + [model]), "PORT_WRAPPER": stem + ".v",
                  "PORT_REFERENCE": flat_stem + ".ref", "PORT_OUT": stem + ".tsv.new"},
                 stem + ".log")
@@ -182,6 +182,7 @@ def main():
                         help="keep the flat tables of an earlier run in --out")
     parser.add_argument("--no-margin", action="store_true",
                         help="leave out the margins that the integration notes add at the top")
+    parser.add_argument("--grade", default="rdc", help="speed grade whose period and port budgets apply")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     arguments.model_name = {"func": arguments.func_model, "shift": arguments.shift_model}

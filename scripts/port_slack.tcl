@@ -4,6 +4,27 @@ set mode $::env(PORT_MODE)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set constraint_dir $root/constraints
 
+# SPEED GRADES
+# Core period, port budgets and the clock of scan chain 15 of each grade.
+set grade rdc
+if {[info exists ::env(PORT_GRADE)]} {
+  set grade $::env(PORT_GRADE)
+}
+# The margins are those of the integration notes for each grade.
+set grades {
+  rdc     {period 941 eq 376 dr 423 ls 470 fmt 518 scan_in_15 pclk
+           func {setup 0 hold 3} shift {setup 2 hold 8}}
+  rdc1200 {period 833 eq 333 dr 375 ls 417 fmt 458 scan_in_15 clk
+           func {setup 2 hold 3} shift {setup 2 hold 8}}
+}
+if {![dict exists $grades $grade]} {
+  error "port_slack: unknown grade $grade"
+}
+set figures [dict get $grades $grade]
+if {$grade ne "rdc"} {
+  set constraint_dir $root/constraints/$grade
+}
+
 foreach library $::env(PORT_LIBS) {
   read_liberty $library
 }
@@ -51,7 +72,7 @@ if {$side eq "flat"} {
 if {$side eq "model"} {
   read_verilog $::env(PORT_WRAPPER)
   link_design channel_top
-  set periods [dict get {func {clk 941 pclk 5000} shift {clk 10000 pclk 10000}} $mode]
+  set periods [dict get [list func [list clk [dict get $figures period] pclk 5000] shift {clk 10000 pclk 10000}] $mode]
 
   # Clocks
   dict for {clock period} $periods {
@@ -84,7 +105,7 @@ if {$side eq "model"} {
   # The margins are those that the integration notes give for the differences
   # that stay between the model and the flat block, in ps of slack on every
   # path into and out of the model.
-  set margin [dict get {func {setup 0 hold 3} shift {setup 2 hold 8}} $mode]
+  set margin [dict get $figures $mode]
   if {[info exists ::env(PORT_MARGIN)]} {
     set margin $::env(PORT_MARGIN)
   }
@@ -109,18 +130,22 @@ if {$side eq "model"} {
       set_output_delay -clock $clock -min [expr {-$early - $hold}] $outputs
     }
   }
-  budget clk [get_ports eq_*] {} 376
-  budget clk [get_ports dr_ready] [get_ports {dr_valid dr_sample[*] dr_erasure[*]}] 423
-  budget clk [get_ports ls_in_*] [get_ports ls_out_*] 470
+  budget clk [get_ports eq_*] {} [dict get $figures eq]
+  budget clk [get_ports dr_ready] [get_ports {dr_valid dr_sample[*] dr_erasure[*]}] [dict get $figures dr]
+  budget clk [get_ports ls_in_*] [get_ports ls_out_*] [dict get $figures ls]
   budget clk [get_ports {fmt_relock_req fmt_pattern_valid fmt_pattern[*] fmt_abort}] \
-    [get_ports {fmt_pattern_ready fmt_defect fmt_busy fmt_done fmt_slip[*] fmt_fail}] 518
+    [get_ports {fmt_pattern_ready fmt_defect fmt_busy fmt_done fmt_slip[*] fmt_fail}] [dict get $figures fmt]
   budget pclk [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
     [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}] 2500
   if {$mode eq "shift"} {
     set pclk_scan_in [get_ports {scan_in[15]}]
     set pclk_scan_out [get_ports {scan_out[15]}]
-    budget clk [delete_from_list [get_ports {scan_in[*]}] $pclk_scan_in] \
-      [delete_from_list [get_ports {scan_out[*]}] $pclk_scan_out] 4000
+    set clk_scan_in [delete_from_list [get_ports {scan_in[*]}] $pclk_scan_in]
+    if {[dict get $figures scan_in_15] eq "clk"} {
+      set clk_scan_in [get_ports {scan_in[*]}]
+      set pclk_scan_in {}
+    }
+    budget clk $clk_scan_in [delete_from_list [get_ports {scan_out[*]}] $pclk_scan_out] 4000
     budget pclk $pclk_scan_in $pclk_scan_out 4000
   }
 
