@@ -6,7 +6,9 @@ With -rd changed=PATTERNS (comma-separated name patterns) and -rd spares=PATTERN
 the units are drawn pale and the matching cells in strong colours, each with a
 ring around it, so that an ECO can be seen at the size of the picture. With
 -rd window=X1,Y1,X2,Y2 (um) the picture shows that part of the die, and marked
-cells are drawn without rings.
+cells are drawn without rings. With -rd masters=PATTERNS the cells whose master
+matches are drawn in the strong colour of changed cells, without rings, such as
+the cells of one threshold voltage.
 """
 import fnmatch
 import glob
@@ -77,7 +79,8 @@ picture.dbu = 1.0 / units_per_um
 canvas = picture.create_cell("picture")
 changed_patterns = [p for p in globals().get("changed", "").split(",") if p]
 spare_patterns = [p for p in globals().get("spares", "").split(",") if p]
-marking = bool(changed_patterns or spare_patterns)
+master_patterns = [p for p in globals().get("masters", "").split(",") if p]
+marking = bool(changed_patterns or spare_patterns or master_patterns)
 window = [float(value) for value in globals().get("window", "").split(",") if value]
 if window and len(window) != 4:
     raise SystemExit("layout_picture: window takes four values")
@@ -114,6 +117,9 @@ for name, master, x, y, orient in components:
         mark = "changed"
     elif any(fnmatch.fnmatchcase(clean, pattern) for pattern in spare_patterns):
         mark = "spare"
+    elif any(fnmatch.fnmatchcase(master, pattern) for pattern in master_patterns):
+        marks.append(("changed", None, box))
+        continue
     if mark and window:
         marks.append((mark, None, box))
         continue
