@@ -32,7 +32,45 @@ eco12_function() {
   make eco12-source && signoff run signoff/rdc_eco_1_2.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci-eco12
 }
 
+# The 1.2 GHz grade runs the unchanged 1.2 RTL and bench at 833 ps. Its
+# function checks and its flow to global placement run in the background
+# beside the other steps, and are counted at the end.
+rdc1200_function() {
+  signoff run signoff/rdc1200.toml --only lock,design,bench --out build/signoff-ci-rdc1200
+}
+
+rdc1200_flow() {
+  make rdc1200-place && make check-floorplan FLOW_DIR=flow/rdc1200 FLOORPLAN_DEF=build/rdc1200/3_place.def \
+    && signoff run signoff/rdc1200.toml --early build/rdc1200/3_place.def --out build/signoff-early-rdc1200
+}
+
+background_step() {
+  local tag="$1"
+  shift
+  ( "$@" > "build/ci-$tag.log" 2>&1; echo $? > "build/ci-$tag.status" ) &
+}
+
+collect_step() {
+  local tag="$1" name="$2"
+  wait
+  echo "=== $name"
+  cat "build/ci-$tag.log"
+  if [ "$(cat "build/ci-$tag.status" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "=== $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED"
+  fi
+}
+
 SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
+
+mkdir -p build
+rm -f build/ci-rdc1200-*.status
+make eco12-source > /dev/null
+background_step rdc1200-function rdc1200_function
 
 step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
@@ -48,6 +86,9 @@ step "four-state reset simulation" make reset-x
 step "four-state reset simulation refuses a gate left off" make reset-x-bad
 step "equivalence of the placed netlist" make ci-equivalence
 step "early sign-off of the placed layout" make signoff-early
+step "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off" rdc1200_flow
+step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0" make rdc1200-check-floorplan-bad
+collect_step rdc1200-function "sign-off lock,design,bench of the 1.2 GHz grade"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
