@@ -799,11 +799,16 @@ rdc1200-checks: $(G12_DIR)/final.def $(G12_DIR)/3_place.def $(ECO12_SOURCE)/patc
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(G12_CHECK_VARS)
 
 # The placed 1.0 layout, whose chain 15 holds the 80 pclk flops alone, must
-# fail the grade's balance rule.
-rdc1200-check-floorplan-bad: $(RESULT_DIR)/3_place.def
+# fail the grade's balance rule, and the grade's own placed layout with the
+# lockup latch of chain 15 bypassed must fail the lockup rule.
+rdc1200-check-floorplan-bad: $(RESULT_DIR)/3_place.def $(G12_DIR)/3_place.def
 	! LAYOUT_DEF=$(RESULT_DIR)/3_place.def FLOW_DIR=$(G12_FLOW) openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > $(G12_DIR)/floorplan_bad.log 2>&1
 	grep 'FAIL chains hold 80 to 597 flops' $(G12_DIR)/floorplan_bad.log
+	tests/cases/bypass_lockup.py $(G12_DIR)/3_place.def $(G12_DIR)/floorplan_bypass.def scan_lockup_15
+	! LAYOUT_DEF=$(G12_DIR)/floorplan_bypass.def FLOW_DIR=$(G12_FLOW) openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(G12_DIR)/floorplan_bypass.log 2>&1
+	grep 'FAIL chain 15 passes from clk to pclk without a lockup latch' $(G12_DIR)/floorplan_bypass.log
 
 # RDC1200 HAND-OFF VIEWS
 # As for 1.2: the layout views from the grade's copy of the 1.0 script, the

@@ -269,10 +269,11 @@ proc clock_port {net} {
 # The next flop of a chain is the one whose SI the net reaches, through the
 # buffers and inverters that repair may have put on it.
 proc next_flop {net} {
-  set nets [list $net]
+  set nets [list [list $net 0]]
   set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets item]
+    lassign $item net latched
     if {$net eq "NULL" || $net in $seen} {
       continue
     }
@@ -283,13 +284,13 @@ proc next_flop {net} {
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
+        set ::lockups_passed $latched
         return $inst
       }
       if {[pass_through [$inst getMaster]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        lappend nets [list [[$inst findITerm Y] getNet] $latched]
       } elseif {[is_lockup $inst]} {
-        incr ::lockups_passed
-        lappend nets [[$inst findITerm Q] getNet]
+        lappend nets [list [[$inst findITerm Q] getNet] 1]
       }
     }
   }

@@ -87,7 +87,7 @@ step "four-state reset simulation refuses a gate left off" make reset-x-bad
 step "equivalence of the placed netlist" make ci-equivalence
 step "early sign-off of the placed layout" make signoff-early
 step "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off" rdc1200_flow
-step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0" make rdc1200-check-floorplan-bad
+step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
 collect_step rdc1200-function "sign-off lock,design,bench of the 1.2 GHz grade"
 
 for name in "${failures[@]}"; do
