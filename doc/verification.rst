@@ -481,3 +481,32 @@ Points of the specification settled in 1.2
 * ``STATUS`` bit 1 reads ``fmt_busy`` of the same cycle, as the register
   table now states. The abort paragraph of 1.2 relies on it, and the sweep
   reads check it.
+
+Release 1.3: the 1.2 GHz grade
+------------------------------
+
+The grade ``rdc1200`` has the RTL of 1.2 without a change, so its bench is
+the 1.2 bench as it stands in ``build/eco12/source/``, run by the grade's own
+configuration (``signoff/rdc1200.toml``, ``flow/rdc1200/design.json``) with
+the core clock at 833 ps. The bench, the model and the testbench patches are
+not changed for a speed grade.
+
+* The sign-off runs the twelve bench runs on the RTL at 833 ps, and on the
+  synthesized and routed netlists of the grade from three random starts and
+  from all ones (``gatesim``). ``drain_latency`` and ``lane_latency``
+  measure 6 cycles on every bank and lane at this period too.
+* Coverage and mutants run on the same RTL as for 1.2 and give the same
+  result. CI runs the grade's lock, design and bench checks only, since its
+  RTL and bench are those of 1.2, whose coverage and mutants CI runs.
+* Scan shift and the four-state reset simulation run on the grade's routed
+  netlist with SLVT models made like the LVT ones (``make rdc1200-checks``).
+  Chain 15 passes from clk to pclk through its lockup latch. The shift
+  simulation is zero-delay, so it shows the chain's order and length but
+  not the latch's half-cycle margin, which only the sign-off's shift timing
+  checks.
+* The floorplan check gains two rules for the grade: every chain holds at
+  least 95% of the flops of the longest, and a chain changes clock only
+  through a lockup latch on that path. ``make rdc1200-check-floorplan-bad``
+  shows both failing, on the placed 1.0 layout (chains of 80 to 597 flops)
+  and on the grade's placed layout with the latch of chain 15 bypassed
+  (``tests/cases/bypass_lockup.py``).

@@ -208,3 +208,43 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,610
      - ``closing-run-1.2.rst``
+   * - gap of the routed 1.2 layout at 833 ps
+     - 8fd6198 layout, scripts of e9fb274
+     - timing of the 1.2 layout against the grade's constraints
+     - -60.3
+     - -10,011
+     - +14.6 (FF)
+     - not run
+     - not run
+     - 15,610
+     - ``gap-1200.rst``
+   * - synthesis of the 1.2 RTL at 833 ps with SLVT, high effort
+     - 138e4c8
+     - synthesis
+     - +9 (synthesis estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,881 (synthesis)
+     - ``gap-1200.rst``
+   * - 1.2 GHz grade, first run (pins from the pin placer)
+     - uncommitted flow of 9d79745
+     - sign-off
+     - +44.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 15,464
+     - ``layout-rdc1200.rst``
+   * - 1.2 GHz grade, release layout
+     - 2d94805
+     - sign-off, own checks, views, model check
+     - +44.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 15,450
+     - ``layout-rdc1200.rst``
