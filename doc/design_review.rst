@@ -7,9 +7,12 @@ S6 from the second review, and rows F1 to F9 from the cases we worked while
 writing the specification. Rows V1 to V7 are faults that the testbench and
 the flow checks found later. Rows L1 to L8 come from a review of the
 late-pattern rule (F5) by a reader who had no part in it, with only the
-requirements and the changed specification. Each row gives the failing case, its severity,
-the fix or the reason for none, and the testbench run or flow run that covers
-it.
+requirements and the changed specification. Rows G1 to G7 are the cases we
+worked for the 1.2 GHz grade ``rdc1200`` of release 1.3, first on the routed
+1.2 layout at 833 ps (``runs/gap-1200.rst``) and then on the grade's own
+layout (``runs/layout-rdc1200.rst``). Each row gives the failing case, its
+severity, the fix or the reason for none, and the testbench run or flow run
+that covers it.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run compares
 the restored state, slip and result of each recovery with the reference model
@@ -482,3 +485,120 @@ checks the crossbar's assertions in every run.
      - low
      - Fixed in all three.
      - Not needed.
+   * - G1
+     - The 1.2 layout holds +14.6 ps at FF with the grade's constraints, on
+       a scan path into relock's divider. The grade puts SLVT cells into
+       relock, replay and the predictor (13.2% of cells after synthesis),
+       and these are faster still at FF, so the short paths through them get
+       shorter and the 8 ps hold uncertainty takes more of what is left.
+     - medium
+     - No new step. The hold repair of 1.0 runs with its 10 ps margin, and
+       like every repair after synthesis it may take SLVT cells.
+     - Sign-off of the grade's layout in functional mode: hold +10.5 ps at
+       FF and +29.9 ps at SS (1.2: +14.6 and +39.3 ps), with 2,027 hold
+       buffers against 2,816 in 1.2 (``runs/layout-rdc1200.rst``).
+   * - G2
+     - At 833 ps every stage of the 6-cycle read pipeline has 108 ps less,
+       and the farthest bank's return through its output station and the
+       cluster return station to the lane register at the hub sets the
+       latency of all 16 banks. A stage that no longer closes would need the
+       spare seventh cycle on every bank.
+     - none
+     - None needed. On the 1.2 layout at 833 ps the bank read to its station
+       keeps +503.3 ps, the station to bank address and data +445.4 ps, and
+       no path into or out of a macro fails (``runs/gap-1200.rst``). The
+       floorplan of 1.0 and the 6-cycle pipeline stay.
+     - Sign-off of the grade's layout at SS: bank read to station
+       +503.1 ps, station to bank +476.1 ps (estimates, typical-only SRAM
+       views). The testbench at 833 ps measures a read latency of 6 cycles
+       as both the least and the most on all 16 banks and 3 lanes
+       (``runs/layout-rdc1200.rst``).
+   * - G3
+     - The phase select reaches the interpolator's W x 4 coefficient
+       multipliers (32 in the requirements, 28 at the built W = 7) through a
+       buffer of fanout 25 into full-adder trees, 18 stages and 800 ps of
+       cells that are LVT already. On the 1.2 layout at 833 ps the
+       ``u_lane.product`` class misses by 49.0 ps over 66 endpoints, and the
+       gain stage behind it by 47.6 ps.
+     - high
+     - No RTL change, because the select is already replicated in registers
+       and the miss is 6.1% of the cell delay. Synthesis at high effort with
+       SLVT offered keeps RVT at the fan-out head and uses SLVT in the adder
+       trees, with +12.1 ps on its estimate (``runs/gap-1200.rst``).
+     - Sign-off of the grade's layout, functional SS: lane product
+       +62.0 ps, lane gain +64.1 ps, and the add-compare-select metric,
+       which missed by 44.8 ps on the 1.2 layout, +58.8 ps
+       (``runs/layout-rdc1200.rst``).
+   * - G4
+     - The port budgets keep their share of the period, so the equalizer
+       inputs have 833 - 333 - 28 = 472 ps inside the block, 65 ps less than
+       at 941 ps. On the 1.2 layout ``eq_valid`` spends 397.3 ps in 12 stages
+       of cells, two hold buffers (65.1 ps) among them, and 36.8 ps of clock
+       cost, and misses by 18.3 ps. ``dr_ready`` keeps +13.0 ps and the
+       ``fmt_`` inputs +34.1 ps.
+     - high
+     - SLVT and sizing on the input cones, and the shorter clock tree of G5,
+       which lowers the clock cost that the input ports pay in full. The
+       grade's models read the functional input setup up to 1.81 ps
+       optimistic, so the top adds 2 ps of setup margin to them
+       (integration notes, The 1.2 GHz grade).
+     - Sign-off of the grade's layout, functional SS: ``eq_`` inputs
+       +63.0 ps, ``dr_ready`` +57.9 ps, ``ls_`` inputs +105.0 ps, ``fmt_``
+       inputs +54.7 ps. ``make rdc1200-model-check`` finds none of its
+       2,420 checks over 1 ps optimistic with the margins
+       (``runs/layout-rdc1200.rst``).
+   * - G5
+     - Under 5% OCV a register path pays the derate of both clock latencies
+       less the common trunk. On the 1.2 layout the launch latencies are 235
+       to 245 ps late and the capture latencies 197 to 205 ps early, which
+       costs 7 to 19 ps on register paths and 36.8 ps at the input ports,
+       about 22 ps of it derate. At 833 ps that derate alone is 2.6% of the
+       period.
+     - medium
+     - A clock tree of SLVT buffers (``BUFx24`` root, ``BUFx12`` and
+       ``BUFx16f`` below) with the tree settings of 1.0. The targets of
+       40 ps skew and 350 ps insertion at SS stay.
+     - ``make check-clock`` on the grade's layout: skew 24.2 ps and
+       insertion 238.9 ps at SS (1.2: 33.2 and 261.8 ps). The sign-off
+       measures 18 ps of clock skew and 7.3 ps of port-register skew, within
+       its limit of 41.7 ps, 5% of 833 ps (``runs/layout-rdc1200.rst``).
+   * - G6
+     - The grade balances its 16 chains, so the 80 ``pclk`` flops no longer
+       fill chain 15 alone beside ``clk`` chains of 590 to 601 flops, as in
+       1.0 and 1.2. Chain 15 starts on ``clk`` flops and ends on the
+       ``pclk`` flops. In shift the
+       two clocks come from separate pins through trees of different length,
+       and without a latch the first ``pclk`` flop can take the last ``clk``
+       flop's new bit instead of the one it held. In functional mode the
+       latch's path to ``pclk`` is a crossing, and the false path that the
+       first run put on it failed the sign-off's constrained check as
+       unbounded.
+     - high
+     - Lockup latch ``scan_lockup_15`` (``DLLx1``), clocked from the leaf
+       net of the last ``clk`` flop, holds the old bit for half a shift
+       cycle. In functional mode the latch feeds only a scan input that
+       ``scan_en`` low never selects, so its path to ``pclk`` is bounded to
+       1 ns without clock latency and has no hold check. Shift mode times it
+       in full, with ``scan_in[15]`` on ``clk`` and ``scan_out[15]`` on
+       ``pclk``.
+     - The floorplan check on the grade's layout (15 chains of 565 flops and
+       chain 15 of 557), seen failing with the latch bypassed
+       (``make rdc1200-check-floorplan-bad``). The scan shift simulation
+       through every chain of the routed netlist, and sign-off in shift at
+       SS with +334.4 ps (``runs/layout-rdc1200.rst``).
+   * - G7
+     - A new netlist moves the pins. ``place_pins`` spreads each group inside
+       its span by the netlist it is given, so the grade's first run, with
+       the pin groups of 1.0, moved 263 pins (``apb_irq`` by 0.096 um) and
+       changed 246 places in the pin order. The channel top could not take
+       that block into the slot of 1.2 without new routes to its pins.
+     - high
+     - The floorplan no longer places pins. It reads the shape and layer of
+       every signal pin from ``views/1.2/rdc.lef`` and stops on a port that
+       the abstract lacks or holds twice.
+     - The sign-off's frozen check against the 1.2 layout (ports, pins, pin
+       order, outline) passes 4 of 4 items, and its rebuilt check holds
+       ``views/rdc1200/`` to the layout. The grade's LEF has the same 333
+       signal pin shapes, supply pin shapes and size as
+       ``views/1.2/rdc.lef``, and its pin order file equals the 1.2 one
+       (``runs/layout-rdc1200.rst``).

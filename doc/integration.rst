@@ -10,10 +10,13 @@ specification. These notes cover what the integrator needs beyond it.
 The RTL is frozen and the outline is fixed: a die of 203.472 x 137.160 um
 around a core of 199.152 x 132.840 um. Release 1.1 is a functional ECO on the
 routed layout of release 1.0 (see Release 1.1 below). It keeps the outline,
-the pins, their order and every placed cell of 1.0. Every figure that the routed block
+the pins, their order and every placed cell of 1.0. Release 1.3 adds the
+1.2 GHz grade ``rdc1200``, a new layout of the 1.2 RTL for the same slot
+(see The 1.2 GHz grade below). Every figure that the routed block
 gives (power, IR drop, clock arrival, chain lengths) is collected once, in
 Measured figures at the end, and is refreshed from each whole sign-off run.
-The sections before it give the rules and refer to that table.
+The sections before it give the rules and refer to that table. Only the
+figures of the 1.2 GHz grade stand in that grade's own section.
 
 Pins
 ----
@@ -449,22 +452,166 @@ SDFH; in ``relock`` all but one INV and one NAND2; the ``decide``,
 1.2 in the register block would now have to take most of its gates from the
 ``relock`` and ``decide`` sets, 15 to 25 um away.
 
+The 1.2 GHz grade (rdc1200)
+---------------------------
+
+Release 1.3 adds a second speed grade, ``rdc1200``, for a channel whose
+sample clock runs at 1.2 GHz (833 ps, 4.8 GS/s at four samples a cycle). It
+is a new implementation of the unchanged 1.2 RTL, so the block behaves as
+1.2 cycle for cycle and ``ID`` reads 0x52444327. The floorplan, memories and
+macro placement are those of 1.0, and the pins are read from the 1.2
+abstract, so the channel top takes the grade into the slot of the 1.2 block.
+The outline, the LEF's signal and supply pin shapes, the pin order and the
+structure of the constraints stay as in 1.2, and so do the keep-outs, the V9
+connections and the rules of Two instances. The figures below come from the
+working sign-off run of the grade's layout (``runs/layout-rdc1200.rst``).
+The closing run of release 1.3 has not been made yet.
+
+.. list-table:: Views to take for the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - rdc1200 against 1.2
+   * - LEF
+     - the same 333 signal pin shapes, supply pin shapes and size as
+       ``views/1.2/rdc.lef``. The obstructions differ, so the top reads
+       ``views/rdc1200/rdc.lef``.
+   * - pin order
+     - the same (``views/rdc1200/rdc_pins.txt`` equals
+       ``views/1.2/rdc_pins.txt``); nothing to replace
+   * - SDC of both modes
+     - replace with the grade's (``constraints/rdc1200/``, written out
+       flat by ``make rdc1200-handoff``)
+   * - GDS, netlists, SPEF
+     - replace, every layer
+   * - Liberty models
+     - replace all four with ``views/rdc1200/``, with the grade's margins
+       (below)
+   * - scan order
+     - replace: the chains are rebalanced and chain 15 starts on ``clk``
+
+Clocks and budgets. Of the clocks only ``clk`` changes. Each ``clk``
+interface keeps the share of the period that the top's budget split gives
+it (40, 45, 50 and 55%), so its outside delay is shorter. ``pclk`` (5 ns),
+the shift clocks (10 ns), the APB budget (2.5 ns) and the scan port budget
+in shift (4.0 ns) are unchanged.
+
+.. list-table:: Core clock and outside delays, in ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock or interface
+     - 1.0 to 1.2 (1.0625 GHz)
+     - rdc1200 (1.2 GHz)
+   * - ``clk`` period
+     - 941
+     - 833
+   * - equalizer (``eq_``), input
+     - 376
+     - 333
+   * - drain (``dr_``), both directions
+     - 423
+     - 375
+   * - loop state (``ls_``), both directions
+     - 470
+     - 417
+   * - formatter (``fmt_``), both directions
+     - 518
+     - 458
+
+The sign-off holds the ``clk`` port registers within 41.7 ps (5% of
+833 ps) of the mean arrival. The functional constraints add one bound
+inside the block, on the path from the lockup latch of chain 15 to ``pclk``
+(1 ns, no hold check), which changes no port.
+
+Clock arrival. The grade's tree is built of SLVT buffers and is shorter
+than that of 1.2 (table below), so the reference arrivals of the port
+budgets move and the 1.2 table does not apply. The top clocks the
+neighbours' interface registers at the grade's own reference arrival. The
+written SDC names the reference register, and the logs of
+``make rdc1200-handoff`` give its early and late arrival at each corner.
+
+Scan. The ports and their use are as in Scan above, and both clocks still
+shift at 10 ns. The chains change:
+
+* chains 0 to 14 hold 565 ``clk`` flops each;
+* chain 15 holds 557, first the northern ``clk`` flops and then the 80
+  ``pclk`` flops, behind the lockup latch ``scan_lockup_15``;
+* ``scan_in[15]`` is now driven in the tester's ``clk`` domain, and
+  ``scan_out[15]`` stays on ``pclk``.
+
+The longest chain loads in 5.65 us at 100 MHz. Where the top joins the
+chains of two instances, note that chain 15 starts on ``clk`` and ends on
+``pclk``.
+
+Timing models. The settings of Timing models of 1.1 apply, with the margins
+of the grade: 2 ps of setup and 3 ps of hold on every path into and out of
+the model in functional mode, and 2 ps of setup and 8 ps of hold in shift.
+The setup margin in functional mode is new. Without it 49 of the 2,420
+checks of ``make rdc1200-model-check`` read more than 1 ps optimistic, all
+of them setup at the functional inputs, at most +1.81 ps at ``eq_valid`` at
+FF. The cause is the one of 1.1, a Liberty pin that is one capacitance with
+no port wire behind it, and the grade's input buffers stand 30 um from their
+pins on the mean against 27 um in 1.2. With the margins no check is over.
+
+Power. The macros are priced at the grade's full access rate, 2.26 mW a bank
+and 1.13 mW a 1R1W macro. Of the power of one instance in the table below,
+128.6 mW is in the macros (estimate), 7.0 mW in the clock network and
+2.83 mW is leakage. The total is about 213 mA at 0.7 V, or 426 mA for two
+instances, and the block's drop leaves the channel top 0.53% (3.7 mV, an
+estimate) of the 3% per rail.
+
+.. list-table:: Figures to keep for the 1.2 GHz grade
+   (``runs/layout-rdc1200.rst``)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - 1.2
+     - rdc1200
+   * - setup slack at SS, functional and shift
+     - +46.7 and +186.7 ps
+     - +44.6 and +334.4 ps
+   * - least hold slack, functional, FF and SS
+     - +14.6 and +39.3 ps
+     - +10.5 and +29.9 ps
+   * - ``clk`` skew and latest arrival at SS (our clock report,
+       ``make check-clock``)
+     - 33.2 and 261.8 ps
+     - 24.2 and 238.9 ps
+   * - ``clk`` port registers, farthest from the mean
+     - 8.0 ps
+     - 7.3 ps
+   * - power at TT on the workload run, one instance (estimate)
+     - 131.4 mW
+     - 149.1 mW
+   * - static drop (estimate)
+     - 2.19%
+     - 2.47%
+   * - read latency, every bank and lane
+     - 6 cycles
+     - 6 cycles
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.0 from its routed database
 into ``build/rdc/handoff/``, ``make eco-handoff`` those of release 1.1
-into ``build/eco/layout/handoff/`` and ``make eco12-handoff`` those of
-release 1.2 into ``build/eco12/layout/handoff/``. The abstract LEF, the pin
-order and the Liberty models are also committed, those of 1.0 in ``views/``
-(``make views``), those of 1.1 in ``views/1.1/`` (``make eco-views``) and
-those of 1.2 in ``views/1.2/`` (``make eco12-views``), and each release's
-sign-off configuration holds them equal to the ones rebuilt from its final
-layout. The 1.2 models are written as those of 1.1 (Timing models of 1.1
-below), and ``make eco12-model-check`` compares them with the flat 1.2
-block. The step is redone only when the database, its
-script, the flow settings or the constraints change. The views describe the
-block in R0.
+into ``build/eco/layout/handoff/``, ``make eco12-handoff`` those of
+release 1.2 into ``build/eco12/layout/handoff/`` and
+``make rdc1200-handoff`` those of the 1.2 GHz grade into
+``build/rdc1200/handoff/``. The abstract LEF, the pin order and the Liberty
+models are also committed, those of 1.0 in ``views/`` (``make views``),
+those of 1.1 in ``views/1.1/`` (``make eco-views``), those of 1.2 in
+``views/1.2/`` (``make eco12-views``) and those of the grade in
+``views/rdc1200/`` (``make rdc1200-views``), and each sign-off
+configuration holds them equal to the ones rebuilt from its final layout.
+The 1.2 and rdc1200 models are written as those of 1.1 (Timing models of
+1.1 below), and ``make eco12-model-check`` and ``make rdc1200-model-check``
+compare them with their flat blocks. The step is redone only when the
+database, its script, the flow settings or the constraints change. The
+views describe the block in R0.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +750,8 @@ Measured figures
 Unless a row names another source, every figure comes from the closing
 sign-off run of release 1.0, made from a clean checkout of commit
 ``6aa861d`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
+The figures of the 1.2 GHz grade, whose views are in ``views/rdc1200/``, are
+not repeated here (see The 1.2 GHz grade above).
 The closing run of release 1.1, from a clean checkout of ``0b94cc9``
 (``runs/closing-run-1.1.rst``), repeated every 1.0 figure and measured the
 ECO layout; where 1.1 differs, the 1.1 figure follows the 1.0 one. Figures

@@ -49,7 +49,7 @@ Ports
    * - ``clk``
      - in
      - north
-     - core clock, 941 ps
+     - core clock, 941 ps (833 ps in the 1.2 GHz grade)
    * - ``rst_n``
      - in
      - north
@@ -810,3 +810,11 @@ Changes in release 1.2
 
 Every other port, register and timing figure is that of release 1.0, and the
 ports, their pins and their order are unchanged.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the 1.2 GHz grade ``rdc1200``, with ``clk`` at 833 ps. Its
+ports, registers, ``ID`` and every cycle count of this specification are
+those of release 1.2, and its port delays keep their share of the period
+(the specification, Changes in release 1.3, gives them).

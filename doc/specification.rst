@@ -10,19 +10,22 @@ fit refines the fractional phase, and the restored loop state goes back to
 timing recovery.
 
 The block is one flat level in ASAP7 with about 50,000 standard cells and 21
-SRAM macros, clocked at 1.0625 GHz (941 ps). The drive SoC carries one
+SRAM macros, clocked at 1.0625 GHz (941 ps), or at 1.2 GHz (833 ps) in the
+speed grade ``rdc1200``. The drive SoC carries one
 instance per actuator, so the block is hardened once and placed twice on
 dual-actuator parts.
 
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.2 of the block. Version 1.0 is the release first handed
+This is version 1.3 of the block. Version 1.0 is the release first handed
 to chip integration; 1.1 adds a sticky record of failed recoveries as a
 functional ECO on the routed 1.0 layout (see Changes in release 1.1), and 1.2
 adds a sticky record of aborted recoveries as a change in metal alone on the
 1.1 layout, so that the base-layer masks of 1.1 serve again (see Changes in
-release 1.2). The
+release 1.2). Version 1.3 adds the 1.2 GHz grade, a new layout of the 1.2
+RTL in the same outline and with the same pins (see Changes in release
+1.3). The
 RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
 Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
@@ -361,8 +364,28 @@ committed words, which were written at least one cycle earlier.
 Clocks, resets and test
 -----------------------
 
-``clk`` is the channel's sample clock at 941 ps. ``pclk`` is the APB clock at
-5 ns and is asynchronous to ``clk``. In scan shift both run at 10 ns.
+``clk`` is the channel's sample clock. The block comes in two speed grades,
+which differ in its period and in the port budgets that follow from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - grade
+     - ``clk`` period
+     - samples
+     - limits
+   * - ``rdc``
+     - 941 ps (1.0625 GHz)
+     - 4.25 GS/s
+     - ``signoff/rdc.limits.toml``
+   * - ``rdc1200``
+     - 833 ps (1.2 GHz)
+     - 4.8 GS/s
+     - ``signoff/rdc1200.limits.toml``
+
+``pclk`` is the APB clock at 5 ns and is asynchronous to ``clk``. In scan
+shift both run at 10 ns in either grade.
 
 Crossings. The APB bridge passes each access to the core with a four-phase
 request and acknowledge through two-flop synchronizers. Address, direction and
@@ -395,6 +418,11 @@ the floorplan and stitched by location after the first global placement.
   buffer tree.
 
 At 100 MHz an 800-flop chain loads in 8 us.
+
+The ``rdc1200`` grade balances its chains over both clocks. Chains 0 to 14
+hold 565 ``clk`` flops each, and chain 15 holds 557, first ``clk`` flops and
+then the 80 ``pclk`` flops behind the lockup latch ``scan_lockup_15``, so
+``scan_in[15]`` is on ``clk`` there (see Changes in release 1.3).
 
 Floorplan
 ---------
@@ -560,12 +588,14 @@ the root of each unit's region. ``pclk`` drives only the APB bridge and its
 synchronizers in the north slot.
 
 Vt mix. Synthesis maps to RVT and LVT. SLVT is used only where the placed
-timing needs it, and stays at most 28% of all cells.
+timing needs it, and stays at most 28% of all cells. The ``rdc1200`` grade
+offers SLVT from synthesis on (see Changes in release 1.3).
 
 Budgets
 -------
 
-Timing at SS, 0.63 V, 100 C.
+Timing at SS, 0.63 V, 100 C, for the ``rdc`` grade. The budgets of the
+``rdc1200`` grade are in Changes in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -849,3 +879,106 @@ the resynthesized 1.2 RTL, the locked limits and a frozen table against the
 every layer from V3 up unchanged), with no cell added, removed, resized or
 moved. The run record is ``runs/eco-1.2.rst``.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the speed grade ``rdc1200`` for a channel whose sample
+clock runs at 1.2 GHz (833 ps), 4.8 GS/s at four samples a cycle. The
+1.0625 GHz grade of releases 1.0 to 1.2 stays as it is. Timed at 833 ps,
+the routed 1.2 layout missed by 60.3 ps over 516 endpoints, all in the
+``clk`` domain and all logic depth, with wire under 2% of every failing
+path. Synthesis of the 1.2 RTL with SLVT offered met the period on its
+estimate (``runs/gap-1200.rst``). The grade is therefore a new
+implementation of the unchanged 1.2 RTL.
+
+The limits of the grade are in ``signoff/rdc1200.limits.toml``:
+
+* ``clk`` at 833 ps in functional mode, ``pclk`` at 5 ns and both at 10 ns
+  in shift, with 28 ps of setup and 8 ps of hold uncertainty;
+* the ``clk`` port budgets at the share of the period that they have at
+  941 ps (table below), APB at 2.5 ns and the scan ports at 4.0 ns in shift;
+* macro power at the 1.2 GHz access rate, 2.26 mW a bank and 1.13 mW a 1R1W
+  macro, which are the figures of Power and clock structure scaled by
+  1.2 / 1.0625;
+* the static drop, the signal layers, the cell ceiling, the latency and
+  throughput goals and the outline of the ``rdc`` grade.
+
+.. list-table:: Port budgets of ``rdc1200``
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - interface
+     - outside
+     - inside
+     - share of the period
+   * - equalizer in (``eq_``)
+     - 333 ps
+     - 472 ps
+     - 40%
+   * - drain (``dr_``)
+     - 375 ps
+     - 430 ps
+     - 45%
+   * - loop state (``ls_``)
+     - 417 ps
+     - 388 ps
+     - 50%
+   * - formatter (``fmt_``)
+     - 458 ps
+     - 347 ps
+     - 55%
+   * - APB (``apb_``)
+     - 2.5 ns
+     - 2.47 ns
+     - on ``pclk``
+
+The inside figure is 833 ps less the outside delay and the setup
+uncertainty, and the budgets count from the mean clock arrival at the port
+registers as in the ``rdc`` grade.
+
+The RTL and the testbench are those of 1.2, with no patch, and the
+interface specification holds with the grade's period. The block behaves
+as 1.2 cycle for cycle and ``ID`` reads 0x52444327. At 833 ps the testbench
+measures a read latency of 6 cycles on all 16 banks and 3 lanes, 586 cycles
+for a 4,096-sample gap and 43 cycles to the decision, as in 1.2.
+
+The flow of the grade is a copy of the 1.0 flow in ``flow/rdc1200/``, with
+the constraints in ``constraints/rdc1200/``. The floorplan, macro placement,
+unit regions, power grid, clock tree settings, hold margin and routing are
+those of 1.0. The flow differs in these points:
+
+* Synthesis runs at high effort with SLVT offered, and every repair after it
+  may take SLVT cells. The layout has 15.9% SLVT cells, 13.2% after
+  synthesis.
+* The clock tree is built of SLVT buffers (``BUFx24`` at the root,
+  ``BUFx12`` and ``BUFx16f`` below), and the fill cells include SLVT ones.
+* The floorplan places no pins. It reads the shape and layer of every signal
+  pin from the 1.2 abstract (``views/1.2/rdc.lef``), so a new netlist cannot
+  move them (design review, row G7).
+* The scan stage balances 16 chains over both clocks, with the lockup latch
+  ``scan_lockup_15`` where chain 15 passes from ``clk`` to ``pclk`` (design
+  review, row G6). The functional constraints bound the latch's path to
+  ``pclk`` to 1 ns with no hold check, because the latch feeds only the scan
+  input of the first ``pclk`` flop, which functional mode never selects.
+  Shift mode times it in full.
+* Placement puts the 96 spare cells of 1.1, six sets of 16, at the centre of
+  each unit's registers inside its region, with their inputs and flop clocks
+  tied low. In 1.1 the ECO placed them.
+
+The clock tree targets of Power and clock structure, at most 40 ps of skew
+and 350 ps of insertion at SS, hold for the grade unchanged. Our clock
+report measures 24.2 ps and 238.9 ps on its layout, against 33.2 ps and
+261.8 ps in 1.2, so the specification needs no correction there. The
+shorter tree also lowers the derate that the input ports pay (design review,
+row G5).
+
+The sign-off configuration ``signoff/rdc1200.toml`` holds the layout to the
+1.2 RTL, the grade's limits and a frozen table against the 1.2 layout
+(ports, pins, pin order and outline), and holds the committed views in
+``views/rdc1200/`` equal to those rebuilt from the layout. The working
+sign-off run of the grade passed 30 of its 31 checks, with +44.6 ps of
+setup at SS and +10.5 ps of hold at FF. The one left is the record check,
+which only the closing run of the release can pass, and that run has not
+been made yet.
+The run record is ``runs/layout-rdc1200.rst``, and the design review's rows
+G1 to G7 give the grade's risks.
