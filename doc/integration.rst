@@ -528,9 +528,27 @@ inside the block, on the path from the lockup latch of chain 15 to ``pclk``
 Clock arrival. The grade's tree is built of SLVT buffers and is shorter
 than that of 1.2 (table below), so the reference arrivals of the port
 budgets move and the 1.2 table does not apply. The top clocks the
-neighbours' interface registers at the grade's own reference arrival. The
-written SDC names the reference register, and the logs of
-``make rdc1200-handoff`` give its early and late arrival at each corner.
+neighbours' interface registers at the grade's own reference arrival,
+which the flat timing of ``make rdc1200-model-check`` reads as below.
+
+.. list-table:: Reference arrival of the port budgets in rdc1200, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 192.2
+     - 222.4
+     - 66.9
+     - 78.0
+   * - FF
+     - 119.8
+     - 137.3
+     - 42.8
+     - 49.5
 
 Scan. The ports and their use are as in Scan above, and both clocks still
 shift at 10 ns. The chains change:
