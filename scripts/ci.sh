@@ -34,7 +34,8 @@ eco12_function() {
 
 # The 1.2 GHz grade runs the unchanged 1.2 RTL and bench at 833 ps. Its
 # function checks and its flow to global placement run in the background
-# beside the other steps, and are counted at the end.
+# beside the other steps, and are counted at the end. Both need the patched
+# 1.2 sources, which are made once before they start.
 rdc1200_function() {
   signoff run signoff/rdc1200.toml --only lock,design,bench --out build/signoff-ci-rdc1200
 }
@@ -71,6 +72,7 @@ mkdir -p build
 rm -f build/ci-rdc1200-*.status
 make eco12-source > /dev/null
 background_step rdc1200-function rdc1200_function
+background_step rdc1200-flow rdc1200_flow
 
 step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
@@ -86,9 +88,9 @@ step "four-state reset simulation" make reset-x
 step "four-state reset simulation refuses a gate left off" make reset-x-bad
 step "equivalence of the placed netlist" make ci-equivalence
 step "early sign-off of the placed layout" make signoff-early
-step "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off" rdc1200_flow
-step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
 collect_step rdc1200-function "sign-off lock,design,bench of the 1.2 GHz grade"
+collect_step rdc1200-flow "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off"
+step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
