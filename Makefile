@@ -810,6 +810,15 @@ rdc1200-check-floorplan-bad: $(RESULT_DIR)/3_place.def $(G12_DIR)/3_place.def
 	  > $(G12_DIR)/floorplan_bypass.log 2>&1
 	grep 'FAIL chain 15 passes from clk to pclk without a lockup latch' $(G12_DIR)/floorplan_bypass.log
 
+# The scan order table refuses a chain that changes clock without a lockup
+# latch: the grade's placed netlist with the latch of chain 15 bypassed.
+.PHONY: rdc1200-scan-order-bad
+
+rdc1200-scan-order-bad: $(G12_DIR)/3_place.v
+	tests/cases/bypass_lockup_netlist.py $(G12_DIR)/3_place.v $(G12_DIR)/scan_bypass.v scan_lockup_15
+	! scripts/scan_order.py $(G12_DIR)/scan_bypass.v --output $(G12_DIR)/scan_bypass.txt 2> $(G12_DIR)/scan_bypass.log
+	grep 'scan_order: chain 15 changes clock without a lockup latch' $(G12_DIR)/scan_bypass.log
+
 # RDC1200 HAND-OFF VIEWS
 # As for 1.2: the layout views from the grade's copy of the 1.0 script, the
 # timing models from the sign-off's own parasitics, one session for each

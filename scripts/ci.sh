@@ -91,6 +91,7 @@ step "early sign-off of the placed layout" make signoff-early
 collect_step rdc1200-function "sign-off lock,design,bench of the 1.2 GHz grade"
 collect_step rdc1200-flow "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off"
 step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
+step "the 1.2 GHz grade's scan order refuses a bypassed lockup latch" make rdc1200-scan-order-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -27,9 +27,10 @@ def read_netlist(path):
     return cells, drivers
 
 
-def trace(cells, drivers, chain_end):
+def trace(cells, drivers, chain_end, latches=None):
     """Walk back from a chain's output gate to its scan input, counting the
-    inverting cells on the way (every SDFH flop drives QN)."""
+    inverting cells on the way (every SDFH flop drives QN). The position of
+    each lockup latch, as the number of flops ahead of it, goes to latches."""
     net = cells[chain_end][1]["A"]
     flops = []
     inversions = 0
@@ -49,11 +50,15 @@ def trace(cells, drivers, chain_end):
             net = connections["A"]
         elif master.startswith("DLL"):
             # lockup latch between the clock domains of one chain
+            if latches is not None:
+                latches.append(len(flops))
             net = connections["D"]
         else:
             raise ValueError(f"chain passes through {master} {name}")
         if len(flops) > len(cells):
             raise ValueError("chain loops")
+    if latches is not None:
+        latches[:] = sorted(len(flops) - behind for behind in latches)
     return SCAN_IN.match(net).group(1), flops[::-1], inversions
 
 

@@ -52,18 +52,25 @@ def main():
             if not end:
                 continue
             chain = int(end.group(1))
-            scan_in, flops, _ = trace(cells, drivers, name)
+            latches = []
+            scan_in, flops, _ = trace(cells, drivers, name, latches)
             if int(scan_in) != chain:
                 raise ValueError(f"chain {chain} starts at scan_in[{scan_in}]")
-            lengths[chain] = (flops, [clock_of(flop, cells, clocks) for flop in flops])
+            lengths[chain] = (flops, [clock_of(flop, cells, clocks) for flop in flops], latches)
     except ValueError as fault:
         sys.exit(f"scan_order: {fault}")
 
+    # A chain may change clock only behind a lockup latch, which the table
+    # lists as a row of its own without a position, since it holds no bit
+    # in shift.
     mixed = []
-    for chain, (flops, domains) in sorted(lengths.items()):
-        if len(set(domains)) > 1:
-            mixed.append(chain)
+    for chain, (flops, domains, latches) in sorted(lengths.items()):
+        for position in range(1, len(flops)):
+            if domains[position] != domains[position - 1] and position not in latches:
+                mixed.append(chain)
         for position, (flop, clock) in enumerate(zip(flops, domains)):
+            if position in latches:
+                lines.append(f"{chain:>5} {'-':>8} {'latch':<5} lockup latch from {domains[position - 1]} to {clock}")
             lines.append(f"{chain:>5} {position:>8} {clock:<5} {flop}")
 
     text = "\n".join(lines) + "\n"
@@ -72,10 +79,10 @@ def main():
             handle.write(text)
     else:
         sys.stdout.write(text)
-    total = sum(len(flops) for flops, _ in lengths.values())
+    total = sum(len(flops) for flops, _, _ in lengths.values())
     print(f"scan_order: {len(lengths)} chains, {total} flops", file=sys.stderr)
-    for chain in mixed:
-        print(f"scan_order: chain {chain} mixes clocks", file=sys.stderr)
+    for chain in sorted(set(mixed)):
+        print(f"scan_order: chain {chain} changes clock without a lockup latch", file=sys.stderr)
     return 1 if mixed else 0
 
 
