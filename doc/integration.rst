@@ -558,6 +558,9 @@ shift at 10 ns. The chains change:
   ``pclk`` flops, behind the lockup latch ``scan_lockup_15``;
 * ``scan_in[15]`` is now driven in the tester's ``clk`` domain, and
   ``scan_out[15]`` stays on ``pclk``.
+* the scan order table (``make rdc1200-handoff``, ``rdc_scan.txt``) lists
+  the latch as a row of chain 15 without a position, between the last
+  ``clk`` flop and the first ``pclk`` flop, since it holds no bit in shift.
 
 The longest chain loads in 5.65 us at 100 MHz. Where the top joins the
 chains of two instances, note that chain 15 starts on ``clk`` and ends on
