@@ -464,8 +464,9 @@ abstract, so the channel top takes the grade into the slot of the 1.2 block.
 The outline, the LEF's signal and supply pin shapes, the pin order and the
 structure of the constraints stay as in 1.2, and so do the keep-outs, the V9
 connections and the rules of Two instances. The figures below come from the
-working sign-off run of the grade's layout (``runs/layout-rdc1200.rst``).
-The closing run of release 1.3 has not been made yet.
+working sign-off run of the grade's layout (``runs/layout-rdc1200.rst``),
+and the closing run of release 1.3 repeated them on the same layout
+(``runs/closing-run-1.3.rst``).
 
 .. list-table:: Views to take for the 1.2 GHz grade
    :header-rows: 1

@@ -975,10 +975,8 @@ row G5).
 The sign-off configuration ``signoff/rdc1200.toml`` holds the layout to the
 1.2 RTL, the grade's limits and a frozen table against the 1.2 layout
 (ports, pins, pin order and outline), and holds the committed views in
-``views/rdc1200/`` equal to those rebuilt from the layout. The working
-sign-off run of the grade passed 30 of its 31 checks, with +44.6 ps of
-setup at SS and +10.5 ps of hold at FF. The one left is the record check,
-which only the closing run of the release can pass, and that run has not
-been made yet.
+``views/rdc1200/`` equal to those rebuilt from the layout. The closing run
+of release 1.3 (``runs/closing-run-1.3.rst``) ended with SIGNOFF PASS for
+it, with +44.6 ps of setup at SS and +10.5 ps of hold at FF.
 The run record is ``runs/layout-rdc1200.rst``, and the design review's rows
 G1 to G7 give the grade's risks.

@@ -248,3 +248,23 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,450
      - ``layout-rdc1200.rst``
+   * - closing run, release 1.3, first attempt
+     - 2d94805, clean checkout
+     - rebuild of the four layouts; stopped at the grade's scan order table
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``closing-run-1.3.rst``
+   * - closing run, release 1.3
+     - 35931f9, clean checkout
+     - sign-off of 1.0, 1.1, 1.2 and the 1.2 GHz grade, recorded, own checks on the four
+     - +44.6 (rdc1200), +46.7 (1.2)
+     - 0
+     - +10.5 (rdc1200), +14.6 (1.2)
+     - 0
+     - 0
+     - 15,450 (rdc1200)
+     - ``closing-run-1.3.rst``

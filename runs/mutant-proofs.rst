@@ -277,7 +277,7 @@ Open survivor
 Mutant 10 turns the ``MONITOR`` term of the drain's clock gate enable into
 ``MONITOR != 1``: the gate no longer runs by itself in mode 1, and runs in
 every cycle of mode 0. A proof needs the drain behind its
-  gate on two different gated clocks, which the single-clock miter above
+gate on two different gated clocks, which the single-clock miter above
 cannot model. It needs the multiclock mode of SymbiYosys with a model of the
 kit's clock gate, and register pairing through the sampled registers that
 multiclock mode adds. It also needs three assumptions, which we worked out

@@ -65,3 +65,25 @@ rdc-eco-1.2,setup_slack_ns,0.046665
 rdc-eco-1.2,synth_cells,49788
 rdc-eco-1.2,timed_endpoints,39053
 rdc-eco-1.2,wire_length_um,421172
+rdc1200,bench_cycles,22889
+rdc1200,bench_decision_cycles,43
+rdc1200,bench_drain_words,22022
+rdc1200,bench_read_latency_max,6
+rdc1200,bench_read_latency_min,6
+rdc1200,bench_replay_cycles,586
+rdc1200,bench_replay_width,7
+rdc1200,cell_area_um2,8473.87
+rdc1200,core_area_um2,26455.4
+rdc1200,die_area_um2,27908.2
+rdc1200,excepted_endpoints,708
+rdc1200,exceptions,16
+rdc1200,hold_slack_ns,0.010509
+rdc1200,max_delays_ns,1
+rdc1200,period_ns,0.833
+rdc1200,power_mw,149.101
+rdc1200,read_latency_spread,0
+rdc1200,replay_excess_cycles,0.857143
+rdc1200,setup_slack_ns,0.044607
+rdc1200,synth_cells,48801
+rdc1200,timed_endpoints,39055
+rdc1200,wire_length_um,447699

@@ -6,27 +6,53 @@ and on a media defect replays the gap and the pattern field after it through a
 7-wide phase interpolator while a predictor coasts the timing loop. A trellis
 over seven slip hypotheses picks the bit slip, a three-point fit refines the
 phase, and the restored loop state goes back to timing recovery. It is one
-flat ASAP7 block of about 50,000 standard cells and 21 SRAM macros, clocked at
-1.0625 GHz (941 ps). This is release 1.2: release 1.1 with a
-sticky record of aborted recoveries, made in metal alone on the routed 1.1
-layout with the spare cells that 1.1 placed.
+flat ASAP7 block of about 50,000 standard cells and 21 SRAM macros, in two
+speed grades: clocked at 1.0625 GHz (941 ps), or at 1.2 GHz (833 ps) in the
+grade `rdc1200`. This is release 1.3: the block of release 1.2 unchanged,
+and the 1.2 GHz grade, a new implementation of the same RTL in the same
+outline with the same pins, so that the channel top takes it into the same
+slot.
 
-![Release 1.2 layout: the spare cells that 1.2 uses in red, those left in blue](doc/layout-1.2.png)
+![The 1.2 GHz grade: SLVT cells in red, spare cells in blue](doc/layout-rdc1200.png)
 
 **Status: signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit `8fd6198` rebuilt the 1.0 layout from its unchanged
-sources, the 1.1 ECO on it, the 1.2 metal change on the 1.1 layout, and the
-GDS and hand-off views of all three, and ended with SIGNOFF PASS for the
-three configurations: `rdc` (release 1.0; 29 passed, not applicable:
-frozen, antenna, levels, faults, record), `rdc-eco` (release 1.1; 30
-passed, `frozen` passing) and `rdc-eco-1.2` (release 1.2; 30 passed,
-`frozen` passing; not applicable for both ECOs: antenna, levels, faults,
-record), with every one of the project's own checks passing on the three
-layouts. The run and its figures are in `runs/closing-run-1.2.rst`; the
-report excerpts are in `signoff/reports/`. `signoff/pending` is empty. The
-commits after `8fd6198` change only documents and run records.
+checkout of commit `35931f9` rebuilt the 1.0 layout from its unchanged
+sources, the 1.1 ECO on it, the 1.2 metal change on the 1.1 layout, the
+1.2 GHz grade from the 1.2 RTL, and the GDS and hand-off views of all four,
+and ended with SIGNOFF PASS for the four configurations: `rdc` (release
+1.0; 28 passed), `rdc-eco` (1.1; 29 passed), `rdc-eco-1.2` (1.2; 29
+passed) and `rdc1200` (the 1.2 GHz grade; 29 passed, `frozen` passing), with
+every one of the project's own checks passing on the four layouts. `lock`
+was not applicable there, since the checkout stood outside the project's
+folder; in the working tree it passes for all four. The run and its
+figures are in `runs/closing-run-1.3.rst`; the report excerpts are in
+`signoff/reports/`. `signoff/pending` is empty and
+`tb/pending` does not exist. The commits after `35931f9` change only
+documents and run records.
 
-## Changes since 1.1
+## Changes since 1.2
+
+- The 1.2 GHz grade `rdc1200` under its own locked limits
+  (`signoff/rdc1200.limits.toml`): `clk` at 833 ps, the core port budgets
+  at their share of the period (333, 375, 417 and 458 ps), macro power at
+  the 1.2 GHz access rate, and the outline, goals and bars of `rdc`.
+- The gap was measured first (`runs/gap-1200.rst`): the routed 1.2 layout
+  misses 833 ps by 60.3 ps over 516 endpoints, all logic depth. The RTL is
+  therefore unchanged, and the grade is a new layout with SLVT
+  (`runs/layout-rdc1200.rst`).
+- The grade's flow (`flow/rdc1200/`, `constraints/rdc1200/`) is a copy of
+  the 1.0 flow that offers SLVT from synthesis on, builds the clock tree of
+  SLVT buffers, reads every pin from the 1.2 abstract, balances the 16 scan
+  chains over both clocks with a lockup latch in chain 15, and places the
+  96 spare cells of 1.1 in six sets.
+- Views of the grade in `views/rdc1200/`: the LEF has the pins, supply
+  pins and size of 1.2, the pin order equals 1.2's, and the four models
+  are new. The integration notes say what the top changes between the two
+  grades (`doc/integration.rst`, The 1.2 GHz grade).
+- Design review rows G1 to G7 answer the grade's risks; the specification
+  is version 1.3.
+
+## Changes in 1.2
 
 - `STATUS.ABORTED` (bit 5): sticky, write-1-to-clear, set in the cycle in
   which `fmt_busy` falls after an abort that ends a recovery; no interrupt.
@@ -70,10 +96,49 @@ metal change on the routed 1.1 database (`flow/eco12.tcl`,
 write its GDS and views; `signoff/rdc_eco_1_2.toml` signs it off against the
 1.2 RTL and the 1.1 layout and holds `views/1.2/` current.
 
+The 1.2 GHz grade is built beside them from the 1.2 sources: `make
+rdc1200-synth` synthesizes the patched 1.2 RTL of `make eco12-source` with
+`tools/synth_rdc1200.tcl` and `constraints/rdc1200/`, `make rdc1200-final`
+runs the grade's flow in `flow/rdc1200/` into `build/rdc1200/`, and `make
+rdc1200-gds` and `make rdc1200-handoff` write its GDS and views;
+`signoff/rdc1200.toml` signs it off against the 1.2 RTL, the grade's limits
+and the 1.2 layout (ports, pins, pin order and outline frozen) and holds
+`views/rdc1200/` current. The grade changes nothing of 1.0, 1.1 or 1.2.
+
 ## Targets and results
 
+### 1.2 GHz grade (`rdc1200`)
+
+Every figure comes from the closing run of commit `35931f9`, on the grade's
+layout (sign-off configuration `rdc1200`); `runs/closing-run-1.3.rst` sets
+it beside 1.2.
+
+| target | limit | measured, rdc1200 | source |
+|---|---|---|---|
+| clock, setup at SS with OCV | 833 ps, slack >= 0 | +44.6 ps functional, +334.4 ps shift | sign-off `slack` |
+| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +29.9 ps at SS, +10.5 ps at FF (1.2: +39.3, +14.6); 2,027 hold buffers (1.2: 2,816) | sign-off `slack` |
+| port budgets | `eq_` 333, `dr_` 375, `ls_` 417, `fmt_` 458 ps; APB 2.5 ns | met (within the setup slack above) | sign-off `slack`, `sdc` |
+| read latency, every lane and bank, RTL and netlists | at most 7, all equal | 6 on all 16 banks and 3 lanes | testbench at 833 ps |
+| replay of a 4,096-sample gap; slip decision | 585.1 beats at W = 7; 64 cycles | 586 cycles; 43 cycles | testbench |
+| function | that of 1.2, cycle for cycle | the locked 1.2 bench passes unchanged at 833 ps, 16 of 16 | sign-off `bench`, `gatesim` |
+| standard cells | ceiling 100,000 | 48,678 synthesized logic cells; 56,855 placed | sign-off `size`, `placement` |
+| outline, pins, pin order | those of 1.2 | equal | sign-off `frozen`, `goals` |
+| SLVT share | at most 28% of cells | 15.9% (9,008 of 56,587) | `make rdc1200-checks` |
+| clock skew and insertion at SS (own targets) | 40 ps and 350 ps | 24.2 ps and 238.9 ps (1.2: 33.2, 261.8) | `make rdc1200-checks` |
+| port-register skew | 41.7 ps | 7.3 ps | sign-off `clocks` |
+| static IR drop | 3% per rail | 2.47% VDD, 2.25% VSS (estimate) | sign-off `ir` |
+| scan | 16 balanced chains on the same ports | 15 of 565 flops and one of 557, chain 15 over both clocks behind a lockup latch | `make rdc1200-checks` |
+| spare cells | a full set as in 1.1 | 96 in six sets of 16 | `runs/layout-rdc1200.rst` |
+| DRC, LVS, routing | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| coverage and mutants | 90%; 85% and 70% | 100%; 28 of 30 and 17 of 20 (the RTL of 1.2) | sign-off `coverage`, `mutants` |
+| timing models against the flat block | no port more than 1 ps optimistic (own target) | 0 of 2,420 checks over, with the grade's margins | `make rdc1200-model-check` |
+| power and leakage at TT on the workload | none | 149.1 mW (128.6 mW macros, estimate), leakage 2.83 mW (1.2: 131.4, 2.73) | sign-off `power` |
+
+### 1.0625 GHz grade (release 1.2)
+
 Every figure comes from the closing run of commit `8fd6198`, on the 1.2
-layout (sign-off configuration `rdc-eco-1.2`). The 1.0 and 1.1 layouts
+layout (sign-off configuration `rdc-eco-1.2`), and the closing run of
+`35931f9` rebuilt that layout bit for bit. The 1.0 and 1.1 layouts
 repeated the figures of their own release runs (`runs/closing-run.rst`,
 `runs/closing-run-1.1.rst`); the columns differ only where shown.
 
@@ -103,6 +168,31 @@ the kit's typical-only abstract views and are estimates.
 
 ## Closed and open
 
+Closed in 1.3:
+
+- The 1.2 GHz grade is signed off in the outline and with the pins of 1.2,
+  with the function of 1.2 and the locked bench unchanged, and with no open
+  item in `tb/pending` or `signoff/pending`.
+- The grade's scan chains are balanced (1.0 to 1.2 keep chain 15 at 80
+  flops), and its spare cells are placed by the flow.
+
+Open and noticed in the 1.2 GHz grade, none of them a miss of a target:
+
+- Its models need 2 ps more setup margin at the top in functional mode
+  than those of 1.2: without it 49 input setup checks read up to 1.81 ps
+  optimistic, from the same one-capacitance Liberty pin as in 1.1.
+- Repair raised the SLVT cells from 6,465 after synthesis to 9,008. No
+  threshold recovery was run, since leakage at TT rose by only 0.10 mW, and
+  the added cells were not reviewed one by one.
+- The lockup latch of chain 15 is timed by the sign-off's shift mode; the
+  shift simulation is zero-delay and shows only the chains' order and
+  length.
+- `flow/rdc1200/` repeats nine stage scripts of the 1.0 flow unchanged, so
+  a fix to one flow is not carried into the other.
+- CI runs the grade's lock, design and bench checks and its flow to
+  placement, not its coverage and mutants, because its RTL and bench are
+  those of 1.2, whose coverage and mutants CI runs.
+
 Closed in 1.2:
 
 - An abort that ends a recovery now leaves a sticky record
@@ -118,7 +208,8 @@ Closed in 1.2:
 - The interface specification states which cycle of a register write it
   counts, which the 1.1 text left open.
 
-Open and noticed, none of them a miss of a target:
+Open and noticed from 1.2, none of them a miss of a target and none
+changed by 1.3:
 
 - Mutant 10 (the drain's clock gate enable in monitor mode 1) is neither
   killed nor proved: a proof needs a model of the gated clock and two
@@ -164,19 +255,23 @@ patched 1.1 and 1.2 sources, the proofs of the surviving mutants and their
 runs without assumptions, which must fail, synthesis through global
 placement with the floorplan and scan checks, the scan shift and four-state
 reset simulations with their bad cases, the equivalence of the placed
-netlist with the RTL, and the early sign-off run on the placed layout, and
-closes with `N passed, N failed`. The run of commit `d841981` from a clean
-checkout with an empty `HOME` took 18 minutes (14 passed, 0 failed), 8 of
-them in the 1.2 function checks.
+netlist with the RTL, and the early sign-off run on the placed layout. For
+the 1.2 GHz grade it runs, beside those steps, the lock, design and bench
+checks at 833 ps and the grade's flow through global placement with its
+floorplan check and early sign-off, and then the grade's floorplan and
+scan order bad cases. It closes with `N passed, N failed`. The run of
+commit `35931f9` from a clean checkout with an empty `HOME` took 16 minutes
+(18 passed, 0 failed), with the closing run on the same machine beside it.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off
-views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, runs the three
-sign-off configurations and the project's own checks on the three layouts
-(floorplan and scan targets on 1.0, clock skew, insertion and SLVT share,
-scan shift and four-state reset on each routed netlist, the comparison of
-the 1.1 and 1.2 timing models with their flat layouts, and the list of what
-the 1.2 change touched); `SIGNOFF_ARGS=--record` records the figures of the
-three runs. The run of `8fd6198` took 77 minutes on 15 cores.
+views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, and the layout,
+GDS and views of the 1.2 GHz grade, runs the four sign-off configurations
+and the project's own checks on the four layouts (floorplan and scan
+targets on 1.0 and on the grade, clock skew, insertion and SLVT share, scan
+shift and four-state reset on each routed netlist, the comparison of the
+1.1, 1.2 and grade timing models with their flat layouts, and the list of
+what the 1.2 change touched); `SIGNOFF_ARGS=--record` records the figures of
+the four runs. The run of `35931f9` took 95 minutes on 15 cores.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `layout-picture`, `check-floorplan`, `check-clock`, `scan-shift`,
@@ -189,8 +284,12 @@ at SS and FF, SPEF, pin order and scan order; see `doc/integration.rst`),
 and `eco-listed-miss`, which runs the listed miss and fails while it stands;
 for 1.2 `eco12-source`, `eco12-synth`, `eco12-layout`, `eco12-gds`,
 `eco12-checks`, `eco12-handoff`, `eco12-views` (into `views/1.2/`),
-`eco12-model-check`, `eco12-changes` and `eco12-layout-picture`; and
-`mutant-proofs` and `mutant-proofs-bad`.
+`eco12-model-check`, `eco12-changes` and `eco12-layout-picture`; for the
+1.2 GHz grade `rdc1200-synth`, `rdc1200-floorplan`, `rdc1200-place`,
+`rdc1200-cts`, `rdc1200-route`, `rdc1200-final`, `rdc1200-gds`,
+`rdc1200-checks`, `rdc1200-check-floorplan-bad`, `rdc1200-handoff`,
+`rdc1200-views` (into `views/rdc1200/`), `rdc1200-model-check` and
+`rdc1200-layout-picture`; and `mutant-proofs` and `mutant-proofs-bad`.
 
 Tools needed: the installed `signoff` command (the project's sign-off), the
 synthesis tool, the router, the simulator and the equivalence checker named in
@@ -202,16 +301,16 @@ under `$FLOW_HOME`. The build folder is `build/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (version 1.2, with its changes since the RTL freeze and in 1.1 and 1.2), interface specification, design review, verification notes, integration notes, layout pictures of 1.0 (`layout.png`), 1.1 and 1.2 (with `layout-1.2-spares.png`, the spare sets near the register block) |
+| `doc/` | specification (version 1.3, with its changes since the RTL freeze and in 1.1, 1.2 and 1.3), interface specification, design review, verification notes, integration notes, layout pictures of 1.0 (`layout.png`), 1.1, 1.2 (with `layout-1.2-spares.png`, the spare sets near the register block) and the 1.2 GHz grade (`layout-rdc1200.png`) |
 | `rtl/` | the RTL, one module per file; `models/` the SRAM simulation models |
 | `model/` | the bit-exact reference model |
 | `tb/` | the self-checking testbench; `tests/` the model self-test, scan and reset simulations and test inputs |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish and hand-off stages; the 1.1 ECO stage and its hand-off models; the 1.2 edit, held-route and finish stages |
+| `constraints/` | SDC by mode (`func`, `shift`); `constraints/rdc1200/` those of the 1.2 GHz grade |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish and hand-off stages; the 1.1 ECO stage and its hand-off models; the 1.2 edit, held-route and finish stages; `flow/rdc1200/` the flow and design description of the 1.2 GHz grade |
 | `eco/` | release 1.1: RTL, testbench and test patches, the changed registers, the ECO's design description; `eco/1.2/` those of 1.2 with the assertions of the mutant proofs |
 | `formal/` | the proofs of the surviving mutants |
-| `scripts/` | the project's own checks, the GDS merge, pictures, pin and scan order, the held route of 1.2 and the list of what a layout change touched |
-| `views/` | the 1.0 release views: abstract LEF, pin order, SS and FF Liberty models; `views/1.1/` and `views/1.2/` those of 1.1 and 1.2 with the shift models |
+| `scripts/` | the project's own checks, the GDS merge, pictures, pin and scan order, the held route of 1.2, the list of what a layout change touched and the gap report of a layout at another period |
+| `views/` | the 1.0 release views: abstract LEF, pin order, SS and FF Liberty models; `views/1.1/`, `views/1.2/` and `views/rdc1200/` those of 1.1, 1.2 and the 1.2 GHz grade with the shift models |
 | `tools/` | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
-| `signoff/` | sign-off configurations of 1.0 (`rdc.toml`), 1.1 (`rdc_eco.toml`) and 1.2 (`rdc_eco_1_2.toml`), the specification's limits, pending items and report excerpts |
+| `signoff/` | sign-off configurations of 1.0 (`rdc.toml`), 1.1 (`rdc_eco.toml`), 1.2 (`rdc_eco_1_2.toml`) and the 1.2 GHz grade (`rdc1200.toml`), the specification's limits of both grades, pending items and report excerpts |
 | `runs/` | the table of runs and a record of each run that decided something |
