@@ -260,8 +260,8 @@ the 1.2 GHz grade it runs, beside those steps, the lock, design and bench
 checks at 833 ps and the grade's flow through global placement with its
 floorplan check and early sign-off, and then the grade's floorplan and
 scan order bad cases. It closes with `N passed, N failed`. The run of
-commit `35931f9` from a clean checkout with an empty `HOME` took 16 minutes
-(18 passed, 0 failed), with the closing run on the same machine beside it.
+commit `9e2f36e` from a clean checkout with an empty `HOME` took 15 minutes
+(18 passed, 0 failed).
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off
 views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, and the layout,
