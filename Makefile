@@ -127,15 +127,15 @@ check-clock: $(CLOCK_DEF)
 
 # SIGN-OFF
 # Everything is rebuilt from synthesis to GDS first: release 1.0, the 1.1 ECO
-# on its routed database, the 1.2 metal change on the 1.1 database and the
-# 1.2 GHz grade from the 1.2 RTL. The
-# project's own checks run even when the sign-off command fails, and the
-# target fails if either does. Scan shift and the reset simulation take the
-# routed netlists. The hand-off views are built first, so that the sign-off
-# can hold the committed release views against them. SIGNOFF_ARGS=--record
-# records the figures of the four runs in runs/signoff.csv.
+# on its routed database, the 1.2 metal change on the 1.1 database, and the
+# 1.2 GHz grade and the compact derivative from the 1.2 RTL. The project's
+# own checks run even when the sign-off command fails, and the target fails
+# if either does. Scan shift and the reset simulation take the routed
+# netlists. The hand-off views are built first, so that the sign-off can hold
+# the committed release views against them. SIGNOFF_ARGS=--record records
+# the figures of the five runs in runs/signoff.csv.
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff \
-  rdc1200-gds rdc1200-handoff
+  rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
@@ -145,6 +145,8 @@ signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-hando
 	$(MAKE) -k eco12-checks eco12-model-check eco12-changes || status=1; \
 	signoff run signoff/rdc1200.toml --out build/signoff-rdc1200 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k rdc1200-checks rdc1200-model-check || status=1; \
+	signoff run signoff/rdc-compact.toml --out build/signoff-rdc-compact $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k rdc-compact-checks rdc-compact-model-check || status=1; \
 	exit $$status
 
 clean-flow:
@@ -705,15 +707,17 @@ eco12-model-check: $(ECO12_MODELS)
 
 # SPEED GRADE RDC1200
 # The 1.2 GHz grade is a new implementation of the 1.2 RTL, in the outline and
-# with the pins of 1.2. Its flow is a copy of the 1.0 flow in flow/rdc1200/
-# with its own settings, and its constraints are in constraints/rdc1200/.
+# with the pins of 1.2. Its stage scripts are those of flow/grade/, shared
+# with the compact derivative; its settings and macro places are in
+# flow/rdc1200/ and its constraints in constraints/rdc1200/.
 .PHONY: rdc1200-synth rdc1200-floorplan rdc1200-place rdc1200-cts rdc1200-route rdc1200-final rdc1200-gds
 
 G12_DIR := build/rdc1200
 G12_FLOW := flow/rdc1200
 G12_CONSTRAINTS := $(wildcard constraints/rdc1200/*.sdc)
-G12_FLOW_COMMON := $(G12_FLOW)/settings.tcl $(G12_FLOW)/libraries.tcl tools/hooks.tcl
-G12_CORNER_COMMON := $(G12_FLOW)/settings.tcl $(G12_FLOW)/corners.tcl tools/hooks.tcl
+GRADE_FLOW := flow/grade
+G12_FLOW_COMMON := $(G12_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
+G12_CORNER_COMMON := $(G12_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl tools/hooks.tcl
 
 rdc1200-synth: $(G12_DIR)/synth.v
 rdc1200-floorplan: $(G12_DIR)/2_floorplan.odb
@@ -724,13 +728,13 @@ rdc1200-final: $(G12_DIR)/final.def
 rdc1200-gds: $(G12_DIR)/final.gds
 
 $(eval $(call inputs_stamp_in,$(G12_DIR),synth,$(ECO12_RTL_FILES) $(G12_CONSTRAINTS) tools/synth_rdc1200.tcl tools/tools.mk scripts/unit_cells.py))
-$(eval $(call inputs_stamp_in,$(G12_DIR),floorplan,$(G12_DIR)/synth.v $(G12_DIR)/synth_units.txt $(G12_FLOW)/floorplan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS) views/1.2/rdc.lef))
-$(eval $(call inputs_stamp_in,$(G12_DIR),pdn,$(G12_DIR)/2_1_floorplan.odb $(G12_FLOW)/pdn.tcl $(G12_FLOW_COMMON)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),scan,$(G12_DIR)/2_floorplan.odb $(G12_FLOW)/scan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),place,$(G12_DIR)/3_1_scan.odb $(G12_FLOW)/place.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),cts,$(G12_DIR)/3_place.odb $(G12_FLOW)/cts.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),route,$(G12_DIR)/4_cts.odb $(G12_FLOW)/route.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),final,$(G12_DIR)/5_route.odb $(G12_FLOW)/finish.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),floorplan,$(G12_DIR)/synth.v $(G12_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(G12_FLOW)/regions.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(G12_DIR),pdn,$(G12_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(G12_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),scan,$(G12_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),place,$(G12_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),cts,$(G12_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),route,$(G12_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),final,$(G12_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
 $(eval $(call inputs_stamp_in,$(G12_DIR),gds,$(G12_DIR)/final.def scripts/merge_gds.py))
 
 $(G12_DIR)/synth.v: $(G12_DIR)/synth.inputs
@@ -742,7 +746,7 @@ $(G12_DIR)/synth_units.txt: $(G12_DIR)/synth.v ;
 
 # $(1) stage script, $(2) log file
 define grade_stage
-RESULT_DIR=$(G12_DIR) $(call route_stage,$(G12_FLOW)/$(1),$(G12_DIR)/$(2))
+RESULT_DIR=$(G12_DIR) FLOW_DIR=$(G12_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(G12_DIR)/$(2))
 endef
 
 $(G12_DIR)/2_1_floorplan.odb: $(G12_DIR)/floorplan.inputs
@@ -837,8 +841,8 @@ rdc1200-handoff: $(G12_HANDOFF_LAYOUT) $(G12_MODELS) $(G12_HANDOFF)/rdc_slow.spe
 rdc1200-views: $(addprefix views/rdc1200/,$(ECO_RELEASE_VIEWS))
 
 $(eval $(call inputs_stamp_in,$(G12_DIR),parasitics,$(G12_DIR)/final.def $(G12_DIR)/final.gds signoff/rdc1200.toml signoff/rdc1200.limits.toml))
-$(eval $(call inputs_stamp_in,$(G12_DIR),handoff,$(G12_DIR)/final.odb $(G12_FLOW)/handoff.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),models,$(G12_DIR)/final.odb $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef $(G12_FLOW)/handoff_eco.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),handoff,$(G12_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),models,$(G12_DIR)/final.odb $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
 
 $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef &: $(G12_DIR)/parasitics.inputs
 	signoff run signoff/rdc1200.toml --only parasitics --out $(G12_PARASITICS) > $(G12_DIR)/parasitics.log 2>&1 || { tail -n 5 $(G12_DIR)/parasitics.log; false; }
@@ -880,10 +884,10 @@ mkdir -p $(@D)
 endef
 
 $(G12_RELEASE_DIR)/rdc.lef: $(G12_HANDOFF)/rdc.lef
-	$(call g12_release_view,#,,$(G12_FLOW)/handoff.tcl)
+	$(call g12_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
 
 $(G12_RELEASE_DIR)/rdc_%.lib: $(G12_HANDOFF)/rdc_%.lib
-	$(call g12_release_view,/*,*/,$(G12_FLOW)/handoff_eco.tcl)
+	$(call g12_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
 
 $(G12_RELEASE_DIR)/rdc_pins.txt: $(G12_HANDOFF)/rdc_pins.txt
 	$(call g12_release_view,#,,scripts/pin_order.py)
@@ -900,6 +904,176 @@ rdc1200-model-check: $(G12_MODELS)
 # SLVT cells in red and the spare cells in blue.
 rdc1200-layout-picture: $(G12_DIR)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(G12_DIR)/final.def -rd png_file=doc/layout-rdc1200.png \
+	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
+
+# COMPACT DERIVATIVE RDC-COMPACT
+# The 1.2 RTL at 941 ps in a smaller outline, with the pins of 1.2 on the same
+# edges in the same order. It shares the stage scripts of flow/grade/ with
+# the 1.2 GHz grade; its settings and regions are in flow/rdc-compact/ and
+# its constraints in constraints/rdc-compact/. COMPACT_FLOORPLAN names one of
+# the floorplans of its settings; the chosen one builds in build/rdc-compact
+# and the others each in a folder of their own.
+.PHONY: rdc-compact-synth rdc-compact-floorplan rdc-compact-place rdc-compact-cts rdc-compact-route rdc-compact-final rdc-compact-gds
+
+COMPACT_CHOSEN := c
+COMPACT_FLOORPLAN ?= $(COMPACT_CHOSEN)
+export COMPACT_FLOORPLAN
+CMP_DIR := build/rdc-compact$(if $(filter $(COMPACT_CHOSEN),$(COMPACT_FLOORPLAN)),,-$(COMPACT_FLOORPLAN))
+CMP_FLOW := flow/rdc-compact
+CMP_CONSTRAINTS := $(wildcard constraints/rdc-compact/*.sdc)
+CMP_FLOW_COMMON := $(CMP_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
+CMP_CORNER_COMMON := $(CMP_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl tools/hooks.tcl
+
+rdc-compact-synth: $(CMP_DIR)/synth.v
+rdc-compact-floorplan: $(CMP_DIR)/2_floorplan.odb
+rdc-compact-place: $(CMP_DIR)/3_place.odb
+rdc-compact-cts: $(CMP_DIR)/4_cts.odb
+rdc-compact-route: $(CMP_DIR)/5_route.odb
+rdc-compact-final: $(CMP_DIR)/final.def
+rdc-compact-gds: $(CMP_DIR)/final.gds
+
+$(eval $(call inputs_stamp_in,$(CMP_DIR),synth,$(ECO12_RTL_FILES) $(CMP_CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),floorplan,$(CMP_DIR)/synth.v $(CMP_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(CMP_FLOW)/regions.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),pdn,$(CMP_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(CMP_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),scan,$(CMP_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),place,$(CMP_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),cts,$(CMP_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),route,$(CMP_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),final,$(CMP_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),gds,$(CMP_DIR)/final.def scripts/merge_gds.py))
+
+$(CMP_DIR)/synth.v: $(CMP_DIR)/synth.inputs
+	$(call synthesize,$(CMP_DIR),constraints/rdc-compact/rdc_func.sdc,$(ECO12_RTL_FILES))
+	scripts/unit_cells.py $@ $(CMP_DIR)/synth_units.txt > $(CMP_DIR)/synth_cells.txt
+	@cat $(CMP_DIR)/synth_cells.txt
+
+$(CMP_DIR)/synth_units.txt: $(CMP_DIR)/synth.v ;
+
+# $(1) stage script, $(2) log file
+define compact_stage
+RESULT_DIR=$(CMP_DIR) FLOW_DIR=$(CMP_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(CMP_DIR)/$(2))
+endef
+
+$(CMP_DIR)/2_1_floorplan.odb: $(CMP_DIR)/floorplan.inputs
+	$(call compact_stage,floorplan.tcl,2_1_floorplan.log)
+
+$(CMP_DIR)/2_floorplan.odb: $(CMP_DIR)/pdn.inputs
+	$(call compact_stage,pdn.tcl,2_2_pdn.log)
+
+$(CMP_DIR)/3_1_scan.odb: $(CMP_DIR)/scan.inputs
+	$(call compact_stage,scan.tcl,3_1_scan.log)
+
+$(CMP_DIR)/3_place.odb: $(CMP_DIR)/place.inputs
+	$(call compact_stage,place.tcl,3_place.log)
+
+$(CMP_DIR)/4_cts.odb: $(CMP_DIR)/cts.inputs
+	$(call compact_stage,cts.tcl,4_cts.log)
+
+$(CMP_DIR)/5_route.odb: $(CMP_DIR)/route.inputs
+	$(call compact_stage,route.tcl,5_route.log)
+
+$(CMP_DIR)/final.def: $(CMP_DIR)/final.inputs
+	$(call compact_stage,finish.tcl,6_final.log)
+
+$(CMP_DIR)/final.odb $(CMP_DIR)/final.v: $(CMP_DIR)/final.def ;
+$(CMP_DIR)/3_place.def $(CMP_DIR)/3_place.v: $(CMP_DIR)/3_place.odb ;
+
+$(CMP_DIR)/final.gds: $(CMP_DIR)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(CMP_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(CMP_DIR)/6_gds.log 2>&1
+
+# RDC-COMPACT CHECKS
+# The project's own checks on the derivative's layout, as for the 1.2 GHz
+# grade.
+.PHONY: rdc-compact-checks
+
+CMP_CHECK_VARS = FLOW_DIR=$(CMP_FLOW) FLOORPLAN_DEF=$(CMP_DIR)/3_place.def CLOCK_DEF=$(CMP_DIR)/final.def \
+  GATE_NETLIST=$(CMP_DIR)/final.v SCAN_LOG=$(CMP_DIR)/3_1_scan.log SCAN_REFERENCE=$(CMP_DIR)/3_place.v \
+  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(ECO12_RTL_FILES)" RESET_TESTS=$(ECO12_SOURCE)/tests DFT_DIR=build/dft-rdc-compact
+
+rdc-compact-checks: $(CMP_DIR)/final.def $(CMP_DIR)/3_place.def $(ECO12_SOURCE)/patched $(SLVT_MODELS)
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(CMP_CHECK_VARS)
+
+# RDC-COMPACT HAND-OFF VIEWS
+# As for the 1.2 GHz grade: the layout views from the shared hand-off
+# script, the timing models from the sign-off's own parasitics, one session
+# for each corner and mode.
+.PHONY: rdc-compact-handoff rdc-compact-views rdc-compact-model-check rdc-compact-layout-picture
+
+CMP_HANDOFF := $(CMP_DIR)/handoff
+CMP_PARASITICS := build/signoff-rdc-compact-parasitics
+CMP_HANDOFF_LAYOUT := $(addprefix $(CMP_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+CMP_MODELS := $(foreach corner,slow fast,$(CMP_HANDOFF)/rdc_$(corner).lib $(CMP_HANDOFF)/rdc_shift_$(corner).lib)
+CMP_RELEASE_DIR := $(CMP_DIR)/views
+
+rdc-compact-handoff: $(CMP_HANDOFF_LAYOUT) $(CMP_MODELS) $(CMP_HANDOFF)/rdc_slow.spef $(CMP_HANDOFF)/rdc_fast.spef \
+  $(CMP_HANDOFF)/rdc_pins.txt $(CMP_HANDOFF)/rdc_scan.txt $(CMP_HANDOFF)/rdc.gds $(addprefix $(CMP_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+rdc-compact-views: $(addprefix views/rdc-compact/,$(ECO_RELEASE_VIEWS))
+
+$(eval $(call inputs_stamp_in,$(CMP_DIR),parasitics,$(CMP_DIR)/final.def $(CMP_DIR)/final.gds signoff/rdc-compact.toml signoff/rdc-compact.limits.toml))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),handoff,$(CMP_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(CMP_FLOW)/settings.tcl $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),models,$(CMP_DIR)/final.odb $(CMP_PARASITICS)/parasitics/SS.spef $(CMP_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(CMP_FLOW)/settings.tcl $(CMP_CONSTRAINTS)))
+
+$(CMP_PARASITICS)/parasitics/SS.spef $(CMP_PARASITICS)/parasitics/FF.spef &: $(CMP_DIR)/parasitics.inputs
+	signoff run signoff/rdc-compact.toml --only parasitics --out $(CMP_PARASITICS) > $(CMP_DIR)/parasitics.log 2>&1 || { tail -n 5 $(CMP_DIR)/parasitics.log; false; }
+
+$(CMP_HANDOFF_LAYOUT) &: $(CMP_DIR)/handoff.inputs
+	HANDOFF_CORNER=layout $(call compact_stage,handoff.tcl,7_handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define cmp_model_rule
+$(4): $(CMP_DIR)/models.inputs
+	HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(CMP_PARASITICS)/parasitics/$(2).spef \
+	  $$(call compact_stage,handoff_eco.tcl,7_handoff_$(3)_$(1).log)
+endef
+$(eval $(call cmp_model_rule,slow,SS,func,$(CMP_HANDOFF)/rdc_slow.lib))
+$(eval $(call cmp_model_rule,fast,FF,func,$(CMP_HANDOFF)/rdc_fast.lib))
+$(eval $(call cmp_model_rule,slow,SS,shift,$(CMP_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call cmp_model_rule,fast,FF,shift,$(CMP_HANDOFF)/rdc_shift_fast.lib))
+
+$(CMP_HANDOFF)/rdc_slow.spef: $(CMP_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(CMP_HANDOFF)/rdc_fast.spef: $(CMP_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(CMP_HANDOFF)/rdc.gds: $(CMP_DIR)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(CMP_HANDOFF)/rdc_pins.txt: $(CMP_DIR)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(CMP_HANDOFF)/rdc_scan.txt: $(CMP_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define cmp_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make rdc-compact-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(CMP_RELEASE_DIR)/rdc.lef: $(CMP_HANDOFF)/rdc.lef
+	$(call cmp_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+
+$(CMP_RELEASE_DIR)/rdc_%.lib: $(CMP_HANDOFF)/rdc_%.lib
+	$(call cmp_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+
+$(CMP_RELEASE_DIR)/rdc_pins.txt: $(CMP_HANDOFF)/rdc_pins.txt
+	$(call cmp_release_view,#,,scripts/pin_order.py)
+
+views/rdc-compact/%: $(CMP_RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Every port of the derivative's models against its flat layout.
+rdc-compact-model-check: $(CMP_MODELS)
+	scripts/compare_timing_model.py --grade rdc-compact --models $(CMP_HANDOFF) --signoff $(CMP_PARASITICS) --out $(CMP_DIR)/model-compare
+
+# SLVT cells in red and the spare cells in blue.
+rdc-compact-layout-picture: $(CMP_DIR)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(CMP_DIR)/final.def -rd png_file=doc/layout-rdc-compact.png \
 	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 include formal/formal.mk

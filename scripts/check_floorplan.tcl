@@ -37,8 +37,9 @@ set tolerance 0.5
 
 # REGIONS
 set regions [$block getRegions]
-if {[llength $regions] < 4} {
-  fail "regions: [llength $regions] found, the plan has 4"
+set planned_regions [lsort -unique [dict values $unit_regions]]
+if {[llength $regions] < [llength $planned_regions]} {
+  fail "regions: [llength $regions] found, the plan has [llength $planned_regions]"
 }
 foreach region $regions {
   set boxes [$region getBoundaries]
@@ -123,6 +124,51 @@ foreach cluster {0 1 2 3} {
     }
   }
 }
+# DENSITY
+# Standard-cell area over the free core, and over the channels between the
+# banks of each pair, where the stations sit.
+set channels {}
+foreach cluster {0 1 2 3} {
+  foreach pair {0 2} {
+    set left [expr {4 * $cluster + $pair}]
+    if {[dict exists $banks $left] && [dict exists $banks [expr {$left + 1}]]} {
+      set left_box [[dict get $banks $left] getBBox]
+      set right_box [[dict get $banks [expr {$left + 1}]] getBBox]
+      lappend channels [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+    }
+  }
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set channel_area 0.0
+foreach box $channels {
+  lassign $box x0 y0 x1 y1
+  set channel_area [expr {$channel_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+}
+set cell_area 0.0
+set channel_cells 0.0
+foreach inst [$block getInsts] {
+  set bbox [$inst getBBox]
+  set area [expr {[um [$bbox getDX]] * [um [$bbox getDY]]}]
+  if {[[$inst getMaster] isBlock]} {
+    set free_area [expr {$free_area - $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+      set channel_cells [expr {$channel_cells + $area}]
+    }
+  }
+}
+puts [format "density: %.0f um2 of cells in %.0f um2 of free core, %.1f%%; channels %.0f um2 of %.0f um2, %.1f%%" \
+  $cell_area $free_area [expr {100 * $cell_area / $free_area}] $channel_cells $channel_area [expr {100 * $channel_cells / $channel_area}]]
+if {[info exists cell_density_max] && $cell_area / $free_area > $cell_density_max} {
+  fail [format "cells fill %.1f%% of the free core, above %.0f%%" [expr {100 * $cell_area / $free_area}] [expr {100 * $cell_density_max}]]
+}
+
 set band_x0 [expr {[$core xMin] + round((4 * $macro_width + 2 * $bank_channel) * $dbu)}]
 foreach inst $macros {
   set master [[$inst getMaster] getName]

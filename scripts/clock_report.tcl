@@ -6,7 +6,13 @@ if {[info exists ::env(FLOW_DIR)]} {
 }
 set ::env(RESULT_DIR) [file dirname $def_file]
 source $flow_dir/settings.tcl
-source $flow_dir/libraries.tcl
+# A design of the shared grade flow keeps only its settings; the library
+# list is that of flow/grade.
+if {[file exists $flow_dir/libraries.tcl]} {
+  source $flow_dir/libraries.tcl
+} else {
+  source [file normalize [file join [file dirname [info script]] .. flow grade libraries.tcl]]
+}
 read_def $def_file
 
 set ::clock_tree_built 1

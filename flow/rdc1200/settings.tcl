@@ -66,6 +66,7 @@ set region_max_utilization 0.60
 # The grade keeps the pins of release 1.2; the groups below are those that
 # placed them.
 set pin_source [file normalize [file join [file dirname [info script]] .. .. views 1.2 rdc.lef]]
+set pin_respread 0
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_groups {

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $result_dir/3_1_scan.odb
 read_sdc $constraint_dir/rdc_func.sdc

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) settings.tcl]
 set handoff_dir $result_dir/handoff
 file mkdir $handoff_dir
 

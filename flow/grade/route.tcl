@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_db $result_dir/4_cts.odb
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 
 read_verilog $result_dir/synth.v
@@ -113,6 +113,13 @@ set band_middle [expr {($band_y0 + $band_y1) / 2}]
 # each other: replay1 faces the back of replay0 and drain0 the back of drain1
 # across a routing gap, and replay1 and drain0 stand back to back.
 set map_y [snap [expr {$band_middle - $map_height / 2}] $macro_y_grid]
+# In a short band the lowest grid step inside it is taken.
+while {$map_y < $band_y0} {
+  set map_y [expr {$map_y + $macro_y_grid}]
+}
+if {$map_y + $map_height > $band_y1} {
+  error [format "floorplan: the middle band is %.2f um high, too low for the erasure maps" [expr {$band_y1 - $band_y0}]]
+}
 set map_slots [dict create \
   replay0 [list $east_x R0] \
   replay1 [list [expr {$east_x + $macro_width + $map_gap}] R0] \
@@ -139,6 +146,7 @@ foreach inst [$block getInsts] {
     place_at $inst [site_x [expr {$west_x1 - $macro_width - $macro_halo}]] $y R0
   }
 }
+
 
 # KEEP-OUTS
 set map_keepouts [dict create]
@@ -205,36 +213,8 @@ dict for {inst box} $map_keepouts {
   cut_rows_in {*}$box
 }
 
-# Soft blockages at the open end of every channel keep the placer from
-# packing the mouths, where the channel wires turn into the core.
-proc mouth {x0 x1 y} {
-  global mouth_depth block
-  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$y - $mouth_depth}]] [to_dbu $x1] [to_dbu [expr {$y + $mouth_depth}]]]
-  $blockage setSoft
-}
-foreach cluster {0 1 2 3} {
-  set y [expr {$cluster < 2 ? $band_y0 : $band_y1}]
-  foreach slot {0 2} {
-    set x0 [expr {[dict get $cluster_x $cluster] + [lindex $bank_offsets $slot] + $macro_width}]
-    mouth $x0 [expr {$x0 + $bank_channel}] $y
-  }
-}
-foreach x0 [list [expr {$east_x + $macro_width}] [expr {$east_x + 3 * $macro_width + $map_gap}]] {
-  mouth $x0 [expr {$x0 + $map_gap}] $map_y
-  mouth $x0 [expr {$x0 + $map_gap}] [expr {$map_y + $map_height}]
-}
-
-# REGIONS
-set column_x0 [expr {$core_x0 + $cluster_width}]
-set column_x1 [expr {$core_x1 - $cluster_width}]
-set south_y1 [expr {$core_y0 + $south_slot_height}]
-set region_boxes [dict create \
-  west   [list [list $core_x0 $band_y0 $west_x1 $band_y1]] \
-  east   [list [list $east_x $band_y0 $core_x1 $band_y1]] \
-  south  [list [list $column_x0 $core_y0 $column_x1 $south_y1]] \
-  centre [list \
-    [list $west_x1 $band_y0 $column_x0 $band_y1] \
-    [list $column_x0 $south_y1 $column_x1 $core_y1]]]
+# CHANNEL MOUTHS AND REGIONS
+source [file join $::env(FLOW_DIR) regions.tcl]
 
 dict for {name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $name]
@@ -269,40 +249,109 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 
 # PINS
 # Every signal pin takes the layer and shape that it has in the 1.2 layout,
-# read from the committed 1.2 abstract, so that this grade fits the same
+# read from the committed 1.2 abstract, so that the design fits the same
 # slot of the channel top.
 set pin_file [open $pin_source]
 set pin_name ""
 set pin_layer ""
-set placed_pins 0
+set source_size {}
+set source_pins {}
 foreach line [split [read $pin_file] \n] {
-  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+  if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+    set source_size [list $width $height]
+  } elseif {[regexp {^  PIN (\S+)$} $line -> name]} {
     set pin_name $name
   } elseif {[regexp {^  END } $line]} {
     set pin_name ""
   } elseif {$pin_name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
     set pin_layer $layer
   } elseif {$pin_name ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
-    set bterm [$block findBTerm $pin_name]
-    if {$bterm eq "NULL"} {
-      continue
-    }
-    if {[llength [$bterm getBPins]]} {
-      error "floorplan: pin $pin_name has more than one shape in $pin_source"
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $pin_layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
-    $bpin setPlacementStatus PLACED
-    incr placed_pins
+    lappend source_pins [list $pin_name $pin_layer $x0 $y0 $x1 $y1]
   }
 }
 close $pin_file
+
+# In a smaller outline each pin keeps its edge, layer and shape, and its
+# offset from the middle of the edge shrinks with the edge. It is then put on
+# the nearest free track of its layer past the pin before it, so that the
+# order along every edge stays that of 1.2.
+if {$pin_respread} {
+  lassign $source_size source_width source_height
+  set die [$block getDieArea]
+  set die_width [expr {[$die dx] / double($dbu)}]
+  set die_height [expr {[$die dy] / double($dbu)}]
+  set edge_pins [dict create]
+  foreach pin $source_pins {
+    lassign $pin name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      continue
+    }
+    set distances [list left $x0 right [expr {$source_width - $x1}] bottom $y0 top [expr {$source_height - $y1}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    set along [expr {$edge in {top bottom} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    dict lappend edge_pins $edge [list $along $name]
+  }
+  set pin_places [dict create]
+  dict for {edge pins} $edge_pins {
+    set vertical [expr {$edge in {top bottom}}]
+    set source_length [expr {$vertical ? $source_width : $source_height}]
+    set length [expr {$vertical ? $die_width : $die_height}]
+    set scale [expr {$length / $source_length}]
+    set last ""
+    foreach pin [lsort -real -index 0 $pins] {
+      lassign $pin along name
+      set layer [lindex [lsearch -exact -inline -index 0 $source_pins $name] 1]
+      set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+      lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+      set target [to_dbu [expr {$length / 2 + ($along - $source_length / 2) * $scale}]]
+      set track [expr {round(($target - $origin) / double($step))}]
+      if {$last ne "" && $track <= $last} {
+        set track [expr {$last + 1}]
+      }
+      if {$track < 0 || $track >= $count} {
+        error "floorplan: pin $name falls off the $edge edge"
+      }
+      set last $track
+      dict set pin_places $name [expr {$origin + $track * $step}]
+    }
+  }
+}
+
+set placed_pins 0
+foreach pin $source_pins {
+  lassign $pin name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  if {[llength [$bterm getBPins]]} {
+    error "floorplan: pin $name has more than one shape in $pin_source"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  if {$pin_respread} {
+    set centre [dict get $pin_places $name]
+    set pin_width [expr {[to_dbu $x1] - [to_dbu $x0]}]
+    set pin_height [expr {[to_dbu $y1] - [to_dbu $y0]}]
+    set distances [list left $x0 right [expr {$source_width - $x1}] bottom $y0 top [expr {$source_height - $y1}]]
+    switch [lindex [lsort -real -stride 2 -index 1 $distances] 0] {
+      top {set box [list [expr {$centre - $pin_width / 2}] [expr {[$die yMax] - $pin_height}] [expr {$centre + $pin_width / 2}] [$die yMax]]}
+      bottom {set box [list [expr {$centre - $pin_width / 2}] [$die yMin] [expr {$centre + $pin_width / 2}] [expr {[$die yMin] + $pin_height}]]}
+      left {set box [list [$die xMin] [expr {$centre - $pin_height / 2}] [expr {[$die xMin] + $pin_width}] [expr {$centre + $pin_height / 2}]]}
+      right {set box [list [expr {[$die xMax] - $pin_width}] [expr {$centre - $pin_height / 2}] [$die xMax] [expr {$centre + $pin_height / 2}]]}
+    }
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+  } else {
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  }
+  $bpin setPlacementStatus PLACED
+  incr placed_pins
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
     error "floorplan: pin [$bterm getName] is not in $pin_source"
   }
 }
-puts "floorplan: $placed_pins pins placed as in $pin_source"
+puts "floorplan: $placed_pins pins placed from $pin_source"
 
 write_db $result_dir/2_1_floorplan.odb
 report_design_area
