@@ -45,6 +45,17 @@ rdc1200_flow() {
     && signoff run signoff/rdc1200.toml --early build/rdc1200/3_place.def --out build/signoff-early-rdc1200
 }
 
+# The compact derivative runs the same RTL and bench at 941 ps in its own
+# outline, in the background in the same way.
+compact_function() {
+  signoff run signoff/rdc-compact.toml --only lock,design,bench --out build/signoff-ci-rdc-compact
+}
+
+compact_flow() {
+  make rdc-compact-place && make check-floorplan FLOW_DIR=flow/rdc-compact FLOORPLAN_DEF=build/rdc-compact/3_place.def \
+    && signoff run signoff/rdc-compact.toml --early build/rdc-compact/3_place.def --out build/signoff-early-rdc-compact
+}
+
 background_step() {
   local tag="$1"
   shift
@@ -69,10 +80,12 @@ collect_step() {
 SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
 mkdir -p build
-rm -f build/ci-rdc1200-*.status
+rm -f build/ci-rdc1200-*.status build/ci-rdc-compact-*.status
 make eco12-source > /dev/null
 background_step rdc1200-function rdc1200_function
 background_step rdc1200-flow rdc1200_flow
+background_step rdc-compact-function compact_function
+background_step rdc-compact-flow compact_flow
 
 step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
@@ -90,6 +103,8 @@ step "equivalence of the placed netlist" make ci-equivalence
 step "early sign-off of the placed layout" make signoff-early
 collect_step rdc1200-function "sign-off lock,design,bench of the 1.2 GHz grade"
 collect_step rdc1200-flow "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off"
+collect_step rdc-compact-function "sign-off lock,design,bench of the compact derivative"
+collect_step rdc-compact-flow "synthesis to global placement of the compact derivative, floorplan check and early sign-off"
 step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
 step "the 1.2 GHz grade's scan order refuses a bypassed lockup latch" make rdc1200-scan-order-bad
 
