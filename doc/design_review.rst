@@ -12,7 +12,9 @@ worked for the 1.2 GHz grade ``rdc1200`` of release 1.3, first on the routed
 1.2 layout at 833 ps (``runs/gap-1200.rst``) and then on the grade's own
 layout (``runs/layout-rdc1200.rst``). Each row gives the failing case, its
 severity, the fix or the reason for none, and the testbench run or flow run
-that covers it.
+that covers it. Rows C1 to C7 are the risks of the compact derivative
+``rdc-compact`` of release 1.4, answered by its floorplan study
+(``runs/compact-floorplan.rst``) and sign-off.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run compares
 the restored state, slip and result of each recovery with the reference model
@@ -602,3 +604,52 @@ checks the crossbar's assertions in every run.
        signal pin shapes, supply pin shapes and size as
        ``views/1.2/rdc.lef``, and its pin order file equals the 1.2 one
        (``runs/layout-rdc1200.rst``).
+   * - C1
+     - In the compact derivative at 70%, the crossbar's stations and return
+       buses and the interpolator meet in the column and the bank channels:
+       the column is 34.9 to 48.2 um wide, and relock and replay no longer
+       fit beside the stations in regions of their own (GPL-0303 with the
+       channels in regions).
+     - high
+     - Only ingest, the predictor and the drain keep regions; relock and
+       replay spread over the column, band and channels. Bank channels are
+       54.5% filled at placement in the released floorplan c (1.0: 31.8%).
+     - Floorplans b and c to routing, 0 overflow and 0 DRC
+       (``runs/compact-floorplan.rst``); sign-off of ``rdc-compact``.
+   * - C2
+     - The farthest bank's return path grows with the hub's place.
+     - medium
+     - None needed: each of its stages has a whole cycle.
+     - Bank 0 at 144.4 um, return slack +385.4 ps after repair on global
+       routes (``scripts/floorplan_paths.tcl``, floorplan c).
+   * - C3
+     - The phase select fans out to every lane's multipliers in a denser
+       region.
+     - medium
+     - None needed: 36 coefficient registers, at most 21 loads each.
+     - Widest span 42.0 um, worst slack +65.7 ps on global routes
+       (floorplan c).
+   * - C4
+     - Congestion in the macro channels at the new density.
+     - medium
+     - Soft blockages at the channel mouths, as in 1.2.
+     - Global route without overflow; usage 20.1%, the tightest cells at the
+       bank pin edges at 119% (``runs/compact-floorplan.rst``).
+   * - C5
+     - IR drop on the smaller grid.
+     - medium
+     - The grid of 1.3, cut to the new outline.
+     - Sign-off ``ir``: 2.22% VDD, 2.04% VSS (estimate).
+   * - C6
+     - Pin density on the shorter edges: each pin keeps its edge and order,
+       and its offset from the edge's middle shrinks with the edge.
+     - low
+     - Pins that would meet take the next free track.
+     - Sign-off ``frozen`` (ports, pin order) 0 changes; routing clean.
+   * - C7
+     - At 70% and 3:2 the band between the bank rows is 31.44 um, lower
+       than an erasure map (33.6 um).
+     - high
+     - The macros set the height (119.88 um); the released outline keeps
+       3:2 at that height (65%).
+     - Floorplan a stops at the floorplan stage with that message.

@@ -942,8 +942,9 @@ as 1.2 cycle for cycle and ``ID`` reads 0x52444327. At 833 ps the testbench
 measures a read latency of 6 cycles on all 16 banks and 3 lanes, 586 cycles
 for a 4,096-sample gap and 43 cycles to the decision, as in 1.2.
 
-The flow of the grade is a copy of the 1.0 flow in ``flow/rdc1200/``, with
-the constraints in ``constraints/rdc1200/``. The floorplan, macro placement,
+The stage scripts of the grade are in ``flow/grade/``, shared with the
+compact derivative, and its settings in ``flow/rdc1200/``, with the
+constraints in ``constraints/rdc1200/``. The floorplan, macro placement,
 unit regions, power grid, clock tree settings, hold margin and routing are
 those of 1.0. The flow differs in these points:
 
@@ -980,3 +981,30 @@ of release 1.3 (``runs/closing-run-1.3.rst``) ended with SIGNOFF PASS for
 it, with +44.6 ps of setup at SS and +10.5 ps of hold at FF.
 The run record is ``runs/layout-rdc1200.rst``, and the design review's rows
 G1 to G7 give the grade's risks.
+
+Release 1.4: the compact derivative ``rdc-compact``
+----------------------------------------------------
+
+``rdc-compact`` is the 1.2 RTL with no change at 941 ps, in a die of
+184.14 x 124.20 um (22,870 um2, 82% of the 1.0625 GHz die), with every port
+and the edge and order of every pin of 1.2. Its limits are those of ``rdc``
+with a die of at most 23,722.0 um2 (``signoff/rdc-compact.limits.toml``).
+The interface specification holds unchanged, ``ID`` included.
+
+The outline is set by the macros. At 70% and 3:2 the band between the two
+bank rows would be 31.44 um, lower than an erasure map, so the core is 444
+rows (119.88 um) high and 3:2 wide at 65%. The macros stand as in 1.2: four
+bank clusters in the corners with the stations in their channels, the
+erasure maps in the east band and the snapshot memory in the west band.
+Ingest and the predictor keep the west band and the drain the east band.
+Relock, replay and the hub take no region, because the column between the
+clusters is too narrow to hold them apart from the stations, and the
+placer puts them over the column, the band and the channels.
+
+Each pin keeps its layer and shape and the edge of 1.2. Its offset from the
+middle of the edge shrinks with the edge, and pins that would meet take the
+next free track. Scan has 16 balanced chains with a lockup latch where
+chain 15 passes from ``clk`` to ``pclk``, and 96 spare cells stand in six
+sets of 16, as in the 1.2 GHz grade. The flow is RVT and LVT with LVT clock
+buffers, and no SLVT cell was needed. The study is
+``runs/compact-floorplan.rst``.

@@ -268,3 +268,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,450 (rdc1200)
      - ``closing-run-1.3.rst``
+   * - compact derivative, floorplans a, b, c
+     - e9edf22, working tree
+     - a stops at the floorplan (band too low); b and c routed; c signed off, recorded
+     - +46.1 (b), +50.8 (c, sign-off)
+     - 0
+     - +10.6 (b), +0.1 (c, sign-off at FF)
+     - 0
+     - 0
+     - 22,870 (c die)
+     - ``compact-floorplan.rst``

@@ -7,28 +7,66 @@ and on a media defect replays the gap and the pattern field after it through a
 over seven slip hypotheses picks the bit slip, a three-point fit refines the
 phase, and the restored loop state goes back to timing recovery. It is one
 flat ASAP7 block of about 50,000 standard cells and 21 SRAM macros, in two
-speed grades: clocked at 1.0625 GHz (941 ps), or at 1.2 GHz (833 ps) in the
-grade `rdc1200`. This is release 1.3: the block of release 1.2 unchanged,
-and the 1.2 GHz grade, a new implementation of the same RTL in the same
-outline with the same pins, so that the channel top takes it into the same
-slot.
+speed grades and a compact derivative: clocked at 1.0625 GHz (941 ps), at
+1.2 GHz (833 ps) in the grade `rdc1200`, or at 1.0625 GHz in a die 18%
+smaller in the derivative `rdc-compact`. This is release 1.4: releases 1.2
+and 1.3 unchanged, and `rdc-compact`, a new implementation of the 1.2 RTL
+in a 3:2 outline of 22,870 um2 with the pins of 1.2 on the same edges in
+the same order, so that the channel top's routing keeps its topology.
 
-![The 1.2 GHz grade: SLVT cells in red, spare cells in blue](doc/layout-rdc1200.png)
+![The compact derivative rdc-compact](doc/layout-rdc-compact.png)
 
-**Status: signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit `35931f9` rebuilt the 1.0 layout from its unchanged
-sources, the 1.1 ECO on it, the 1.2 metal change on the 1.1 layout, the
-1.2 GHz grade from the 1.2 RTL, and the GDS and hand-off views of all four,
-and ended with SIGNOFF PASS for the four configurations: `rdc` (release
-1.0; 28 passed), `rdc-eco` (1.1; 29 passed), `rdc-eco-1.2` (1.2; 29
-passed) and `rdc1200` (the 1.2 GHz grade; 29 passed, `frozen` passing), with
-every one of the project's own checks passing on the four layouts. `lock`
-was not applicable there, since the checkout stood outside the project's
-folder; in the working tree it passes for all four. The run and its
-figures are in `runs/closing-run-1.3.rst`; the report excerpts are in
-`signoff/reports/`. `signoff/pending` is empty and
-`tb/pending` does not exist. The commits after `35931f9` change only
-documents and run records.
+**Status of 1.4: `rdc-compact` gives SIGNOFF PASS; the release run is
+open.** `signoff run signoff/rdc-compact.toml --record` on the layout of
+commit `e9edf22` ended with SIGNOFF PASS (30 passed, `lock` and `frozen`
+among them; `signoff/reports/rdc-compact-signoff.txt`), and its own
+floorplan, clock, SLVT, scan-shift and reset checks pass. The 1.2 GHz grade
+now builds from the shared stage scripts in `flow/grade/` and its
+`final.def` is bit for bit that of 1.3. The release run of 1.4, `make
+signoff` from a clean checkout over all five configurations, has not been
+run, and the model comparison of `rdc-compact` has not been run either, so
+1.4 is not released. Release 1.3 stays signed off as recorded in
+`runs/closing-run-1.3.rst`: `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of `35931f9` ended with SIGNOFF PASS for `rdc`, `rdc-eco`,
+`rdc-eco-1.2` and `rdc1200`. `signoff/pending` is empty and `tb/pending`
+does not exist.
+
+## Compact derivative (`rdc-compact`, release 1.4)
+
+The floorplan study is `runs/compact-floorplan.rst`. At 70% and 3:2 the
+band between the bank rows is lower than an erasure map, so the macros set
+the core height at 119.88 um; floorplan c keeps 3:2 at that height (65%).
+Only ingest, the predictor and the drain keep a placement region, and relock
+and replay share the column, the band and the bank channels.
+
+| target | limit | measured, rdc-compact | source |
+|---|---|---|---|
+| die area | at most 23,722.0 um2, about 3:2 | 184.14 x 124.20 um, 22,870 um2 (1.2: 27,908) | sign-off `goals` |
+| clock, setup at SS with OCV | 941 ps, slack >= 0 | +50.8 ps functional, +222.9 ps shift (1.2: +46.7, +186.7) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +12.8 ps at SS, +0.1 ps at FF (1.2: +39.3, +14.6); 3,203 hold buffers (1.2: 2,816) | sign-off `slack`, flow logs |
+| function | that of 1.2, cycle for cycle | the locked bench passes unchanged at 941 ps, 16 of 16; gatesim 24 of 24 | sign-off `bench`, `gatesim` |
+| read latency, every lane and bank | at most 7, all equal | 6 on all 16 banks and 3 lanes | sign-off `goals` |
+| ports and pin order | those of 1.2 | 0 changes | sign-off `frozen` |
+| SLVT share | at most 28% | 0% | `make rdc-compact-checks` |
+| clock skew and insertion at SS (own targets) | 40 ps and 350 ps | 28.2 ps and 266.5 ps | `make rdc-compact-checks` |
+| static IR drop | 3% per rail | 2.22% VDD, 2.04% VSS (estimate) | sign-off `ir` |
+| scan | 16 balanced chains, lockup latch at a clock change | 15 of 565 flops and one of 557, chain 15 behind a lockup latch | `make rdc-compact-checks` |
+| density at placement (own report) | none | 56.9% of the free core, 54.5% in the bank channels (1.0: 42.7%, 31.8%) | `runs/compact-floorplan.rst` |
+| power at TT on the workload | none | 131.6 mW (1.2: 131.4 mW) | sign-off `power` |
+| DRC, LVS, routing, equivalence | clean | clean | sign-off |
+
+Open in 1.4:
+
+- The release run from a clean checkout (`make signoff`, five
+  configurations) has not been run.
+- `make rdc-compact-model-check` has not been run, so the compact models in
+  `views/rdc-compact/` are not yet compared with the flat block, and the
+  integration notes do not yet describe the new outline.
+- The FF hold margin is +0.1 ps, on `eq_sample[1]` into the ingest input
+  register, against +14.6 ps in 1.2.
+- Leakage was not read out beside 1.2's.
+- Floorplan b (21,227 um2, aspect 1.38) also closed in the flow and is not
+  released, since its aspect is not about 3:2.
 
 ## Changes since 1.2
 
@@ -187,8 +225,9 @@ Open and noticed in the 1.2 GHz grade, none of them a miss of a target:
 - The lockup latch of chain 15 is timed by the sign-off's shift mode; the
   shift simulation is zero-delay and shows only the chains' order and
   length.
-- `flow/rdc1200/` repeats nine stage scripts of the 1.0 flow unchanged, so
-  a fix to one flow is not carried into the other.
+- The stage scripts of the 1.2 GHz grade and the compact derivative are
+  shared in `flow/grade/` since 1.4; they still repeat nine stage scripts of
+  the 1.0 flow, so a fix to one is not carried into the other.
 - CI runs the grade's lock, design and bench checks and its flow to
   placement, not its coverage and mutants, because its RTL and bench are
   those of 1.2, whose coverage and mutants CI runs.
@@ -305,8 +344,8 @@ under `$FLOW_HOME`. The build folder is `build/`.
 | `rtl/` | the RTL, one module per file; `models/` the SRAM simulation models |
 | `model/` | the bit-exact reference model |
 | `tb/` | the self-checking testbench; `tests/` the model self-test, scan and reset simulations and test inputs |
-| `constraints/` | SDC by mode (`func`, `shift`); `constraints/rdc1200/` those of the 1.2 GHz grade |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish and hand-off stages; the 1.1 ECO stage and its hand-off models; the 1.2 edit, held-route and finish stages; `flow/rdc1200/` the flow and design description of the 1.2 GHz grade |
+| `constraints/` | SDC by mode (`func`, `shift`); `constraints/rdc1200/` and `constraints/rdc-compact/` those of the 1.2 GHz grade and the compact derivative |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finish and hand-off stages; the 1.1 ECO stage and its hand-off models; the 1.2 edit, held-route and finish stages; `flow/grade/` the stage scripts shared by the 1.2 GHz grade and the compact derivative, with their settings, regions and design descriptions in `flow/rdc1200/` and `flow/rdc-compact/` |
 | `eco/` | release 1.1: RTL, testbench and test patches, the changed registers, the ECO's design description; `eco/1.2/` those of 1.2 with the assertions of the mutant proofs |
 | `formal/` | the proofs of the surviving mutants |
 | `scripts/` | the project's own checks, the GDS merge, pictures, pin and scan order, the held route of 1.2, the list of what a layout change touched and the gap report of a layout at another period |
