@@ -206,6 +206,12 @@ set ::clock_tree_built 1
 read_sdc $constraint_dir/rdc_func.sdc
 set_propagated_clock [all_clocks]
 aim_at_signoff
+
+# PORT HOLD MARGIN
+if {[info exists port_hold_margin]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [get_ports $port_hold_inputs]
+}
+
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

@@ -18,6 +18,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 aim_at_signoff
 
+# PORT HOLD MARGIN
+if {[info exists port_hold_margin]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [get_ports $port_hold_inputs]
+}
+
 # GLOBAL ROUTE
 # The route must end without overflow, so congestion stops the stage here
 # rather than in detailed routing.

@@ -160,6 +160,12 @@ set slvt_share_limit 0.28
 
 # TIMING REPAIR
 set hold_margin 10
+# The flow times the core inputs from one reference register for both
+# corners and without the early derate on its clock path, so it reads hold
+# from these ports about 16 ps better at FF than sign-off does. Their
+# minimum delay is lowered by this much, in ps, for the flow's hold repairs.
+set port_hold_margin 20
+set port_hold_inputs {eq_* dr_ready ls_in_* fmt_relock_req fmt_pattern_valid fmt_pattern[*] fmt_abort}
 # Slew is repaired with a margin, because the scan enable tree grows longer
 # in routing than its estimate.
 set slew_margin 15
