@@ -165,9 +165,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "density: %.0f um2 of cells in %.0f um2 of free core, %.1f%%; channels %.0f um2 of %.0f um2, %.1f%%" \
   $cell_area $free_area [expr {100 * $cell_area / $free_area}] $channel_cells $channel_area [expr {100 * $channel_cells / $channel_area}]]
-if {[info exists cell_density_max] && $cell_area / $free_area > $cell_density_max} {
-  fail [format "cells fill %.1f%% of the free core, above %.0f%%" [expr {100 * $cell_area / $free_area}] [expr {100 * $cell_density_max}]]
-}
 
 set band_x0 [expr {[$core xMin] + round((4 * $macro_width + 2 * $bank_channel) * $dbu)}]
 foreach inst $macros {

@@ -1,4 +1,4 @@
-# Usage: LAYOUT_DB=X.odb FLOW_DIR=flow/DESIGN [ESTIMATE=placement|global_routing] ROUTER -exit scripts/floorplan_paths.tcl
+# Usage: LAYOUT_DB=X.odb FLOW_DIR=flow/DESIGN [ESTIMATE=placement|global_routing|extraction] ROUTER -exit scripts/floorplan_paths.tcl
 set flow_dir [file normalize $::env(FLOW_DIR)]
 set layout $::env(LAYOUT_DB)
 set ::env(RESULT_DIR) [file dirname $layout]
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     set clocked 1
   }
 }
-if {$estimate eq "global_routing" || $clocked} {
+if {$estimate ne "placement" || $clocked} {
   set ::clock_tree_built 1
 }
 read_sdc $constraint_dir/rdc_func.sdc
@@ -29,10 +29,14 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 aim_at_signoff
-if {$estimate eq "global_routing"} {
-  global_route
+if {$estimate eq "extraction"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  if {$estimate eq "global_routing"} {
+    global_route
+  }
+  estimate_parasitics -$estimate
 }
-estimate_parasitics -$estimate
 
 proc worst_from {pattern} {
   set cells [get_cells -quiet $pattern]
