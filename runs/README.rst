@@ -278,3 +278,23 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 22,870 (c die)
      - ``compact-floorplan.rst``
+   * - compact derivative, hold margin at the ``clk`` inputs
+     - a298064, working tree
+     - c rebuilt from the tree with 20 ps more hold margin at the inputs; signed off
+     - +42.3
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 15,760
+     - ``closing-run-1.4.rst``
+   * - closing run, release 1.4
+     - 866097d, clean checkout with the lock check applied
+     - sign-off of 1.0, 1.1, 1.2, the 1.2 GHz grade and the compact derivative, recorded, own checks on the five
+     - +42.3 (rdc-compact), +44.6 (rdc1200), +46.7 (1.2)
+     - 0
+     - +11.6 (rdc-compact), +10.5 (rdc1200), +14.6 (1.2)
+     - 0
+     - 0
+     - 15,760 (rdc-compact)
+     - ``closing-run-1.4.rst``

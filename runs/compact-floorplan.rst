@@ -114,3 +114,9 @@ accepts that aspect. The sign-off of c is ``signoff/reports/rdc-compact-signoff.
 
 What was not done: floorplans with another macro arrangement (maps in the
 column, say), which a smaller 3:2 outline would need, were not tried.
+
+The released layout of c adds one flow setting found after this study: the
+``clk`` inputs get 20 ps more hold margin in the flow's repairs, because the
+first sign-off of c read only +0.1 ps of hold at FF on ``eq_sample[1]``.
+Placement and the densities above are unchanged by it, and the routed
+figures of the released layout are in ``runs/closing-run-1.4.rst``.

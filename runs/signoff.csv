@@ -28,21 +28,21 @@ rdc-compact,bench_read_latency_max,6
 rdc-compact,bench_read_latency_min,6
 rdc-compact,bench_replay_cycles,586
 rdc-compact,bench_replay_width,7
-rdc-compact,cell_area_um2,8757.71
+rdc-compact,cell_area_um2,8784.35
 rdc-compact,core_area_um2,21556.8
 rdc-compact,die_area_um2,22870.2
 rdc-compact,excepted_endpoints,708
 rdc-compact,exceptions,16
-rdc-compact,hold_slack_ns,0.000136
+rdc-compact,hold_slack_ns,0.011569
 rdc-compact,max_delays_ns,1
 rdc-compact,period_ns,0.941
-rdc-compact,power_mw,131.62
+rdc-compact,power_mw,131.73
 rdc-compact,read_latency_spread,0
 rdc-compact,replay_excess_cycles,0.857143
-rdc-compact,setup_slack_ns,0.050812
+rdc-compact,setup_slack_ns,0.042311
 rdc-compact,synth_cells,49788
 rdc-compact,timed_endpoints,39055
-rdc-compact,wire_length_um,421702
+rdc-compact,wire_length_um,422319
 rdc-eco,bench_cycles,21135
 rdc-eco,bench_decision_cycles,43
 rdc-eco,bench_drain_words,20329
