@@ -12,7 +12,7 @@ worked for the 1.2 GHz grade ``rdc1200`` of release 1.3, first on the routed
 1.2 layout at 833 ps (``runs/gap-1200.rst``) and then on the grade's own
 layout (``runs/layout-rdc1200.rst``). Each row gives the failing case, its
 severity, the fix or the reason for none, and the testbench run or flow run
-that covers it. Rows C1 to C7 are the risks of the compact derivative
+that covers it. Rows C1 to C8 are the risks of the compact derivative
 ``rdc-compact`` of release 1.4, answered by its floorplan study
 (``runs/compact-floorplan.rst``) and sign-off.
 
@@ -621,20 +621,25 @@ checks the crossbar's assertions in every run.
      - medium
      - None needed: each of its stages has a whole cycle.
      - Bank 0 at 144.4 um, return slack +385.4 ps after repair on global
-       routes (``scripts/floorplan_paths.tcl``, floorplan c).
+       routes (``scripts/floorplan_paths.tcl``, floorplan c); on the
+       released layout with extraction 144.5 um and +410.2 ps (1.2: bank 0
+       at 193.0 um, +437.1 ps).
    * - C3
      - The phase select fans out to every lane's multipliers in a denser
        region.
      - medium
      - None needed: 36 coefficient registers, at most 21 loads each.
      - Widest span 42.0 um, worst slack +65.7 ps on global routes
-       (floorplan c).
+       (floorplan c); on the released layout with extraction 41.8 um and
+       +51.3 ps (1.2: 57.6 um, +54.2 ps).
    * - C4
      - Congestion in the macro channels at the new density.
      - medium
      - Soft blockages at the channel mouths, as in 1.2.
      - Global route without overflow; usage 20.1%, the tightest cells at the
-       bank pin edges at 119% (``runs/compact-floorplan.rst``).
+       bank pin edges at 119% (``runs/compact-floorplan.rst``). The released
+       layout: 0 overflow, usage 20.2%, tightest 123% at the pin edge of
+       bank 13, 4.3% of the die above 100% (``runs/closing-run-1.4.rst``).
    * - C5
      - IR drop on the smaller grid.
      - medium
@@ -644,8 +649,11 @@ checks the crossbar's assertions in every run.
      - Pin density on the shorter edges: each pin keeps its edge and order,
        and its offset from the edge's middle shrinks with the edge.
      - low
-     - Pins that would meet take the next free track.
-     - Sign-off ``frozen`` (ports, pin order) 0 changes; routing clean.
+     - Pins that would meet take the next free track, so the least pitch
+       falls from two tracks (0.096 um) to one (0.048 um) on every edge.
+     - Sign-off ``frozen`` (ports, pin order) 0 changes; routing and DRC
+       clean. The top's keep-out in front of each pin span is unchanged
+       (integration notes, The compact derivative).
    * - C7
      - At 70% and 3:2 the band between the bank rows is 31.44 um, lower
        than an erasure map (33.6 um).
@@ -653,3 +661,16 @@ checks the crossbar's assertions in every run.
      - The macros set the height (119.88 um); the released outline keeps
        3:2 at that height (65%).
      - Floorplan a stops at the floorplan stage with that message.
+   * - C8
+     - The first sign-off of the derivative read +0.1 ps of hold at FF on
+       ``eq_sample[1]`` into the ingest input register, where the flow read
+       +16.6 ps. The flow times the ``clk`` inputs from one reference
+       register for both corners and without the early derate on its clock
+       path, and sign-off takes the register nearest the mean at each
+       corner with that derate.
+     - medium
+     - The flow lowers the minimum delay of the ``clk`` inputs by 20 ps in
+       its hold repairs (``port_hold_margin`` in the derivative's
+       settings).
+     - Sign-off of the released layout: least hold +11.6 ps at FF (APB
+       input), +26.8 ps on the ``clk`` inputs (``runs/closing-run-1.4.rst``).

@@ -12,11 +12,15 @@ around a core of 199.152 x 132.840 um. Release 1.1 is a functional ECO on the
 routed layout of release 1.0 (see Release 1.1 below). It keeps the outline,
 the pins, their order and every placed cell of 1.0. Release 1.3 adds the
 1.2 GHz grade ``rdc1200``, a new layout of the 1.2 RTL for the same slot
-(see The 1.2 GHz grade below). Every figure that the routed block
+(see The 1.2 GHz grade below). Release 1.4 adds the compact derivative
+``rdc-compact``, a new layout of the 1.2 RTL at 941 ps in a smaller
+outline with the pins of 1.2 on the same edges in the same order (see The
+compact derivative below). Every figure that the routed block
 gives (power, IR drop, clock arrival, chain lengths) is collected once, in
 Measured figures at the end, and is refreshed from each whole sign-off run.
 The sections before it give the rules and refer to that table. Only the
-figures of the 1.2 GHz grade stand in that grade's own section.
+figures of the 1.2 GHz grade and of the compact derivative stand in their
+own sections.
 
 Pins
 ----
@@ -615,6 +619,155 @@ estimate) of the 3% per rail.
      - 6 cycles
      - 6 cycles
 
+The compact derivative (rdc-compact)
+------------------------------------
+
+Release 1.4 adds ``rdc-compact``, a new implementation of the unchanged 1.2
+RTL at 941 ps in a die of 184.14 x 124.20 um (22,870 um2) around a core of
+179.82 x 119.88 um, against 203.472 x 137.160 um (27,908 um2) for 1.2. The
+block behaves as 1.2 cycle for cycle and ``ID`` reads 0x52444327. Every port
+of 1.2 stays on its edge and layer and in its order along that edge, so the
+channel top's routing keeps its topology, but the pins move along the
+shorter edges. The rules of Clocks and port timing, Resets, Requirements on
+the neighbours, Power and Two instances hold as for 1.2. The figures below
+come from the sign-off run of the derivative's layout in the closing run
+of 1.4 (``runs/closing-run-1.4.rst``).
+
+.. list-table:: Views to take for the compact derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - rdc-compact against 1.2
+   * - LEF
+     - replace with ``views/rdc-compact/rdc.lef``: a new size, the same 333
+       signal pins with the layers and widths of 1.2 at new places, and
+       34 M9 supply straps in place of 37
+   * - pin order
+     - the same pins in the same order on the same edges, at new
+       coordinates (``views/rdc-compact/rdc_pins.txt``)
+   * - SDC of both modes
+     - replace with the derivative's (``constraints/rdc-compact/``, written
+       out flat by ``make rdc-compact-handoff``). The budgets are those of
+       1.2, and the functional constraints add the lockup latch bound of
+       the 1.2 GHz grade.
+   * - GDS, netlists, SPEF
+     - replace, every layer
+   * - Liberty models
+     - replace all four with ``views/rdc-compact/``, with the margins of
+       1.1 (below)
+   * - scan order
+     - replace: the chains are those of the 1.2 GHz grade in structure
+
+Pins. Each pin keeps the layer, width and edge of 1.2. Its offset from the
+middle of its edge is scaled by the ratio of the two edge lengths and put on
+the next free track, so that the order holds. The spans shrink by about a
+tenth and pins that stood two tracks apart in 1.2 may now sit on adjacent
+tracks.
+
+.. list-table:: Pin spans, in um from the lower or left corner
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span in 1.2
+     - span in rdc-compact
+     - least pitch, 1.2 and rdc-compact
+   * - north
+     - M5
+     - 139
+     - 61.116 to 142.428
+     - 55.308 to 128.892
+     - 0.096 and 0.048
+   * - west
+     - M4
+     - 34
+     - 70.812 to 87.612
+     - 64.140 to 79.356
+     - 0.096 and 0.048
+   * - south
+     - M5
+     - 122
+     - 61.116 to 76.572
+     - 55.308 to 69.276
+     - 0.096 and 0.048
+   * - east
+     - M4
+     - 38
+     - 80.892 to 89.916
+     - 73.260 to 81.420
+     - 0.096 and 0.048
+
+A pitch of 0.048 um is one track, so every pin can still be entered
+straight on its own track. The keep-out of Placement and routing at the
+channel top applies unchanged: 1.08 um from the outline on every side and
+3.24 um in front of each pin span.
+
+The outline is 3,410 sites wide and 460 rows high, but not a whole number
+of M5 pitches wide (3,836.25). The M5 tracks start a quarter pitch
+(0.012 um) in from the origin as in 1.2, and in a copy mirrored about the
+vertical axis (MY, and R180) they fall on the origin's grid itself. The x
+origin of a mirrored copy must therefore lie 0.012 um off the M5 track grid
+that an R0 copy uses, where 1.2 needs 0.024 um. A copy mirrored about the
+horizontal axis (MX) needs no offset, as in 1.2.
+
+Supply. The M9 straps are 17 for ``VDD`` and 17 for ``VSS``, 1.6 um wide and
+paired at a pitch of 10.8 um as in 1.2, over the whole core height. The top
+feeds them from above along their length, as in Power.
+
+Clocks and budgets. The clocks, the period and the outside delays are those
+of 1.2. The sign-off holds the ``clk`` port registers within 7.5 ps of the
+mean arrival in functional mode (limit 47 ps). The reference arrivals of
+the port budgets move, ``clk`` 7 to 8 ps later at SS and 4 to 5 ps later at
+FF than in 1.1 and 1.2 and ``pclk`` 10 to 20 ps earlier, so their table does not
+apply. The top clocks the neighbours' interface registers at the
+derivative's own reference arrival, which the flat timing of ``make
+rdc-compact-model-check`` reads as below.
+
+.. list-table:: Reference arrival of the port budgets in rdc-compact, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 207.6
+     - 248.2
+     - 55.9
+     - 65.8
+   * - FF
+     - 125.3
+     - 144.8
+     - 33.6
+     - 39.0
+
+Hold at the inputs. The layout keeps at least +26.8 ps of hold at FF on
+every ``clk`` input against the budget's minimum delay of 0, in both modes,
+and +11.6 ps on the APB inputs. The first layout of the derivative kept
+only +0.1 ps on ``eq_sample[1]`` (``runs/closing-run-1.4.rst``).
+
+Scan. The chains are built as in the 1.2 GHz grade: chains 0 to 14 hold
+565 ``clk`` flops each, chain 15 holds 557, the northern ``clk`` flops and
+then the 80 ``pclk`` flops behind the lockup latch ``scan_lockup_15``, and
+``scan_in[15]`` is driven in the tester's ``clk`` domain.
+
+Timing models. The settings and margins of Timing models of 1.1 apply (3 ps
+of hold in functional mode, 2 ps of setup and 8 ps of hold in shift). With
+them ``make rdc-compact-model-check`` finds 0 of its 2,420 checks more than
+1 ps optimistic.
+
+Power. Of the 131.7 mW of one instance at TT on the workload, 114.1 mW is
+in the macros (estimate), 5.4 mW in the clock network and 2.73 mW is
+leakage, against 131.4, 114.1, 5.2 and 2.73 mW for 1.2. The block's drop is
+2.22% on ``VDD`` and 2.04% on ``VSS`` (estimate), which leaves the channel
+top 0.78% (5.5 mV) and 0.96% (6.7 mV) of the 3% per rail. The same supply
+current (188 mA) now comes through a grid of 34 straps in place of 37.
+
+Area. Two instances take 10,076 um2 less than two 1.2 blocks.
+
 Hand-off views
 --------------
 
@@ -623,15 +776,18 @@ into ``build/rdc/handoff/``, ``make eco-handoff`` those of release 1.1
 into ``build/eco/layout/handoff/``, ``make eco12-handoff`` those of
 release 1.2 into ``build/eco12/layout/handoff/`` and
 ``make rdc1200-handoff`` those of the 1.2 GHz grade into
-``build/rdc1200/handoff/``. The abstract LEF, the pin order and the Liberty
+``build/rdc1200/handoff/`` and ``make rdc-compact-handoff`` those of the
+compact derivative into ``build/rdc-compact/handoff/``. The abstract LEF, the pin order and the Liberty
 models are also committed, those of 1.0 in ``views/`` (``make views``),
 those of 1.1 in ``views/1.1/`` (``make eco-views``), those of 1.2 in
-``views/1.2/`` (``make eco12-views``) and those of the grade in
-``views/rdc1200/`` (``make rdc1200-views``), and each sign-off
+``views/1.2/`` (``make eco12-views``), those of the grade in
+``views/rdc1200/`` (``make rdc1200-views``) and those of the derivative in
+``views/rdc-compact/`` (``make rdc-compact-views``), and each sign-off
 configuration holds them equal to the ones rebuilt from its final layout.
-The 1.2 and rdc1200 models are written as those of 1.1 (Timing models of
-1.1 below), and ``make eco12-model-check`` and ``make rdc1200-model-check``
-compare them with their flat blocks. The step is redone only when the
+The 1.2, rdc1200 and rdc-compact models are written as those of 1.1
+(Timing models of 1.1 below), and ``make eco12-model-check``, ``make
+rdc1200-model-check`` and ``make rdc-compact-model-check`` compare them
+with their flat blocks. The step is redone only when the
 database, its script, the flow settings or the constraints change. The
 views describe the block in R0.
 
@@ -772,8 +928,9 @@ Measured figures
 Unless a row names another source, every figure comes from the closing
 sign-off run of release 1.0, made from a clean checkout of commit
 ``6aa861d`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
-The figures of the 1.2 GHz grade, whose views are in ``views/rdc1200/``, are
-not repeated here (see The 1.2 GHz grade above).
+The figures of the 1.2 GHz grade, whose views are in ``views/rdc1200/``,
+and of the compact derivative, whose views are in ``views/rdc-compact/``,
+are not repeated here (see their sections above).
 The closing run of release 1.1, from a clean checkout of ``0b94cc9``
 (``runs/closing-run-1.1.rst``), repeated every 1.0 figure and measured the
 ECO layout; where 1.1 differs, the 1.1 figure follows the 1.0 one. Figures

@@ -11,22 +11,23 @@ timing recovery.
 
 The block is one flat level in ASAP7 with about 50,000 standard cells and 21
 SRAM macros, clocked at 1.0625 GHz (941 ps), or at 1.2 GHz (833 ps) in the
-speed grade ``rdc1200``. The drive SoC carries one
-instance per actuator, so the block is hardened once and placed twice on
-dual-actuator parts.
+speed grade ``rdc1200``. The compact derivative ``rdc-compact`` runs at
+941 ps in a smaller die. The drive SoC carries one instance per actuator,
+so the block is hardened once and placed twice on dual-actuator parts.
 
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.3 of the block. Version 1.0 is the release first handed
+This is version 1.4 of the block. Version 1.0 is the release first handed
 to chip integration; 1.1 adds a sticky record of failed recoveries as a
 functional ECO on the routed 1.0 layout (see Changes in release 1.1), and 1.2
 adds a sticky record of aborted recoveries as a change in metal alone on the
 1.1 layout, so that the base-layer masks of 1.1 serve again (see Changes in
 release 1.2). Version 1.3 adds the 1.2 GHz grade, a new layout of the 1.2
 RTL in the same outline and with the same pins (see Changes in release
-1.3). The
-RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
+1.3). Version 1.4 adds the compact derivative, a new layout of the 1.2 RTL
+at 941 ps in a die of 22,870 um2 with the pins of 1.2 on the same edges in
+the same order (see Release 1.4). The RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
 Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
 the kit's typical-only SRAM views are marked as estimates.
@@ -1008,3 +1009,12 @@ chain 15 passes from ``clk`` to ``pclk``, and 96 spare cells stand in six
 sets of 16, as in the 1.2 GHz grade. The flow is RVT and LVT with LVT clock
 buffers, and no SLVT cell was needed. The study is
 ``runs/compact-floorplan.rst``.
+
+The flow repairs hold at the ``clk`` inputs with 20 ps more margin than
+elsewhere. It times the input budgets from one reference register for both
+corners and without the early derate on that register's clock, and so
+reads their hold about 16 ps better at FF than sign-off does. Without the
+margin the first layout kept +0.1 ps at FF on ``eq_sample[1]``; with it the
+inputs keep at least +26.8 ps, and the least hold of the block is +11.6 ps
+at FF, on an APB input. The closing run of 1.4 is
+``runs/closing-run-1.4.rst``.

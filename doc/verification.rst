@@ -510,3 +510,26 @@ not changed for a speed grade.
   shows both failing, on the placed 1.0 layout (chains of 80 to 597 flops)
   and on the grade's placed layout with the latch of chain 15 bypassed
   (``tests/cases/bypass_lockup.py``).
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+``rdc-compact`` is the 1.2 RTL without a change in a new layout, so its
+bench is again the 1.2 bench in ``build/eco12/source/``, run by the
+derivative's own configuration (``signoff/rdc-compact.toml``,
+``flow/rdc-compact/design.json``) at 941 ps.
+
+* The sign-off runs the twelve bench runs on the RTL and, through
+  ``gatesim``, on the synthesized and routed netlists of the derivative.
+  ``drain_latency`` and ``lane_latency`` measure 6 cycles on every bank and
+  lane.
+* Coverage and mutants run on the same RTL as for 1.2. CI runs the
+  derivative's lock, design and bench checks, and its flow to global
+  placement with the floorplan check and the early sign-off run.
+* Scan shift and the four-state reset simulation run on its routed netlist
+  (``make rdc-compact-checks``), with chain 15 through its lockup latch as
+  in the 1.2 GHz grade.
+* The floorplan check reports the standard-cell density in the free core
+  and in the channels between the banks. It is a report and sets no limit.
+* ``make rdc-compact-model-check`` compares the derivative's timing models
+  with its flat block, as for 1.2 and the grade.
