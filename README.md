@@ -16,20 +16,14 @@ the same order, so that the channel top's routing keeps its topology.
 
 ![The compact derivative rdc-compact](doc/layout-rdc-compact.png)
 
-**Status of 1.4: `rdc-compact` gives SIGNOFF PASS; the release run is
-open.** `signoff run signoff/rdc-compact.toml --record` on the layout of
-commit `e9edf22` ended with SIGNOFF PASS (30 passed, `lock` and `frozen`
-among them; `signoff/reports/rdc-compact-signoff.txt`), and its own
-floorplan, clock, SLVT, scan-shift and reset checks pass. The 1.2 GHz grade
-now builds from the shared stage scripts in `flow/grade/` and its
-`final.def` is bit for bit that of 1.3. The release run of 1.4, `make
-signoff` from a clean checkout over all five configurations, has not been
-run, so 1.4 is not released. Its timing models compare with the flat
-block within the notes' margins (0 of 2,420 checks over). Release 1.3 stays signed off as recorded in
-`runs/closing-run-1.3.rst`: `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of `35931f9` ended with SIGNOFF PASS for `rdc`, `rdc-eco`,
-`rdc-eco-1.2` and `rdc1200`. `signoff/pending` is empty and `tb/pending`
-does not exist.
+**Status: release 1.4 is signed off.** `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of `866097d`, placed so that the `lock` check finds
+the locked copies, rebuilt 1.0, 1.1, 1.2, the 1.2 GHz grade `rdc1200` and
+the compact derivative `rdc-compact` and ended with SIGNOFF PASS for all
+five configurations (`rdc`, `rdc-eco`, `rdc-eco-1.2`, `rdc1200`,
+`rdc-compact`), with `lock` passed in each, and every own check passed
+(`runs/closing-run-1.4.rst`). The layouts of 1.0, 1.1, 1.2 and the grade
+rebuild bit for bit those of 1.3. `signoff/pending` is empty and `tb/pending` does not exist.
 
 ## Compact derivative (`rdc-compact`, release 1.4)
 
@@ -37,37 +31,61 @@ The floorplan study is `runs/compact-floorplan.rst`. At 70% and 3:2 the
 band between the bank rows is lower than an erasure map, so the macros set
 the core height at 119.88 um; floorplan c keeps 3:2 at that height (65%).
 Only ingest, the predictor and the drain keep a placement region, and relock
-and replay share the column, the band and the bank channels.
+and replay share the column, the band and the bank channels. Every figure
+below comes from the closing run of `866097d`; `runs/closing-run-1.4.rst`
+sets them beside 1.2 in full.
 
 | target | limit | measured, rdc-compact | source |
 |---|---|---|---|
-| die area | at most 23,722.0 um2, about 3:2 | 184.14 x 124.20 um, 22,870 um2 (1.2: 27,908) | sign-off `goals` |
-| clock, setup at SS with OCV | 941 ps, slack >= 0 | +50.8 ps functional, +222.9 ps shift (1.2: +46.7, +186.7) | sign-off `slack` |
-| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +12.8 ps at SS, +0.1 ps at FF (1.2: +39.3, +14.6); 3,203 hold buffers (1.2: 2,816) | sign-off `slack`, flow logs |
+| die area | at most 23,722.0 um2, about 3:2 | 184.14 x 124.20 um, 22,870 um2 (1.2: 27,908); core 179.82 x 119.88 um | sign-off `goals`, `placement` |
+| clock, setup at SS with OCV | 941 ps, slack >= 0 | +42.3 ps functional, +222.2 ps shift (1.2: +46.7, +186.7) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +36.1 ps at SS, +11.6 ps at FF (1.2: +39.3, +14.6); 3,870 hold buffers (1.2: 2,816) | sign-off `slack`, final DEF |
+| port budgets | `eq_` 376, `dr_` 423, `ls_` 470, `fmt_` 518 ps; APB 2.5 ns | met (within the slacks above) | sign-off `slack`, `sdc` |
 | function | that of 1.2, cycle for cycle | the locked bench passes unchanged at 941 ps, 16 of 16; gatesim 24 of 24 | sign-off `bench`, `gatesim` |
 | read latency, every lane and bank | at most 7, all equal | 6 on all 16 banks and 3 lanes | sign-off `goals` |
+| replay of a 4,096-sample gap; slip decision | 585.1 beats at W = 7; 64 cycles | 586 cycles; 43 cycles | testbench |
 | ports and pin order | those of 1.2 | 0 changes | sign-off `frozen` |
+| standard cells | ceiling 100,000 | 49,593 synthesized logic cells; 60,027 placed | sign-off `size`, `placement` |
 | SLVT share | at most 28% | 0% | `make rdc-compact-checks` |
-| clock skew and insertion at SS (own targets) | 40 ps and 350 ps | 28.2 ps and 266.5 ps | `make rdc-compact-checks` |
+| clock skew and insertion at SS (own targets) | 40 ps and 350 ps | 26.6 ps and 264.6 ps (1.2: 33.2, 261.8) | `make rdc-compact-checks` |
+| port-register skew | 47 ps | 7.5 ps | sign-off `clocks` |
 | static IR drop | 3% per rail | 2.22% VDD, 2.04% VSS (estimate) | sign-off `ir` |
 | scan | 16 balanced chains, lockup latch at a clock change | 15 of 565 flops and one of 557, chain 15 behind a lockup latch | `make rdc-compact-checks` |
-| density at placement (own report) | none | 56.9% of the free core, 54.5% in the bank channels (1.0: 42.7%, 31.8%) | `runs/compact-floorplan.rst` |
-| power at TT on the workload | none | 131.6 mW (1.2: 131.4 mW) | sign-off `power` |
+| spare cells | a full set as in 1.1 | 96 in six sets of 16 | flow settings, layout picture |
+| density at placement (own report) | none | 56.9% of the free core, 54.5% in the bank channels (1.0: 42.7%, 31.8%) | `make rdc-compact-checks` |
+| global route | no overflow | 0 overflow, 20.2% usage (1.0: 15.8%) | route log |
+| power and leakage at TT on the workload | none | 131.7 mW (114.1 mW macros, estimate), leakage 2.73 mW (1.2: 131.4, 2.73) | sign-off `power` |
 | DRC, LVS, routing, equivalence | clean | clean | sign-off |
+| coverage and mutants | 90%; 85% and 70% | 100%; 28 of 30 and 17 of 20 (the RTL of 1.2) | sign-off `coverage`, `mutants` |
 | timing models against the flat block | no port more than 1 ps optimistic (own target) | 0 of 2,420 checks over, with the margins of `rdc` | `make rdc-compact-model-check` |
 
-Open in 1.4:
+The integration notes say what the channel top changes for the new outline
+(`doc/integration.rst`, The compact derivative).
 
-- The release run from a clean checkout (`make signoff`, five
-  configurations) has not been run.
-- The integration notes do not yet describe the new outline.
-- The FF hold margin is +0.1 ps, on `eq_sample[1]` into the ingest input
-  register, against +14.6 ps in 1.2.
-- Leakage was not read out beside 1.2's.
-- Floorplan b (21,227 um2, aspect 1.38) also closed in the flow and is not
-  released, since its aspect is not about 3:2.
+## Changes in 1.4
 
-## Changes since 1.2
+- The compact derivative `rdc-compact` under its own locked limits
+  (`signoff/rdc-compact.limits.toml`): the limits of `rdc` and a die of at
+  most 23,722.0 um2 at about 3:2. It is the 1.2 RTL with no change, in a
+  new layout (`flow/rdc-compact/`, `constraints/rdc-compact/`).
+- The stage scripts of the 1.2 GHz grade moved to `flow/grade/` and serve
+  both designs, each with its own settings, regions and `design.json`; the
+  grade rebuilds to the `final.def` of 1.3.
+- Pins: each pin of 1.2 keeps its layer, width and edge, its offset from
+  the edge's middle is scaled to the new edge, and pins that would meet
+  take the next free track.
+- The flow lowers the minimum delay of the `clk` inputs by 20 ps in the
+  derivative's hold repairs, because it reads their hold about 16 ps
+  better at FF than sign-off does (`runs/closing-run-1.4.rst`).
+- Views in `views/rdc-compact/`: a LEF of the new size with the pins of 1.2
+  at new places, the pin order, and four new models.
+- The floorplan check reports standard-cell density in the free core and
+  the bank channels; `scripts/floorplan_paths.tcl` reports each bank's
+  return path and the phase-select fan-out.
+- Design review rows C1 to C8 answer the derivative's risks; the
+  specification is version 1.4.
+
+## Changes in 1.3
 
 - The 1.2 GHz grade `rdc1200` under its own locked limits
   (`signoff/rdc1200.limits.toml`): `clk` at 833 ps, the core port budgets
@@ -141,6 +159,20 @@ rdc1200-gds` and `make rdc1200-handoff` write its GDS and views;
 `signoff/rdc1200.toml` signs it off against the 1.2 RTL, the grade's limits
 and the 1.2 layout (ports, pins, pin order and outline frozen) and holds
 `views/rdc1200/` current. The grade changes nothing of 1.0, 1.1 or 1.2.
+Since 1.4 its stage scripts are those of `flow/grade/`, with its own
+settings in `flow/rdc1200/`.
+
+The compact derivative is built the same way from the same sources: `make
+rdc-compact-synth` synthesizes the patched 1.2 RTL with `tools/synth.tcl`
+and `constraints/rdc-compact/`, `make rdc-compact-final` runs the stage
+scripts of `flow/grade/` with the settings, regions and floorplan of
+`flow/rdc-compact/` into `build/rdc-compact/`, and `make rdc-compact-gds`
+and `make rdc-compact-handoff` write its GDS and views;
+`signoff/rdc-compact.toml` signs it off against the 1.2 RTL, its locked
+limits and the ports and pin order of the 1.2 layout, and holds
+`views/rdc-compact/` current. `COMPACT_FLOORPLAN=a` or `b` builds the
+other floorplans of the study in `build/rdc-compact-a/` and
+`build/rdc-compact-b/`.
 
 ## Targets and results
 
@@ -204,6 +236,37 @@ Figures that touch the SRAMs (their timing paths, power and IR drop) rest on
 the kit's typical-only abstract views and are estimates.
 
 ## Closed and open
+
+Closed in 1.4:
+
+- The compact derivative is signed off in a 3:2 die of 22,870 um2 (82% of
+  the 1.2 die) with the ports and pin order of 1.2, the function of 1.2 and
+  the locked bench unchanged, and with no open item in `tb/pending` or
+  `signoff/pending`.
+- The release run of 1.4 ran with the `lock` check applied in each of the
+  five configurations (1.3's run could not apply it).
+- The grade and the derivative share one set of stage scripts, and the
+  grade still builds to the `final.def` of 1.3.
+
+Open and noticed in the compact derivative, none of them a miss of a
+target:
+
+- Floorplan b (21,227 um2, aspect 1.38) also routes clean and closes
+  timing in the flow; it is not released, since its aspect is not about
+  3:2. Outlines with another macro arrangement, which a smaller 3:2 die
+  would need, were not tried.
+- The flow's reading of hold at the `clk` inputs is about 16 ps better at
+  FF than sign-off's, so the derivative's flow repairs them with 20 ps more
+  margin, at the cost of 667 hold buffers. The 1.2 GHz grade, which is
+  released and frozen, does not take the setting; its least hold at FF is
+  +10.5 ps, on a register path in the crossbar.
+- Pins that stood two tracks apart in 1.2 may now stand on adjacent tracks
+  (least pitch 0.048 um on every edge).
+- Relock and replay have no placement region in this outline, so their
+  cells mix with the stations in the bank channels (54.5% full at
+  placement).
+- CI runs the derivative's lock, design and bench checks and its flow to
+  placement, not its coverage and mutants, which are those of the 1.2 RTL.
 
 Closed in 1.3:
 
@@ -297,19 +360,23 @@ netlist with the RTL, and the early sign-off run on the placed layout. For
 the 1.2 GHz grade it runs, beside those steps, the lock, design and bench
 checks at 833 ps and the grade's flow through global placement with its
 floorplan check and early sign-off, and then the grade's floorplan and
-scan order bad cases. It closes with `N passed, N failed`. The run of
-commit `9e2f36e` from a clean checkout with an empty `HOME` took 15 minutes
-(18 passed, 0 failed).
+scan order bad cases. For the compact derivative it runs, in the same way,
+the lock, design and bench checks and its flow through global placement
+with the floorplan check and early sign-off. It closes with `N passed, N
+failed`. The run of commit `866097d` from a clean checkout with an empty
+`HOME` took 15 minutes (20 passed, 0 failed), beside another build.
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off
-views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, and the layout,
-GDS and views of the 1.2 GHz grade, runs the four sign-off configurations
-and the project's own checks on the four layouts (floorplan and scan
-targets on 1.0 and on the grade, clock skew, insertion and SLVT share, scan
-shift and four-state reset on each routed netlist, the comparison of the
-1.1, 1.2 and grade timing models with their flat layouts, and the list of
-what the 1.2 change touched); `SIGNOFF_ARGS=--record` records the figures of
-the four runs. The run of `35931f9` took 95 minutes on 15 cores.
+views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, and the
+layout, GDS and views of the 1.2 GHz grade and of the compact derivative,
+runs the five sign-off configurations and the project's own checks on the
+five layouts (floorplan and scan targets on 1.0, the grade and the
+derivative, clock skew, insertion and SLVT share, scan shift and
+four-state reset on each routed netlist, the comparison of the 1.1, 1.2,
+grade and derivative timing models with their flat layouts, and the list
+of what the 1.2 change touched); `SIGNOFF_ARGS=--record` records the
+figures of the five runs. The run of `866097d` took 124 minutes on 15
+cores.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `gds`, `layout-picture`, `check-floorplan`, `check-clock`, `scan-shift`,
@@ -327,7 +394,13 @@ for 1.2 `eco12-source`, `eco12-synth`, `eco12-layout`, `eco12-gds`,
 `rdc1200-cts`, `rdc1200-route`, `rdc1200-final`, `rdc1200-gds`,
 `rdc1200-checks`, `rdc1200-check-floorplan-bad`, `rdc1200-handoff`,
 `rdc1200-views` (into `views/rdc1200/`), `rdc1200-model-check` and
-`rdc1200-layout-picture`; and `mutant-proofs` and `mutant-proofs-bad`.
+`rdc1200-layout-picture`; for the compact derivative `rdc-compact-synth`,
+`rdc-compact-floorplan`, `rdc-compact-place`, `rdc-compact-cts`,
+`rdc-compact-route`, `rdc-compact-final`, `rdc-compact-gds`,
+`rdc-compact-checks`, `rdc-compact-handoff`, `rdc-compact-views` (into
+`views/rdc-compact/`), `rdc-compact-model-check` and
+`rdc-compact-layout-picture`; and `mutant-proofs` and
+`mutant-proofs-bad`.
 
 Tools needed: the installed `signoff` command (the project's sign-off), the
 synthesis tool, the router, the simulator and the equivalence checker named in
@@ -339,7 +412,7 @@ under `$FLOW_HOME`. The build folder is `build/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (version 1.3, with its changes since the RTL freeze and in 1.1, 1.2 and 1.3), interface specification, design review, verification notes, integration notes, layout pictures of 1.0 (`layout.png`), 1.1, 1.2 (with `layout-1.2-spares.png`, the spare sets near the register block) and the 1.2 GHz grade (`layout-rdc1200.png`) |
+| `doc/` | specification (version 1.4, with its changes since the RTL freeze and in 1.1 to 1.4), interface specification, design review, verification notes, integration notes, layout pictures of 1.0 (`layout.png`), 1.1, 1.2 (with `layout-1.2-spares.png`, the spare sets near the register block), the 1.2 GHz grade (`layout-rdc1200.png`) and the compact derivative (`layout-rdc-compact.png`) |
 | `rtl/` | the RTL, one module per file; `models/` the SRAM simulation models |
 | `model/` | the bit-exact reference model |
 | `tb/` | the self-checking testbench; `tests/` the model self-test, scan and reset simulations and test inputs |
@@ -348,7 +421,7 @@ under `$FLOW_HOME`. The build folder is `build/`.
 | `eco/` | release 1.1: RTL, testbench and test patches, the changed registers, the ECO's design description; `eco/1.2/` those of 1.2 with the assertions of the mutant proofs |
 | `formal/` | the proofs of the surviving mutants |
 | `scripts/` | the project's own checks, the GDS merge, pictures, pin and scan order, the held route of 1.2, the list of what a layout change touched and the gap report of a layout at another period |
-| `views/` | the 1.0 release views: abstract LEF, pin order, SS and FF Liberty models; `views/1.1/`, `views/1.2/` and `views/rdc1200/` those of 1.1, 1.2 and the 1.2 GHz grade with the shift models |
+| `views/` | the 1.0 release views: abstract LEF, pin order, SS and FF Liberty models; `views/1.1/`, `views/1.2/`, `views/rdc1200/` and `views/rdc-compact/` those of 1.1, 1.2, the 1.2 GHz grade and the compact derivative with the shift models |
 | `tools/` | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
-| `signoff/` | sign-off configurations of 1.0 (`rdc.toml`), 1.1 (`rdc_eco.toml`), 1.2 (`rdc_eco_1_2.toml`) and the 1.2 GHz grade (`rdc1200.toml`), the specification's limits of both grades, pending items and report excerpts |
+| `signoff/` | sign-off configurations of 1.0 (`rdc.toml`), 1.1 (`rdc_eco.toml`), 1.2 (`rdc_eco_1_2.toml`), the 1.2 GHz grade (`rdc1200.toml`) and the compact derivative (`rdc-compact.toml`), the specification's limits of each, pending items and report excerpts |
 | `runs/` | the table of runs and a record of each run that decided something |
