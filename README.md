@@ -363,8 +363,8 @@ floorplan check and early sign-off, and then the grade's floorplan and
 scan order bad cases. For the compact derivative it runs, in the same way,
 the lock, design and bench checks and its flow through global placement
 with the floorplan check and early sign-off. It closes with `N passed, N
-failed`. The run of commit `866097d` from a clean checkout with an empty
-`HOME` took 15 minutes (20 passed, 0 failed), beside another build.
+failed`. The run of commit `87ee82b` from a clean checkout with an empty
+`HOME` took 15 minutes (20 passed, 0 failed).
 
 `make signoff` rebuilds everything from synthesis to GDS and the hand-off
 views of 1.0, then the ECO, GDS and views of 1.1 and of 1.2, and the
