@@ -14,7 +14,10 @@ layout (``runs/layout-rdc1200.rst``). Each row gives the failing case, its
 severity, the fix or the reason for none, and the testbench run or flow run
 that covers it. Rows C1 to C8 are the risks of the compact derivative
 ``rdc-compact`` of release 1.4, answered by its floorplan study
-(``runs/compact-floorplan.rst``) and sign-off.
+(``runs/compact-floorplan.rst``) and sign-off. Rows P1 and P2 come from a
+review of the parity derivative ``rdc-parity`` of release 1.5 by a reader who
+had no part in its plan, and rows P3 to P7 are the hazards we found while
+writing its specification (interface specification, Buffer parity).
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run compares
 the restored state, slip and result of each recovery with the reference model
@@ -674,3 +677,77 @@ checks the crossbar's assertions in every run.
        settings).
      - Sign-off of the released layout: least hold +11.6 ps at FF (APB
        input), +26.8 ps on the ``clk`` inputs (``runs/closing-run-1.4.rst``).
+   * - P1
+     - ``INJECT`` held as a level: the write that clears it takes at least
+       13 ``clk`` cycles through the APB handshake, so 13 or more
+       consecutive words get a wrong parity bit and about 55 interpolator
+       outputs are erased. In a 112-sample field that leaves fewer than
+       ``MIN_UNERASED`` (64) and the recovery fails. Which words are hit
+       moves with the ``pclk`` phase, and a ``presetn`` reset alone while
+       it is set leaves injection running.
+     - medium
+     - ``INJECT`` is one-shot: a write arms bit h, ingest inverts bit
+       32 + h of exactly the next word that it writes and clears the bit,
+       which reads 1 while armed.
+     - ``test=parity_live``: one planted error at each of several ``pclk``
+       phase offsets gives exactly one flagged half on the drain and one
+       count. ``test=parity_field``: one error in a field leaves the
+       recovery accepted. ``test=parity_reset``: ``presetn`` alone with
+       ``INJECT`` armed and clear.
+   * - P2
+     - The wider banks make each cluster 68.1 um (4 x 8.93 + 2 x 16.2),
+       so in the 1.2 core of 199.152 um the column narrows from 67.5 to
+       62.9 um. Relock's south slot falls from 5,398 to 5,033 um2 and
+       relock's 3,083 um2 fills 61% of it; the centre loses about 130 um2.
+       The plan kept the 1.2 die without stating its utilization.
+     - low
+     - The outline is the 1.2 die by design, about 58% starting
+       utilization, stated in the specification. The regions are re-cut
+       for the 62.9 um column: the south slot about 86 um tall and the west
+       band narrower.
+     - Placement run with each region's density from the project's own
+       script, each under about 60% (``runs/layout-rdc-parity.rst``).
+   * - P3
+     - ``PARITY`` is one RW register, so a write that changes
+       ``CHECK_EN`` also writes ``INJECT`` and can cancel an armed
+       injection, or plant one.
+     - low
+     - Stated: software writes the ``INJECT`` bits as it wants them
+       afterwards. A write that takes effect in the cycle in which a word
+       takes the injection wins over the clear, so a re-arm is never lost.
+     - ``test=parity_inject``: a disarming write against an armed bit in
+       the word's decision cycle and in the cycles around it.
+   * - P4
+     - The count counts reads, not words: a corrupted word that the drain
+       sends and a recovery replays is counted twice, and software that
+       reads the count as a number of bad words overcounts.
+     - low
+     - Stated in the specification and the integration notes; the log's
+       lane field tells the reads apart.
+     - ``test=parity_banks``: a planted error in a replayed word counted
+       once on its replay lane and once on the drain.
+   * - P5
+     - A write of the posted-write slot or the bank input station that kept
+       32 bits would lose the parity bits only on writes that meet a read,
+       which the planted-error cases alone may never exercise.
+     - medium
+     - The write lane, slot and bank input station carry 34 bits.
+     - ``test=workload`` with replays running: no parity error counted
+       while writes meet reads in every bank's slot.
+   * - P6
+     - Errors on several lanes in one cycle, and a clear of the log in the
+       cycle of a new error, have no single obvious outcome.
+     - low
+     - Each error counts; the log keeps the lowest-numbered lane; the new
+       error wins over the clear (interface specification, Where requests
+       meet).
+     - ``test=parity_meet``: errors on two and three lanes in one cycle,
+       and a ``PARITY_LOG`` write aimed at the error's cycle and the next.
+   * - P7
+     - ``CHECK_EN`` falling while reads are in flight: without a stated
+       check cycle, the reads between the write and the lane register
+       could be flagged or not.
+     - low
+     - Each read follows ``CHECK_EN`` in its check cycle t+5.
+     - ``test=parity_check_en``: ``CHECK_EN`` changed mid-stream, no flag
+       and no count while it is 0.

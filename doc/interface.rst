@@ -9,10 +9,14 @@ what is seen at the ports and registers, exactly enough to build a
 cycle-accurate testbench from it. Sizes follow from the parameter
 ``REPLAY_WIDTH`` (W below), which is 7.
 
-This is the specification of release 1.2. The additions of release 1.1 to
+This is the specification of release 1.5. The additions of release 1.1 to
 release 1.0, the sticky recovery status and its interrupt, are marked (1.1)
 where they appear, and those of release 1.2, the sticky record of an aborted
-recovery, are marked (1.2). Both are listed at the end.
+recovery, are marked (1.2). Both are listed at the end. Releases 1.3 and 1.4
+are new layouts of the 1.2 function. Release 1.5 is the derivative
+``rdc-parity``, the 1.2 function with a parity-protected sample buffer (see
+Buffer parity); its additions are marked (1.5) and hold only for that
+derivative. Every other configuration keeps the text of 1.2.
 
 Conventions
 -----------
@@ -548,6 +552,89 @@ when ``fmt_busy`` falls. The new ``AMP_EN`` marks the words taken from the
 first cycle with ``fmt_busy`` low, and the new ``MONITOR`` acts from the cycle
 after it.
 
+Buffer parity (1.5)
+-------------------
+
+In ``rdc-parity`` every buffer word carries two even-parity bits, so that a
+word corrupted in its bank reaches the drain, the replay and the trellis
+with the affected samples erased.
+
+Word format. A bank word has 34 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 31:0
+     - samples 0 to 3, sample 0 in bits 7:0, as in every release
+   * - 32
+     - parity of the low half: the XOR of bits 15:0 (samples 0 and 1)
+   * - 33
+     - parity of the high half: the XOR of bits 31:16 (samples 2 and 3)
+
+A half is good when the XOR of its 16 data bits and its parity bit is 0.
+
+Write side. Ingest computes both parity bits from the word in its erasure
+stage and registers them with the word in its write stage, so the word and
+its parity bits travel together through the write lane, the central request
+station, the posted-write slot and the bank input station. A word taken in
+cycle T gets its parity bits in the edge that ends cycle T+2.
+
+Injection. ``PARITY.INJECT`` plants one error in live traffic. Bit h (h = 0
+for the low half, 1 for the high half) is armed by a write of 1 and then
+reads 1. The word taken in cycle T gets bit 32 + h inverted when
+``INJECT`` bit h reads 1 in cycle T+2, and bit h then reads 0 from T+3 on.
+Exactly one word is hit for each arming write, however long the bit was
+armed and whatever the ``pclk`` phase. A write of 0 to an armed bit disarms
+it. A write that takes effect in cycle T+2 decides for the word taken in
+T: a write of 0 then cancels the injection, and a write of 1 taking effect
+in T+3 arms the bit again for the next word (the write wins over the clear
+by the word). With both bits armed, one word gets both halves inverted.
+While no word is taken the bit stays armed. Software that writes
+``PARITY`` to change ``CHECK_EN`` writes the ``INJECT`` bits as it wants
+them afterwards, normally 0.
+
+Read side. Each read lane (replay A, replay B and the drain) checks the word
+of its granted read in the cluster return station, in cycle t+5 for a read
+presented in cycle t, with the value that ``PARITY.CHECK_EN`` has in that
+cycle. A failing half sets the erasure flags of both of its samples (flags 1
+and 0 for the low half, 3 and 2 for the high half) at the lane register in
+cycle t+6, together with the word's erasure-map flags, which are ORed with
+them. The sample values pass unchanged, and the read latency stays 6 on
+every lane and bank. A flagged sample then follows the rules for any erased
+sample: ``dr_erasure`` on the drain (and in monitor modes 1 and 2, which
+show the lane's word with its flags), and in the replay an erased input
+sample erases every output y that uses it and adds nothing to a metric or a
+correlation. Enough errors in a pattern field therefore leave fewer than
+``MIN_UNERASED`` unerased field samples, and the recovery ends in
+``fmt_fail`` (see Acceptance). With ``CHECK_EN`` at 0 in cycle t+5 the word
+is neither flagged nor counted.
+
+Only granted reads are checked, and every lane reads below the committed
+pointer, so no word is checked that was not written since the core reset.
+Idle lanes carry zeros, which pass. Each read is checked once: the replay
+reads each word of a recovery once, on lane A or lane B, and the drain reads
+each word once, so a corrupted word that the drain sends and a recovery
+replays is counted twice.
+
+Error log. A read with a failing half in cycle t+6 counts as one error. The
+errors of cycle t+6 are seen in ``PARITY_LOG`` and ``STATUS.PARITY`` from
+cycle t+7 and raise ``apb_irq`` (when ``CTRL.PARITY_IRQ_EN`` is 1) in
+t+8 at the core. Errors on two or three lanes in one cycle each add 1 to
+the count, and the log keeps the error of the lowest-numbered lane among
+them (replay A, then replay B, then the drain). The count saturates at 255.
+Any write to ``PARITY_LOG`` clears the log and the count. A write that
+takes effect in the cycle in which errors are seen leaves the log holding
+those errors and the count equal to their number (1 to 3); one that takes
+effect in a later cycle clears them.
+
+Resets. The core reset disarms ``INJECT``, sets ``CHECK_EN`` to 1 and
+clears the log, the count, ``STATUS.PARITY`` and ``CTRL.PARITY_IRQ_EN``.
+``presetn`` alone changes none of them: an armed ``INJECT`` stays armed and
+hits the next word taken, as it would without the reset, and the log, the
+count and the sticky bit keep their values.
+
 Registers
 ---------
 
@@ -568,13 +655,13 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - RO
      - 0x52444320 + W
      - block identity; bits 3:0 give W; bits 7:4 ``REV`` give the release,
-       0 in 1.0, 1 in 1.1 and 2 in 1.2
+       0 in 1.0, 1 in 1.1, 2 in 1.2 and 3 in ``rdc-parity`` (1.5)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
      - bit 0 ``AMP_EN``; bits 2:1 ``MONITOR``; bit 3 ``IRQ_EN``;
-       bit 4 ``FAIL_IRQ_EN`` (1.1)
+       bit 4 ``FAIL_IRQ_EN`` (1.1); bit 5 ``PARITY_IRQ_EN`` (1.5)
    * - 0x008
      - ``AMP_THRESH``
      - RW
@@ -607,7 +694,8 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - bit 0 ``OVERRUN`` (sticky, write 1 to clear); bit 1 busy (reads ``fmt_busy`` of the same cycle);
        bit 2 defect open; bit 3 ``FAILED`` (1.1, sticky, write 1 to clear);
        bit 4 ``LATE`` (1.1, sticky, write 1 to clear); bit 5 ``ABORTED``
-       (1.2, sticky, write 1 to clear)
+       (1.2, sticky, write 1 to clear); bit 6 ``PARITY`` (1.5, sticky,
+       write 1 to clear)
    * - 0x024
      - ``DROP_COUNT``
      - RO
@@ -620,10 +708,29 @@ An access to any other address ends with ``apb_pslverr`` and changes nothing.
      - bits 2:0 last slip; bit 4 last recovery failed; bit 5 ``LATE``, it
        failed late (see Late pattern); bits 31:16 last fraction (2^-16
        sample, signed)
+   * - 0x02C
+     - ``PARITY`` (1.5)
+     - RW
+     - 0x1
+     - bit 0 ``CHECK_EN``, the read lanes check parity; bits 2:1
+       ``INJECT``, one-shot, bit 1 for the low half and bit 2 for the high
+       half (see Buffer parity)
+   * - 0x030
+     - ``PARITY_LOG`` (1.5)
+     - RO
+     - 0
+     - bits 11:0 word address (word index modulo 4,096) of the last
+       logged error; bits 13:12 its lane (0 replay A, 1 replay B, 2 drain);
+       bit 14 its low half failed; bit 15 its high half failed; bits 23:16
+       error count, saturating at 255; any write clears the register
 
 ``apb_irq`` is (``STATUS.OVERRUN`` and ``CTRL.IRQ_EN``) or, from 1.1,
-((``STATUS.FAILED`` or ``STATUS.LATE``) and ``CTRL.FAIL_IRQ_EN``), registered
-in the core and synchronized into ``pclk``. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
+((``STATUS.FAILED`` or ``STATUS.LATE``) and ``CTRL.FAIL_IRQ_EN``), or, in
+``rdc-parity``, (``STATUS.PARITY`` and ``CTRL.PARITY_IRQ_EN``), registered
+in the core and synchronized into ``pclk``. ``PARITY`` at 0x02C and
+``PARITY_LOG`` at 0x030 exist only in ``rdc-parity``; in every other
+configuration those addresses end with ``apb_pslverr``, and ``STATUS`` bit 6
+and ``CTRL`` bit 5 read 0 and ignore writes. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
 unaligned and unknown addresses end with ``apb_pslverr``. ``DROP_COUNT``
 saturates at 2^24 - 1. A register write takes effect in cycle W when the register reads the written value from W on; the core carries it out in W - 1. Recovery status and Aborted recoveries count cycles this way (stated from 1.2). A register write takes effect in the core before ``apb_pready``
 rises. A write to ``CTRL``, ``TARGET``, ``PENALTY``, ``MARGIN`` or
@@ -668,6 +775,12 @@ raises no interrupt. The core reset clears it and ``presetn`` alone leaves
 it. ``ID.REV`` is 2 from release 1.2, and in 1.0 and 1.1 bit 5 reads 0 and
 writes to it have no effect.
 
+Parity status (1.5). ``STATUS.PARITY`` is set in the cycle in which an
+error is seen (t+7, see Buffer parity) and stays set until a write to
+``STATUS`` with bit 6 set takes effect in a later cycle; a write that takes
+effect in the same cycle leaves it set. Writes to ``PARITY_LOG`` do not
+touch it.
+
 APB transfers. The bridge takes the address, direction and write data in the
 setup phase, passes them to the core with a four-phase handshake through
 two-flop synchronizers, and holds ``apb_pready`` low until the core has
@@ -700,10 +813,14 @@ Resets
        completes normally, and the reset then returns the register to its
        reset value. No request is carried out twice, so an error always
        means that a write was not done. The ``pclk`` side keeps running.
+       In ``rdc-parity`` (1.5) it also disarms ``PARITY.INJECT``, sets
+       ``CHECK_EN`` to 1 and clears ``PARITY_LOG`` and ``STATUS.PARITY``.
    * - ``presetn`` alone
      - The bridge returns to idle and ``apb_pready`` is low while it is low.
        The core keeps running and keeps its configuration and status,
-       the sticky ``STATUS`` bits included. A transfer cut by
+       the sticky ``STATUS`` bits included. In ``rdc-parity`` (1.5) an
+       armed ``PARITY.INJECT`` stays armed and hits the next word taken,
+       and ``PARITY_LOG`` and its count keep their values. A transfer cut by
        the reset is never carried out afterwards, and no later transfer
        completes with a stale answer.
    * - both
@@ -782,6 +899,23 @@ Where requests meet
    * - APB write of 1 to ``STATUS.ABORTED`` and an abort setting it in one
        cycle (1.2)
      - the abort wins; the bit stays set
+   * - parity errors on two or three lanes in one cycle (1.5)
+     - each adds 1 to the count; the log keeps the lowest-numbered lane
+       (replay A, then replay B, then the drain)
+   * - APB write to ``PARITY_LOG`` and an error seen in one cycle (1.5)
+     - the error wins: the log holds it and the count equals the number of
+       errors of that cycle
+   * - APB write of 1 to ``STATUS.PARITY`` and an error in one cycle (1.5)
+     - the error wins; the bit stays set
+   * - ``INJECT`` armed and a write of ``PARITY`` taking effect in cycle
+       T+2 of the word taken in T (1.5)
+     - the write decides: a 0 cancels the injection and that word is
+       written with good parity; a write taking effect in T+3 or later
+       cannot undo it, and a 1 taking effect in T+3 arms the next word
+   * - ``CHECK_EN`` falling with reads in flight (1.5)
+     - each read follows the value in its check cycle t+5: reads checked
+       before the write takes effect are flagged and counted, later ones
+       are not
    * - ingest reaching a gap word that the replay still has to read
      - cannot happen: the recovery fails late when its last pattern byte is
        taken after the cycle in which ingest takes word s0/4 + 4,032
@@ -818,3 +952,20 @@ Release 1.3 adds the 1.2 GHz grade ``rdc1200``, with ``clk`` at 833 ps. Its
 ports, registers, ``ID`` and every cycle count of this specification are
 those of release 1.2, and its port delays keep their share of the period
 (the specification, Changes in release 1.3, gives them).
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds the derivative ``rdc-parity``, which takes the slot of the
+1.2 block with the same ports, pins, clocks, modes and budgets. Its buffer
+words carry two parity bits (Buffer parity), and it adds:
+
+* ``PARITY`` at 0x02C: ``CHECK_EN`` (reset 1) and the one-shot ``INJECT``.
+* ``PARITY_LOG`` at 0x030: address, lane and halves of the last error and a
+  saturating count; any write clears it.
+* ``STATUS`` bit 6 ``PARITY``: sticky, write 1 to clear.
+* ``CTRL`` bit 5 ``PARITY_IRQ_EN``: ``STATUS.PARITY`` raises ``apb_irq``.
+* ``ID`` bits 7:4 ``REV`` read 3, so ``ID`` reads 0x52444337.
+
+Every cycle count of release 1.2 holds unchanged, the read latency
+included.

@@ -1018,3 +1018,43 @@ margin the first layout kept +0.1 ps at FF on ``eq_sample[1]``; with it the
 inputs keep at least +26.8 ps, and the least hold of the block is +11.6 ps
 at FF, on an APB input. The closing run of 1.4 is
 ``runs/closing-run-1.4.rst``.
+
+Release 1.5: the parity derivative ``rdc-parity``
+--------------------------------------------------
+
+``rdc-parity`` is the 1.2 function with a parity-protected sample buffer,
+for drive families that must see SRAM soft errors in the buffered samples.
+It takes the slot of the 1.2 block in the channel top: the same ports,
+outline (203.472 x 137.160 um), pin places and pin order, clocks, modes and
+port budgets. Its limits are those of ``rdc`` with the bank macro
+``fakeram7_256x34`` at 2 mW and the 1.2 die as the die goal
+(``signoff/rdc-parity.limits.toml``).
+
+Function. The 16 banks are ``fakeram7_256x34`` (8.93 x 42.0 um), with bits
+32 and 33 the even parity of samples 0-1 and 2-3. Ingest computes both bits
+in its erasure stage and writes them with the word. The write lane, the
+central request station, the posted-write slots, the bank input and output
+stations and the cluster return stations carry 34 bits. Each read lane
+checks its word in the cluster return station, on the way into the lane
+register, so a failing half erases its two samples in the same cycle as the
+word's map flags, and the read latency stays 6 on every lane and bank. The
+registers ``PARITY`` and ``PARITY_LOG``, ``STATUS`` bit 6, ``CTRL`` bit 5 and
+``ID.REV`` 3 are given in the interface specification (Buffer parity). The
+RTL is the 1.2 RTL and the patches in ``parity/``, which make applies to a
+copy. ``rtl/`` does not change, and every released layout rebuilds as
+before.
+
+Budgets. The parity tree of a half is 17 inputs, about five XOR levels and
+100 ps at SS, in the return stage, which has over 400 ps of slack in 1.2.
+The plan allows about 400 flops and 200 gates more: 2 bits in each of the
+16 slots, bank input and output stations, 6 in the cluster and lane
+registers, and the 12-bit read address of each lane carried to the lane
+register for the log (216 flops).
+
+Macros and utilization. The macro area grows from 6,976 to 7,359 um2. With
+about 8,000 um2 of cells in the 1.2 core of 27,300 um2 the starting
+utilization is about 58%. Each bank cluster is 68.1 um wide with its two
+16.2 um channels, so the column between the clusters narrows from 67.5 to
+62.9 um. The regions are re-cut for that column so that none passes about
+60% at placement: relock's south slot grows to about 86 um and the west
+band narrows.
