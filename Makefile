@@ -1076,4 +1076,28 @@ rdc-compact-layout-picture: $(CMP_DIR)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(CMP_DIR)/final.def -rd png_file=doc/layout-rdc-compact.png \
 	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
+# PARITY DERIVATIVE RDC-PARITY: SOURCES
+# The 1.2 function with parity bits in its bank words. The patches in
+# parity/ go on a copy of the patched 1.2 sources; rtl/ and every released
+# layout stay as they are.
+.PHONY: rdc-parity-source
+
+PAR_DIR := build/rdc-parity
+PAR_SOURCE := $(PAR_DIR)/source
+PAR_PATCHES := $(sort $(wildcard parity/*.patch))
+PAR_EXTRA_RTL :=
+PAR_RTL_FILES := $(addprefix $(PAR_SOURCE)/,$(RTL_FILES) $(PAR_EXTRA_RTL))
+
+$(eval $(call inputs_stamp_in,$(PAR_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(PAR_PATCHES)))
+
+rdc-parity-source: $(PAR_SOURCE)/patched
+
+$(PAR_SOURCE)/patched: $(PAR_DIR)/source.inputs $(ECO12_SOURCE)/patched
+	rm -rf $(PAR_SOURCE) && mkdir -p $(PAR_SOURCE)
+	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO12_SOURCE)/model $(ECO12_SOURCE)/tests $(PAR_SOURCE)/
+	for patch in $(PAR_PATCHES); do patch -s -p1 -d $(PAR_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(PAR_RTL_FILES): $(PAR_SOURCE)/patched ;
+
 include formal/formal.mk
