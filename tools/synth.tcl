@@ -9,7 +9,12 @@ foreach vt {RVT LVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
+# The parity derivative names its own bank macro in SYNTH_MACROS.
+set macros {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
+if {[info exists ::env(SYNTH_MACROS)]} {
+  set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
