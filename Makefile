@@ -1100,4 +1100,21 @@ $(PAR_SOURCE)/patched: $(PAR_DIR)/source.inputs $(ECO12_SOURCE)/patched
 
 $(PAR_RTL_FILES): $(PAR_SOURCE)/patched ;
 
+# PARITY DERIVATIVE RDC-PARITY: SYNTHESIS
+.PHONY: rdc-parity-synth
+
+PAR_CONSTRAINTS := $(wildcard constraints/rdc-parity/*.sdc)
+PAR_MACROS := fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64
+
+rdc-parity-synth: $(PAR_DIR)/synth.v
+
+$(eval $(call inputs_stamp_in,$(PAR_DIR),synth,$(PAR_RTL_FILES) $(PAR_CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
+
+$(PAR_DIR)/synth.v: $(PAR_DIR)/synth.inputs
+	SYNTH_MACROS="$(PAR_MACROS)" $(call synthesize,$(PAR_DIR),constraints/rdc-parity/rdc_func.sdc,$(PAR_RTL_FILES))
+	scripts/unit_cells.py $@ $(PAR_DIR)/synth_units.txt > $(PAR_DIR)/synth_cells.txt
+	@cat $(PAR_DIR)/synth_cells.txt
+
+$(PAR_DIR)/synth_units.txt: $(PAR_DIR)/synth.v ;
+
 include formal/formal.mk
