@@ -165,6 +165,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "density: %.0f um2 of cells in %.0f um2 of free core, %.1f%%; channels %.0f um2 of %.0f um2, %.1f%%" \
   $cell_area $free_area [expr {100 * $cell_area / $free_area}] $channel_cells $channel_area [expr {100 * $channel_cells / $channel_area}]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts [format "utilization: %.0f um2 of cells and macros in %.0f um2 of core, %.1f%%" \
+  [expr {$cell_area + $core_area - $free_area}] $core_area [expr {100 * ($cell_area + $core_area - $free_area) / $core_area}]]
 
 set band_x0 [expr {[$core xMin] + round((4 * $macro_width + 2 * $bank_channel) * $dbu)}]
 foreach inst $macros {

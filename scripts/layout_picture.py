@@ -18,7 +18,7 @@ import pya
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEF_DIR = os.path.join(PLATFORM, "lef")
-MACROS = ["fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"]
+MACROS = ["fakeram7_256x32", "fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
 UNITS = [
     ("u_relock", "#d62728"),
     ("u_replay", "#1f77b4"),

@@ -12,7 +12,7 @@ import pya
 
 LEF_DIR = os.path.join(platform_dir, "lef")
 GDS_DIR = os.path.join(platform_dir, "gds")
-MACROS = ["fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"]
+MACROS = ["fakeram7_256x32", "fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 # READER SETUP
 # The technology file names its LEF relative to where KLayout was started,

@@ -213,6 +213,13 @@ if {[info exists port_hold_margin]} {
 }
 
 estimate_parasitics -placement
+
+# PORT HOLD AS SIGN-OFF
+if {[info exists port_hold_signoff]} {
+  source [file join [file dirname [info script]] port_hold.tcl]
+  hold_inputs_as_signoff $port_hold_signoff {slow fast}
+}
+
 report_clock_skew
 report_clock_latency
 

@@ -22,6 +22,14 @@ write_verilog $result_dir/final.v
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# PORT HOLD AS SIGN-OFF
+if {[info exists port_hold_signoff]} {
+  source [file join [file dirname [info script]] port_hold.tcl]
+  hold_inputs_as_signoff $port_hold_signoff {slow fast}
+  report_port_hold $result_dir/6_final_port_hold.tsv
+}
+
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

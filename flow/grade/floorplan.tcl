@@ -120,11 +120,18 @@ while {$map_y < $band_y0} {
 if {$map_y + $map_height > $band_y1} {
   error [format "floorplan: the middle band is %.2f um high, too low for the erasure maps" [expr {$band_y1 - $band_y0}]]
 }
+# The slots step by a bank width, which is that of a map where both are
+# 8.36 um wide. A design with wider banks sets map_own_width, so that the
+# middle pair still stands back to back.
+set map_step $macro_width
+if {[info exists map_own_width] && $map_own_width} {
+  set map_step [expr {[[[ord::get_db] findMaster $map_master] getWidth] / double($dbu)}]
+}
 set map_slots [dict create \
   replay0 [list $east_x R0] \
-  replay1 [list [expr {$east_x + $macro_width + $map_gap}] R0] \
-  drain0  [list [expr {$east_x + 2 * $macro_width + $map_gap}] MY] \
-  drain1  [list [expr {$east_x + 3 * $macro_width + 2 * $map_gap}] MY]]
+  replay1 [list [expr {$east_x + $map_step + $map_gap}] R0] \
+  drain0  [list [expr {$east_x + 2 * $map_step + $map_gap}] MY] \
+  drain1  [list [expr {$east_x + 3 * $map_step + 2 * $map_gap}] MY]]
 set maps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $map_master} {

@@ -28,6 +28,13 @@ if {[info exists port_hold_margin]} {
 # rather than in detailed routing.
 global_route -congestion_report_file $result_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT HOLD AS SIGN-OFF
+if {[info exists port_hold_signoff]} {
+  source [file join [file dirname [info script]] port_hold.tcl]
+  hold_inputs_as_signoff $port_hold_signoff {slow fast}
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -42,6 +49,10 @@ repair_timing -hold -hold_margin $hold_margin
 # repaired under the shift constraints. So is setup from the reset ports,
 # which reach every register through the synchronizer bypass in shift.
 set_mode shift
+if {[info exists port_hold_shift]} {
+  source [file join [file dirname [info script]] port_hold.tcl]
+  hold_inputs_as_signoff $port_hold_shift {shift_slow shift_fast}
+}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design -case_ports -slew_margin $slew_margin
