@@ -127,26 +127,57 @@ check-clock: $(CLOCK_DEF)
 
 # SIGN-OFF
 # Everything is rebuilt from synthesis to GDS first: release 1.0, the 1.1 ECO
-# on its routed database, the 1.2 metal change on the 1.1 database, and the
-# 1.2 GHz grade and the compact derivative from the 1.2 RTL. The project's
-# own checks run even when the sign-off command fails, and the target fails
-# if either does. Scan shift and the reset simulation take the routed
-# netlists. The hand-off views are built first, so that the sign-off can hold
-# the committed release views against them. SIGNOFF_ARGS=--record records
-# the figures of the five runs in runs/signoff.csv.
+# on its routed database, the 1.2 metal change on the 1.1 database, the 1.2
+# GHz grade and the compact derivative from the 1.2 RTL, and the parity
+# derivative from its patched RTL. The hand-off views are built first, so
+# that the sign-off can hold the committed release views against them. Then
+# each configuration runs the sign-off command and the project's own checks
+# on its layout, the configurations side by side under make -j. A
+# configuration's own checks run even when its sign-off fails, and the target
+# fails if either does. Scan shift and the reset simulation take the routed
+# netlists. SIGNOFF_ARGS=--record records the figures of the six runs in
+# runs/signoff.csv.
+SIGNOFF_CONFIGS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-rdc1200 signoff-rdc-compact signoff-rdc-parity
+.PHONY: $(SIGNOFF_CONFIGS)
+
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff \
-  rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff
+  rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff rdc-parity-gds rdc-parity-handoff
+	$(MAKE) -k $(SIGNOFF_CONFIGS)
+
+signoff-1.0:
 	status=0; \
 	signoff run signoff/rdc.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x GATE_NETLIST=$(RESULT_DIR)/final.v || status=1; \
+	exit $$status
+
+signoff-1.1:
+	status=0; \
 	signoff run signoff/rdc_eco.toml --out build/signoff-eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-checks eco-model-check || status=1; \
+	exit $$status
+
+signoff-1.2:
+	status=0; \
 	signoff run signoff/rdc_eco_1_2.toml --out build/signoff-eco12 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco12-checks eco12-model-check eco12-changes || status=1; \
+	exit $$status
+
+signoff-rdc1200:
+	status=0; \
 	signoff run signoff/rdc1200.toml --out build/signoff-rdc1200 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k rdc1200-checks rdc1200-model-check || status=1; \
+	exit $$status
+
+signoff-rdc-compact:
+	status=0; \
 	signoff run signoff/rdc-compact.toml --out build/signoff-rdc-compact $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k rdc-compact-checks rdc-compact-model-check || status=1; \
+	exit $$status
+
+signoff-rdc-parity:
+	status=0; \
+	signoff run signoff/rdc-parity.toml --out build/signoff-rdc-parity $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k rdc-parity-checks rdc-parity-model-check || status=1; \
 	exit $$status
 
 clean-flow:
@@ -1116,5 +1147,181 @@ $(PAR_DIR)/synth.v: $(PAR_DIR)/synth.inputs
 	@cat $(PAR_DIR)/synth_cells.txt
 
 $(PAR_DIR)/synth_units.txt: $(PAR_DIR)/synth.v ;
+
+# PARITY DERIVATIVE RDC-PARITY: LAYOUT
+# A new layout in the outline and with the pins of 1.2, on the stage scripts
+# of flow/grade/. Its settings and regions are in flow/rdc-parity/. The
+# clusters of the wider banks narrow the column, so the regions are cut anew,
+# and input hold is timed as sign-off times it.
+.PHONY: rdc-parity-floorplan rdc-parity-place rdc-parity-cts rdc-parity-route rdc-parity-final rdc-parity-gds
+
+PAR_FLOW := flow/rdc-parity
+PAR_FLOW_COMMON := $(PAR_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
+PAR_CORNER_COMMON := $(PAR_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl $(GRADE_FLOW)/port_hold.tcl tools/hooks.tcl
+
+rdc-parity-floorplan: $(PAR_DIR)/2_floorplan.odb
+rdc-parity-place: $(PAR_DIR)/3_place.odb
+rdc-parity-cts: $(PAR_DIR)/4_cts.odb
+rdc-parity-route: $(PAR_DIR)/5_route.odb
+rdc-parity-final: $(PAR_DIR)/final.def
+rdc-parity-gds: $(PAR_DIR)/final.gds $(PAR_DIR)/frozen_1.2.def
+
+$(eval $(call inputs_stamp_in,$(PAR_DIR),floorplan,$(PAR_DIR)/synth.v $(PAR_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(PAR_FLOW)/regions.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),pdn,$(PAR_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(PAR_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),scan,$(PAR_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),place,$(PAR_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),cts,$(PAR_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),route,$(PAR_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),final,$(PAR_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),gds,$(PAR_DIR)/final.def scripts/merge_gds.py))
+
+# $(1) stage script, $(2) log file
+define parity_stage
+RESULT_DIR=$(PAR_DIR) FLOW_DIR=$(PAR_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(PAR_DIR)/$(2))
+endef
+
+$(PAR_DIR)/2_1_floorplan.odb: $(PAR_DIR)/floorplan.inputs
+	$(call parity_stage,floorplan.tcl,2_1_floorplan.log)
+
+$(PAR_DIR)/2_floorplan.odb: $(PAR_DIR)/pdn.inputs
+	$(call parity_stage,pdn.tcl,2_2_pdn.log)
+
+$(PAR_DIR)/3_1_scan.odb: $(PAR_DIR)/scan.inputs
+	$(call parity_stage,scan.tcl,3_1_scan.log)
+
+$(PAR_DIR)/3_place.odb: $(PAR_DIR)/place.inputs
+	$(call parity_stage,place.tcl,3_place.log)
+
+$(PAR_DIR)/4_cts.odb: $(PAR_DIR)/cts.inputs
+	$(call parity_stage,cts.tcl,4_cts.log)
+
+$(PAR_DIR)/5_route.odb: $(PAR_DIR)/route.inputs
+	$(call parity_stage,route.tcl,5_route.log)
+
+$(PAR_DIR)/final.def: $(PAR_DIR)/final.inputs
+	$(call parity_stage,finish.tcl,6_final.log)
+
+$(PAR_DIR)/final.odb $(PAR_DIR)/final.v: $(PAR_DIR)/final.def ;
+$(PAR_DIR)/3_place.def $(PAR_DIR)/3_place.v: $(PAR_DIR)/3_place.odb ;
+
+$(PAR_DIR)/final.gds: $(PAR_DIR)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(PAR_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(PAR_DIR)/6_gds.log 2>&1
+
+# The sign-off holds ports, pins, pin order and outline to the 1.2 layout. It
+# reads that layout with the derivative's libraries, which have no 256x32
+# bank, so the copy it reads names the 256x34 bank in its place.
+$(PAR_DIR)/frozen_1.2.def: $(ECO12_LAYOUT)/final.def
+	mkdir -p $(@D)
+	sed 's/ fakeram7_256x32 / fakeram7_256x34 /' $< > $@
+
+# RDC-PARITY CHECKS
+# The project's own checks on the derivative's layout, with its own RTL and
+# the tests of its patched sources.
+.PHONY: rdc-parity-checks
+
+PAR_CHECK_VARS = FLOW_DIR=$(PAR_FLOW) FLOORPLAN_DEF=$(PAR_DIR)/3_place.def CLOCK_DEF=$(PAR_DIR)/final.def \
+  GATE_NETLIST=$(PAR_DIR)/final.v SCAN_LOG=$(PAR_DIR)/3_1_scan.log SCAN_REFERENCE=$(PAR_DIR)/3_place.v \
+  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(PAR_RTL_FILES)" RESET_TESTS=$(PAR_SOURCE)/tests DFT_DIR=build/dft-rdc-parity
+
+rdc-parity-checks: $(PAR_DIR)/final.def $(PAR_DIR)/3_place.def $(PAR_SOURCE)/patched $(SLVT_MODELS)
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x rdc-parity-lef-check $(PAR_CHECK_VARS)
+
+# RDC-PARITY HAND-OFF VIEWS
+# As for the compact derivative: the layout views from the shared hand-off
+# script, the timing models from the sign-off's own parasitics, one session
+# for each corner and mode.
+.PHONY: rdc-parity-handoff rdc-parity-views rdc-parity-model-check rdc-parity-layout-picture
+
+PAR_HANDOFF := $(PAR_DIR)/handoff
+PAR_PARASITICS := build/signoff-rdc-parity-parasitics
+PAR_HANDOFF_LAYOUT := $(addprefix $(PAR_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+PAR_MODELS := $(foreach corner,slow fast,$(PAR_HANDOFF)/rdc_$(corner).lib $(PAR_HANDOFF)/rdc_shift_$(corner).lib)
+PAR_RELEASE_DIR := $(PAR_DIR)/views
+
+rdc-parity-handoff: $(PAR_HANDOFF_LAYOUT) $(PAR_MODELS) $(PAR_HANDOFF)/rdc_slow.spef $(PAR_HANDOFF)/rdc_fast.spef \
+  $(PAR_HANDOFF)/rdc_pins.txt $(PAR_HANDOFF)/rdc_scan.txt $(PAR_HANDOFF)/rdc.gds $(addprefix $(PAR_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+rdc-parity-views: $(addprefix views/rdc-parity/,$(ECO_RELEASE_VIEWS))
+
+$(eval $(call inputs_stamp_in,$(PAR_DIR),parasitics,$(PAR_DIR)/final.def $(PAR_DIR)/final.gds signoff/rdc-parity.toml signoff/rdc-parity.limits.toml))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),handoff,$(PAR_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(PAR_FLOW)/settings.tcl $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),models,$(PAR_DIR)/final.odb $(PAR_PARASITICS)/parasitics/SS.spef $(PAR_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(PAR_FLOW)/settings.tcl $(PAR_CONSTRAINTS)))
+
+$(PAR_PARASITICS)/parasitics/SS.spef $(PAR_PARASITICS)/parasitics/FF.spef &: $(PAR_DIR)/parasitics.inputs
+	signoff run signoff/rdc-parity.toml --only parasitics --out $(PAR_PARASITICS) > $(PAR_DIR)/parasitics.log 2>&1 || { tail -n 5 $(PAR_DIR)/parasitics.log; false; }
+
+$(PAR_HANDOFF_LAYOUT) &: $(PAR_DIR)/handoff.inputs
+	HANDOFF_CORNER=layout $(call parity_stage,handoff.tcl,7_handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define par_model_rule
+$(4): $(PAR_DIR)/models.inputs
+	HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(PAR_PARASITICS)/parasitics/$(2).spef \
+	  $$(call parity_stage,handoff_eco.tcl,7_handoff_$(3)_$(1).log)
+endef
+$(eval $(call par_model_rule,slow,SS,func,$(PAR_HANDOFF)/rdc_slow.lib))
+$(eval $(call par_model_rule,fast,FF,func,$(PAR_HANDOFF)/rdc_fast.lib))
+$(eval $(call par_model_rule,slow,SS,shift,$(PAR_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call par_model_rule,fast,FF,shift,$(PAR_HANDOFF)/rdc_shift_fast.lib))
+
+$(PAR_HANDOFF)/rdc_slow.spef: $(PAR_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(PAR_HANDOFF)/rdc_fast.spef: $(PAR_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(PAR_HANDOFF)/rdc.gds: $(PAR_DIR)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(PAR_HANDOFF)/rdc_pins.txt: $(PAR_DIR)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(PAR_HANDOFF)/rdc_scan.txt: $(PAR_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define par_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make rdc-parity-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(PAR_RELEASE_DIR)/rdc.lef: $(PAR_HANDOFF)/rdc.lef
+	$(call par_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+
+$(PAR_RELEASE_DIR)/rdc_%.lib: $(PAR_HANDOFF)/rdc_%.lib
+	$(call par_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+
+$(PAR_RELEASE_DIR)/rdc_pins.txt: $(PAR_HANDOFF)/rdc_pins.txt
+	$(call par_release_view,#,,scripts/pin_order.py)
+
+views/rdc-parity/%: $(PAR_RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# The abstract must keep the size and every pin shape of the 1.2 abstract,
+# whose slot the derivative takes. PARITY_LEF names another abstract.
+.PHONY: rdc-parity-lef-check
+
+PARITY_LEF ?= $(PAR_HANDOFF)/rdc.lef
+# Each pin's block on one line, so that the order of the pins in the file
+# does not count.
+LEF_PINS = awk '/^  SIZE /{print} /^  PIN /{pin=1; block=""} pin && !/DIRECTION|USE |SHAPE/{block=block $$0} /^  END /{if (pin) print block; pin=0}' $(1) | sort
+
+rdc-parity-lef-check: $(PARITY_LEF)
+	$(call LEF_PINS,views/1.2/rdc.lef) > $(PAR_DIR)/lef_pins_1.2.txt
+	$(call LEF_PINS,$(PARITY_LEF)) > $(PAR_DIR)/lef_pins.txt
+	diff $(PAR_DIR)/lef_pins_1.2.txt $(PAR_DIR)/lef_pins.txt > $(PAR_DIR)/lef_check.txt || { head -n 20 $(PAR_DIR)/lef_check.txt; false; }
+	@echo "rdc-parity-lef-check: size and $$(grep -c '^  PIN ' $(PARITY_LEF)) pins as in views/1.2/rdc.lef"
+
+# Every port of the derivative's models against its flat layout.
+rdc-parity-model-check: $(PAR_MODELS)
+	scripts/compare_timing_model.py --grade rdc-parity --models $(PAR_HANDOFF) --signoff $(PAR_PARASITICS) --out $(PAR_DIR)/model-compare
+
+# SLVT cells in red and the spare cells in blue.
+rdc-parity-layout-picture: $(PAR_DIR)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(PAR_DIR)/final.def -rd png_file=doc/layout-rdc-parity.png \
+	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 include formal/formal.mk

@@ -12,33 +12,35 @@ gds = "build/rdc-parity/final.gds"
 
 # FROZEN
 # Ports, pin shapes and places, pin order and the outline stay those of the
-# 1.2 layout; macros, cells, the clock tree and wires are free.
+# 1.2 layout; macros, cells, the clock tree and wires are free. The start is
+# the 1.2 layout with its banks named as the 256x34 macro (make
+# rdc-parity-gds), because the derivative's libraries have no 256x32 bank.
 [frozen]
-start = "build/eco12/layout/final.def"
+start = "build/rdc-parity/frozen_1.2.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]
-name = "rdc-parity"
+name = "func"
 sdc = ["constraints/rdc-parity/rdc_func.sdc"]
 
 [[mode]]
-name = "rdc-parity"
+name = "shift"
 sdc = ["constraints/rdc-parity/rdc_shift.sdc"]
 
 # MACROS
 # The kit's behavioural views of these ports are stubs or have other pin
 # names, so the project's own models stand in for simulation.
 [[macro]]
-name = "rdc-parity"
+name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.v"]
 
 [[macro]]
-name = "rdc-parity"
+name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
-name = "rdc-parity"
+name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 # SCAN
