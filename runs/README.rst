@@ -298,3 +298,43 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,760 (rdc-compact)
      - ``closing-run-1.4.rst``
+   * - parity derivative, trial netlist (1.2 RTL with the 256x34 bank)
+     - d49379b and uncommitted flow, working tree
+     - GDS, sign-off timing and layout groups; PDN slivers between the middle maps
+     - +49.0
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 16,031 (with 7,359 of macros)
+     - ``layout-rdc-parity.rst``
+   * - parity derivative, first layout
+     - d49379b, parity/rtl.patch and uncommitted flow, working tree
+     - sign-off without the bench; frozen table unreadable, scan input hold +5.5 ps in shift
+     - +41.4
+     - 0
+     - +5.5 (FF, shift)
+     - 0
+     - 0
+     - 16,206 (with 7,359 of macros)
+     - ``layout-rdc-parity.rst``
+   * - parity derivative, scan inputs timed as sign-off
+     - as above
+     - sign-off without the bench; static drop 2.83% at the snapshot memory (estimate)
+     - +41.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 16,207 (with 7,359 of macros)
+     - ``layout-rdc-parity.rst``
+   * - parity derivative, west band 36 um
+     - as above
+     - sign-off without the bench, views, own checks (reset simulation misses on ``ID``)
+     - +41.2
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0
+     - 16,217 (with 7,359 of macros)
+     - ``layout-rdc-parity.rst``
