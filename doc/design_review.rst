@@ -17,7 +17,8 @@ that covers it. Rows C1 to C8 are the risks of the compact derivative
 (``runs/compact-floorplan.rst``) and sign-off. Rows P1 and P2 come from a
 review of the parity derivative ``rdc-parity`` of release 1.5 by a reader who
 had no part in its plan, and rows P3 to P7 are the hazards we found while
-writing its specification (interface specification, Buffer parity).
+writing its specification (interface specification, Buffer parity), and
+rows P8 and P9 are what its layout found.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run compares
 the restored state, slip and result of each recovery with the reference model
@@ -706,7 +707,9 @@ checks the crossbar's assertions in every run.
        for the 62.9 um column: the south slot about 86 um tall and the west
        band narrower.
      - Placement run with each region's density from the project's own
-       script, each under about 60% (``runs/layout-rdc-parity.rst``).
+       script (``scripts/check_floorplan.tcl``): west 50.7%, south 56.3%,
+       centre 55.5%, east 12.4%; 58.5% starting utilization
+       (``runs/layout-rdc-parity.rst``).
    * - P3
      - ``PARITY`` is one RW register, so a write that changes
        ``CHECK_EN`` also writes ``INJECT`` and can cancel an armed
@@ -751,3 +754,26 @@ checks the crossbar's assertions in every run.
      - Each read follows ``CHECK_EN`` in its check cycle t+5.
      - ``test=parity_check_en``: ``CHECK_EN`` changed mid-stream, no flag
        and no count while it is 0.
+   * - P8
+     - The plan gave the parity tree about 100 ps of the return stage. The
+       tree and its qualifying gates follow the merge of the four clusters'
+       returns, so on the farthest bank (bank 0, 193.4 um from the hub) the
+       stage ends in the lane's parity register and its slack falls from
+       +437.1 to +166.3 ps, about 270 ps.
+     - low
+     - None needed: the stage keeps +166.3 ps at SS, and the read latency
+       stays 6.
+     - Sign-off ``slack`` and ``scripts/floorplan_paths.tcl`` on the
+       released layout (``runs/layout-rdc-parity.rst``).
+   * - P9
+     - The stage scripts read the constraints before any parasitics exist
+       and took an erasure map's clock pin as the input budgets' reference,
+       which arrives 14.3 ps after the register sign-off takes at FF, so the
+       flow read input hold 7 to 16 ps better than sign-off (the cause of
+       row C8).
+     - medium
+     - The flow sets the inputs' minimum delay again from sign-off's
+       reference register at each corner once parasitics exist, in
+       functional mode and for the scan inputs in shift.
+     - Table of the flow's FF hold on the inputs against sign-off's
+       (``runs/layout-rdc-parity.rst``, Hold at the inputs).

@@ -18,7 +18,7 @@ so the block is hardened once and placed twice on dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.4 of the block. Version 1.0 is the release first handed
+This is version 1.5 of the block. Version 1.0 is the release first handed
 to chip integration; 1.1 adds a sticky record of failed recoveries as a
 functional ECO on the routed 1.0 layout (see Changes in release 1.1), and 1.2
 adds a sticky record of aborted recoveries as a change in metal alone on the
@@ -27,7 +27,9 @@ release 1.2). Version 1.3 adds the 1.2 GHz grade, a new layout of the 1.2
 RTL in the same outline and with the same pins (see Changes in release
 1.3). Version 1.4 adds the compact derivative, a new layout of the 1.2 RTL
 at 941 ps in a die of 22,870 um2 with the pins of 1.2 on the same edges in
-the same order (see Release 1.4). The RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
+the same order (see Release 1.4). Version 1.5 adds the parity derivative
+``rdc-parity``, the 1.2 function with parity bits in its bank words, in the
+outline and with the pins of 1.2 (see Release 1.5). The RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
 Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
 the kit's typical-only SRAM views are marked as estimates.
@@ -1044,17 +1046,26 @@ RTL is the 1.2 RTL and the patches in ``parity/``, which make applies to a
 copy. ``rtl/`` does not change, and every released layout rebuilds as
 before.
 
-Budgets. The parity tree of a half is 17 inputs, about five XOR levels and
-100 ps at SS, in the return stage, which has over 400 ps of slack in 1.2.
-The plan allows about 400 flops and 200 gates more: 2 bits in each of the
-16 slots, bank input and output stations, 6 in the cluster and lane
-registers, and the 12-bit read address of each lane carried to the lane
-register for the log (216 flops).
+Budgets. The parity tree of a half is 17 inputs, about five XOR levels, in
+the return stage, which has over 400 ps of slack in 1.2. The plan allowed
+about 100 ps at SS for it; on the farthest bank's return the check costs
+about 270 ps, because the tree and its qualifying gates follow the lane
+merge of the four clusters, and the slack falls from +437.1 to +166.3 ps
+(``runs/layout-rdc-parity.rst``). The plan allows about 400 flops and 200
+gates more: 2 bits in each of the 16 slots, bank input and output stations,
+6 in the cluster and lane registers, and the 12-bit read address of each
+lane carried to the lane register for the log. The first synthesis added
+351 flops (192 of them the address carry, which reuses the row registers of
+the request station) and 431 other cells, about 300 of them the output
+inverters of the new flops, for 782 cells in all (49,809 to 50,591).
 
 Macros and utilization. The macro area grows from 6,976 to 7,359 um2. With
-about 8,000 um2 of cells in the 1.2 core of 27,300 um2 the starting
-utilization is about 58%. Each bank cluster is 68.1 um wide with its two
-16.2 um channels, so the column between the clusters narrows from 67.5 to
-62.9 um. The regions are re-cut for that column so that none passes about
-60% at placement: relock's south slot grows to about 86 um and the west
-band narrows.
+8,115 um2 of cells after the scan swap, taps included, in the 1.2 core of
+199.152 x 132.840 um (26,455 um2) the starting utilization is 58.5%, and
+59.8% at placement. Each bank cluster is 68.12 um wide with its two 16.2 um
+channels, so the column between the clusters narrows from 67.5 to 62.91 um.
+The regions are re-cut for that column so that none passes 60% at
+placement: relock's south slot is 86 um tall (56.3%), the west band is
+36 um wide (50.7%), and the centre holds replay, the registers and the APB
+bridge (55.5%). The erasure maps step by their own width, so the middle
+pair stands back to back as in 1.2.
