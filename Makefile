@@ -132,17 +132,22 @@ check-clock: $(CLOCK_DEF)
 # derivative from its patched RTL. The hand-off views are built first, so
 # that the sign-off can hold the committed release views against them. Then
 # each configuration runs the sign-off command and the project's own checks
-# on its layout, the configurations side by side under make -j. A
-# configuration's own checks run even when its sign-off fails, and the target
-# fails if either does. Scan shift and the reset simulation take the routed
+# on its layout, SIGNOFF_JOBS configurations at a time. A sign-off run
+# starts a timing session for every mode and corner at once and takes about
+# 20 GB at its peak, so on a machine of 47 GB two runs side by side were
+# stopped for memory, and one runs at a time unless SIGNOFF_JOBS says
+# otherwise. The layouts and views before it build in parallel under make -j.
+# A configuration's own checks run even when its sign-off fails, and the
+# target fails if either does. Scan shift and the reset simulation take the routed
 # netlists. SIGNOFF_ARGS=--record records the figures of the six runs in
 # runs/signoff.csv.
 SIGNOFF_CONFIGS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-rdc1200 signoff-rdc-compact signoff-rdc-parity
+SIGNOFF_JOBS ?= 1
 .PHONY: $(SIGNOFF_CONFIGS)
 
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff \
   rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff rdc-parity-gds rdc-parity-handoff
-	$(MAKE) -k $(SIGNOFF_CONFIGS)
+	$(MAKE) -j$(SIGNOFF_JOBS) -k $(SIGNOFF_CONFIGS)
 
 signoff-1.0:
 	status=0; \
