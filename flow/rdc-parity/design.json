@@ -71,17 +71,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=drain_latency,boundary",
-      "+test=lane_latency",
+      "+test=drain_latency,boundary,parity_banks",
+      "+test=lane_latency,parity_live",
       "+test=replay_timing",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=frequency",
-      "+test=stream_end,overrun",
-      "+test=erasure",
+      "+test=core_reset,parity_reset",
+      "+test=apb_reset,parity_irq",
+      "+test=frequency,parity_meet",
+      "+test=stream_end,overrun,parity_inject",
+      "+test=erasure,parity_saturate",
       "+test=aborted_status",
       "+test=recovery_status,drop_request",
-      "+test=phase_step"
+      "+test=phase_step,parity_field,parity_check_en"
     ]
   },
   "spec": "doc/interface.rst",
