@@ -56,6 +56,17 @@ compact_flow() {
     && signoff run signoff/rdc-compact.toml --early build/rdc-compact/3_place.def --out build/signoff-early-rdc-compact
 }
 
+# The parity derivative runs its own RTL and bench, patched from 1.2, so its
+# mutants run here too.
+parity_function() {
+  signoff run signoff/rdc-parity.toml --only lock,design,bench,mutants --out build/signoff-ci-rdc-parity
+}
+
+parity_flow() {
+  make rdc-parity-place && make check-floorplan FLOW_DIR=flow/rdc-parity FLOORPLAN_DEF=build/rdc-parity/3_place.def \
+    && signoff run signoff/rdc-parity.toml --early build/rdc-parity/3_place.def --out build/signoff-early-rdc-parity
+}
+
 background_step() {
   local tag="$1"
   shift
@@ -80,12 +91,15 @@ collect_step() {
 SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
 mkdir -p build
-rm -f build/ci-rdc1200-*.status build/ci-rdc-compact-*.status
+rm -f build/ci-rdc1200-*.status build/ci-rdc-compact-*.status build/ci-rdc-parity-*.status
 make eco12-source > /dev/null
+make rdc-parity-source > /dev/null
 background_step rdc1200-function rdc1200_function
 background_step rdc1200-flow rdc1200_flow
 background_step rdc-compact-function compact_function
 background_step rdc-compact-flow compact_flow
+background_step rdc-parity-function parity_function
+background_step rdc-parity-flow parity_flow
 
 step "reference model self-test" make model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
@@ -105,6 +119,8 @@ collect_step rdc1200-function "sign-off lock,design,bench of the 1.2 GHz grade"
 collect_step rdc1200-flow "synthesis to global placement of the 1.2 GHz grade, floorplan check and early sign-off"
 collect_step rdc-compact-function "sign-off lock,design,bench of the compact derivative"
 collect_step rdc-compact-flow "synthesis to global placement of the compact derivative, floorplan check and early sign-off"
+collect_step rdc-parity-function "sign-off lock,design,bench,mutants of the parity derivative"
+collect_step rdc-parity-flow "synthesis to global placement of the parity derivative, floorplan check and early sign-off"
 step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
 step "the 1.2 GHz grade's scan order refuses a bypassed lockup latch" make rdc1200-scan-order-bad
 
