@@ -533,3 +533,199 @@ derivative's own configuration (``signoff/rdc-compact.toml``,
   and in the channels between the banks. It is a report and sets no limit.
 * ``make rdc-compact-model-check`` compares the derivative's timing models
   with its flat block, as for 1.2 and the grade.
+
+Release 1.5: the parity derivative
+----------------------------------
+
+The bench of ``rdc-parity`` is the 1.2 bench with ``parity/tb.patch`` and
+the model with ``parity/model.patch``, which ``make rdc-parity-source``
+applies to a copy of the 1.2 sources together with the RTL patch. The
+derivative's configuration (``signoff/rdc-parity.toml``,
+``flow/rdc-parity/design.json``) runs it in twelve entries. Every check of
+1.2 still runs, ``ID`` must read 0x52444337, and the register map test
+covers ``PARITY``, ``PARITY_LOG``, ``CTRL`` bit 5 and the new addresses
+(0x034 and the unaligned 0x02E now end with ``apb_pslverr``). Each 1.2 test
+ends with a read of ``PARITY_LOG``, which must be 0, so every traffic pattern
+of 1.2 also checks that no error is counted where none was planted. In
+``workload`` this covers review row P5, since writes meet reads in every
+bank's slot while replays run.
+
+Errors are planted only through ``PARITY.INJECT``. The stream waits in front
+of the chosen word while ``INJECT`` is armed, and the word taken next gets
+the error. The bench keeps the planted halves of each word. It expects them
+on ``dr_erasure`` and in monitor modes 1 and 2, and it passes them to the
+model (``corrupt_word``), whose replay reads then see the two samples of a
+failing half erased. The bench counts one error for each read of a planted
+word with ``CHECK_EN`` at 1: one at the drain, and one on a replay lane for
+each planted word from w0 to the end of the field. A write that must take
+effect in a given cycle is timed as in 1.1, against the drops of an overrun.
+The replay lanes' first reads (w0 and w0 + 1 in T_s, w0 + 2 in T_s + 1) are
+placed against it by holding the last pattern byte until T_s - 8. Each
+aimed write is measured before and after, and repeated when the two differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``parity_banks``
+     - one failing half of each kind on every bank at the drain
+       (``dr_erasure`` for those two samples only, data unchanged, the log
+       after each); then, in monitor modes 1 and 2, eight replays for each
+       lane with w0 to w0 + 7 planted, which shows each half on every bank
+       on that lane, counts each read and leaves the log on lane A's word
+       w0 + 6; each replayed word is counted once more when the drain sends
+       it (row P4), 128 reads for each lane
+   * - ``parity_live``
+     - an arming write in live traffic at eight ``pclk`` phases across the
+       ``clk`` cycle and once with both halves: exactly one word flagged,
+       taken between one cycle before the setup phase and two before
+       ``apb_pready``, one count, and ``INJECT`` reads 0 afterwards (row P1)
+   * - ``parity_field``
+     - one failing half in a pattern field: accepted with 107 unerased
+       samples and the state equal to the model's; both halves of 13 field
+       words: 59 unerased, ``fmt_fail`` as the model says
+   * - ``parity_check_en``
+     - ``CHECK_EN`` at 0: 13 field words and four drain words planted,
+       nothing flagged or counted and the recovery accepted as if clean; a
+       word planted with the check off and read with it on is flagged, and
+       the reverse is not; ``CHECK_EN`` written 0 so that it takes effect
+       in T_s + 5, T_s + 6 and T_s + 7 against lane A's reads of T_s and
+       T_s + 1, which counts 0, 1 and 2 (row P7)
+   * - ``parity_meet``
+     - errors in one cycle on lanes A, B and the drain, on B and the drain,
+       on A and the drain, and on A and B: each counts, and the log keeps
+       the lowest lane; a ``PARITY_LOG`` write taking effect in the cycle in
+       which the errors of A and B are seen (log and count 2 kept) and in
+       the next (cleared) (row P6)
+   * - ``parity_inject``
+     - ``INJECT`` armed and disarmed with no word taken; a disarming write
+       taking effect in T + 1 to T + 4 of the word taken in T (cancelled up
+       to T + 2, hit from T + 3); a re-arming write in T + 2 (word x alone),
+       T + 3 (x and x + 1) and T + 4 (x and x + 2) (row P3)
+   * - ``parity_saturate``
+     - 258 errors with single and double halves: the count stops at 255
+       while the log follows the last error; a clear, and the next error
+       counts 1
+   * - ``parity_irq``
+     - ``STATUS.PARITY`` without its enable, with ``IRQ_EN`` and
+       ``FAIL_IRQ_EN`` (no interrupt), and with ``PARITY_IRQ_EN``; kept by
+       writes of 0, of the other bits and to ``PARITY_LOG``; cleared by a
+       write of 1 and set again by a new error; a clear taking effect in
+       the cycle in which errors are seen (kept, interrupt high) and in the
+       next (cleared)
+   * - ``parity_reset``
+     - ``presetn`` alone with ``INJECT`` armed (kept, read at the first
+       ``pclk`` edge, hits the next word), with it clear (no word hit), and
+       cutting an arming write at six points (one word or none, 4 of 6
+       done); the log, the count, the sticky bit and the interrupt kept;
+       ``rst_n`` alone with ``INJECT`` armed and ``CHECK_EN`` at 0 (both
+       back to reset, log, count, sticky bit and ``PARITY_IRQ_EN`` cleared);
+       ``rst_n`` alone in mid-traffic with a planted word still in the
+       buffer, then an arming write at the first ``pclk`` edge 0 to 4 clk
+       edges after the release (``apb_pslverr`` up to one edge, done and
+       word 0 hit from two edges)
+   * - ``workload``
+     - the 1.2 run; ``PARITY_LOG`` reads 0 at the end
+
+The parity runs share entries with the 1.2 runs, which keeps the
+configuration to twelve: ``drain_latency,boundary,parity_banks``,
+``lane_latency,parity_live``, ``core_reset,parity_reset``,
+``apb_reset,parity_irq``, ``frequency,parity_meet``,
+``stream_end,overrun,parity_inject``, ``erasure,parity_saturate`` and
+``phase_step,parity_field,parity_check_en``. The watchdog allows 150,000
+cycles for each test of an entry.
+
+The simulator expands every task where it is called, and the 1.2 bench
+already expanded the APB transfer 540 times into one function. The patch
+hands each transfer to one process of the bench that runs the 1.2 task, with
+the same timing. The bench still takes longer to build than that of 1.2: in
+our two sign-off runs the conversion took 92 s and 160 s and the compile
+4.5 and 5.5 min (the second run on a loaded machine), against 35 s and
+3.5 min for the 1.2 bench.
+
+Figures. ``signoff run signoff/rdc-parity.toml --only design,bench`` passes
+(14 of 14 and 16 of 16 items). The twelve runs take 3.1 s of simulation
+together (5.5 s on the loaded machine), well under the limit of 40 s. ``drain_latency`` and ``lane_latency`` print ``read_latency_min``
+and ``read_latency_max`` 6, and the workload's figures are those of 1.2
+(21,135 cycles, 20,329 drained words, replay 586 cycles, decision 43).
+``--only coverage,mutants`` passes with 100% of lines (1,062) and branches
+(381), 28 of 30 mutants caught over all modules and 17 of 20 in control
+logic (two proved equivalent). The five survivors are those of 1.2 (the
+drain's monitor term, now numbered 11, and 28, 103, 105 and 111), and no
+mutant of this draw falls in the parity logic, so the bad copies below are
+what shows that the parity checks can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - bad input
+     - what the 1.5 bench gave
+   * - 1.2 RTL (no parity, ``ID`` 0x52444327)
+     - every entry fails: ``ID`` in all, ``apb_pslverr`` on 0x02C and 0x030,
+       ``CTRL`` width 0x19; 2 to 271 errors an entry
+   * - ``INJECT`` held as a level (never disarmed by its word)
+     - every entry with a parity test fails, on the first word after each
+       planted one (``dr_erasure`` 0011 where 0000 is due); the
+       ``parity_inject`` races read ``PARITY`` 7 where 1 is due
+   * - ``CHECK_EN`` taken one cycle late in the check
+     - ``parity_check_en`` fails the races aimed at T_s + 5 and T_s + 6 and
+       no other check
+   * - the log keeps the highest lane
+     - ``parity_banks`` fails the log after each replay (lane B's word),
+       ``parity_meet`` all four cases and the aimed write
+   * - a ``PARITY_LOG`` write wins over errors in its cycle
+     - ``parity_meet`` fails the write aimed at the errors' cycle (0
+       read, 0x2436B due) and no other check
+   * - the count wraps at 256
+     - ``parity_saturate`` fails after 256 and after 258 errors
+   * - a ``STATUS.PARITY`` clear wins over errors in its cycle
+     - ``parity_irq`` fails the aimed clear (``STATUS`` without bit 6) and
+       the interrupt after it
+   * - the drain's half flags swapped
+     - every entry with a parity test fails at the drain
+   * - the posted-write slot keeps 32 bits
+     - eleven entries fail, ``workload`` with 945 errors (flagged words
+       where writes met reads); ``lane_latency,parity_live`` passes, since
+       no write of it meets a read
+   * - lane B not checked
+     - ``parity_banks`` (count after each replay, restored state of
+       recoveries with errors in lane B's field words), ``parity_meet``,
+       ``parity_irq`` and ``parity_field``, where the 13 corrupted field
+       words are accepted against the model's ``fmt_fail``
+   * - a write of ``PARITY`` loses to the disarm by the word
+     - ``parity_inject`` fails the re-arming write in T + 3 (word x + 1 not
+       hit) and no other check
+   * - the core reset leaves the log
+     - ``parity_reset`` fails 12 checks from the first read of the log
+       after ``rst_n``;
+       ``parity_check_en`` starts from the log of the test before it
+
+Before the parity RTL existed, the patched bench was built against the 1.2
+RTL and failed there as in the first row. The first runs on the parity RTL
+found three faults of the bench, none of the design: a core release aimed
+four clk edges before a ``pclk`` edge from the falling edge itself, which
+the 1.2 bench notes can miss; a log expectation that did not allow lanes A
+and B to read the last two planted words in one cycle; and the ``CHECK_EN``
+race run on a stream at 150 ppm, whose phase had moved w0 off the planted
+word. Each was fixed in the bench.
+
+The model's new self-test cases (the parity bits, the failing halves and
+their flags, one failing half in a field, 11 and 12 corrupted words either
+side of ``MIN_UNERASED``, the check off and a rewritten word) pass in the
+parity copy of ``tests/model_selftest.sv`` (134 passed). They fail on a
+model copy with the half flags swapped (2 failed) and on one whose reads
+ignore the corrupted halves (6 failed). ``make model-selftest`` on the
+unpatched model still passes (106).
+
+Not checked:
+
+* The drain's read of a word while a ``CHECK_EN`` write is in flight. The
+  drain cases hold the drain so that the word is read after the write; only
+  lane A's reads are aimed.
+* Which lane a replay word beyond the first four pairs is read on, since the
+  specification leaves it open. Logs after such reads accept lane A or B.
+* The netlists. The sign-off's ``gatesim`` waits for the derivative's
+  synthesized and routed netlists.
