@@ -15,12 +15,15 @@ the pins, their order and every placed cell of 1.0. Release 1.3 adds the
 (see The 1.2 GHz grade below). Release 1.4 adds the compact derivative
 ``rdc-compact``, a new layout of the 1.2 RTL at 941 ps in a smaller
 outline with the pins of 1.2 on the same edges in the same order (see The
-compact derivative below). Every figure that the routed block
+compact derivative below). Release 1.5 adds the parity derivative
+``rdc-parity``, the 1.2 function with parity bits in its bank words, for the
+1.2 slot with the same outline and pins (see The parity derivative below).
+Every figure that the routed block
 gives (power, IR drop, clock arrival, chain lengths) is collected once, in
 Measured figures at the end, and is refreshed from each whole sign-off run.
 The sections before it give the rules and refer to that table. Only the
-figures of the 1.2 GHz grade and of the compact derivative stand in their
-own sections.
+figures of the 1.2 GHz grade and of the two derivatives stand in their own
+sections.
 
 Pins
 ----
@@ -768,6 +771,134 @@ current (188 mA) now comes through a grid of 34 straps in place of 37.
 
 Area. Two instances take 10,076 um2 less than two 1.2 blocks.
 
+The parity derivative (rdc-parity)
+----------------------------------
+
+Release 1.5 adds ``rdc-parity``, the 1.2 function with two parity bits in
+every buffer word (interface specification, Buffer parity). It takes the
+slot of the 1.2 block: the die (203.472 x 137.160 um), the ports, the pin
+shapes, places and order, the clocks, the modes and the port budgets are
+those of 1.2, and nothing changes at the pins or in the top's timing
+budgets. The rules of Clocks and port timing, Resets, Requirements on the
+neighbours, Power and Two instances hold as for 1.2. The figures below come
+from the sign-off run of the derivative's layout in the closing run of 1.5
+(``runs/closing-run-1.5.rst``).
+
+.. list-table:: Views to take for the parity derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - rdc-parity against 1.2
+   * - LEF
+     - ``views/rdc-parity/rdc.lef``: the size, pins and pin shapes of 1.2;
+       the obstructions and supply straps are the derivative's own
+   * - pin order
+     - equal to 1.2's (``views/rdc-parity/rdc_pins.txt``)
+   * - SDC of both modes
+     - the derivative's (``constraints/rdc-parity/``, written out flat by
+       ``make rdc-parity-handoff``), with the budgets of 1.2 and the lockup
+       latch bound of the 1.2 GHz grade
+   * - GDS, netlists, SPEF
+     - replace, every layer
+   * - Liberty models
+     - replace all four with ``views/rdc-parity/``, with the margins of
+       1.1 (Timing models)
+   * - scan order
+     - replace: the chains are built as in the 1.2 GHz grade
+
+Software. ``ID`` reads 0x52444337 (``REV`` 3), which tells software that
+the registers below exist. Every register of 1.2 keeps its offset, fields
+and reset value.
+
+.. list-table:: Registers added in rdc-parity
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - offset
+     - register
+     - use
+   * - 0x02C
+     - ``PARITY``
+     - ``CHECK_EN`` (bit 0, reset 1) turns the check on; ``INJECT`` (bits
+       2:1) plants one error
+   * - 0x030
+     - ``PARITY_LOG``
+     - address, lane and halves of the last error and a count that
+       saturates at 255; any write clears it
+   * - 0x020
+     - ``STATUS`` bit 6 ``PARITY``
+     - sticky, write 1 to clear
+   * - 0x004
+     - ``CTRL`` bit 5 ``PARITY_IRQ_EN``
+     - ``STATUS.PARITY`` raises ``apb_irq``
+
+The count counts reads, not words. The drain reads every word once and a
+recovery reads each word of its gap and field once, so a corrupted word
+that the drain sends and a recovery replays counts twice, once with lane 2
+and once with lane 0 or 1.
+
+Using ``INJECT``. A write of 1 to bit 1 (low half) or bit 2 (high half)
+arms one error: the next word that ingest takes is written with that
+parity bit inverted, and the bit then reads 0. Each arming write hits
+exactly one word, whatever the APB timing, so a self-test can write
+``PARITY`` = 0x3 and poll until it reads 0x1, and then expect one flagged
+word (two halves) on the drain and a count of 1 (2 if a recovery also
+replays the word). Software that writes ``PARITY`` only to change
+``CHECK_EN`` writes bits 2:1 as 0, which also cancels an injection that has
+not yet hit a word. A ``presetn`` reset alone leaves an armed bit armed; the
+core reset disarms it.
+
+Clocks and budgets. The clocks, the period and the outside delays are those
+of 1.2. The sign-off holds the ``clk`` port registers within 5.7 ps of the
+mean arrival in functional mode (limit 47 ps). The reference arrivals of
+the port budgets, as the flat timing of ``make rdc-parity-model-check``
+reads them, are below; the top clocks the neighbours' interface registers
+at these.
+
+.. list-table:: Reference arrival of the port budgets in rdc-parity, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 204.4
+     - 244.4
+     - 77.9
+     - 90.6
+   * - FF
+     - 121.8
+     - 142.5
+     - 46.9
+     - 54.8
+
+Hold at the inputs. The flow repairs the inputs' hold against sign-off's
+reference register at each corner, so that the block keeps at least
++22.9 ps of hold at FF on every ``clk`` input and +25.9 ps on the APB
+inputs against the budgets' minimum delay of 0.
+
+Scan. The chains are built as in the 1.2 GHz grade: chains 0 to 14 hold
+587 flops each, chain 15 holds 578, the northern ``clk`` flops and then the
+``pclk`` flops behind the lockup latch ``scan_lockup_15``.
+
+Timing models. The settings and margins of Timing models of 1.1 apply (3 ps
+of hold in functional mode, 2 ps of setup and 8 ps of hold in shift). With
+them ``make rdc-parity-model-check`` finds 0 of its 2,420 checks more than
+1 ps optimistic.
+
+Power. Of the 132.8 mW of one instance at TT on the workload, 114.1 mW is in
+the macros (estimate), 5.7 mW in the clock network and 2.73 mW is leakage,
+against 131.4, 114.1, 5.2 and 2.73 mW for 1.2. The block's drop is 1.77%
+on ``VDD`` and 2.05% on ``VSS`` (estimate), which leaves the channel top
+1.23% and 0.95% of the 3% per rail, against 0.81% and 1.01% beside 1.2.
+The supply straps are those of 1.2.
+
+Area and utilization. The macros take 7,359 um2 (6,976 in 1.2) and the cells
+8,858 um2 (8,635), so the core is 61.8% full against 59.5%.
+
 Hand-off views
 --------------
 
@@ -776,17 +907,21 @@ into ``build/rdc/handoff/``, ``make eco-handoff`` those of release 1.1
 into ``build/eco/layout/handoff/``, ``make eco12-handoff`` those of
 release 1.2 into ``build/eco12/layout/handoff/`` and
 ``make rdc1200-handoff`` those of the 1.2 GHz grade into
-``build/rdc1200/handoff/`` and ``make rdc-compact-handoff`` those of the
-compact derivative into ``build/rdc-compact/handoff/``. The abstract LEF, the pin order and the Liberty
+``build/rdc1200/handoff/``, ``make rdc-compact-handoff`` those of the
+compact derivative into ``build/rdc-compact/handoff/`` and ``make
+rdc-parity-handoff`` those of the parity derivative into
+``build/rdc-parity/handoff/``. The abstract LEF, the pin order and the Liberty
 models are also committed, those of 1.0 in ``views/`` (``make views``),
 those of 1.1 in ``views/1.1/`` (``make eco-views``), those of 1.2 in
 ``views/1.2/`` (``make eco12-views``), those of the grade in
-``views/rdc1200/`` (``make rdc1200-views``) and those of the derivative in
-``views/rdc-compact/`` (``make rdc-compact-views``), and each sign-off
+``views/rdc1200/`` (``make rdc1200-views``) and those of the derivatives in
+``views/rdc-compact/`` (``make rdc-compact-views``) and
+``views/rdc-parity/`` (``make rdc-parity-views``), and each sign-off
 configuration holds them equal to the ones rebuilt from its final layout.
-The 1.2, rdc1200 and rdc-compact models are written as those of 1.1
-(Timing models of 1.1 below), and ``make eco12-model-check``, ``make
-rdc1200-model-check`` and ``make rdc-compact-model-check`` compare them
+The 1.2, rdc1200, rdc-compact and rdc-parity models are written as those
+of 1.1 (Timing models of 1.1 below), and ``make eco12-model-check``, ``make
+rdc1200-model-check``, ``make rdc-compact-model-check`` and ``make
+rdc-parity-model-check`` compare them
 with their flat blocks. The step is redone only when the
 database, its script, the flow settings or the constraints change. The
 views describe the block in R0.
