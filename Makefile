@@ -1136,6 +1136,18 @@ $(PAR_SOURCE)/patched: $(PAR_DIR)/source.inputs $(ECO12_SOURCE)/patched
 
 $(PAR_RTL_FILES): $(PAR_SOURCE)/patched ;
 
+# The self-test of the patched reference model, as model-selftest does for
+# the model of 1.0.
+.PHONY: rdc-parity-model-selftest
+
+rdc-parity-model-selftest: $(PAR_SOURCE)/patched
+	mkdir -p $(PAR_DIR)/model
+	verilator --binary --timing -Wno-WIDTH -Wno-DECLFILENAME -Wno-fatal --Mdir $(PAR_DIR)/model/obj --top-module model_selftest \
+	  $(PAR_SOURCE)/rtl/rdc_pkg.sv $(PAR_SOURCE)/model/rdc_ref_pkg.sv $(PAR_SOURCE)/tests/model_selftest.sv > $(PAR_DIR)/model/build.log 2>&1
+	$(PAR_DIR)/model/obj/Vmodel_selftest > $(PAR_DIR)/model/run.log
+	grep "passed, " $(PAR_DIR)/model/run.log
+	grep -q '^[0-9]* passed, 0 failed' $(PAR_DIR)/model/run.log
+
 # PARITY DERIVATIVE RDC-PARITY: SYNTHESIS
 .PHONY: rdc-parity-synth
 

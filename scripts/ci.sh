@@ -102,6 +102,7 @@ background_step rdc-parity-function parity_function
 background_step rdc-parity-flow parity_flow
 
 step "reference model self-test" make model-selftest
+step "reference model self-test of the parity derivative" make rdc-parity-model-selftest
 step "sign-off $SIGNOFF_CHECKS" signoff_function
 step "sign-off $SIGNOFF_CHECKS of the 1.1 ECO" eco_function
 step "sign-off $SIGNOFF_CHECKS of the 1.2 ECO" eco12_function
