@@ -729,3 +729,11 @@ Not checked:
   specification leaves it open. Logs after such reads accept lane A or B.
 * The netlists. The sign-off's ``gatesim`` waits for the derivative's
   synthesized and routed netlists.
+* A second mutant draw, run as a probe only (``--seed 2``): 24 of 30 caught
+  over all modules, under the bar of 26, and 18 of 20 in control logic.
+  One survivor is in the parity logic (lane A's valid stuck at 1 in its own
+  check, which the zeros of an idle lane hide; traced in the RTL, not
+  proved), and seven are in logic of 1.2 (the amplitude window, the ACS
+  metric, relock's check count, the restore's correction start, a scan
+  output gate, the snapshot macro's read clock and the first stage of the
+  APB reset synchronizer). None has a better test yet.

@@ -338,3 +338,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 16,217 (with 7,359 of macros)
      - ``layout-rdc-parity.rst``
+   * - closing run, release 1.5
+     - 062ef12, clean checkout with the lock check applied
+     - sign-off of 1.0, 1.1, 1.2, the 1.2 GHz grade and both derivatives, recorded, own checks on the six
+     - +41.2 (rdc-parity), +42.3 (rdc-compact), +44.6 (rdc1200), +46.7 (1.2)
+     - 0
+     - +15.0 (rdc-parity), +11.6 (rdc-compact), +10.5 (rdc1200), +14.6 (1.2)
+     - 0
+     - 0
+     - 16,217 (rdc-parity, with 7,359 of macros)
+     - ``closing-run-1.5.rst``

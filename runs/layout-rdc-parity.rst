@@ -341,11 +341,11 @@ Released layout
    * - static IR drop, VDD and VSS
      - 2.19% and 1.99%
      - 1.77% and 2.05%
-     - sign-off ``ir`` on a local bench copy (estimate, see Sign-off)
+     - sign-off ``ir`` (estimate; first on a local bench copy, then in the closing run)
    * - power at TT on the workload, of which macros and clock
      - 131.4 mW, 114.1 and 5.2 mW
      - 132.8 mW, 114.1 and 5.7 mW
-     - sign-off ``power`` on a local bench copy (estimate)
+     - sign-off ``power`` (estimate; first on a local bench copy, then in the closing run)
    * - leakage at TT
      - 2.73 mW
      - 2.73 mW
@@ -435,21 +435,28 @@ rdc-parity-checks`` and ``make rdc-parity-model-check``):
    * - ``scan-shift``
      - pass; 15 chains of 587 and chain 15 of 578 flops shifted through
    * - ``reset-x``
-     - fails on RTL and netlist: three reads of ``ID`` give 0x52444337,
-       where ``tests/reset/reset_x_tb.sv`` of the patched sources expects
-       0x52444327 (REV 2)
+     - failed on RTL and netlist: three reads of ``ID`` gave 0x52444337,
+       where ``tests/reset/reset_x_tb.sv`` of the patched sources expected
+       0x52444327 (REV 2); passes on both since ``parity/tests.patch``
+       sets REV 3
    * - ``rdc-parity-lef-check``
      - pass; size and 335 pins as in ``views/1.2/rdc.lef``, and the
        compact derivative's abstract is refused (``PARITY_LEF=views/rdc-compact/rdc.lef``)
    * - ``rdc-parity-model-check``
      - pass; 0 of 2,420 checks over 1 ps optimistic
 
-The reset simulation stays a miss until the test's expected ``ID``
-follows the revision. With REV 3 in a local copy of the test, it passed on
-the RTL and on the routed netlist, with every control output known and 96
-of 9,395 scan flops unknown at the end.
+The reset simulation failed until the test's expected ``ID`` followed the
+revision. ``parity/tests.patch`` now sets REV 3 in the test, and it passes
+on the RTL and on the routed netlist, with every control output known and
+96 of 9,395 scan flops unknown at the end.
 
 The models of the second layout compared worse than those of the released
 one: 47 of 2,420 checks were between +1.0 and +1.7 ps optimistic, all on
 the setup of ``eq_`` and ``fmt_`` inputs. We did not find the cause, and the
 released layout's models keep every check within +0.64 ps.
+
+The closing run of 1.5 (``runs/closing-run-1.5.rst``) then ran the whole
+sign-off on this layout, rebuilt to the same ``final.def``, with the
+derivative's bench: SIGNOFF PASS with 30 checks passed, ``power`` and ``ir``
+giving the figures of the table above (132.8 mW, 1.77% and 2.05%), and
+every own check passing.

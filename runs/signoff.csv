@@ -87,6 +87,28 @@ rdc-eco-1.2,setup_slack_ns,0.046665
 rdc-eco-1.2,synth_cells,49788
 rdc-eco-1.2,timed_endpoints,39053
 rdc-eco-1.2,wire_length_um,421172
+rdc-parity,bench_cycles,21135
+rdc-parity,bench_decision_cycles,43
+rdc-parity,bench_drain_words,20329
+rdc-parity,bench_read_latency_max,6
+rdc-parity,bench_read_latency_min,6
+rdc-parity,bench_replay_cycles,586
+rdc-parity,bench_replay_width,7
+rdc-parity,cell_area_um2,8858.31
+rdc-parity,core_area_um2,26455.4
+rdc-parity,die_area_um2,27908.2
+rdc-parity,excepted_endpoints,824
+rdc-parity,exceptions,16
+rdc-parity,hold_slack_ns,0.014953
+rdc-parity,max_delays_ns,1
+rdc-parity,period_ns,0.941
+rdc-parity,power_mw,132.811
+rdc-parity,read_latency_spread,0
+rdc-parity,replay_excess_cycles,0.857143
+rdc-parity,setup_slack_ns,0.041184
+rdc-parity,synth_cells,50570
+rdc-parity,timed_endpoints,40523
+rdc-parity,wire_length_um,470653
 rdc1200,bench_cycles,22889
 rdc1200,bench_decision_cycles,43
 rdc1200,bench_drain_words,22022
