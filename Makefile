@@ -679,7 +679,12 @@ ECO12_RELEASE_DIR := $(ECO12_DIR)/views
 eco12-handoff: $(ECO12_HANDOFF_LAYOUT) $(ECO12_MODELS) $(ECO12_HANDOFF)/rdc_slow.spef $(ECO12_HANDOFF)/rdc_fast.spef \
   $(ECO12_HANDOFF)/rdc_pins.txt $(ECO12_HANDOFF)/rdc_scan.txt $(ECO12_HANDOFF)/rdc.gds $(addprefix $(ECO12_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
 
-eco12-views: $(addprefix views/1.2/,$(ECO_RELEASE_VIEWS))
+# The copy into views/1.2/ is made only by this target: the later layouts
+# read views/1.2/rdc.lef for their pins, and a file rule for it would make
+# every one of their builds rebuild the 1.0, 1.1 and 1.2 layouts first.
+eco12-views: $(addprefix $(ECO12_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+	mkdir -p views/1.2
+	cp $^ views/1.2/
 
 $(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),parasitics,$(ECO12_LAYOUT)/final.def $(ECO12_LAYOUT)/final.gds signoff/rdc_eco_1_2.toml signoff/rdc.limits.toml))
 $(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),handoff,$(ECO12_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
@@ -732,10 +737,6 @@ $(ECO12_RELEASE_DIR)/rdc_%.lib: $(ECO12_HANDOFF)/rdc_%.lib
 
 $(ECO12_RELEASE_DIR)/rdc_pins.txt: $(ECO12_HANDOFF)/rdc_pins.txt
 	$(call eco12_release_view,#,,scripts/pin_order.py)
-
-views/1.2/%: $(ECO12_RELEASE_DIR)/%
-	mkdir -p $(@D)
-	cp $< $@
 
 # Every port of the 1.2 models against the flat 1.2 layout, as for 1.1.
 eco12-model-check: $(ECO12_MODELS)
