@@ -18,7 +18,9 @@ that covers it. Rows C1 to C8 are the risks of the compact derivative
 review of the parity derivative ``rdc-parity`` of release 1.5 by a reader who
 had no part in its plan, and rows P3 to P7 are the hazards we found while
 writing its specification (interface specification, Buffer parity), and
-rows P8 and P9 are what its layout found.
+rows P8 and P9 are what its layout found. The rows of the power-recovered
+derivative ``rdc-lowpower`` of release 1.6 stand in their own table at the
+end.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run compares
 the restored state, slip and result of each recovery with the reference model
@@ -777,3 +779,170 @@ checks the crossbar's assertions in every run.
        functional mode and for the scan inputs in shift.
      - Table of the flow's FF hold on the inputs against sign-off's
        (``runs/layout-rdc-parity.rst``, Hold at the inputs).
+
+Review of the power-recovered derivative (release 1.6)
+------------------------------------------------------
+
+The plan of ``rdc-lowpower`` was reviewed against the requirements by a
+reader who had no part in it. The reader recomputed the clock-pin energy and
+the access rates from the kit's Liberty views and the 1.2 RTL and worked
+cases in normal operation, at reset, in scan and at the first access after
+idle, against the power, timing and hold budgets. Rows E1 to E5 are the
+faults shown. Rows E6 to E9 are the hazards we found while writing the
+derivative's specification (specification, Release 1.6, and interface
+specification, SRAM clock gating). Runs named ``test=lowpower_...`` are the
+cases that the bench patch of the derivative adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 29 29
+
+   * - item
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The gate wrapper's ``ICGx1`` drives a 25 fF macro clock pin with
+       186 ps and 371 ps of output slew at SS, over the 320 ps electrical
+       limit and beyond the macro views' 227 ps table, on all 26 pins.
+       Clock-tree synthesis skips a net with one sink, the flow's macro
+       clock buffer step looks for macro pins on ``clk`` only, and ``ICG*``
+       is kept from the resizer.
+     - high
+     - The macro gate is sized for the pin (``ICGx8DC_ASAP7_75t_L``), and
+       the flow's macro clock step finds the macro pins through the gates.
+     - Sign-off ``electrical`` (slew, capacitance) and the clock report:
+       slew at every macro clock pin at SS.
+   * - E2
+     - The plan took a later macro clock to help input hold. It does the
+       opposite: with the capture clock 79 ps (FF) to 186 ps (SS) later, each
+       of the 672 bank input pins needs that much more data delay, about six
+       more hold buffers a pin or some 4,000 cells in the bank channels, and
+       the macro pins sit 186 ps from their stations against the 40 ps skew
+       target.
+     - high
+     - The gated macro clock arrives with its station flops, as in 1.2. The
+       gate is fed from a point of the tree earlier by its own delay, and
+       the macro pins stay in the skew measure.
+     - Own clock report with the macro pins beside their stations' flops;
+       hold at SS and FF; hold buffers against the 2,816 of 1.2.
+   * - E3
+     - Enable by the access alone: ``rst_n`` falls while ``clk`` is high,
+       the access registers stay unknown until their synchronous reset at
+       the next edge, and the gate's latch opens on an unknown enable, so
+       all 26 gated clocks are unknown at the first edge of the reset and
+       the four-state reset check fails on every one.
+     - medium
+     - The enable is ``access & core_rst_n``: no SRAM access in a reset,
+       and a known enable from the reset's first edge.
+     - Four-state reset simulation on the RTL and the routed netlist
+       (``make rdc-lowpower-checks``, reset check); ``test=lowpower_reset_core``
+       and ``test=lowpower_reset_apb``: an access in the first cycle after
+       each reset ends.
+   * - E4
+     - Merged map writes: a row of 16 words is written after word
+       16r + 15, but the drain reads word 16r's flags a few cycles after it
+       commits, so ``dr_erasure`` would carry the flags of the word 4,096
+       earlier, or the drain's fixed delay would grow by up to 15 cycles.
+     - medium
+     - Merged map writes are ruled out, and no measure may move an SRAM
+       access to another cycle.
+     - The 1.2 bench unchanged on the derivative (flags and delay of every
+       drained word); ``test=lowpower_idle``, ``test=lowpower_back_to_back``
+       and ``test=lowpower_alternate`` on every bank and map.
+   * - E5
+     - An activity check in the sign-off bench could not reach inside the
+       design, and the mutant check sets aside a change that only touches a
+       RAM's pins while idle. A gate enable stuck at 1 changes no port, and
+       one stuck bank gate costs only about 2.5 mW, so four stuck gates
+       still pass 85 mW.
+     - low
+     - An own script binds a checker to each macro gate that counts gated
+       pulses against its port's accesses on the RTL and the routed
+       netlist, and compares each macro's power line with its access count.
+     - That script in ``make signoff`` for the derivative, seen to fail once
+       on a gate with its enable tied high.
+   * - E6
+     - Not every enable comes from a flop beside its macro. The drain's map
+       read enable is its combinational ``issue`` (read pointer, reserved
+       count, committed pointer and ``bank_busy`` from the replay's request
+       flops), and in 1.2 its worst path, ``u_replay.rb_addr[1]`` to
+       ``g_emap[0].u_emap_drain`` ``ren_in``, keeps +133.3 ps at SS against
+       the macro's 50 ps setup. At the gate, ``ENA`` needs about 80 to 95 ps
+       of setup at SS and sees the edge about 35 ps before the macro pin
+       (E2), so about 65 ps of that slack goes. The map write enables come
+       from ingest's write stage in the west band to the maps in the east
+       band (+465 ps in 1.2), the replay's read enables from a replay flop
+       and two of ingest (+455 ps).
+     - medium
+     - No RTL change, since a registered enable would move the access
+       (E4); about +65 ps should remain. Should the drain's read gates come
+       short, they are fed from the leaf of the drain's flops instead, and
+       each drain map's eight read inputs take the hold buffers.
+     - Sign-off ``slack``: setup at SS at the ``ENA`` pin of every macro gate,
+       the drain map gates listed in the layout's run record.
+   * - E7
+     - ``rclk`` and ``wclk`` of a register file now come from two gates. The
+       drain reads word w's map row at the edge at which ingest writes word
+       w + 3 into the same row, in 140 of the 384 edges with both ports of a
+       map busy in the reset test (a logger bound to the macros, run by
+       hand). In 1.2 one buffer drove both pins; now no check bounds the skew
+       between them, since the views have no arc from ``wclk`` to ``rclk``,
+       and the model's rule that such a read returns the row before the
+       write assumes one edge.
+     - low
+     - The flags that the drain and the replay use were written three or
+       more edges earlier, and the bits under write belong to later words.
+       The two gates of a
+       register file stand side by side on one feed point, and the clock
+       report prints the skew between each register file's two pins.
+     - ``test=lowpower_read_after_write``: the drain and the replay read a
+       word's flags at the earliest edge, three after their write, while the
+       same row takes later words, on the RTL and the routed netlist; the
+       own clock report.
+   * - E8
+     - ``rst_n`` falls in a cycle with accesses registered. 1.2 makes them at
+       the next edge, since its macros run free (in the reset test 5 banks
+       and both ports of two maps at 284.013 ns); the derivative makes none,
+       because ``core_rst_n`` closes every gate as it falls. The assertion
+       is asynchronous, and the reset pins are bounded only by a maximum
+       delay, so ``rst_n`` falling just before a rising edge of ``clk`` can
+       cut that edge short at an accessed macro. Falling while ``clk`` is
+       high is safe: the latch is closed and the pulse completes. A checker
+       that takes the macro's enable pin as the access reports an access
+       without a pulse on each of those 9 ports (seen with the activity
+       checker bound in the reset test).
+     - low
+     - None needed. A core reset returns the committed pointer to 0 and
+       clears the snapshots' written flags, so no word written around the
+       reset is read. The specifications state the exception to "the same
+       accesses in the same cycles", and the activity checker counts an
+       access as ``access & core_rst_n``.
+     - ``test=lowpower_reset_core``: ``rst_n`` falling in mid-traffic with
+       ``clk`` high, low and just before a rising edge, then an access in
+       the first cycle after the release, on the RTL and the routed
+       netlist; the activity script.
+   * - E9
+     - The project's reset check cannot see the new gates. Its RTL list
+       holds the kit's RVT cell models alone, and the RTL now instantiates
+       ``ICGx8DC_ASAP7_75t_L``, so the simulator cannot elaborate the RTL
+       for want of a model of that cell. Its gate checker is bound to
+       ``ICGx1_ASAP7_75t_R`` alone and expects 4 gates, so on the netlist the
+       26 macro gates would go unwatched.
+     - medium
+     - The reset check takes the LVT sequential models for the RTL as well,
+       binds its gate checker to ``ICGx8DC_ASAP7_75t_L`` and expects 30
+       gates. In a copy so changed the derivative's RTL passes, and with the
+       reset term taken out of the enables all 26 macro gates report an
+       unknown clock at the first edge of the power-up reset.
+     - The reset check in ``make rdc-lowpower-checks`` on the RTL and the
+       routed netlist.
+
+The reader also corrected the plan's map access rates (the drain reads one
+drain map a word, and each map write port runs about half the cycles), which
+the specification's saving of 59.5 mW uses. The clock-pin energy of 1.345 pJ
+an edge, the bank and snapshot savings, the read latency of 6, scan shift
+with ``scan_en`` as the test enable, IR drop at the snapshot memory and the
+first access after an idle stretch, since the macro models hold their outputs
+and ``out_lane`` qualifies the data, were found to hold.

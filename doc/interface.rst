@@ -9,14 +9,17 @@ what is seen at the ports and registers, exactly enough to build a
 cycle-accurate testbench from it. Sizes follow from the parameter
 ``REPLAY_WIDTH`` (W below), which is 7.
 
-This is the specification of release 1.5. The additions of release 1.1 to
+This is the specification of release 1.6. The additions of release 1.1 to
 release 1.0, the sticky recovery status and its interrupt, are marked (1.1)
 where they appear, and those of release 1.2, the sticky record of an aborted
 recovery, are marked (1.2). Both are listed at the end. Releases 1.3 and 1.4
 are new layouts of the 1.2 function. Release 1.5 is the derivative
 ``rdc-parity``, the 1.2 function with a parity-protected sample buffer (see
 Buffer parity); its additions are marked (1.5) and hold only for that
-derivative. Every other configuration keeps the text of 1.2.
+derivative. Release 1.6 is the derivative ``rdc-lowpower``, the 1.2 function
+with its SRAM clocks gated by access; nothing at its ports and registers
+changes (see SRAM clock gating). Every other configuration keeps the text of
+1.2.
 
 Conventions
 -----------
@@ -634,6 +637,83 @@ clears the log, the count, ``STATUS.PARITY`` and ``CTRL.PARITY_IRQ_EN``.
 ``presetn`` alone changes none of them: an armed ``INJECT`` stays armed and
 hits the next word taken, as it would without the reset, and the log, the
 count and the sticky bit keep their values.
+
+SRAM clock gating (1.6)
+-----------------------
+
+In ``rdc-lowpower`` every SRAM clock pin has its own clock gate, which passes
+an edge only in a cycle with an access on its port. Nothing changes at the
+ports, in the registers or in any cycle count of this specification, and
+``ID`` reads 0x52444327 as in 1.2. Only a checker bound to the gates can
+tell the derivative from 1.2.
+
+Gates. Each gate is an ``ICGx8DC_ASAP7_75t_L`` (pins ``CLK``, ``ENA``,
+``SE``, ``GCLK``) at ``GATE.g_macro.u_icg``. ``ENA`` is the enable below
+ANDed with ``core_rst_n``, the core's synchronized reset, and ``SE`` is
+``scan_en``. The gate takes ``ENA`` or ``SE`` while ``clk`` is low and
+passes the rising edge that ends that cycle. With a read presented in cycle
+t and a word taken on ``eq_sample`` in cycle T:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 28 26
+
+   * - gate (GATE)
+     - pin
+     - enable
+     - edges passed, at the end of
+   * - ``u_xbar.u_bank[i].u_sram.u_clock_gate``
+     - ``clk``
+     - ``u_xbar.u_bank[i].u_sram.ce``
+     - t+2 for each read of bank i; T+5 for each write, or the slot's later
+       cycle
+   * - ``g_emap[c].u_emap_replay.u_read_gate``
+     - ``rclk``
+     - ``g_emap[c].u_emap_replay.re``
+     - t+4 for each replay request whose lane A word, or lane B word, is in
+       copy c
+   * - ``g_emap[c].u_emap_drain.u_read_gate``
+     - ``rclk``
+     - ``g_emap[c].u_emap_drain.re``
+     - t for each drain read of a word in copy c
+   * - ``g_emap[c].u_emap_replay.u_write_gate``,
+       ``g_emap[c].u_emap_drain.u_write_gate``
+     - ``wclk``
+     - ``we`` of the same wrapper
+     - T+3 for each word in copy c, in both maps
+   * - ``u_snapshot.u_read_gate``
+     - ``rclk``
+     - ``u_snapshot.re``
+     - the first cycle of ``fmt_busy`` of each recovery
+   * - ``u_snapshot.u_write_gate``
+     - ``wclk``
+     - ``u_snapshot.we``
+     - T+2 for each word whose index bits 5:0 are 0
+
+A word is in copy c when its word index bit 4 is c. Each enable is the
+signal on the macro's own enable pin (``ce_in``, ``ren_in``, ``wen_in``), so
+outside a core reset a gate passes an edge exactly when its macro's enable
+is high at that edge. A checker bound to a gate can therefore count one
+``GCLK`` pulse for each cycle in which ``ENA`` was high while ``clk`` was
+low, and none otherwise, outside scan shift. It must take ``ENA``, the enable
+with ``core_rst_n``, as the access, since the macro's enable pin can still be
+high at the first edge of a core reset.
+
+Same accesses as 1.2. Every SRAM port sees the accesses of 1.2, with the
+same addresses and data, in the same cycles. The one exception is the first
+edge of a core reset: 1.2 still made the accesses that were registered
+before ``rst_n`` fell, and the derivative makes none. No word written then is
+read after the reset, so no port shows the difference.
+
+Resets and test. The macro clocks stop as ``core_rst_n`` falls, without a
+short pulse when ``clk`` is high at that moment, and stay stopped until the
+first access after the release. The first word taken after a core reset
+gives the first edges: its snapshot write (entry 0) in T+2, its map writes in
+T+3 and its bank write in T+5, and the drain reads its flags in T+6 at the
+earliest. ``presetn`` alone does not reach the gates. In scan shift every gate passes
+every edge through ``SE``, as the macros were clocked in 1.2. In capture
+with ``scan_mode`` high and ``scan_en`` low each gate follows its enable, and
+``core_rst_n`` is the ``rst_n`` pin.
 
 Registers
 ---------

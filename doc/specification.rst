@@ -1069,3 +1069,314 @@ placement: relock's south slot is 86 um tall (56.3%), the west band is
 36 um wide (50.7%), and the centre holds replay, the registers and the APB
 bridge (55.5%). The erasure maps step by their own width, so the middle
 pair stands back to back as in 1.2.
+
+Release 1.6: the power-recovered derivative ``rdc-lowpower``
+------------------------------------------------------------
+
+``rdc-lowpower`` is the 1.2 block with its SRAM clocks gated by access, for
+dual-actuator parts whose channel budget has no room for two instances at
+131.4 mW. Function, registers, ``ID``, ports, outline, pin places and pin
+order, clocks, modes and budgets are those of 1.2, so it takes the 1.2 slot
+and runs its software. Its limits are those of ``rdc`` with the goal
+``power_mw`` at most 85 on the workload at TT
+(``signoff/rdc-lowpower.limits.toml``). Only the power changes.
+
+Where the power goes. We split the 1.2 sign-off run of the release 1.5
+closing run (configuration ``rdc-eco-1.2``, from a clean checkout of
+``062ef12``, see ``runs/closing-run-1.5.rst``) by instance with
+``scripts/power_breakdown.py``. Its output is ``runs/power-1.2.txt``, and the
+classes add up to the report's 131.40 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - class
+     - mW
+     - share
+     - contents
+   * - macro clock pins
+     - 74.32
+     - 56.6%
+     - the 26 SRAM clock pins, 2.86 mW each
+   * - fixed macro power
+     - 37.00
+     - 28.2%
+     - added by the limits, 2 mW a bank and 1 mW a 1R1W macro
+   * - sequential
+     - 7.69
+     - 5.9%
+     - flops, 4.00 mW of them in the crossbar
+   * - clock tree
+     - 5.18
+     - 3.9%
+     - clock buffers (the 21 macro clock buffers take 0.52 mW) and the four
+       clock gates
+   * - combinational
+     - 4.38
+     - 3.3%
+     - gates, repair and hold buffers
+   * - leakage
+     - 2.73
+     - 2.1%
+     - 2.71 mW of it in the macros
+   * - macro data pins
+     - 0.10
+     - 0.1%
+     - the macros' other pins
+
+The clock-pin figure comes from the views that the run used (``macro0.lib``
+to ``macro2.lib`` in its ``power`` folder, the kit's Liberty of the three
+macros). Every macro clock pin has a rise and a fall internal power of 1.345
+at every input slew, in the views' unit of capacitance times voltage squared,
+1 pF x (1 V)^2 = 1 pJ. The workload toggles each clock pin 2.1254 times a
+nanosecond (``clk`` at 941 ps, 1.0627 GHz), so a pin takes
+1.345 pJ x 2.1254/ns = 2.859 mW whether its port is accessed or not.
+
+By unit, where "macros" holds the clock pins, data pins, fixed power and
+leakage of the macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - macros (mW)
+     - cells (mW)
+     - total (mW)
+   * - ``u_xbar`` (16 banks)
+     - 79.89
+     - 4.00
+     - 83.89
+   * - ``g_emap`` (4 maps)
+     - 27.39
+     - 0.00
+     - 27.39
+   * - ``u_snapshot``
+     - 6.85
+     - 0.00
+     - 6.85
+   * - clock tree at the top
+     -
+     - 5.17
+     - 5.17
+   * - gates without a unit name
+     -
+     - 2.34
+     - 2.34
+   * - repair, port and hold buffers
+     -
+     - 2.06
+     - 2.06
+   * - ``u_ingest``, ``u_replay``, ``u_relock``
+     -
+     - 2.82
+     - 2.82
+   * - ``u_drain``, ``u_regs``, ``u_predictor``, the rest
+     -
+     - 0.89
+     - 0.89
+
+Synthesis keeps the unit in the names of flops but not of gates, so a unit's
+cells here are its flops, and its gates are counted under gates without a unit
+name. Replay, relock and the predictor are small because their clock stops
+outside a recovery.
+
+Measures. The macro clock pins are the only large share that the design can
+change, so the derivative gates them. Each SRAM clock pin gets its own clock
+gate, and the gate passes an edge only in a cycle with an access on its port.
+The saving on a pin is its 2.859 mW times the share of cycles without an
+access, which we take from the run's activity (the duty of ``ce_in``,
+``ren_in`` and ``wen_in`` on the workload):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 20 20 20
+
+   * - port
+     - pins
+     - cycles with an access
+     - 1.2 (mW)
+     - saving (mW)
+   * - banks
+     - 16
+     - 13.5%
+     - 45.74
+     - 39.54
+   * - replay map reads
+     - 2
+     - 6.6%
+     - 5.72
+     - 5.34
+   * - drain map reads
+     - 2
+     - 48.0%
+     - 5.72
+     - 2.97
+   * - map writes
+     - 4
+     - 48.0%
+     - 11.43
+     - 5.95
+   * - snapshot read
+     - 1
+     - 0.1%
+     - 2.86
+     - 2.86
+   * - snapshot write
+     - 1
+     - 1.5%
+     - 2.86
+     - 2.82
+   * - all
+     - 26
+     -
+     - 74.32
+     - 59.48
+
+The banks thus save 39.5 mW, the maps 14.3 mW and the snapshot memory
+5.7 mW. The 26 gates replace the 21 macro clock buffers of 1.2 (0.52 mW),
+and their Liberty gives them about 0.3 mW at these access rates. We expect
+about 131.4 - 59.5 - 0.2 = 71.7 mW on the workload, 13 mW under the goal.
+
+These figures rest on the kit's abstract SRAM views, which charge the full
+1.345 pJ on every clock edge, idle or not, so they are estimates. An SRAM
+that gates its own clock inside draws little on an idle edge and would show
+a much smaller saving, and its 1.2 figure would be lower too.
+
+We considered these further measures and took none of them. The gating
+alone leaves 13 mW of margin, and the only one of any size would change the
+RTL of the crossbar:
+
+* Crossbar stations that load only on an access. The bank input stations'
+  address and write-data flops (640 flops, 1.26 mW) load the write data,
+  which goes to all 16 stations, in every cycle, while their bank is
+  accessed in 13.5% of them. A gate per station would save about 1.2 mW
+  with its share of the leaf buffers. The slot and bank output station data
+  flops (1,152 flops, 1.42 mW) and the cluster return stations (384 flops,
+  0.55 mW) pay their clock pins in every cycle as well, so all the stations
+  together could give at most about 3.5 mW. This is the first measure to
+  take if the layout's figure comes near the goal. We leave it out for now,
+  because the gates would move the clock of the flops that drive the 672
+  bank input pins, whose hold the macro gates already balance (design review
+  E2).
+* The fixed macro power (37 mW) is set by the limits and does not depend on
+  the access rate.
+* Leakage. 2.71 of the 2.73 mW is the macros' own (128.9 uW each in the
+  views), and the cells leak 0.03 mW at TT, so no change of threshold voltage
+  pays.
+* The macro data pins (0.10 mW), the drain's output queue (0.38 mW) and the
+  flops of the other units are too small for a change. The hold and repair
+  buffers (2.06 mW) follow from the layout.
+* Merged map writes are ruled out (design review E4). The drain reads a
+  word's flags as early as three edges after their write, so a write held
+  back until its row is complete would give ``dr_erasure`` the flags of the
+  word 4,096 earlier, or lengthen the drain's fixed delay.
+
+Gate enables. The RTL is the 1.2 RTL and ``lowpower/rtl.patch``, which make
+applies to a copy (``make rdc-lowpower-source``). The patch puts the gates
+into the memory wrappers as ``rdc_clock_gate`` with ``MACRO`` set, on the
+kit's ``ICGx8DC_ASAP7_75t_L``, sized for the 25 fF pin, whose slew the
+sign-off checks at every macro clock pin (design review E1). A gate's enable is the signal on its macro's own
+enable pin, which keeps its 1.2 connection. That signal is registered at the
+edge that begins the cycle of the access, or computed from registers loaded
+then, and holds through the cycle, so the gate's latch takes it while
+``clk`` is low and passes exactly the edge at which the 1.2 macro made the
+access. The cycles below use the
+interface specification's names: a read presented by its lane in cycle t, a
+word taken on ``eq_sample`` in cycle T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 32 24
+
+   * - port
+     - enable
+     - set by
+     - macro edge, at the end of
+   * - bank i ``clk``
+     - ``sram_ce``
+     - the bank input station flop ``u_xbar.u_bank[i].u_station.sram_ce``,
+       loaded from the central request station and the slot
+     - cycle t+2 for a read; T+5 for a write, or a later cycle from the slot
+   * - replay map copy c ``rclk``
+     - ``map_re[c] & rec_active & ~rec_start``
+     - the replay's flop ``u_replay.map_re[c]``, masked by ingest's
+       ``rec_active`` and ``rec_start`` flops
+     - cycle t+4 for a replay request
+   * - drain map copy c ``rclk``
+     - ``issue`` and read pointer bit 4 equal to c
+     - no flop of its own: gates from the drain's read pointer and reserved
+       count, the hub's committed pointer and slot flags, the replay's
+       request flops (through ``bank_busy``) and ``CTRL.MONITOR``
+     - cycle t, in which the drain presents the read
+   * - map copy c ``wclk``, both maps of the copy
+     - ``wr_valid`` and ``wr_word[4]`` equal to c
+     - ingest's write-stage flops ``u_ingest.wr_valid`` and
+       ``u_ingest.wr_word``
+     - cycle T+3
+   * - snapshot ``rclk``
+     - ``rec_start``
+     - ingest's flop ``u_ingest.rec_start``
+     - the first cycle of ``fmt_busy``
+   * - snapshot ``wclk``
+     - ``snap_we``
+     - ingest's flop ``u_ingest.snap_we``, set from the input stage
+     - cycle T+2 for a word whose index bits 5:0 are 0
+
+The bank and snapshot enables come from one flop near the macro. The map
+enables do not. The write enables come from ingest in the west band, the
+replay's read enables combine a replay flop with two of ingest, and the
+drain's read enable is combinational over the drain, the crossbar hub and the
+replay. The flow places each gate beside its macro's clock pin and feeds it
+from the tree one gate delay ahead of the station flops, so that the macro
+pin is clocked with them as in 1.2 (design review E2). The enable's setup at
+the gate therefore has less time than the same path had to the macro pin, and
+the drain's read enable is the tightest of the 26 (design review E6).
+
+Reset and test enable. Each enable is ANDed with the core's synchronized
+reset, ``access & core_rst_n`` (design review E3). The registers behind the
+enables can still be unknown at the first edge of the power-up reset, and
+the reset term
+makes every enable 0 from the moment ``core_rst_n`` falls, so no macro is
+accessed in a reset and every gated clock is known from the reset's first
+edge. The test enable is ``scan_en``, as for the four unit gates.
+
+The macro clocks in each case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - macro clocks
+   * - normal operation
+     - an edge at the end of every cycle with an access on the port, and
+       none otherwise
+   * - core reset (``rst_n`` low, and the two cycles of its synchronizer
+       after it rises)
+     - stopped from the moment ``core_rst_n`` falls. If ``clk`` is high at
+       that moment, the gate's latch is closed and the running pulse ends
+       with ``clk``, so the pin sees no short pulse. The first edge after the
+       release is the first access: the snapshot write of the first word
+       taken, its map writes one cycle later and its bank write two cycles
+       after those
+   * - ``presetn`` alone
+     - as in normal operation; the gates do not see the ``pclk`` domain
+   * - scan shift (``scan_en`` high)
+     - every edge, as in 1.2, through the test enable
+   * - capture in ``scan_mode`` (``scan_en`` low)
+     - each gate follows its enable from the scanned-in registers. The
+       bypass makes ``core_rst_n`` the ``rst_n`` pin, so the macro clocks
+       stop while the tester holds ``rst_n`` low
+
+Same accesses as 1.2. Because each gate passes exactly the edges at which its
+macro's enable pin is high, and that pin keeps its 1.2 signal, every SRAM
+port sees the same accesses, with the same addresses and data, in the same
+cycles as in 1.2 (design review E4). The one exception is the first edge of
+a core reset, at which 1.2 still made the accesses registered before
+``rst_n`` fell and the derivative makes none (design review E8). No word
+written then is read again, because the reset returns the committed pointer
+to 0 and clears the snapshots' written flags. The ports, registers, ``ID``
+and the behaviour of each reset alone are therefore those of 1.2, and the
+1.2 testbench runs on the derivative unchanged.
