@@ -141,12 +141,13 @@ check-clock: $(CLOCK_DEF)
 # target fails if either does. Scan shift and the reset simulation take the routed
 # netlists. SIGNOFF_ARGS=--record records the figures of the six runs in
 # runs/signoff.csv.
-SIGNOFF_CONFIGS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-rdc1200 signoff-rdc-compact signoff-rdc-parity
+SIGNOFF_CONFIGS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-rdc1200 signoff-rdc-compact signoff-rdc-parity \
+  signoff-rdc-lowpower
 SIGNOFF_JOBS ?= 1
 .PHONY: $(SIGNOFF_CONFIGS)
 
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff \
-  rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff rdc-parity-gds rdc-parity-handoff
+  rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff rdc-parity-gds rdc-parity-handoff rdc-lowpower-gds rdc-lowpower-handoff
 	$(MAKE) -j$(SIGNOFF_JOBS) -k $(SIGNOFF_CONFIGS)
 
 signoff-1.0:
@@ -183,6 +184,12 @@ signoff-rdc-parity:
 	status=0; \
 	signoff run signoff/rdc-parity.toml --out build/signoff-rdc-parity $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k rdc-parity-checks rdc-parity-model-check || status=1; \
+	exit $$status
+
+signoff-rdc-lowpower:
+	status=0; \
+	signoff run signoff/rdc-lowpower.toml --out build/signoff-rdc-lowpower $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k rdc-lowpower-checks rdc-lowpower-model-check || status=1; \
 	exit $$status
 
 clean-flow:
@@ -266,7 +273,7 @@ RESET_PASS := reset_x: every control output known after
 
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl:
+reset-x-rtl: $(RESET_RTL_MODELS)
 	mkdir -p $(DFT_DIR)/reset
 	printf '%s\n' $(RESET_BENCH) $(RESET_RTL) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(DFT_DIR)/reset/rtl.f
 	$(call simulate_and_show,$(DFT_DIR)/reset/rtl.f,reset_x_tb,$(DFT_DIR)/reset/rtl.log)
@@ -1340,6 +1347,214 @@ rdc-parity-model-check: $(PAR_MODELS)
 # SLVT cells in red and the spare cells in blue.
 rdc-parity-layout-picture: $(PAR_DIR)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(PAR_DIR)/final.def -rd png_file=doc/layout-rdc-parity.png \
+	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
+
+# POWER-RECOVERED DERIVATIVE RDC-LOWPOWER: SOURCES
+# The 1.2 function with its SRAM clocks gated by access. The patches in
+# lowpower/ go on a copy of the patched 1.2 sources; rtl/ and every released
+# layout stay as they are.
+.PHONY: rdc-lowpower-source
+
+LP_DIR := build/rdc-lowpower
+LP_SOURCE := $(LP_DIR)/source
+LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
+LP_EXTRA_RTL :=
+LP_RTL_FILES := $(addprefix $(LP_SOURCE)/,$(RTL_FILES) $(LP_EXTRA_RTL))
+
+$(eval $(call inputs_stamp_in,$(LP_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(LP_PATCHES)))
+
+rdc-lowpower-source: $(LP_SOURCE)/patched
+
+$(LP_SOURCE)/patched: $(LP_DIR)/source.inputs $(ECO12_SOURCE)/patched
+	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO12_SOURCE)/model $(ECO12_SOURCE)/tests $(LP_SOURCE)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(LP_RTL_FILES): $(LP_SOURCE)/patched ;
+
+# POWER-RECOVERED DERIVATIVE RDC-LOWPOWER: SYNTHESIS
+.PHONY: rdc-lowpower-synth
+
+LP_CONSTRAINTS := $(wildcard constraints/rdc-lowpower/*.sdc)
+LP_MACROS := fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+
+rdc-lowpower-synth: $(LP_DIR)/synth.v
+
+$(eval $(call inputs_stamp_in,$(LP_DIR),synth,$(LP_RTL_FILES) $(LP_CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
+
+$(LP_DIR)/synth.v: $(LP_DIR)/synth.inputs
+	SYNTH_MACROS="$(LP_MACROS)" $(call synthesize,$(LP_DIR),constraints/rdc-lowpower/rdc_func.sdc,$(LP_RTL_FILES))
+	scripts/unit_cells.py $@ $(LP_DIR)/synth_units.txt > $(LP_DIR)/synth_cells.txt
+	@cat $(LP_DIR)/synth_cells.txt
+
+$(LP_DIR)/synth_units.txt: $(LP_DIR)/synth.v ;
+
+# POWER-RECOVERED DERIVATIVE RDC-LOWPOWER: LAYOUT
+# A new layout in the outline, with the macro places, regions and pins of
+# 1.2, on the stage scripts of flow/grade/ with the settings in
+# flow/rdc-lowpower/. The clock-tree stage finds the SRAM clock pins through
+# their gates, and input hold is timed as sign-off times it.
+.PHONY: rdc-lowpower-floorplan rdc-lowpower-place rdc-lowpower-cts rdc-lowpower-route rdc-lowpower-final rdc-lowpower-gds
+
+LP_FLOW := flow/rdc-lowpower
+LP_FLOW_COMMON := $(LP_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
+LP_CORNER_COMMON := $(LP_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl $(GRADE_FLOW)/port_hold.tcl tools/hooks.tcl
+
+rdc-lowpower-floorplan: $(LP_DIR)/2_floorplan.odb
+rdc-lowpower-place: $(LP_DIR)/3_place.odb
+rdc-lowpower-cts: $(LP_DIR)/4_cts.odb
+rdc-lowpower-route: $(LP_DIR)/5_route.odb
+rdc-lowpower-final: $(LP_DIR)/final.def
+rdc-lowpower-gds: $(LP_DIR)/final.gds
+
+$(eval $(call inputs_stamp_in,$(LP_DIR),floorplan,$(LP_DIR)/synth.v $(LP_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(LP_FLOW)/regions.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(LP_DIR),pdn,$(LP_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(LP_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),scan,$(LP_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),place,$(LP_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),cts,$(LP_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),route,$(LP_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),final,$(LP_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),gds,$(LP_DIR)/final.def scripts/merge_gds.py))
+
+# $(1) stage script, $(2) log file
+define lowpower_stage
+RESULT_DIR=$(LP_DIR) FLOW_DIR=$(LP_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(LP_DIR)/$(2))
+endef
+
+$(LP_DIR)/2_1_floorplan.odb: $(LP_DIR)/floorplan.inputs
+	$(call lowpower_stage,floorplan.tcl,2_1_floorplan.log)
+
+$(LP_DIR)/2_floorplan.odb: $(LP_DIR)/pdn.inputs
+	$(call lowpower_stage,pdn.tcl,2_2_pdn.log)
+
+$(LP_DIR)/3_1_scan.odb: $(LP_DIR)/scan.inputs
+	$(call lowpower_stage,scan.tcl,3_1_scan.log)
+
+$(LP_DIR)/3_place.odb: $(LP_DIR)/place.inputs
+	$(call lowpower_stage,place.tcl,3_place.log)
+
+$(LP_DIR)/4_cts.odb: $(LP_DIR)/cts.inputs
+	$(call lowpower_stage,cts.tcl,4_cts.log)
+
+$(LP_DIR)/5_route.odb: $(LP_DIR)/route.inputs
+	$(call lowpower_stage,route.tcl,5_route.log)
+
+$(LP_DIR)/final.def: $(LP_DIR)/final.inputs
+	$(call lowpower_stage,finish.tcl,6_final.log)
+
+$(LP_DIR)/final.odb $(LP_DIR)/final.v: $(LP_DIR)/final.def ;
+$(LP_DIR)/3_place.def $(LP_DIR)/3_place.v: $(LP_DIR)/3_place.odb ;
+
+$(LP_DIR)/final.gds: $(LP_DIR)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(LP_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(LP_DIR)/6_gds.log 2>&1
+
+# RDC-LOWPOWER CHECKS
+# The project's own checks on the derivative's layout, with its own RTL and
+# the tests of its patched sources.
+.PHONY: rdc-lowpower-checks
+
+LP_CHECK_VARS = FLOW_DIR=$(LP_FLOW) FLOORPLAN_DEF=$(LP_DIR)/3_place.def CLOCK_DEF=$(LP_DIR)/final.def \
+  GATE_NETLIST=$(LP_DIR)/final.v SCAN_LOG=$(LP_DIR)/3_1_scan.log SCAN_REFERENCE=$(LP_DIR)/3_place.v \
+  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(LP_RTL_FILES)" RESET_TESTS=$(LP_SOURCE)/tests DFT_DIR=build/dft-rdc-lowpower \
+  RESET_RTL_MODELS="$(RESET_RTL_MODELS) build/dft-rdc-lowpower/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v"
+
+rdc-lowpower-checks: $(LP_DIR)/final.def $(LP_DIR)/3_place.def $(LP_SOURCE)/patched $(SLVT_MODELS)
+	$(MAKE) -k check-floorplan check-clock scan-shift reset-x rdc-lowpower-lef-check $(LP_CHECK_VARS)
+
+# RDC-LOWPOWER HAND-OFF VIEWS
+# As for the compact derivative: the layout views from the shared hand-off
+# script, the timing models from the sign-off's own parasitics, one session
+# for each corner and mode.
+.PHONY: rdc-lowpower-handoff rdc-lowpower-views rdc-lowpower-model-check rdc-lowpower-layout-picture
+
+LP_HANDOFF := $(LP_DIR)/handoff
+LP_PARASITICS := build/signoff-rdc-lowpower-parasitics
+LP_HANDOFF_LAYOUT := $(addprefix $(LP_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+LP_MODELS := $(foreach corner,slow fast,$(LP_HANDOFF)/rdc_$(corner).lib $(LP_HANDOFF)/rdc_shift_$(corner).lib)
+LP_RELEASE_DIR := $(LP_DIR)/views
+
+rdc-lowpower-handoff: $(LP_HANDOFF_LAYOUT) $(LP_MODELS) $(LP_HANDOFF)/rdc_slow.spef $(LP_HANDOFF)/rdc_fast.spef \
+  $(LP_HANDOFF)/rdc_pins.txt $(LP_HANDOFF)/rdc_scan.txt $(LP_HANDOFF)/rdc.gds $(addprefix $(LP_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+rdc-lowpower-views: $(addprefix views/rdc-lowpower/,$(ECO_RELEASE_VIEWS))
+
+$(eval $(call inputs_stamp_in,$(LP_DIR),parasitics,$(LP_DIR)/final.def $(LP_DIR)/final.gds signoff/rdc-lowpower.toml signoff/rdc-lowpower.limits.toml))
+$(eval $(call inputs_stamp_in,$(LP_DIR),handoff,$(LP_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(LP_FLOW)/settings.tcl $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),models,$(LP_DIR)/final.odb $(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(LP_FLOW)/settings.tcl $(LP_CONSTRAINTS)))
+
+$(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef &: $(LP_DIR)/parasitics.inputs
+	signoff run signoff/rdc-lowpower.toml --only parasitics --out $(LP_PARASITICS) > $(LP_DIR)/parasitics.log 2>&1 || { tail -n 5 $(LP_DIR)/parasitics.log; false; }
+
+$(LP_HANDOFF_LAYOUT) &: $(LP_DIR)/handoff.inputs
+	HANDOFF_CORNER=layout $(call lowpower_stage,handoff.tcl,7_handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define lp_model_rule
+$(4): $(LP_DIR)/models.inputs
+	HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(LP_PARASITICS)/parasitics/$(2).spef \
+	  $$(call lowpower_stage,handoff_eco.tcl,7_handoff_$(3)_$(1).log)
+endef
+$(eval $(call lp_model_rule,slow,SS,func,$(LP_HANDOFF)/rdc_slow.lib))
+$(eval $(call lp_model_rule,fast,FF,func,$(LP_HANDOFF)/rdc_fast.lib))
+$(eval $(call lp_model_rule,slow,SS,shift,$(LP_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call lp_model_rule,fast,FF,shift,$(LP_HANDOFF)/rdc_shift_fast.lib))
+
+$(LP_HANDOFF)/rdc_slow.spef: $(LP_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(LP_HANDOFF)/rdc_fast.spef: $(LP_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(LP_HANDOFF)/rdc.gds: $(LP_DIR)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(LP_HANDOFF)/rdc_pins.txt: $(LP_DIR)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(LP_HANDOFF)/rdc_scan.txt: $(LP_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define lp_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make rdc-lowpower-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(LP_RELEASE_DIR)/rdc.lef: $(LP_HANDOFF)/rdc.lef
+	$(call lp_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+
+$(LP_RELEASE_DIR)/rdc_%.lib: $(LP_HANDOFF)/rdc_%.lib
+	$(call lp_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+
+$(LP_RELEASE_DIR)/rdc_pins.txt: $(LP_HANDOFF)/rdc_pins.txt
+	$(call lp_release_view,#,,scripts/pin_order.py)
+
+views/rdc-lowpower/%: $(LP_RELEASE_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# The abstract must keep the size and every pin shape of the 1.2 abstract,
+# whose slot the derivative takes, as for the parity derivative. LOWPOWER_LEF
+# names another abstract.
+.PHONY: rdc-lowpower-lef-check
+
+LOWPOWER_LEF ?= $(LP_HANDOFF)/rdc.lef
+rdc-lowpower-lef-check: $(LOWPOWER_LEF)
+	$(call LEF_PINS,views/1.2/rdc.lef) > $(LP_DIR)/lef_pins_1.2.txt
+	$(call LEF_PINS,$(LOWPOWER_LEF)) > $(LP_DIR)/lef_pins.txt
+	diff $(LP_DIR)/lef_pins_1.2.txt $(LP_DIR)/lef_pins.txt > $(LP_DIR)/lef_check.txt || { head -n 20 $(LP_DIR)/lef_check.txt; false; }
+	@echo "rdc-lowpower-lef-check: size and $$(grep -c '^  PIN ' $(LOWPOWER_LEF)) pins as in views/1.2/rdc.lef"
+
+# Every port of the derivative's models against its flat layout.
+rdc-lowpower-model-check: $(LP_MODELS)
+	scripts/compare_timing_model.py --grade rdc-lowpower --models $(LP_HANDOFF) --signoff $(LP_PARASITICS) --out $(LP_DIR)/model-compare
+
+# SLVT cells in red and the spare cells in blue.
+rdc-lowpower-layout-picture: $(LP_DIR)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(LP_DIR)/final.def -rd png_file=doc/layout-rdc-lowpower.png \
 	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 include formal/formal.mk

@@ -67,6 +67,17 @@ parity_flow() {
     && signoff run signoff/rdc-parity.toml --early build/rdc-parity/3_place.def --out build/signoff-early-rdc-parity
 }
 
+# The power-recovered derivative runs its own RTL, patched from 1.2, with the
+# 1.2 bench and its own added cases, so its mutants run here too.
+lowpower_function() {
+  signoff run signoff/rdc-lowpower.toml --only lock,design,bench,mutants --out build/signoff-ci-rdc-lowpower
+}
+
+lowpower_flow() {
+  make rdc-lowpower-place && make check-floorplan FLOW_DIR=flow/rdc-lowpower FLOORPLAN_DEF=build/rdc-lowpower/3_place.def \
+    && signoff run signoff/rdc-lowpower.toml --early build/rdc-lowpower/3_place.def --out build/signoff-early-rdc-lowpower
+}
+
 background_step() {
   local tag="$1"
   shift
@@ -91,15 +102,18 @@ collect_step() {
 SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
 mkdir -p build
-rm -f build/ci-rdc1200-*.status build/ci-rdc-compact-*.status build/ci-rdc-parity-*.status
+rm -f build/ci-rdc1200-*.status build/ci-rdc-compact-*.status build/ci-rdc-parity-*.status build/ci-rdc-lowpower-*.status
 make eco12-source > /dev/null
 make rdc-parity-source > /dev/null
+make rdc-lowpower-source > /dev/null
 background_step rdc1200-function rdc1200_function
 background_step rdc1200-flow rdc1200_flow
 background_step rdc-compact-function compact_function
 background_step rdc-compact-flow compact_flow
 background_step rdc-parity-function parity_function
 background_step rdc-parity-flow parity_flow
+background_step rdc-lowpower-function lowpower_function
+background_step rdc-lowpower-flow lowpower_flow
 
 step "reference model self-test" make model-selftest
 step "reference model self-test of the parity derivative" make rdc-parity-model-selftest
@@ -122,6 +136,8 @@ collect_step rdc-compact-function "sign-off lock,design,bench of the compact der
 collect_step rdc-compact-flow "synthesis to global placement of the compact derivative, floorplan check and early sign-off"
 collect_step rdc-parity-function "sign-off lock,design,bench,mutants of the parity derivative"
 collect_step rdc-parity-flow "synthesis to global placement of the parity derivative, floorplan check and early sign-off"
+collect_step rdc-lowpower-function "sign-off lock,design,bench,mutants of the power-recovered derivative"
+collect_step rdc-lowpower-flow "synthesis to global placement of the power-recovered derivative, floorplan check and early sign-off"
 step "the 1.2 GHz grade's floorplan check refuses the unbalanced chains of 1.0 and a bypassed lockup latch" make rdc1200-check-floorplan-bad
 step "the 1.2 GHz grade's scan order refuses a bypassed lockup latch" make rdc1200-scan-order-bad
 

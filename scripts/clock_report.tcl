@@ -75,6 +75,70 @@ puts "clk: [llength $arrivals] clock pins, earliest $earliest_pin, latest $lates
 judge "clk skew" [expr {$latest - $earliest}] $clock_skew_target ps
 judge "clk insertion" $latest $clock_insertion_target ps
 
+# MACRO CLOCK PINS
+# Each SRAM clock pin beside the flops that drive its inputs, found through
+# buffers and inverters, so that a macro clock that comes late or early
+# against its own station shows here. A write clock launches nothing, so the
+# skew above leaves it out, and it is listed here with the read clocks.
+proc station_flops_of {inst} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[$cell findITerm SE] ne "NULL" && [$cell findITerm GCLK] eq "NULL"} {
+        lappend flops [$cell getName]
+        break
+      }
+      set inputs [lmap pin [$cell getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {set pin} else continue
+      }]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+puts [format "%-52s %8s %8s %8s %8s %6s" "macro clock pin" arrival "flop min" "flop max" offset flops]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set flop_arrivals {}
+  foreach flop [station_flops_of $inst] {
+    set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend flop_arrivals $arrival
+    }
+  }
+  set master_of_inst [$inst getMaster]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set port [get_lib_pins */[$master_of_inst getName]/[get_property $pin lib_pin_name]]
+    if {![get_property [lindex $port 0] is_clock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [llength $flop_arrivals] == 0} {
+      puts "FAIL macro clock pin [get_full_name $pin] has no arrival or no station flops"
+      incr failures
+      continue
+    }
+    set flop_arrivals [lsort -real $flop_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
+    puts [format "%-52s %8.1f %8.1f %8.1f %+8.1f %6d" [get_full_name $pin] $arrival [lindex $flop_arrivals 0] [lindex $flop_arrivals end] [expr {$arrival - $mean}] [llength $flop_arrivals]]
+  }
+}
+
 # VT MIX
 set cells 0
 set slvt 0

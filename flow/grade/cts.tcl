@@ -75,7 +75,23 @@ proc driving_flop {net depth} {
   return [driving_flop [[lindex $inputs 0] getNet] [expr {$depth + 1}]]
 }
 
+# A macro clock pin that is driven by a clock gate on the clock net is found
+# through that gate.
+proc clock_gate_of {net} {
+  global clock_net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+    return ""
+  }
+  return $gate
+}
+
 set macro_clock_pins [dict create]
+set macro_clock_gates [dict create]
 set station_flops [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -91,6 +107,11 @@ foreach inst [$block getInsts] {
       dict lappend macro_clock_pins $inst [[$iterm getMTerm] getName]
       continue
     }
+    set gate [clock_gate_of $net]
+    if {$gate ne ""} {
+      dict lappend macro_clock_gates $inst [list [[$iterm getMTerm] getName] $gate]
+      continue
+    }
     set flop [driving_flop $net 0]
     if {$flop ne ""} {
       lappend flops $flop
@@ -104,6 +125,11 @@ foreach inst [$block getInsts] {
 dict for {inst pins} $macro_clock_pins {
   foreach pin $pins {
     [$inst findITerm $pin] disconnect
+  }
+}
+dict for {inst gates} $macro_clock_gates {
+  foreach pair $gates {
+    [[lindex $pair 1] findITerm CLK] disconnect
   }
 }
 
@@ -160,9 +186,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set macro_index 0
-dict for {inst pins} $macro_clock_pins {
-  set pin [$inst findITerm [lindex $pins 0]]
+# The leaf that most of a macro's station flops hang on, within reach of the
+# given clock pin, and the nearest leaf otherwise.
+proc station_leaf {inst pin} {
+  global block station_flops leaf_nets macro_leaf_reach
   set votes [dict create]
   foreach flop [dict get $station_flops $inst] {
     set net [[$flop findITerm CLK] getNet]
@@ -171,10 +198,15 @@ dict for {inst pins} $macro_clock_pins {
     }
   }
   if {[dict size $votes]} {
-    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
-  } else {
-    set leaf [lindex [lsort -stride 2 -index 0 -real [concat {*}[lmap net $leaf_nets {list [leaf_distance $pin $net] $net}]]] 1]
+    return [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
   }
+  return [lindex [lsort -stride 2 -index 0 -real [concat {*}[lmap net $leaf_nets {list [leaf_distance $pin $net] $net}]]] 1]
+}
+
+set macro_index 0
+dict for {inst pins} $macro_clock_pins {
+  set pin [$inst findITerm [lindex $pins 0]]
+  set leaf [station_leaf $inst $pin]
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
 
@@ -193,6 +225,25 @@ dict for {inst pins} $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s beside %s, %.1f um away" [$inst getName] [$leaf_buffer getName] [leaf_distance $pin $leaf]]
   incr macro_index
+}
+
+# GATED MACRO CLOCKS
+# A gated macro clock pin keeps its own gate in place of the buffer above.
+# The gate is sized to the delay of a leaf buffer at the pin's load, so fed
+# from the parent of its station's leaf it arrives with the station flops.
+# It stands at the pin, because its output drives the whole 25 fF alone.
+dict for {inst gates} $macro_clock_gates {
+  foreach pair $gates {
+    lassign $pair name gate
+    set pin [$inst findITerm $name]
+    set leaf [station_leaf $inst $pin]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    lassign [$pin getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s/%s gated by %s beside %s, %.1f um away" [$inst getName] $name [$gate getName] [$leaf_buffer getName] [leaf_distance $pin $leaf]]
+  }
 }
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -1,0 +1,111 @@
+{
+  "top": "rdc",
+  "files": [
+    "build/rdc-lowpower/source/rtl/rdc_pkg.sv",
+    "build/rdc-lowpower/source/rtl/rdc_coef_pkg.sv",
+    "build/rdc-lowpower/source/rtl/rdc.sv",
+    "build/rdc-lowpower/source/rtl/rdc_apb_bridge.sv",
+    "build/rdc-lowpower/source/rtl/rdc_clock_gate.sv",
+    "build/rdc-lowpower/source/rtl/rdc_drain.sv",
+    "build/rdc-lowpower/source/rtl/rdc_drain_queue.sv",
+    "build/rdc-lowpower/source/rtl/rdc_ingest.sv",
+    "build/rdc-lowpower/source/rtl/rdc_ingest_amplitude.sv",
+    "build/rdc-lowpower/source/rtl/rdc_predictor.sv",
+    "build/rdc-lowpower/source/rtl/rdc_regs.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_acs.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_branch.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_correlator.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_decide.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_divider.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_fit.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_pattern.sv",
+    "build/rdc-lowpower/source/rtl/rdc_relock_restore.sv",
+    "build/rdc-lowpower/source/rtl/rdc_replay.sv",
+    "build/rdc-lowpower/source/rtl/rdc_replay_lane.sv",
+    "build/rdc-lowpower/source/rtl/rdc_replay_window.sv",
+    "build/rdc-lowpower/source/rtl/rdc_reset_sync.sv",
+    "build/rdc-lowpower/source/rtl/rdc_scan_output.sv",
+    "build/rdc-lowpower/source/rtl/rdc_sram_1r1w.sv",
+    "build/rdc-lowpower/source/rtl/rdc_sram_sp.sv",
+    "build/rdc-lowpower/source/rtl/rdc_sync2.sv",
+    "build/rdc-lowpower/source/rtl/rdc_xbar.sv",
+    "build/rdc-lowpower/source/rtl/rdc_xbar_bank_station.sv",
+    "build/rdc-lowpower/source/rtl/rdc_xbar_cluster.sv",
+    "build/rdc-lowpower/source/rtl/rdc_xbar_hub.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rdc_tb",
+    "files": [
+      "build/rdc-lowpower/source/model/rdc_ref_pkg.sv",
+      "build/rdc-lowpower/source/tb/rdc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=drain_latency,boundary,lowpower_read_after_write",
+      "+test=lane_latency,lowpower_back_to_back,lowpower_alternate",
+      "+test=replay_timing",
+      "+test=core_reset,lowpower_reset_core",
+      "+test=apb_reset,lowpower_reset_apb",
+      "+test=frequency",
+      "+test=stream_end,overrun",
+      "+test=erasure,amplitude_window",
+      "+test=aborted_status",
+      "+test=recovery_status,drop_request",
+      "+test=phase_step,lowpower_idle,metric_tie"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/rdc-lowpower/source/model/rdc_ref_pkg.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rdc-lowpower/rdc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Architecture SoC-FPGA pour la mesure temps réel par traitement d'image"
+    ]
+  }
+}
