@@ -1552,9 +1552,9 @@ rdc-lowpower-lef-check: $(LOWPOWER_LEF)
 rdc-lowpower-model-check: $(LP_MODELS)
 	scripts/compare_timing_model.py --grade rdc-lowpower --models $(LP_HANDOFF) --signoff $(LP_PARASITICS) --out $(LP_DIR)/model-compare
 
-# SLVT cells in red and the spare cells in blue.
+# The SRAM clock gates and any SLVT cells in red, the spare cells in blue.
 rdc-lowpower-layout-picture: $(LP_DIR)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(LP_DIR)/final.def -rd png_file=doc/layout-rdc-lowpower.png \
-	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
+	  -rd masters='ICGx8DC_ASAP7_75t_L,*_ASAP7_75t_SL' -rd spares='spare_*'
 
 include formal/formal.mk
