@@ -18,11 +18,14 @@ outline with the pins of 1.2 on the same edges in the same order (see The
 compact derivative below). Release 1.5 adds the parity derivative
 ``rdc-parity``, the 1.2 function with parity bits in its bank words, for the
 1.2 slot with the same outline and pins (see The parity derivative below).
+Release 1.6 adds the power-recovered derivative ``rdc-lowpower``, the 1.2
+function with its SRAM clocks gated by access, for the same slot (see The
+power-recovered derivative below).
 Every figure that the routed block
 gives (power, IR drop, clock arrival, chain lengths) is collected once, in
 Measured figures at the end, and is refreshed from each whole sign-off run.
 The sections before it give the rules and refer to that table. Only the
-figures of the 1.2 GHz grade and of the two derivatives stand in their own
+figures of the 1.2 GHz grade and of the derivatives stand in their own
 sections.
 
 Pins
@@ -898,6 +901,100 @@ The supply straps are those of 1.2.
 
 Area and utilization. The macros take 7,359 um2 (6,976 in 1.2) and the cells
 8,858 um2 (8,635), so the core is 61.8% full against 59.5%.
+
+The power-recovered derivative (rdc-lowpower)
+---------------------------------------------
+
+Release 1.6 adds ``rdc-lowpower``, the 1.2 block with each SRAM clock pin
+driven by a clock gate of its own that passes an edge only in a cycle with an
+access on its port (interface specification, SRAM clock gating). It is a
+drop-in for the 1.2 slot. The die, the ports, the pin shapes, places and
+order, the clocks, the modes, the port budgets, the registers and ``ID``
+(0x52444327) are those of 1.2, so nothing changes at the pins, in the top's
+timing or in software. The rules of Clocks and port timing, Resets,
+Requirements on the neighbours and Two instances hold as for 1.2. The
+figures below come from the derivative's sign-off run on the layout of
+``b694b6f`` (``runs/layout-rdc-lowpower.rst``), and the closing run of 1.6
+repeats them (``runs/closing-run-1.6.rst``).
+
+.. list-table:: Views to take for the power-recovered derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - rdc-lowpower against 1.2
+   * - LEF
+     - ``views/rdc-lowpower/rdc.lef``: the size, pins and pin shapes of
+       1.2; the obstructions and supply straps are the derivative's own
+   * - pin order
+     - equal to 1.2's (``views/rdc-lowpower/rdc_pins.txt``)
+   * - SDC of both modes
+     - the derivative's (``constraints/rdc-lowpower/``, written out flat by
+       ``make rdc-lowpower-handoff``), with the budgets of 1.2 and the
+       lockup latch bound of the 1.2 GHz grade
+   * - GDS, netlists, SPEF
+     - replace, every layer
+   * - Liberty models
+     - replace all four with ``views/rdc-lowpower/``, with the margins of
+       1.1 (Timing models)
+   * - scan order
+     - replace: the chains are built as in the 1.2 GHz grade
+
+Clocks and budgets. The sign-off holds the ``clk`` port registers within
+10.7 ps of the mean arrival in functional mode (limit 47 ps). The reference
+arrivals of the port budgets, as the flat timing of ``make
+rdc-lowpower-model-check`` reads them, are below.
+
+.. list-table:: Reference arrival of the port budgets in rdc-lowpower, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``pclk`` early
+     - ``pclk`` late
+   * - SS
+     - 203.1
+     - 243.1
+     - 68.0
+     - 81.2
+   * - FF
+     - 122.2
+     - 142.0
+     - 42.5
+     - 50.4
+
+Hold at the inputs. As in the parity derivative, the flow repairs input hold
+against sign-off's reference register at each corner. The block keeps at
+least +24.9 ps of hold at FF on every ``clk`` input (``dr_ready``) and
++23.3 ps on the APB inputs against the budgets' minimum delay of 0.
+
+Scan. Chains 0 to 14 hold 565 flops each and chain 15 holds 557, the
+northern ``clk`` flops and then the ``pclk`` flops behind the lockup latch
+``scan_lockup_15``. In shift every SRAM clock gate passes every edge, so the
+macros are clocked as in 1.2 and the tester's shift power is that of 1.2.
+In capture each gate follows its port's enable.
+
+Timing models. With the margins of Timing models of 1.1, ``make
+rdc-lowpower-model-check`` finds 0 of its 2,420 checks more than 1 ps
+optimistic.
+
+Power. One instance takes 71.7 mW at TT on the workload, against 131.4 mW
+for 1.2, so two instances take 143.4 mW against 262.8 mW. Of the 71.7 mW,
+54.6 mW is in the macros (114.1 in 1.2), 5.0 mW in the clock network (5.2)
+and 2.73 mW is leakage (2.73). The saving is in the macro clock pins, which
+draw 14.9 mW against 74.3 mW. These figures are estimates: they rest on the
+kit's abstract SRAM views, which charge a full clock-pin energy on every
+edge, idle or not. An SRAM that gates its own clock inside would show a
+smaller saving, and the top should budget with the SRAM's own figures where
+they exist. The block's static drop is 1.75% on ``VDD`` and 1.45% on
+``VSS`` (estimate), which leaves the channel top 1.25% and 1.55% of the 3%
+per rail, against 0.81% and 1.01% beside 1.2. The supply straps are those
+of 1.2, and a top whose grid was sized for two 1.2 instances has room for
+two of these.
+
+Area and utilization. The macros take 6,976 um2 as in 1.2 and the cells
+8,617 um2 (8,635), so the core is 59.5% full, as in 1.2.
 
 Hand-off views
 --------------
