@@ -6,6 +6,187 @@ changes, and what was closed and left open with it, newest first. The
 README gives the newest release. Every figure names the closing run that
 made it, whose record is in ``runs/``.
 
+Release 1.5: the parity derivative ``rdc-parity``
+--------------------------------------------------
+
+Every figure below comes from the closing run of ``062ef12``;
+``runs/closing-run-1.5.rst`` sets them beside 1.2, and
+``runs/layout-rdc-parity.rst`` records how the layout was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured, rdc-parity
+     - source
+   * - outline, ports, pins, pin order
+     - those of 1.2 (die 203.472 x 137.160 um, 27,908 um2)
+     - equal; 0 changes
+     - sign-off ``frozen``, ``goals``; ``make rdc-parity-lef-check``
+   * - clock, setup at SS with OCV
+     - 941 ps, slack >= 0
+     - +41.2 ps functional, +278.1 ps shift (1.2: +46.7, +186.7)
+     - sign-off ``slack``
+   * - hold at SS and FF
+     - slack >= 0 with 8 ps uncertainty
+     - +39.7 ps at SS, +15.0 ps at FF (1.2: +39.3, +14.6); 2,858 hold buffers (1.2: 2,816)
+     - sign-off ``slack``, final DEF
+   * - port budgets
+     - ``eq_`` 376, ``dr_`` 423, ``ls_`` 470, ``fmt_`` 518 ps; APB 2.5 ns
+     - met; least FF hold on a ``clk`` input +22.9 ps
+     - sign-off ``slack``, ``sdc``
+   * - function
+     - 1.2 with parity: every 1.2 check and the parity cases
+     - bench 16 of 16 items on RTL; gatesim on the synthesized and routed netlists 24 of 24 (every run from three random starts and from all ones)
+     - sign-off ``bench``, ``gatesim``
+   * - read latency, every lane and bank
+     - at most 7, all equal
+     - 6 on all 16 banks and 3 lanes
+     - sign-off ``goals``
+   * - replay of a 4,096-sample gap; slip decision
+     - 585.1 beats at W = 7; 64 cycles
+     - 586 cycles; 43 cycles
+     - testbench
+   * - parity
+     - one planted error gives one flagged half and one count; a field under ``MIN_UNERASED`` fails
+     - as the specification and the model say, on every bank, half and lane
+     - testbench ``parity_*`` runs
+   * - standard cells
+     - ceiling 100,000; plan about 400 flops and 200 gates added
+     - 50,465 synthesized logic cells (1.2: 49,593); 59,456 placed (58,057); first synthesis +351 flops and +431 other cells
+     - sign-off ``size``, ``placement``; ``runs/layout-rdc-parity.rst``
+   * - utilization and regions at placement (own report)
+     - about 58% at the start; each region under about 60%
+     - 58.5% at the start, 59.8% placed; west 50.7%, south 56.3%, centre 55.5%, east 12.4%
+     - ``make rdc-parity-checks``
+   * - SLVT share
+     - at most 28%
+     - 0%
+     - ``make rdc-parity-checks``
+   * - clock skew and insertion at SS (own targets)
+     - 40 ps and 350 ps
+     - 31.5 ps and 266.4 ps (1.2: 33.2, 261.8)
+     - ``make rdc-parity-checks``
+   * - port-register skew
+     - 47 ps
+     - 5.7 ps
+     - sign-off ``clocks``
+   * - static IR drop
+     - 3% per rail
+     - 1.77% VDD, 2.05% VSS (1.2: 2.19%, 1.99%) (estimate)
+     - sign-off ``ir``
+   * - scan
+     - 16 balanced chains on the same ports, lockup latch at a clock change
+     - 15 of 587 flops and one of 578, chain 15 behind a lockup latch
+     - ``make rdc-parity-checks``
+   * - spare cells
+     - 96 in six sets of 16
+     - 96 in six sets of 16
+     - flow settings, layout picture
+   * - global route
+     - no overflow
+     - 0 overflow, 17.9% usage, tightest 121% at the pin edge of bank 3
+     - route log
+   * - farthest bank's return
+     - slack >= 0
+     - +166.3 ps at bank 0 (1.2: +437.1)
+     - ``scripts/floorplan_paths.tcl``
+   * - power and leakage at TT on the workload
+     - none
+     - 132.8 mW (114.1 mW macros, estimate; 5.7 mW clock), leakage 2.73 mW (1.2: 131.4, 2.73)
+     - sign-off ``power``
+   * - DRC, LVS, routing, equivalence
+     - clean
+     - clean
+     - sign-off
+   * - coverage and mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100% of lines and branches; 28 of 30 and 17 of 20
+     - sign-off ``coverage``, ``mutants``
+   * - timing models against the flat block
+     - no port more than 1 ps optimistic (own target)
+     - 0 of 2,420 checks over
+     - ``make rdc-parity-model-check``
+
+Figures that touch the SRAMs (their timing paths, power and IR drop) rest on
+the kit's typical-only abstract views and are estimates.
+
+Changes in 1.5
+~~~~~~~~~~~~~~
+
+- The derivative ``rdc-parity`` under its own locked limits
+  (``signoff/rdc-parity.limits.toml``): the limits of ``rdc`` with the bank
+  macro ``fakeram7_256x34`` at 2 mW and the 1.2 die as the die goal.
+- Function: bits 32 and 33 of a bank word are the even parity of samples 0-1
+  and 2-3; a failing half erases its two samples at the lane register, in
+  the cycle of the word's map flags. New registers ``PARITY`` (``CHECK_EN``, the
+  one-shot ``INJECT``), ``PARITY_LOG``, ``STATUS`` bit 6 and ``CTRL`` bit 5; ``ID``
+  reads 0x52444337 (interface specification, Buffer parity).
+- RTL, model, bench and test changes are patches in ``parity/``, applied by
+  make to a copy of the 1.2 sources; ``rtl/`` and every released layout are
+  unchanged.
+- The layout uses the stage scripts of ``flow/grade/`` with the settings and
+  regions of ``flow/rdc-parity/``. The flow now sets the inputs' minimum delay
+  from sign-off's reference register at each corner where a design asks
+  for it; ``rdc1200`` and ``rdc-compact`` do not and rebuild as before.
+- ``make -j4 signoff`` builds the six layouts four at a time and runs the
+  sign-off configurations one at a time, because two sign-off runs side by
+  side ran out of memory (``runs/closing-run-1.5.rst``).
+- The flows that read the 1.2 pins from ``views/1.2/rdc.lef`` no longer
+  rebuild the 1.0 to 1.2 layouts first, which made parallel flows in CI
+  race on those builds.
+- Design review rows P1 to P9; the specification is version 1.5.
+
+Closed in 1.5:
+
+- The parity derivative ``rdc-parity`` is signed off in the 1.2 slot, with
+  its function, registers and resets specified before the RTL, a reference
+  model patch with its own self-test (134 cases, in CI), and a bench
+  written from the specification that checks each parity case of the
+  design review and every check of 1.2 (``doc/verification.rst``, Release
+  1.5).
+- The flow reads input hold as sign-off does, from the reference register
+  at each corner (``runs/layout-rdc-parity.rst``, Hold at the inputs), which
+  also explains the gap that the fixed margin of ``rdc-compact`` covers: the
+  stages took an erasure map's clock pin as reference.
+- The README is short again; the detail of 1.0 to 1.4 is in
+  ``doc/release-notes.rst``.
+
+Open and noticed in 1.5:
+
+- The parity check costs the return stage about 270 ps on the farthest
+  bank, against the plan's 100 ps; the stage keeps +166.3 ps (review row
+  P8).
+- The count counts reads, not words (row P4); software that wants a count
+  of bad words must use the lane field of the log.
+- Not checked by the bench: the drain's read of a word while a ``CHECK_EN``
+  write is in flight (only lane A's reads are aimed), and which replay lane
+  reads a word beyond the first four pairs, which the specification leaves
+  open.
+- No mutant of the derivative's draw falls in the parity logic; the bad
+  copies listed in ``doc/verification.rst`` show that its checks can fail.
+  A second draw, run only as a probe (``--seed 2``), catches 24 of 30 over
+  all modules, under the bar of 26: one survivor is in the parity logic
+  (lane A's valid stuck at 1 in its own check, which idle lanes carrying
+  zeros hide; traced, not proved) and seven are in logic of 1.2. They have
+  no better tests yet.
+- The frozen table reads the 1.2 layout through a copy whose banks carry
+  the 256x34 name (``make rdc-parity-gds``), because the derivative's
+  libraries have no 256x32 bank.
+- ``rdc1200`` and ``rdc-compact`` keep their input-hold settings; only
+  ``rdc-parity`` takes the new method.
+
+Carried from earlier releases, unchanged (details below): mutant 10 of
+the 1.2 RTL neither killed nor proved; 75 dead-end wires on the five nets that lost a pin in 1.2; the
+model margins of 1.1 at the top; the listed miss ``phase_step`` held to the
+1.0 text (``make eco-listed-miss``); unused spare cells not simulated; relock
+over its planned cell count; the SLVT cells of ``rdc1200`` not reviewed one
+by one; the lockup latch timed only by the shift mode; ``flow/`` repeating
+stage scripts of ``flow/grade/``; floorplan b and other macro arrangements of
+``rdc-compact`` not released or tried; relock and replay without regions in
+``rdc-compact``.
+
 Release 1.4: the compact derivative ``rdc-compact``
 ---------------------------------------------------
 
@@ -473,6 +654,7 @@ changed by 1.3:
   nothing.
 - Relock is 20,349 cells against the plan's 13,000; the block total is on
   plan.
+
 Releases 1.1 and 1.0
 --------------------
 
