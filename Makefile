@@ -189,7 +189,7 @@ signoff-rdc-parity:
 signoff-rdc-lowpower:
 	status=0; \
 	signoff run signoff/rdc-lowpower.toml --out build/signoff-rdc-lowpower $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k rdc-lowpower-checks rdc-lowpower-model-check || status=1; \
+	$(MAKE) -k rdc-lowpower-checks rdc-lowpower-model-check rdc-lowpower-activity rdc-lowpower-activity-bad || status=1; \
 	exit $$status
 
 clean-flow:
@@ -1558,3 +1558,4 @@ rdc-lowpower-layout-picture: $(LP_DIR)/final.def
 	  -rd masters='ICGx8DC_ASAP7_75t_L,*_ASAP7_75t_SL' -rd spares='spare_*'
 
 include formal/formal.mk
+include lowpower/activity.mk
