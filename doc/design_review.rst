@@ -897,10 +897,12 @@ cases that the bench patch of the derivative adds.
        The two gates of a
        register file stand side by side on one feed point, and the clock
        report prints the skew between each register file's two pins.
-     - ``test=lowpower_read_after_write``: the drain and the replay read a
-       word's flags at the earliest edge, three after their write, while the
-       same row takes later words, on the RTL and the routed netlist; the
-       own clock report.
+     - ``test=lowpower_read_after_write``: the drain reads a word's flags
+       at the earliest edge, three after their write, while the same row
+       takes later words, on the RTL and the routed netlist; the replay
+       reads a field word's flags no earlier than 22 cycles after its
+       write, so it never meets that edge; the own clock report (the two
+       pins of each register file within 1.0 ps at SS).
    * - E8
      - ``rst_n`` falls in a cycle with accesses registered. 1.2 makes them at
        the next edge, since its macros run free (in the reset test 5 banks
