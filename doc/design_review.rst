@@ -790,7 +790,7 @@ cases in normal operation, at reset, in scan and at the first access after
 idle, against the power, timing and hold budgets. Rows E1 to E5 are the
 faults shown. Rows E6 to E9 are the hazards we found while writing the
 derivative's specification (specification, Release 1.6, and interface
-specification, SRAM clock gating). Runs named ``test=lowpower_...`` are the
+specification, SRAM clock gating), and row E10 is what its bench found. Runs named ``test=lowpower_...`` are the
 cases that the bench patch of the derivative adds.
 
 .. list-table::
@@ -940,6 +940,22 @@ cases that the bench patch of the derivative adds.
        unknown clock at the first edge of the power-up reset.
      - The reset check in ``make rdc-lowpower-checks`` on the RTL and the
        routed netlist.
+   * - E10
+     - Found by the derivative's bench, in logic of 1.0. Both resets are
+       low and ``presetn`` is released first. A write set up at the first,
+       second and third ``pclk`` edge after the release, with ``rst_n``
+       still low, ends with ``apb_pslverr`` and no effect after 4, 3 and 2
+       wait states, where the Resets table gives two: the bridge's own
+       reset synchronizer holds it for the first two edges.
+     - low
+     - None in this release, since the derivative keeps the 1.2 function
+       and its software. The run is kept as a listed miss until the
+       specification states those counts or the bridge is changed. It
+       would also tell apart the surviving mutant that leaves the first
+       stage of that synchronizer without reset.
+     - ``test=apb_release_in_core_reset``, outside the sign-off entries,
+       run by ``make rdc-lowpower-listed-miss``, which fails while the miss
+       stands.
 
 The reader also corrected the plan's map access rates (the drain reads one
 drain map a word, and each map write port runs about half the cycles), which
