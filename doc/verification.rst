@@ -737,3 +737,410 @@ Not checked:
   metric, relock's check count, the restore's correction start, a scan
   output gate, the snapshot macro's read clock and the first stage of the
   APB reset synchronizer). None has a better test yet.
+
+Release 1.6: the power-recovered derivative
+-------------------------------------------
+
+``rdc-lowpower`` is the 1.2 function with a clock gate on every SRAM clock
+pin, so nothing may change at the ports. Its bench is the 1.2 bench with
+``lowpower/tb.patch``, which ``make rdc-lowpower-source`` applies to a copy
+of the 1.2 sources after the RTL patch. The patch only adds tasks and their
+entries in the test dispatch, so every 1.2 run and check runs unchanged on
+the derivative, ``ID`` 0x52444327 included. The configuration
+(``signoff/rdc-lowpower.toml``, ``flow/rdc-lowpower/design.json``) keeps the
+twelve entries of 1.2 and appends the new tests to six of them.
+
+The bench still never looks inside the design. It reaches each SRAM port
+through the port traffic that the interface specification ties to it (SRAM
+clock gating), with a word taken on ``eq_sample`` in cycle T and a read
+presented in cycle t:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - SRAM port
+     - traffic at the ports
+     - edge at the end of
+   * - bank i
+     - a word with index bits 3:0 equal to i; a drain or replay lane read
+       of such a word
+     - T+5, or the slot's later cycle; t+2
+   * - write port of map copy c, both maps
+     - a word with index bit 4 equal to c
+     - T+3
+   * - read port of drain map copy c
+     - a drain read of a word in copy c
+     - t
+   * - read port of replay map copy c
+     - a replay lane pair with a word in copy c
+     - t+4
+   * - snapshot memory, write
+     - a word with index bits 5:0 at 0
+     - T+2
+   * - snapshot memory, read
+     - a request that starts a recovery
+     - the first cycle of ``fmt_busy``
+
+A lost or misplaced edge then shows at the ports as a drained word or flag
+that differs from the model, a drain delay other than 13 cycles, a replay
+beat or lane word that differs, or a restored state that differs.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it checks
+   * - ``lowpower_idle``
+     - 32 erased words taken one at a time, each after 48 idle cycles, so
+       that every bank and both copies of both maps are written and then
+       read by the drain after an idle stretch; each word leaves the drain
+       13 cycles after it is taken, with its data and flags. Then a
+       snapshot word after 192 idle cycles, four words and a 40-word gap
+       taken one at a time with every fifth word erased, a field at full
+       rate, and the pattern held so that the first lane request comes 118
+       cycles after the last write. The recovery uses that snapshot (the
+       first snapshot read since power-up), every beat is checked in
+       monitor mode 3 and the restored state against the model.
+   * - ``lowpower_back_to_back``
+     - 320 words at full rate, about a third erased, each drained in 13
+       cycles: each map copy is written in 16 consecutive cycles and read by
+       the drain in every cycle. A drain lag sweep (below) of 32 steps,
+       37 to 69 words behind ingest, puts a read of every bank in the cycle
+       before, the same cycle as (the write waits in the slot) and the
+       cycle after a write of it. A replay of a 300-word gap with every
+       third word erased in monitor mode 1: every lane A word in word order
+       with its flags, and lane pairs one cycle apart on one map copy
+       counted (65 on copy 0, 59 on copy 1).
+   * - ``lowpower_alternate``
+     - 160 words taken in every second cycle and drained in 13 cycles, so
+       map writes and drain map reads in alternate cycles. The sweep with
+       the stream and ``dr_ready`` in every second cycle, 16 steps in each
+       of the two ready phases, puts a read of every bank two cycles before
+       and after a write of it. A replay whose 400 gap words and field are
+       taken in every second cycle, in monitor mode 1: the replay maps are
+       written in alternate cycles, and lane A reads one map copy two
+       cycles after its last read (13 times on copy 0, 14 on copy 1).
+   * - ``lowpower_read_after_write``
+     - 4,608 words at full rate, each drained in 13 cycles, so each map row
+       is read three edges after its write, at the edge at which the word
+       three later is written into the same row, and each bank three edges
+       after its write. The two passes round the buffer flag different
+       words, so a lost write or a read of the row before the write shows
+       in the flags. Then a replay with no gap beat right after its field,
+       lane A words checked in mode 1.
+   * - ``lowpower_reset_core``
+     - ``rst_n`` alone three times: during a replay 100 ps after a rising
+       ``clk`` edge, during a drain backlog 700 ps after (``clk`` low), and
+       during a replay 15 ps before a rising edge. After each release word
+       0 is taken in the first cycle in which the core takes inputs and the
+       first 40 words leave the drain in 13 cycles (first bank and map
+       writes, first drain reads). The first recovery uses the snapshot at
+       256, the first clean one after the reset, reads the snapshot memory
+       and both replay maps for the first time, and is checked beat by
+       beat in monitor mode 3. The data salt changes at each reset and the
+       first pass erased words 0 to 55, so a lost first write shows the old
+       word or flags.
+   * - ``lowpower_reset_apb``
+     - ``presetn`` alone twice with the stream and the drain running (words
+       in 13 cycles), each time released as a snapshot word is due, so that
+       this word is taken in the first ``clk`` cycle after the release and
+       a request two words later reads it, with a read at the first
+       ``pclk`` edge; each time ``presetn`` again during that replay, with
+       the drain beside it and ``ID`` read at the first ``pclk`` edge. Then
+       ``presetn`` during a replay in monitor mode 3, every beat checked and
+       ``CTRL`` read at the first ``pclk`` edge.
+   * - ``amplitude_window``
+     - mutant 18 (below): zeroed runs of 9 to 15 samples in the hash stream,
+       starting at each position of a word, at thresholds 40, 110 and 220,
+       so that windows of one to seven stream samples put each sample at
+       every place of the detector's history; flags checked at the drain.
+   * - ``metric_tie``
+     - mutant 21 (below): two streams with ``PENALTY`` 2 whose accepted
+       recoveries (slip -1, margin 44, and slip +1, margin 70) come within a
+       few units between the slip-0 state's own path and the step from its
+       neighbour; each run at ``MARGIN`` 0, at the margin and one above.
+
+The entries are ``drain_latency,boundary,lowpower_read_after_write``,
+``lane_latency,lowpower_back_to_back,lowpower_alternate``,
+``core_reset,lowpower_reset_core``, ``apb_reset,lowpower_reset_apb``,
+``erasure,amplitude_window`` and ``phase_step,lowpower_idle,metric_tie``.
+The 1.2 watchdog of 150,000 cycles a run is kept. The longest entry with a
+new test, ``lane_latency,lowpower_back_to_back,lowpower_alternate``, takes
+19,388 cycles.
+
+Drain lag sweep. With a continuous stream the drain sends one word a cycle,
+so each cycle of ``dr_ready`` low leaves its reads one word further behind
+the writes. Ingest writes a bank and the drain reads it once every 16
+cycles, so a lag that grows by 32 words takes the distance between a bank's
+read and its next write through every value on every bank. The bench cannot
+see the drain's read cycle, so it does not name the step at which a read
+meets a write; it checks that the lag grew by at least the number of steps.
+In the alternate sweep both come every 32 cycles and a skipped ready cycle
+moves the reads two cycles, so 16 steps give every distance of one parity,
+and the second ready phase the other.
+
+Bad inputs
+~~~~~~~~~~
+
+Each new run was seen to fail on a scratch copy of the derivative's RTL with
+one gate fault, none kept. These ran in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - bad input
+     - what the new runs gave
+   * - bank 3's gate enable one cycle late
+     - all six fail; in ``lowpower_idle`` the words of bank 3 leave the
+       drain unknown, never written
+   * - bank 9's gate passes no edge for the second of two accesses in
+       consecutive cycles
+     - ``lowpower_back_to_back`` 26 errors, ``lowpower_alternate`` 15 (its
+       sweeps pass that distance too), both reset runs; ``lowpower_idle``
+       and ``lowpower_read_after_write`` pass, since neither makes such a
+       pair on a bank
+   * - bank 6's gate passes no edge for an access two cycles after the last
+     - ``lowpower_alternate`` 11 errors, ``lowpower_back_to_back`` 18 (its
+       sweep passes that distance too), both reset runs
+   * - replay map copy 0's write gate passes no edge for a write two cycles
+       after the last
+     - ``lowpower_alternate`` alone, on the lane words and flags of its
+       replay
+   * - drain map copy 1's read gate one cycle late
+     - all six fail; in ``lowpower_read_after_write`` the first word of each
+       copy-1 group leaves with the flags of the row read before it
+   * - bank 0's enable held low for 8 cycles after the core reset
+     - ``lowpower_reset_core`` alone, 3 errors: word 0 after each reset
+       leaves the drain as the word written there before the reset
+   * - bank 12 gated by the APB domain's reset instead of the core's
+     - ``lowpower_reset_apb`` alone, 21 errors: the words of bank 12
+       taken while ``presetn`` is low leave the drain unknown
+   * - the snapshot memory's read gate off for the first read after a core
+       reset
+     - all six fail on their first recovery, ``lowpower_reset_core`` on
+       the recovery after each reset
+
+These faults are coarse, and the 1.2 entries also fail on every one of them,
+so they show that the new checks can fail, not that the 1.2 bench would have
+missed them.
+
+Survivors of the probe draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The probe draw of 1.5 (``--seed 2`` on the parity derivative) left seven
+survivors in 1.2 logic, which the derivative contains unchanged. We applied
+each by hand to a copy of the derivative's RTL and ran the new runs and the
+1.2 entries on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - result
+   * - 18
+     - one read of the amplitude window's history takes place ``j ^ 2``
+       instead of ``j`` (the loops give 22 such reads, one for each sample
+       of a word and place of the history, and the report does not say
+       which; place 7 does not exist and reads 0)
+     - caught by ``amplitude_window`` in each of the 22 forms, with 3 to 13
+       errors in the drain's flags; the 1.2 runs catch 4 of them
+       (``stream_end`` and ``recovery_status``). Passes on the design
+   * - 20
+     - ``scan_mode`` inverted at the B pin of chain 5's output gate
+     - equivalent in the RTL: the gate's chain input is tied low until the
+       chains are stitched, so ``scan_out[5]`` is 0 either way. The scan
+       shift simulation of the netlist sees such a gate (``make
+       scan-shift-bad``, chain 13), as for 1.2's mutant 28
+   * - 21
+     - bit 3 of the slip-0 metric taken as 1 in one of its two penalized
+       compares (the one against slip -1 or against slip +1)
+     - caught by ``metric_tie`` in both forms: at ``MARGIN`` one above the
+       model's margin the design accepts (margin 46 against 44, and 72
+       against 70); passes on the design. In the other runs the change only
+       shifts all metrics alike
+   * - 27
+     - ``u_apb_reset.stage1`` never reset
+     - open. The APB synchronizer then releases one ``pclk`` edge early,
+       which only moves ``apb_pready`` of a transfer set up in the first
+       two ``pclk`` cycles after ``presetn`` by one cycle. With the core
+       running the specification fixes no wait-state count there. With
+       the core in reset it asks for two wait states, and the design gives
+       4 and 3 there (the mutant 3 and 2), so the check that would kill the
+       mutant fails on the design (listed miss below)
+   * - 28
+     - the snapshot memory's read clock inverted; in the derivative that pin
+       is the read gate's output, so we inverted the gate's clock input and,
+       separately, its output
+     - gate clock inverted: equivalent in the RTL, like the original on an
+       ungated pin. The read moves to the falling edge of the same cycle,
+       with ``re`` and the address already set, and the predictor takes
+       the data a cycle later, so every run passes. Gate output inverted:
+       the read moves to the falling edge of the next cycle, when ``re`` is
+       low, and every run with a recovery fails
+   * - 102
+     - bit 1 of ``check_count + 1`` inverted
+     - equivalent: the count goes 0, 3, 2 instead of 0, 1, 2 and is only
+       compared with 2, which it reaches in the same cycle
+   * - 108
+     - ``start_correction`` inverted as the load condition of
+       ``from_centre`` and ``from_snapshot``
+     - equivalent, traced and not proved: both are loaded in every other
+       cycle, their sources hold from the capture step (19) on, and they
+       are used only at the final step (23), when the loads of steps 21 and
+       22 have left the values of step 20
+
+The equivalence arguments for 20, 102 and 108 are traced in the RTL, not
+proved.
+
+Listed miss. ``apb_release_in_core_reset`` holds both resets low, releases
+``presetn`` first and sets up a write at the first, second and third
+``pclk`` edge after the release while ``rst_n`` is still low. The Resets
+table says that such a transfer ends with ``apb_pslverr`` and no effect
+after two wait states. The design refuses all three writes and does none of
+them, but after 4, 3 and 2 wait states, because the bridge's own reset
+synchronizer holds it for the first two edges. The run fails with 2 errors,
+so it is not among the sign-off entries. Either the specification states
+those counts, and the check then tells mutant 27 apart (3, 2 and 2), or the
+bridge is changed; until then the run is kept and listed here.
+
+Figures
+~~~~~~~
+
+``signoff run signoff/rdc-lowpower.toml --only design,bench --out
+/var/cache/rdc-work/lp-signoff-bench`` passes (14 of 14 and 16 of 16 items,
+422 s, most of it the bench's build). The twelve entries take 2.9 s of
+simulation together (1.2: 2.8 s), against the
+40 s allowed, and the figures are those of 1.2 (21,135 cycles, 20,329
+drained words, read latency 6 to 6, replay 586 cycles, decision 43).
+
+``signoff run signoff/rdc-lowpower.toml --only coverage,mutants --out
+/var/cache/rdc-work/lp-signoff-mut``, run before the listed miss was added
+and before the lane check's least count was lowered to the four specified
+pairs (neither changes a sign-off entry on the design), passes: 100% of lines (1,002) and
+branches (363), 27 of 30 mutants caught over all modules (one more set aside
+by rule: a bank gate's test pin stuck at 0) and 18 of 20 in control logic,
+two more proved equivalent. The five survivors:
+
+* 10, 28, 104 and 106 are 1.2's mutants 10, 28, 103 and 105 under new
+  numbers, with the arguments and proofs given for 1.2 above.
+* 23 holds ``u_snapshot.read_access`` at 1, so the snapshot memory's read
+  port is clocked in every cycle. The macro reads only with ``ren_in``, so
+  no port changes, which is review row E5's case; the activity check bound
+  to the gates is the check for it. No bench case can kill it.
+
+The probe draw again, now on the derivative (``--only mutants --seed 2
+--out /var/cache/rdc-work/lp-signoff-mut-seed2``), passes with 27 of 30 and
+18 of 20. Mutant 18 is now caught by ``erasure,amplitude_window`` and mutant
+21 by ``phase_step,lowpower_idle,metric_tie``. The survivors are 20, 102 and
+108 (equivalent, above), 28 (the never-reset ``stage1`` of the APB
+synchronizer, the 1.5 draw's 27, open) and 6, which holds bank 9's gate
+enable at 1 (review row E5, as 23 above). The 1.5 draw's 28, the snapshot
+memory's read clock, is not drawn on the derivative, whose wrapper differs.
+
+Not checked:
+
+* Which read of the drain meets which write in the sweeps. The ports do not
+  show the drain's read cycle, so the sweeps cover every distance without
+  naming it.
+* A replay's map read three edges after the write, which review row E7
+  names beside the drain's. The replay requests a word no earlier than
+  T_s = T_b + 8 and in word order from w0, so in ``lowpower_read_after_write``
+  its earliest lane A word is read 22 cycles after its bank write.
+* The snapshot write of entry 0 after a core reset, the first edge that the
+  specification gives for the first word. Entry 0 is never clean, so no
+  port shows it; the first snapshot write that a recovery uses is that of
+  entry 1.
+* Gate faults that only add edges (an enable stuck at 1). No port shows them;
+  the activity check bound to the gates covers them.
+
+SRAM clock activity
+~~~~~~~~~~~~~~~~~~~
+
+A gate enable stuck at 1 changes no port of the derivative, so neither the
+bench nor the mutant check can see it. ``make rdc-lowpower-activity``
+therefore binds a checker (``tests/activity/sram_port_activity.sv``) to each
+of the 26 SRAM clock pins and runs the ``workload`` test with ``scan_en``
+held at 0. On the RTL the checker is bound to the memory wrappers. On the
+routed netlist ``scripts/activity_check.py`` walks back from each macro clock
+pin through any clock buffers to the ICG cell that drives it and writes one
+bind for each gate, so a pin that no gate drives fails before the
+simulation. In every cycle the checker takes the macro's ``ce_in``,
+``ren_in`` or ``wen_in`` as the ungated clock edge samples it and counts the
+rising edges of the gated clock. A pulse without an access, an access
+without a pulse, or an unknown value after the first known one is a fault.
+The accesses of every port must equal those of the 1.2 RTL, counted by the
+same checker on the 1.2 wrappers, and a log without ``BENCH PASS``, a
+missing port or a count of zero fails the check.
+
+Each macro's line in the sign-off's ``power/instances.tsv`` must then follow
+from its clock pulses. The expected power is the macro's leakage plus, for
+each clock pin, the pulses per cycle times the clock rate of the run's
+activity times the rise and fall energy of the pin in the run's macro
+Liberty (2 x 1.345 pJ, so 2.86 mW for a pin clocked in every cycle at
+1.0627 GHz). It must hold within 0.05 mW, because the signal pins and wires
+that the estimate leaves out took 2 to 6 uW a macro in the 1.2 run. On the
+1.2 run all 21 lines hold with every pin clocked in every cycle.
+
+The run takes 21,191 clk cycles, bring-up included. The RTL, the routed netlist and the 1.2 RTL
+give the same count on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - accesses
+     - per cycle
+     - power, expected (mW)
+     - power, sign-off (mW)
+   * - each bank ``clk`` (16)
+     - 2,866 to 2,873
+     - 0.1352 to 0.1356
+     - 0.516
+     - 0.521 to 0.522
+   * - drain map 0 / 1, ``rclk`` and ``wclk`` each
+     - 10,169 / 10,160
+     - 0.4799 / 0.4794
+     - 2.872 / 2.870
+     - 2.875 / 2.872
+   * - replay map 0 / 1, ``rclk``
+     - 1,412 / 1,400
+     - 0.0666 / 0.0661
+     - 1.691 / 1.688
+     - 1.693 / 1.690
+   * - replay map 0 / 1, ``wclk``
+     - 10,169 / 10,160
+     - 0.4799 / 0.4794
+     -
+     -
+   * - snapshot ``rclk`` / ``wclk``
+     - 20 / 318
+     - 0.0009 / 0.0150
+     - 0.174
+     - 0.175
+
+The power of a map is that of both its pins. The 21 macros take 17.65 mW in
+the table (77.13 mW in 1.2).
+
+``make rdc-lowpower-activity-bad`` runs the same check on a copy of the
+derivative's RTL in which ``tests/cases/activity_enable_high.patch`` ties the
+enable of bank 5's gate high. The bench still passes, and the check fails on
+that gate alone with 21,191 pulses for 2,873 accesses (18,317 cycles in
+fault). Held against the derivative's power table, the pulses of that copy
+explain every macro but bank 5 (0.522 mW in the table, 2.988 mW from one
+pulse a cycle). Only the ``workload`` test is counted, and shift mode, in
+which ``scan_en`` opens every gate, is not checked.
+
+The derivative's own mutant draw leaves mutant 23 (``u_snapshot.read_access``
+stuck at 1), which no bench case can kill. A copy of the derivative's RTL
+with that change (the snapshot memory's read enable held at 1, the maps'
+unchanged) passes the workload and fails the count check on that gate alone,
+with 21,191 pulses for 20 accesses. The copy was run by hand, not by a make
+target.
