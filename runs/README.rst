@@ -348,3 +348,23 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 16,217 (rdc-parity, with 7,359 of macros)
      - ``closing-run-1.5.rst``
+   * - power-recovered derivative, first layout
+     - b694b6f
+     - sign-off (all but the unrecorded row), views, own checks
+     - +38.0
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,593 (with 6,976 of macros)
+     - ``layout-rdc-lowpower.rst``
+   * - closing run, release 1.6
+     - 0152c65, clean checkout with the lock check applied
+     - sign-off of all seven configurations, recorded, own checks on the seven
+     - +38.0 (rdc-lowpower), +41.2 (rdc-parity), +46.7 (1.2)
+     - 0
+     - +10.1 (rdc-lowpower), +15.0 (rdc-parity), +14.6 (1.2)
+     - 0
+     - 0
+     - 15,593 (rdc-lowpower, with 6,976 of macros)
+     - ``closing-run-1.6.rst``

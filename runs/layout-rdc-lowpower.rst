@@ -17,8 +17,9 @@ the lockup latch bound and the chain 15 timing of the grade flows.
 The figures below come from the layout of commit ``b694b6f`` (``final.def``
 sha256 ``92422d47``, the same with 4 and 8 threads) and its sign-off run
 (``signoff run signoff/rdc-lowpower.toml``), which passed every check but
-``record``, since no row was recorded yet. The closing run of 1.6 repeats
-them (``runs/closing-run-1.6.rst``).
+``record``, since no row was recorded yet. The closing run of 1.6 rebuilt
+the same ``final.def`` and gave the same figures
+(``runs/closing-run-1.6.rst``).
 
 Clock gates in the tree
 -----------------------

@@ -87,6 +87,28 @@ rdc-eco-1.2,setup_slack_ns,0.046665
 rdc-eco-1.2,synth_cells,49788
 rdc-eco-1.2,timed_endpoints,39053
 rdc-eco-1.2,wire_length_um,421172
+rdc-lowpower,bench_cycles,21135
+rdc-lowpower,bench_decision_cycles,43
+rdc-lowpower,bench_drain_words,20329
+rdc-lowpower,bench_read_latency_max,6
+rdc-lowpower,bench_read_latency_min,6
+rdc-lowpower,bench_replay_cycles,586
+rdc-lowpower,bench_replay_width,7
+rdc-lowpower,cell_area_um2,8616.98
+rdc-lowpower,core_area_um2,26455.4
+rdc-lowpower,die_area_um2,27908.2
+rdc-lowpower,excepted_endpoints,708
+rdc-lowpower,exceptions,16
+rdc-lowpower,hold_slack_ns,0.010074
+rdc-lowpower,max_delays_ns,1
+rdc-lowpower,period_ns,0.941
+rdc-lowpower,power_mw,71.6772
+rdc-lowpower,read_latency_spread,0
+rdc-lowpower,replay_excess_cycles,0.857143
+rdc-lowpower,setup_slack_ns,0.037975
+rdc-lowpower,synth_cells,50130
+rdc-lowpower,timed_endpoints,39107
+rdc-lowpower,wire_length_um,428588
 rdc-parity,bench_cycles,21135
 rdc-parity,bench_decision_cycles,43
 rdc-parity,bench_drain_words,20329
