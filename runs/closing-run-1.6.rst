@@ -141,7 +141,10 @@ held its committed views equal to those rebuilt from its layout.
 
 The figures that touch the SRAMs rest on the kit's typical-only views and
 are estimates. The bank and phase-select figures are the flow's own timing
-at SS with OCV on its extraction of the final database.
+at SS with OCV on its extraction of the final database. We read the gate timing
+(``scripts/macro_gate_timing.tcl`` at SS and FF on this run's parasitics)
+and the bank and phase-select paths (``scripts/floorplan_paths.tcl``) again
+on this run's layout, and they came out as in the layout record.
 
 .. list-table:: Macro clock pins beside their station flops at SS, own clock report on the routed layout, in ps
    :header-rows: 1
