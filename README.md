@@ -162,8 +162,8 @@ bad cases, the equivalence of the placed netlist and the early sign-off;
 and for `rdc1200` and `rdc-compact` the lock, design and bench checks, and
 for those two and both derivatives the flow through global placement with
 the floorplan check and early sign-off.
-It closes with `N passed, N failed`. The run of commit `0152c65` from a
-clean checkout with an empty `HOME` took 17 minutes (25 passed, 0 failed).
+It closes with `N passed, N failed`. The run of commit `ffaf4a2` from a
+clean checkout with an empty `HOME` took 16 minutes (25 passed, 0 failed).
 
 `make -j4 signoff` rebuilds all seven layouts from synthesis to GDS with
 their hand-off views, then runs each sign-off configuration with the
