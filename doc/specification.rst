@@ -43,12 +43,14 @@ lanes, and its result leaves on the south and north edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 15 15
+   :widths: 14 42 11 11 11 11
 
    * - unit
      - function
+     - first estimate
      - plan
      - synthesized
+     - 1.2 layout
    * - ``ingest``
      - takes four samples a cycle, marks erasures from ``eq_ta`` and the
        amplitude detector, writes words and their flags, keeps the write and
@@ -56,56 +58,174 @@ lanes, and its result leaves on the south and north edges.
        snapshot every 256 samples
      - 3,500
      - 2,077
+     - 2,077
+     - 2,765
    * - ``xbar``
      - one write lane and three read lanes to 16 banks, central request
        station, bank and cluster stations, posted-write slots
      - 9,000
+     - 9,000
      - 7,770
+     - 11,345
    * - ``predictor``
      - finds the snapshot for a recovery and provides the phase terms of the
        prediction
      - 3,000
+     - 3,000
      - 2,597
+     - 2,784
    * - ``replay``
      - replay window, W-wide 4-tap phase interpolator and gain stage
        (W x 4 coefficient multipliers and W gain multipliers)
      - 17,000
+     - 17,000
      - 14,780
+     - 16,230
    * - ``relock``
      - pattern FIFO, branch metrics for slips -3 to +3, one-cycle ACS,
        correlations at offsets -6 to +4, three-point fit, acceptance checks,
        loop-state restore
      - 13,000
      - 20,349
+     - 20,349
+     - 21,722
    * - ``drain``
      - reads the buffer in order, attaches erasure flags, valid/ready output,
        overrun skip and count, monitor modes
      - 2,000
      - 1,404
+     - 1,404
+     - 1,680
    * - ``regs``, ``apb_bridge``
      - registers in the ``clk`` domain, APB bridge in the ``pclk`` domain
      - 3,500
      - 888
+     - 888
+     - 1,227
    * - other
      - clock gates, reset synchronizers, memory wrappers, scan output gates
      - not planned
+     - not planned
      - 77
+     - 208
    * - whole block
      -
      - 51,000
+     - 53,718
      - 49,942
+     - 57,961
 
-The plan column holds the estimates, which add up to 51,000 cells. The
-synthesized counts are the standard cells of the netlist that the whole
+The first estimates were made for W = 8 before the RTL was written, and add
+up to 51,000 cells. Four units came out of the first synthesis more than a
+quarter away from them: ingest 41% under, relock 57% over, the drain 30%
+under, and the registers with the bridge 75% under. Their plan is now the
+synthesized count, and the first estimate stays beside it. We take the
+count of synthesis rather than that of the layout, because the estimates
+priced synthesized logic, as the sign-off's ``cells`` ceiling does, and the
+layout adds scan, the clock tree and repair, which no estimate included.
+The crossbar, the predictor and the replay are 13% to 14% under their
+estimates and keep them. The plan now adds up to 53,718 cells with the
+replay at W = 8, and the block synthesized at W = 7 has 49,942.
+
+The synthesized counts are the standard cells of the netlist that the whole
 sign-off run of commit ``539febf`` took (synthesis at W = 7, before the scan
 swap), with buffers and ties included and the 21 macros left out. Each gate
 is counted in the unit that reads its output, as in the per-unit report of
-the synthesis step. Relock is 57% over its estimate because its restore and
-fit arithmetic (a 20 x 26 multiplier, two radix-4 dividers and three tap
-products, about 6,800 cells in the same netlist) and its seven 20-bit ACS
-metrics (about 2,700) do not shrink with W, while the branch metrics and
-correlations, which do, take about 7,600. The block total stays on plan, so
-relock was left as it is.
+the synthesis step. The netlist of the frozen 1.0 RTL is not the same one.
+It has 50,131 cells, 189 more, because the RTL gained the late pattern rule
+and the snapshot rule after a recovery and lost the dead gap check after
+that commit. The largest change is in the replay (+321), whose RTL did not
+change, so synthesis alone moves a unit by a few hundred cells. The column
+was counted while ties in the unit vote still went by set order. Counted
+again with ties in name order, the same netlist gives the same total and
+moves no unit by more than 29 cells (relock 20,378). ``scripts/unit_sizes.py``
+makes these counts and the layout column.
+
+The layout column counts the routed netlist of release 1.2 (the 1.0 layout
+with the changes of 1.1 and 1.2) by the same rule. Fill and tap cells
+(318,299), the 96 spare cells and the macros are left out. Every other cell
+counts in the unit whose cells it drives, so a buffer counts with the logic
+that it serves. The scan swap replaced every flop but the four of the reset
+synchronizers with a scan flop in place, which adds no cell. Against the
+50,131 cells of the 1.0 synthesis, the layout has 7,830 more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells added in the layout
+     - count
+     - largest shares
+   * - timing repair buffers
+     - 4,231
+     - ``xbar`` 1,424, ``replay`` 1,152, ``relock`` 1,085
+   * - hold buffers
+     - 2,816
+     - ``xbar`` 1,945, ``ingest`` 348
+   * - clock tree buffers
+     - 689
+     - ``xbar`` 226, ``relock`` 187
+   * - port buffers
+     - 315
+     - ``ingest`` 103, ``relock`` 76, ``regs`` 73
+   * - cells of the 1.1 and 1.2 changes
+     - 76
+     - ``regs``
+   * - gates of synthesis removed, net of the 938 that repair remapped
+     - -297
+     -
+
+Relock is 7,349 cells over its first estimate. The estimate left out the
+arithmetic that does not shrink with W: the fit with its divider, the restore
+with its divider and its 20 x 26 multiplier, and the seven 20-bit ACS
+metrics, 9,518 cells together. The branch metrics and the correlations, which
+do scale with W, take 7,587. Inside relock the parts are counted by the same
+vote, with registers in the part that their instance name gives and gates
+in the part of the cells that read them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of ``relock``
+     - synthesized
+     - 1.2 layout
+   * - trellis: branch metrics for slips -3 to +3
+     - 4,359
+     - 4,793
+   * - trellis: one-cycle ACS
+     - 2,724
+     - 2,783
+   * - correlations at offsets -6 to +4
+     - 3,228
+     - 3,344
+   * - three-point fit with its divider (divider alone)
+     - 3,141 (849)
+     - 3,287 (910)
+   * - restore divider
+     - 838
+     - 859
+   * - rest of the restore, with the 20 x 26 multiplier
+     - 2,815
+     - 2,951
+   * - pattern FIFO
+     - 566
+     - 664
+   * - acceptance checks and decision
+     - 1,010
+     - 1,008
+   * - control, held settings and the loop-state output
+     - 1,697
+     - 2,033
+   * - ``relock``
+     - 20,378
+     - 21,722
+
+The three units under their estimates are mostly registers:
+
+* Ingest has 608 flops and 1,469 gates. The snapshot word with its clean and
+  written vectors takes 192 of the flops, and the amplitude detector 89.
+* The drain has 388 flops and 1,016 gates. Its output queue of eight 36-bit
+  entries takes 288 of the flops.
+* The registers and the APB bridge have 240 flops (160 and 80) and 648 gates.
 
 W is ``REPLAY_WIDTH``, planned at 8 and allowed from 6 to 8. It is set after
 the first synthesis to bring the logic nearest 50,000 cells, and every size
