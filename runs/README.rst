@@ -368,3 +368,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - 15,593 (rdc-lowpower, with 6,976 of macros)
      - ``closing-run-1.6.rst``
+   * - SLVT cells of the 1.2 GHz grade, read on the layout of release 1.6
+     - 9285757
+     - analysis of the released layout, nothing rebuilt
+     - -120.6 with every data SLVT cell swapped to LVT
+     - not run
+     - not run
+     - not run
+     - not run
+     - not changed
+     - ``slvt-rdc1200.rst``
