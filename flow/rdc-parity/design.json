@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=drain_latency,boundary,parity_banks",
       "+test=lane_latency,parity_live",
-      "+test=replay_timing",
+      "+test=replay_timing,parity_idle_lane",
       "+test=core_reset,parity_reset",
       "+test=apb_reset,parity_irq",
       "+test=frequency,parity_meet",
