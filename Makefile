@@ -7,8 +7,12 @@ export TMPDIR := /tmp
 PACKAGES := rtl/rdc_pkg.sv rtl/rdc_coef_pkg.sv
 RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/hooks.tcl
-CORNER_COMMON := flow/settings.tcl flow/corners.tcl tools/hooks.tcl
+# Every layout runs the stage scripts of flow/stages/ with the settings and
+# regions of its own folder; release 1.0 has flow/rdc/.
+STAGES := flow/stages
+RDC_FLOW := flow/rdc
+FLOW_COMMON := $(RDC_FLOW)/settings.tcl $(STAGES)/libraries.tcl tools/hooks.tcl
+CORNER_COMMON := $(RDC_FLOW)/settings.tcl $(STAGES)/corners.tcl tools/hooks.tcl
 
 .PHONY: synth floorplan place cts route final gds signoff ci-flow ci-equivalence check-tools signoff-early check-floorplan check-floorplan-bad check-clock picture layout-picture clean-flow FORCE
 
@@ -33,13 +37,13 @@ $(RESULT_DIR)/$(1).inputs: FORCE $(2)
 endef
 
 $(eval $(call inputs_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
-$(eval $(call inputs_stamp,floorplan,$(RESULT_DIR)/synth.v $(RESULT_DIR)/synth_units.txt flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp,pdn,$(RESULT_DIR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call inputs_stamp,scan,$(RESULT_DIR)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp,place,$(RESULT_DIR)/3_1_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp,cts,$(RESULT_DIR)/3_place.odb flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp,route,$(RESULT_DIR)/4_cts.odb flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp,final,$(RESULT_DIR)/5_route.odb flow/finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,floorplan,$(RESULT_DIR)/synth.v $(RESULT_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(RDC_FLOW)/regions.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,pdn,$(RESULT_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call inputs_stamp,scan,$(RESULT_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,place,$(RESULT_DIR)/3_1_scan.odb $(STAGES)/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,cts,$(RESULT_DIR)/3_place.odb $(STAGES)/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,route,$(RESULT_DIR)/4_cts.odb $(STAGES)/route.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,final,$(RESULT_DIR)/5_route.odb $(STAGES)/finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
 $(eval $(call inputs_stamp,gds,$(RESULT_DIR)/final.def scripts/merge_gds.py))
 
 # SYNTHESIS
@@ -49,26 +53,31 @@ $(RESULT_DIR)/synth.v: $(RESULT_DIR)/synth.inputs
 	@cat $(RESULT_DIR)/synth_cells.txt
 
 # LAYOUT
+# $(1) stage script, $(2) log file
+define rdc_stage
+FLOW_DIR=$(RDC_FLOW) $(call route_stage,$(STAGES)/$(1),$(RESULT_DIR)/$(2))
+endef
+
 $(RESULT_DIR)/2_1_floorplan.odb: $(RESULT_DIR)/floorplan.inputs
-	$(call route_stage,flow/floorplan.tcl,$(RESULT_DIR)/2_1_floorplan.log)
+	$(call rdc_stage,floorplan.tcl,2_1_floorplan.log)
 
 $(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/pdn.inputs
-	$(call route_stage,flow/pdn.tcl,$(RESULT_DIR)/2_2_pdn.log)
+	$(call rdc_stage,pdn.tcl,2_2_pdn.log)
 
 $(RESULT_DIR)/3_1_scan.odb: $(RESULT_DIR)/scan.inputs
-	$(call route_stage,flow/scan.tcl,$(RESULT_DIR)/3_1_scan.log)
+	$(call rdc_stage,scan.tcl,3_1_scan.log)
 
 $(RESULT_DIR)/3_place.odb: $(RESULT_DIR)/place.inputs
-	$(call route_stage,flow/place.tcl,$(RESULT_DIR)/3_place.log)
+	$(call rdc_stage,place.tcl,3_place.log)
 
 $(RESULT_DIR)/4_cts.odb: $(RESULT_DIR)/cts.inputs
-	$(call route_stage,flow/cts.tcl,$(RESULT_DIR)/4_cts.log)
+	$(call rdc_stage,cts.tcl,4_cts.log)
 
 $(RESULT_DIR)/5_route.odb: $(RESULT_DIR)/route.inputs
-	$(call route_stage,flow/route.tcl,$(RESULT_DIR)/5_route.log)
+	$(call rdc_stage,route.tcl,5_route.log)
 
 $(RESULT_DIR)/final.def: $(RESULT_DIR)/final.inputs
-	$(call route_stage,flow/finish.tcl,$(RESULT_DIR)/6_final.log)
+	$(call rdc_stage,finish.tcl,6_final.log)
 
 # The SRAM views of the kit have no layout, so the merge lets their cells
 # stay empty.
@@ -81,8 +90,8 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/gds.inputs
 FLOORPLAN_DEF ?= $(RESULT_DIR)/3_place.def
 CLOCK_DEF ?= $(RESULT_DIR)/final.def
 
-# FLOW_DIR names the flow whose settings hold, such as a speed grade's.
-FLOW_DIR ?= flow
+# FLOW_DIR names the folder whose settings hold, such as a speed grade's.
+FLOW_DIR ?= $(RDC_FLOW)
 
 check-floorplan: $(FLOORPLAN_DEF)
 	LAYOUT_DEF=$(FLOORPLAN_DEF) FLOW_DIR=$(FLOW_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -115,7 +124,7 @@ signoff-early: $(RESULT_DIR)/3_place.odb
 	signoff run signoff/rdc.toml --early $(RESULT_DIR)/3_place.def --out build/signoff-early
 
 picture: $(RESULT_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl
+	FLOW_DIR=$(RDC_FLOW) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui $(STAGES)/picture.tcl
 
 layout-picture: $(RESULT_DIR)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(RESULT_DIR)/final.def -rd png_file=doc/layout.png
@@ -334,15 +343,15 @@ views: $(addprefix views/,$(RELEASE_VIEWS))
 # The finish stage writes the database together with the DEF.
 $(RESULT_DIR)/final.odb: $(RESULT_DIR)/final.def ;
 
-$(eval $(call inputs_stamp,handoff,$(RESULT_DIR)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp,handoff,$(RESULT_DIR)/final.odb $(STAGES)/handoff.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
 $(eval $(call inputs_stamp,handoff_gds,$(RESULT_DIR)/final.gds))
 
 $(HANDOFF_LAYOUT) &: $(RESULT_DIR)/handoff.inputs
-	HANDOFF_CORNER=layout $(call route_stage,flow/handoff.tcl,$(RESULT_DIR)/7_handoff_layout.log)
+	HANDOFF_CORNER=layout $(call rdc_stage,handoff.tcl,7_handoff_layout.log)
 
 # One session for each corner, each writing its SPEF and timing model.
 $(HANDOFF_DIR)/rdc_%.lib $(HANDOFF_DIR)/rdc_%.spef: $(RESULT_DIR)/handoff.inputs
-	HANDOFF_CORNER=$* $(call route_stage,flow/handoff.tcl,$(RESULT_DIR)/7_handoff_$*.log)
+	HANDOFF_CORNER=$* $(call rdc_stage,handoff.tcl,7_handoff_$*.log)
 
 $(HANDOFF_DIR)/rdc.gds: $(RESULT_DIR)/handoff_gds.inputs
 	mkdir -p $(@D)
@@ -366,10 +375,10 @@ mkdir -p $(@D)
 endef
 
 $(RELEASE_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc.lef
-	$(call release_view,#,,flow/handoff.tcl)
+	$(call release_view,#,,$(STAGES)/handoff.tcl)
 
 $(RELEASE_DIR)/rdc_%.lib: $(HANDOFF_DIR)/rdc_%.lib
-	$(call release_view,/*,*/,flow/handoff.tcl)
+	$(call release_view,/*,*/,$(STAGES)/handoff.tcl)
 
 $(RELEASE_DIR)/rdc_pins.txt: $(HANDOFF_DIR)/rdc_pins.txt
 	$(call release_view,#,,scripts/pin_order.py)
@@ -432,14 +441,14 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 eco-layout: $(ECO_LAYOUT)/final.def
 
 $(eval $(call inputs_stamp_in,$(ECO_LAYOUT),edits,$(ECO_DIR)/synth.v $(RESULT_DIR)/final.v eco/registers.txt scripts/eco_import.py))
-$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),eco,$(ECO_LAYOUT)/eco_edits.tcl $(RESULT_DIR)/final.odb flow/eco.tcl tools/eco_hooks.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),eco,$(ECO_LAYOUT)/eco_edits.tcl $(RESULT_DIR)/final.odb flow/eco/eco.tcl tools/eco_hooks.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
 
 $(ECO_LAYOUT)/eco_edits.tcl: $(ECO_LAYOUT)/edits.inputs
 	scripts/eco_import.py $(ECO_DIR)/synth.v $(RESULT_DIR)/final.v eco/registers.txt --output $@
 
 $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.inputs
 	RESULT_DIR=$(ECO_LAYOUT) ECO_START=$(RESULT_DIR)/final.odb ECO_EDITS=$(ECO_LAYOUT)/eco_edits.tcl \
-	  $(call route_stage,flow/eco.tcl,$(ECO_LAYOUT)/eco.log)
+	  $(call route_stage,flow/eco/eco.tcl,$(ECO_LAYOUT)/eco.log)
 
 $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.def ;
 
@@ -484,10 +493,10 @@ eco-listed-miss: $(ECO_SOURCE)/patched
 	exit $$status
 
 # ECO HAND-OFF VIEWS
-# The layout views come from the 1.0 script. The timing models are written
-# from the sign-off's own parasitics of the ECO layout, one session for each
-# corner and mode, so that they agree with the flat sign-off timing; the
-# shift mode has models of its own. The sign-off's parasitics are taken from
+# The layout views come from the shared hand-off script with the 1.0
+# settings. The timing models are written from the sign-off's own parasitics
+# of the ECO layout, one session for each corner and mode, so that they agree
+# with the flat sign-off timing; the shift mode has models of its own. The sign-off's parasitics are taken from
 # a run of its parasitics check alone.
 .PHONY: eco-handoff eco-views eco-model-check
 
@@ -504,20 +513,20 @@ eco-handoff: $(ECO_HANDOFF_LAYOUT) $(ECO_MODELS) $(ECO_HANDOFF)/rdc_slow.spef $(
 eco-views: $(addprefix views/1.1/,$(ECO_RELEASE_VIEWS))
 
 $(eval $(call inputs_stamp_in,$(ECO_LAYOUT),parasitics,$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds signoff/rdc_eco.toml signoff/rdc.limits.toml))
-$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),handoff,$(ECO_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),models,$(ECO_LAYOUT)/final.odb $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef flow/handoff_eco.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),handoff,$(ECO_LAYOUT)/final.odb $(STAGES)/handoff.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO_LAYOUT),models,$(ECO_LAYOUT)/final.odb $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
 
 $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef &: $(ECO_LAYOUT)/parasitics.inputs
 	signoff run signoff/rdc_eco.toml --only parasitics --out $(ECO_PARASITICS) > $(ECO_LAYOUT)/parasitics.log 2>&1 || { tail -n 5 $(ECO_LAYOUT)/parasitics.log; false; }
 
 $(ECO_HANDOFF_LAYOUT) &: $(ECO_LAYOUT)/handoff.inputs
-	RESULT_DIR=$(ECO_LAYOUT) HANDOFF_CORNER=layout $(call route_stage,flow/handoff.tcl,$(ECO_LAYOUT)/handoff_layout.log)
+	RESULT_DIR=$(ECO_LAYOUT) FLOW_DIR=$(RDC_FLOW) HANDOFF_CORNER=layout $(call route_stage,$(STAGES)/handoff.tcl,$(ECO_LAYOUT)/handoff_layout.log)
 
 # $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
 define eco_model_rule
 $(4): $(ECO_LAYOUT)/models.inputs
-	RESULT_DIR=$(ECO_LAYOUT) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO_PARASITICS)/parasitics/$(2).spef \
-	  $$(call route_stage,flow/handoff_eco.tcl,$(ECO_LAYOUT)/handoff_$(3)_$(1).log)
+	RESULT_DIR=$(ECO_LAYOUT) FLOW_DIR=$(RDC_FLOW) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO_PARASITICS)/parasitics/$(2).spef \
+	  $$(call route_stage,$(STAGES)/handoff_eco.tcl,$(ECO_LAYOUT)/handoff_$(3)_$(1).log)
 endef
 $(eval $(call eco_model_rule,slow,SS,func,$(ECO_HANDOFF)/rdc_slow.lib))
 $(eval $(call eco_model_rule,fast,FF,func,$(ECO_HANDOFF)/rdc_fast.lib))
@@ -547,10 +556,10 @@ mkdir -p $(@D)
 endef
 
 $(ECO_RELEASE_DIR)/rdc.lef: $(ECO_HANDOFF)/rdc.lef
-	$(call eco_release_view,#,,flow/handoff.tcl)
+	$(call eco_release_view,#,,$(STAGES)/handoff.tcl)
 
 $(ECO_RELEASE_DIR)/rdc_%.lib: $(ECO_HANDOFF)/rdc_%.lib
-	$(call eco_release_view,/*,*/,flow/handoff_eco.tcl)
+	$(call eco_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
 
 $(ECO_RELEASE_DIR)/rdc_pins.txt: $(ECO_HANDOFF)/rdc_pins.txt
 	$(call eco_release_view,#,,scripts/pin_order.py)
@@ -616,13 +625,13 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
 
 eco12-layout: $(ECO12_LAYOUT)/final.def
 
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),edits,$(ECO_LAYOUT)/final.odb flow/eco12.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),route,$(ECO12_LAYOUT)/edited.def $(ECO_LAYOUT)/final.def scripts/held_route.py flow/eco12_route.tcl flow/settings.tcl tools/hooks.tcl))
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),finish,$(ECO12_LAYOUT)/spliced.def flow/eco12_finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),edits,$(ECO_LAYOUT)/final.odb flow/eco/eco12.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),route,$(ECO12_LAYOUT)/edited.def $(ECO_LAYOUT)/final.def scripts/held_route.py flow/eco/eco12_route.tcl $(RDC_FLOW)/settings.tcl tools/hooks.tcl))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),finish,$(ECO12_LAYOUT)/spliced.def flow/eco/eco12_finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
 
 $(ECO12_LAYOUT)/edited.def: $(ECO12_LAYOUT)/edits.inputs
 	RESULT_DIR=$(ECO12_LAYOUT) ECO_START=$(ECO_LAYOUT)/final.odb \
-	  $(call route_stage,flow/eco12.tcl,$(ECO12_LAYOUT)/eco.log)
+	  $(call route_stage,flow/eco/eco12.tcl,$(ECO12_LAYOUT)/eco.log)
 
 $(ECO12_LAYOUT)/pins.txt $(ECO12_LAYOUT)/touched.txt: $(ECO12_LAYOUT)/edited.def ;
 
@@ -632,12 +641,12 @@ $(ECO12_LAYOUT)/spliced.def: $(ECO12_LAYOUT)/route.inputs
 	  --start $(ECO_LAYOUT)/final.def --edited $(ECO12_LAYOUT)/edited.def --pins $(ECO12_LAYOUT)/pins.txt \
 	  --lef $(CELL_LEFS) --scratch $(ECO12_LAYOUT)/held/scratch.def --plan $(ECO12_LAYOUT)/held/plan.json \
 	  --routed $(ECO12_LAYOUT)/held/routed.def --drc $(ECO12_LAYOUT)/held/drc.rpt --final $@ \
-	  --router "$(ROUTER_COMMAND)" --script flow/eco12_route.tcl --work $(ECO12_LAYOUT)/held \
+	  --router "$(ROUTER_COMMAND)" --script flow/eco/eco12_route.tcl --work $(ECO12_LAYOUT)/held \
 	  > $(ECO12_LAYOUT)/held.log 2>&1 || { tail -n 20 $(ECO12_LAYOUT)/held.log; false; }
 
 $(ECO12_LAYOUT)/final.def: $(ECO12_LAYOUT)/finish.inputs
 	RESULT_DIR=$(ECO12_LAYOUT) ECO_SPLICED=$(ECO12_LAYOUT)/spliced.def \
-	  $(call route_stage,flow/eco12_finish.tcl,$(ECO12_LAYOUT)/finish.log)
+	  $(call route_stage,flow/eco/eco12_finish.tcl,$(ECO12_LAYOUT)/finish.log)
 
 $(ECO12_LAYOUT)/final.odb $(ECO12_LAYOUT)/final.v: $(ECO12_LAYOUT)/final.def ;
 
@@ -672,9 +681,9 @@ eco12-checks: $(ECO12_LAYOUT)/final.def $(ECO12_SOURCE)/patched
 	$(MAKE) -k check-clock scan-shift reset-x $(ECO12_CHECK_VARS)
 
 # ECO 1.2 HAND-OFF VIEWS
-# Written as for 1.1: the layout views from the 1.0 script, the timing models
-# from the sign-off's own parasitics of the 1.2 layout, one session for each
-# corner and mode.
+# Written as for 1.1: the layout views from the shared hand-off script, the
+# timing models from the sign-off's own parasitics of the 1.2 layout, one
+# session for each corner and mode.
 .PHONY: eco12-handoff eco12-views eco12-model-check
 
 ECO12_HANDOFF := $(ECO12_LAYOUT)/handoff
@@ -694,20 +703,20 @@ eco12-views: $(addprefix $(ECO12_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
 	cp $^ views/1.2/
 
 $(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),parasitics,$(ECO12_LAYOUT)/final.def $(ECO12_LAYOUT)/final.gds signoff/rdc_eco_1_2.toml signoff/rdc.limits.toml))
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),handoff,$(ECO12_LAYOUT)/final.odb flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),models,$(ECO12_LAYOUT)/final.odb $(ECO12_PARASITICS)/parasitics/SS.spef $(ECO12_PARASITICS)/parasitics/FF.spef flow/handoff_eco.tcl flow/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),handoff,$(ECO12_LAYOUT)/final.odb $(STAGES)/handoff.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),models,$(ECO12_LAYOUT)/final.odb $(ECO12_PARASITICS)/parasitics/SS.spef $(ECO12_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
 
 $(ECO12_PARASITICS)/parasitics/SS.spef $(ECO12_PARASITICS)/parasitics/FF.spef &: $(ECO12_LAYOUT)/parasitics.inputs
 	signoff run signoff/rdc_eco_1_2.toml --only parasitics --out $(ECO12_PARASITICS) > $(ECO12_LAYOUT)/parasitics.log 2>&1 || { tail -n 5 $(ECO12_LAYOUT)/parasitics.log; false; }
 
 $(ECO12_HANDOFF_LAYOUT) &: $(ECO12_LAYOUT)/handoff.inputs
-	RESULT_DIR=$(ECO12_LAYOUT) HANDOFF_CORNER=layout $(call route_stage,flow/handoff.tcl,$(ECO12_LAYOUT)/handoff_layout.log)
+	RESULT_DIR=$(ECO12_LAYOUT) FLOW_DIR=$(RDC_FLOW) HANDOFF_CORNER=layout $(call route_stage,$(STAGES)/handoff.tcl,$(ECO12_LAYOUT)/handoff_layout.log)
 
 # $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
 define eco12_model_rule
 $(4): $(ECO12_LAYOUT)/models.inputs
-	RESULT_DIR=$(ECO12_LAYOUT) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO12_PARASITICS)/parasitics/$(2).spef \
-	  $$(call route_stage,flow/handoff_eco.tcl,$(ECO12_LAYOUT)/handoff_$(3)_$(1).log)
+	RESULT_DIR=$(ECO12_LAYOUT) FLOW_DIR=$(RDC_FLOW) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO12_PARASITICS)/parasitics/$(2).spef \
+	  $$(call route_stage,$(STAGES)/handoff_eco.tcl,$(ECO12_LAYOUT)/handoff_$(3)_$(1).log)
 endef
 $(eval $(call eco12_model_rule,slow,SS,func,$(ECO12_HANDOFF)/rdc_slow.lib))
 $(eval $(call eco12_model_rule,fast,FF,func,$(ECO12_HANDOFF)/rdc_fast.lib))
@@ -737,10 +746,10 @@ mkdir -p $(@D)
 endef
 
 $(ECO12_RELEASE_DIR)/rdc.lef: $(ECO12_HANDOFF)/rdc.lef
-	$(call eco12_release_view,#,,flow/handoff.tcl)
+	$(call eco12_release_view,#,,$(STAGES)/handoff.tcl)
 
 $(ECO12_RELEASE_DIR)/rdc_%.lib: $(ECO12_HANDOFF)/rdc_%.lib
-	$(call eco12_release_view,/*,*/,flow/handoff_eco.tcl)
+	$(call eco12_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
 
 $(ECO12_RELEASE_DIR)/rdc_pins.txt: $(ECO12_HANDOFF)/rdc_pins.txt
 	$(call eco12_release_view,#,,scripts/pin_order.py)
@@ -751,17 +760,16 @@ eco12-model-check: $(ECO12_MODELS)
 
 # SPEED GRADE RDC1200
 # The 1.2 GHz grade is a new implementation of the 1.2 RTL, in the outline and
-# with the pins of 1.2. Its stage scripts are those of flow/grade/, shared
-# with the compact derivative; its settings and macro places are in
-# flow/rdc1200/ and its constraints in constraints/rdc1200/.
+# with the pins of 1.2. It runs the stage scripts of flow/stages/; its
+# settings and macro places are in flow/rdc1200/ and its constraints in
+# constraints/rdc1200/.
 .PHONY: rdc1200-synth rdc1200-floorplan rdc1200-place rdc1200-cts rdc1200-route rdc1200-final rdc1200-gds
 
 G12_DIR := build/rdc1200
 G12_FLOW := flow/rdc1200
 G12_CONSTRAINTS := $(wildcard constraints/rdc1200/*.sdc)
-GRADE_FLOW := flow/grade
-G12_FLOW_COMMON := $(G12_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
-G12_CORNER_COMMON := $(G12_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl tools/hooks.tcl
+G12_FLOW_COMMON := $(G12_FLOW)/settings.tcl $(STAGES)/libraries.tcl tools/hooks.tcl
+G12_CORNER_COMMON := $(G12_FLOW)/settings.tcl $(STAGES)/corners.tcl tools/hooks.tcl
 
 rdc1200-synth: $(G12_DIR)/synth.v
 rdc1200-floorplan: $(G12_DIR)/2_floorplan.odb
@@ -772,13 +780,13 @@ rdc1200-final: $(G12_DIR)/final.def
 rdc1200-gds: $(G12_DIR)/final.gds
 
 $(eval $(call inputs_stamp_in,$(G12_DIR),synth,$(ECO12_RTL_FILES) $(G12_CONSTRAINTS) tools/synth_rdc1200.tcl tools/tools.mk scripts/unit_cells.py))
-$(eval $(call inputs_stamp_in,$(G12_DIR),floorplan,$(G12_DIR)/synth.v $(G12_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(G12_FLOW)/regions.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS) views/1.2/rdc.lef))
-$(eval $(call inputs_stamp_in,$(G12_DIR),pdn,$(G12_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(G12_FLOW_COMMON)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),scan,$(G12_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),place,$(G12_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),cts,$(G12_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),route,$(G12_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),final,$(G12_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),floorplan,$(G12_DIR)/synth.v $(G12_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(G12_FLOW)/regions.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(G12_DIR),pdn,$(G12_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(G12_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),scan,$(G12_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),place,$(G12_DIR)/3_1_scan.odb $(STAGES)/place.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),cts,$(G12_DIR)/3_place.odb $(STAGES)/cts.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),route,$(G12_DIR)/4_cts.odb $(STAGES)/route.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),final,$(G12_DIR)/5_route.odb $(STAGES)/finish.tcl $(G12_CORNER_COMMON) $(G12_CONSTRAINTS)))
 $(eval $(call inputs_stamp_in,$(G12_DIR),gds,$(G12_DIR)/final.def scripts/merge_gds.py))
 
 $(G12_DIR)/synth.v: $(G12_DIR)/synth.inputs
@@ -790,7 +798,7 @@ $(G12_DIR)/synth_units.txt: $(G12_DIR)/synth.v ;
 
 # $(1) stage script, $(2) log file
 define grade_stage
-RESULT_DIR=$(G12_DIR) FLOW_DIR=$(G12_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(G12_DIR)/$(2))
+RESULT_DIR=$(G12_DIR) FLOW_DIR=$(G12_FLOW) $(call route_stage,$(STAGES)/$(1),$(G12_DIR)/$(2))
 endef
 
 $(G12_DIR)/2_1_floorplan.odb: $(G12_DIR)/floorplan.inputs
@@ -868,7 +876,7 @@ rdc1200-scan-order-bad: $(G12_DIR)/3_place.v
 	grep 'scan_order: chain 15 changes clock without a lockup latch' $(G12_DIR)/scan_bypass.log
 
 # RDC1200 HAND-OFF VIEWS
-# As for 1.2: the layout views from the grade's copy of the 1.0 script, the
+# As for 1.2: the layout views from the shared hand-off script, the
 # timing models from the sign-off's own parasitics, one session for each
 # corner and mode.
 .PHONY: rdc1200-handoff rdc1200-views rdc1200-model-check rdc1200-layout-picture
@@ -885,8 +893,8 @@ rdc1200-handoff: $(G12_HANDOFF_LAYOUT) $(G12_MODELS) $(G12_HANDOFF)/rdc_slow.spe
 rdc1200-views: $(addprefix views/rdc1200/,$(ECO_RELEASE_VIEWS))
 
 $(eval $(call inputs_stamp_in,$(G12_DIR),parasitics,$(G12_DIR)/final.def $(G12_DIR)/final.gds signoff/rdc1200.toml signoff/rdc1200.limits.toml))
-$(eval $(call inputs_stamp_in,$(G12_DIR),handoff,$(G12_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(G12_DIR),models,$(G12_DIR)/final.odb $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),handoff,$(G12_DIR)/final.odb $(STAGES)/handoff.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(G12_DIR),models,$(G12_DIR)/final.odb $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(G12_FLOW)/settings.tcl $(G12_CONSTRAINTS)))
 
 $(G12_PARASITICS)/parasitics/SS.spef $(G12_PARASITICS)/parasitics/FF.spef &: $(G12_DIR)/parasitics.inputs
 	signoff run signoff/rdc1200.toml --only parasitics --out $(G12_PARASITICS) > $(G12_DIR)/parasitics.log 2>&1 || { tail -n 5 $(G12_DIR)/parasitics.log; false; }
@@ -928,10 +936,10 @@ mkdir -p $(@D)
 endef
 
 $(G12_RELEASE_DIR)/rdc.lef: $(G12_HANDOFF)/rdc.lef
-	$(call g12_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+	$(call g12_release_view,#,,$(STAGES)/handoff.tcl)
 
 $(G12_RELEASE_DIR)/rdc_%.lib: $(G12_HANDOFF)/rdc_%.lib
-	$(call g12_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+	$(call g12_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
 
 $(G12_RELEASE_DIR)/rdc_pins.txt: $(G12_HANDOFF)/rdc_pins.txt
 	$(call g12_release_view,#,,scripts/pin_order.py)
@@ -952,11 +960,11 @@ rdc1200-layout-picture: $(G12_DIR)/final.def
 
 # COMPACT DERIVATIVE RDC-COMPACT
 # The 1.2 RTL at 941 ps in a smaller outline, with the pins of 1.2 on the same
-# edges in the same order. It shares the stage scripts of flow/grade/ with
-# the 1.2 GHz grade; its settings and regions are in flow/rdc-compact/ and
-# its constraints in constraints/rdc-compact/. COMPACT_FLOORPLAN names one of
-# the floorplans of its settings; the chosen one builds in build/rdc-compact
-# and the others each in a folder of their own.
+# edges in the same order. It runs the stage scripts of flow/stages/; its
+# settings and regions are in flow/rdc-compact/ and its constraints in
+# constraints/rdc-compact/. COMPACT_FLOORPLAN names one of the floorplans of
+# its settings; the chosen one builds in build/rdc-compact and the others
+# each in a folder of their own.
 .PHONY: rdc-compact-synth rdc-compact-floorplan rdc-compact-place rdc-compact-cts rdc-compact-route rdc-compact-final rdc-compact-gds
 
 COMPACT_CHOSEN := c
@@ -965,8 +973,8 @@ export COMPACT_FLOORPLAN
 CMP_DIR := build/rdc-compact$(if $(filter $(COMPACT_CHOSEN),$(COMPACT_FLOORPLAN)),,-$(COMPACT_FLOORPLAN))
 CMP_FLOW := flow/rdc-compact
 CMP_CONSTRAINTS := $(wildcard constraints/rdc-compact/*.sdc)
-CMP_FLOW_COMMON := $(CMP_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
-CMP_CORNER_COMMON := $(CMP_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl tools/hooks.tcl
+CMP_FLOW_COMMON := $(CMP_FLOW)/settings.tcl $(STAGES)/libraries.tcl tools/hooks.tcl
+CMP_CORNER_COMMON := $(CMP_FLOW)/settings.tcl $(STAGES)/corners.tcl tools/hooks.tcl
 
 rdc-compact-synth: $(CMP_DIR)/synth.v
 rdc-compact-floorplan: $(CMP_DIR)/2_floorplan.odb
@@ -977,13 +985,13 @@ rdc-compact-final: $(CMP_DIR)/final.def
 rdc-compact-gds: $(CMP_DIR)/final.gds
 
 $(eval $(call inputs_stamp_in,$(CMP_DIR),synth,$(ECO12_RTL_FILES) $(CMP_CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),floorplan,$(CMP_DIR)/synth.v $(CMP_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(CMP_FLOW)/regions.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS) views/1.2/rdc.lef))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),pdn,$(CMP_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(CMP_FLOW_COMMON)))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),scan,$(CMP_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),place,$(CMP_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),cts,$(CMP_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),route,$(CMP_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),final,$(CMP_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),floorplan,$(CMP_DIR)/synth.v $(CMP_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(CMP_FLOW)/regions.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),pdn,$(CMP_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(CMP_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),scan,$(CMP_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),place,$(CMP_DIR)/3_1_scan.odb $(STAGES)/place.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),cts,$(CMP_DIR)/3_place.odb $(STAGES)/cts.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),route,$(CMP_DIR)/4_cts.odb $(STAGES)/route.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),final,$(CMP_DIR)/5_route.odb $(STAGES)/finish.tcl $(CMP_CORNER_COMMON) $(CMP_CONSTRAINTS)))
 $(eval $(call inputs_stamp_in,$(CMP_DIR),gds,$(CMP_DIR)/final.def scripts/merge_gds.py))
 
 $(CMP_DIR)/synth.v: $(CMP_DIR)/synth.inputs
@@ -995,7 +1003,7 @@ $(CMP_DIR)/synth_units.txt: $(CMP_DIR)/synth.v ;
 
 # $(1) stage script, $(2) log file
 define compact_stage
-RESULT_DIR=$(CMP_DIR) FLOW_DIR=$(CMP_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(CMP_DIR)/$(2))
+RESULT_DIR=$(CMP_DIR) FLOW_DIR=$(CMP_FLOW) $(call route_stage,$(STAGES)/$(1),$(CMP_DIR)/$(2))
 endef
 
 $(CMP_DIR)/2_1_floorplan.odb: $(CMP_DIR)/floorplan.inputs
@@ -1056,8 +1064,8 @@ rdc-compact-handoff: $(CMP_HANDOFF_LAYOUT) $(CMP_MODELS) $(CMP_HANDOFF)/rdc_slow
 rdc-compact-views: $(addprefix views/rdc-compact/,$(ECO_RELEASE_VIEWS))
 
 $(eval $(call inputs_stamp_in,$(CMP_DIR),parasitics,$(CMP_DIR)/final.def $(CMP_DIR)/final.gds signoff/rdc-compact.toml signoff/rdc-compact.limits.toml))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),handoff,$(CMP_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(CMP_FLOW)/settings.tcl $(CMP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(CMP_DIR),models,$(CMP_DIR)/final.odb $(CMP_PARASITICS)/parasitics/SS.spef $(CMP_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(CMP_FLOW)/settings.tcl $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),handoff,$(CMP_DIR)/final.odb $(STAGES)/handoff.tcl $(CMP_FLOW)/settings.tcl $(CMP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),models,$(CMP_DIR)/final.odb $(CMP_PARASITICS)/parasitics/SS.spef $(CMP_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(CMP_FLOW)/settings.tcl $(CMP_CONSTRAINTS)))
 
 $(CMP_PARASITICS)/parasitics/SS.spef $(CMP_PARASITICS)/parasitics/FF.spef &: $(CMP_DIR)/parasitics.inputs
 	signoff run signoff/rdc-compact.toml --only parasitics --out $(CMP_PARASITICS) > $(CMP_DIR)/parasitics.log 2>&1 || { tail -n 5 $(CMP_DIR)/parasitics.log; false; }
@@ -1099,10 +1107,10 @@ mkdir -p $(@D)
 endef
 
 $(CMP_RELEASE_DIR)/rdc.lef: $(CMP_HANDOFF)/rdc.lef
-	$(call cmp_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+	$(call cmp_release_view,#,,$(STAGES)/handoff.tcl)
 
 $(CMP_RELEASE_DIR)/rdc_%.lib: $(CMP_HANDOFF)/rdc_%.lib
-	$(call cmp_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+	$(call cmp_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
 
 $(CMP_RELEASE_DIR)/rdc_pins.txt: $(CMP_HANDOFF)/rdc_pins.txt
 	$(call cmp_release_view,#,,scripts/pin_order.py)
@@ -1175,14 +1183,14 @@ $(PAR_DIR)/synth_units.txt: $(PAR_DIR)/synth.v ;
 
 # PARITY DERIVATIVE RDC-PARITY: LAYOUT
 # A new layout in the outline and with the pins of 1.2, on the stage scripts
-# of flow/grade/. Its settings and regions are in flow/rdc-parity/. The
+# of flow/stages/. Its settings and regions are in flow/rdc-parity/. The
 # clusters of the wider banks narrow the column, so the regions are cut anew,
 # and input hold is timed as sign-off times it.
 .PHONY: rdc-parity-floorplan rdc-parity-place rdc-parity-cts rdc-parity-route rdc-parity-final rdc-parity-gds
 
 PAR_FLOW := flow/rdc-parity
-PAR_FLOW_COMMON := $(PAR_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
-PAR_CORNER_COMMON := $(PAR_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl $(GRADE_FLOW)/port_hold.tcl tools/hooks.tcl
+PAR_FLOW_COMMON := $(PAR_FLOW)/settings.tcl $(STAGES)/libraries.tcl tools/hooks.tcl
+PAR_CORNER_COMMON := $(PAR_FLOW)/settings.tcl $(STAGES)/corners.tcl $(STAGES)/port_hold.tcl tools/hooks.tcl
 
 rdc-parity-floorplan: $(PAR_DIR)/2_floorplan.odb
 rdc-parity-place: $(PAR_DIR)/3_place.odb
@@ -1191,18 +1199,18 @@ rdc-parity-route: $(PAR_DIR)/5_route.odb
 rdc-parity-final: $(PAR_DIR)/final.def
 rdc-parity-gds: $(PAR_DIR)/final.gds $(PAR_DIR)/frozen_1.2.def
 
-$(eval $(call inputs_stamp_in,$(PAR_DIR),floorplan,$(PAR_DIR)/synth.v $(PAR_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(PAR_FLOW)/regions.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS) views/1.2/rdc.lef))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),pdn,$(PAR_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(PAR_FLOW_COMMON)))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),scan,$(PAR_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),place,$(PAR_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),cts,$(PAR_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),route,$(PAR_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),final,$(PAR_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),floorplan,$(PAR_DIR)/synth.v $(PAR_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(PAR_FLOW)/regions.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),pdn,$(PAR_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(PAR_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),scan,$(PAR_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),place,$(PAR_DIR)/3_1_scan.odb $(STAGES)/place.tcl $(PAR_FLOW_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),cts,$(PAR_DIR)/3_place.odb $(STAGES)/cts.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),route,$(PAR_DIR)/4_cts.odb $(STAGES)/route.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),final,$(PAR_DIR)/5_route.odb $(STAGES)/finish.tcl $(PAR_CORNER_COMMON) $(PAR_CONSTRAINTS)))
 $(eval $(call inputs_stamp_in,$(PAR_DIR),gds,$(PAR_DIR)/final.def scripts/merge_gds.py))
 
 # $(1) stage script, $(2) log file
 define parity_stage
-RESULT_DIR=$(PAR_DIR) FLOW_DIR=$(PAR_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(PAR_DIR)/$(2))
+RESULT_DIR=$(PAR_DIR) FLOW_DIR=$(PAR_FLOW) $(call route_stage,$(STAGES)/$(1),$(PAR_DIR)/$(2))
 endef
 
 $(PAR_DIR)/2_1_floorplan.odb: $(PAR_DIR)/floorplan.inputs
@@ -1270,8 +1278,8 @@ rdc-parity-handoff: $(PAR_HANDOFF_LAYOUT) $(PAR_MODELS) $(PAR_HANDOFF)/rdc_slow.
 rdc-parity-views: $(addprefix views/rdc-parity/,$(ECO_RELEASE_VIEWS))
 
 $(eval $(call inputs_stamp_in,$(PAR_DIR),parasitics,$(PAR_DIR)/final.def $(PAR_DIR)/final.gds signoff/rdc-parity.toml signoff/rdc-parity.limits.toml))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),handoff,$(PAR_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(PAR_FLOW)/settings.tcl $(PAR_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(PAR_DIR),models,$(PAR_DIR)/final.odb $(PAR_PARASITICS)/parasitics/SS.spef $(PAR_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(PAR_FLOW)/settings.tcl $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),handoff,$(PAR_DIR)/final.odb $(STAGES)/handoff.tcl $(PAR_FLOW)/settings.tcl $(PAR_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),models,$(PAR_DIR)/final.odb $(PAR_PARASITICS)/parasitics/SS.spef $(PAR_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(PAR_FLOW)/settings.tcl $(PAR_CONSTRAINTS)))
 
 $(PAR_PARASITICS)/parasitics/SS.spef $(PAR_PARASITICS)/parasitics/FF.spef &: $(PAR_DIR)/parasitics.inputs
 	signoff run signoff/rdc-parity.toml --only parasitics --out $(PAR_PARASITICS) > $(PAR_DIR)/parasitics.log 2>&1 || { tail -n 5 $(PAR_DIR)/parasitics.log; false; }
@@ -1313,10 +1321,10 @@ mkdir -p $(@D)
 endef
 
 $(PAR_RELEASE_DIR)/rdc.lef: $(PAR_HANDOFF)/rdc.lef
-	$(call par_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+	$(call par_release_view,#,,$(STAGES)/handoff.tcl)
 
 $(PAR_RELEASE_DIR)/rdc_%.lib: $(PAR_HANDOFF)/rdc_%.lib
-	$(call par_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+	$(call par_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
 
 $(PAR_RELEASE_DIR)/rdc_pins.txt: $(PAR_HANDOFF)/rdc_pins.txt
 	$(call par_release_view,#,,scripts/pin_order.py)
@@ -1392,14 +1400,14 @@ $(LP_DIR)/synth_units.txt: $(LP_DIR)/synth.v ;
 
 # POWER-RECOVERED DERIVATIVE RDC-LOWPOWER: LAYOUT
 # A new layout in the outline, with the macro places, regions and pins of
-# 1.2, on the stage scripts of flow/grade/ with the settings in
+# 1.2, on the stage scripts of flow/stages/ with the settings in
 # flow/rdc-lowpower/. The clock-tree stage finds the SRAM clock pins through
 # their gates, and input hold is timed as sign-off times it.
 .PHONY: rdc-lowpower-floorplan rdc-lowpower-place rdc-lowpower-cts rdc-lowpower-route rdc-lowpower-final rdc-lowpower-gds
 
 LP_FLOW := flow/rdc-lowpower
-LP_FLOW_COMMON := $(LP_FLOW)/settings.tcl $(GRADE_FLOW)/libraries.tcl tools/hooks.tcl
-LP_CORNER_COMMON := $(LP_FLOW)/settings.tcl $(GRADE_FLOW)/corners.tcl $(GRADE_FLOW)/port_hold.tcl tools/hooks.tcl
+LP_FLOW_COMMON := $(LP_FLOW)/settings.tcl $(STAGES)/libraries.tcl tools/hooks.tcl
+LP_CORNER_COMMON := $(LP_FLOW)/settings.tcl $(STAGES)/corners.tcl $(STAGES)/port_hold.tcl tools/hooks.tcl
 
 rdc-lowpower-floorplan: $(LP_DIR)/2_floorplan.odb
 rdc-lowpower-place: $(LP_DIR)/3_place.odb
@@ -1408,18 +1416,18 @@ rdc-lowpower-route: $(LP_DIR)/5_route.odb
 rdc-lowpower-final: $(LP_DIR)/final.def
 rdc-lowpower-gds: $(LP_DIR)/final.gds
 
-$(eval $(call inputs_stamp_in,$(LP_DIR),floorplan,$(LP_DIR)/synth.v $(LP_DIR)/synth_units.txt $(GRADE_FLOW)/floorplan.tcl $(LP_FLOW)/regions.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS) views/1.2/rdc.lef))
-$(eval $(call inputs_stamp_in,$(LP_DIR),pdn,$(LP_DIR)/2_1_floorplan.odb $(GRADE_FLOW)/pdn.tcl $(LP_FLOW_COMMON)))
-$(eval $(call inputs_stamp_in,$(LP_DIR),scan,$(LP_DIR)/2_floorplan.odb $(GRADE_FLOW)/scan.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(LP_DIR),place,$(LP_DIR)/3_1_scan.odb $(GRADE_FLOW)/place.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(LP_DIR),cts,$(LP_DIR)/3_place.odb $(GRADE_FLOW)/cts.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(LP_DIR),route,$(LP_DIR)/4_cts.odb $(GRADE_FLOW)/route.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(LP_DIR),final,$(LP_DIR)/5_route.odb $(GRADE_FLOW)/finish.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),floorplan,$(LP_DIR)/synth.v $(LP_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(LP_FLOW)/regions.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS) views/1.2/rdc.lef))
+$(eval $(call inputs_stamp_in,$(LP_DIR),pdn,$(LP_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(LP_FLOW_COMMON)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),scan,$(LP_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),place,$(LP_DIR)/3_1_scan.odb $(STAGES)/place.tcl $(LP_FLOW_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),cts,$(LP_DIR)/3_place.odb $(STAGES)/cts.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),route,$(LP_DIR)/4_cts.odb $(STAGES)/route.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),final,$(LP_DIR)/5_route.odb $(STAGES)/finish.tcl $(LP_CORNER_COMMON) $(LP_CONSTRAINTS)))
 $(eval $(call inputs_stamp_in,$(LP_DIR),gds,$(LP_DIR)/final.def scripts/merge_gds.py))
 
 # $(1) stage script, $(2) log file
 define lowpower_stage
-RESULT_DIR=$(LP_DIR) FLOW_DIR=$(LP_FLOW) $(call route_stage,$(GRADE_FLOW)/$(1),$(LP_DIR)/$(2))
+RESULT_DIR=$(LP_DIR) FLOW_DIR=$(LP_FLOW) $(call route_stage,$(STAGES)/$(1),$(LP_DIR)/$(2))
 endef
 
 $(LP_DIR)/2_1_floorplan.odb: $(LP_DIR)/floorplan.inputs
@@ -1501,8 +1509,8 @@ rdc-lowpower-handoff: $(LP_HANDOFF_LAYOUT) $(LP_MODELS) $(LP_HANDOFF)/rdc_slow.s
 rdc-lowpower-views: $(addprefix views/rdc-lowpower/,$(ECO_RELEASE_VIEWS))
 
 $(eval $(call inputs_stamp_in,$(LP_DIR),parasitics,$(LP_DIR)/final.def $(LP_DIR)/final.gds signoff/rdc-lowpower.toml signoff/rdc-lowpower.limits.toml))
-$(eval $(call inputs_stamp_in,$(LP_DIR),handoff,$(LP_DIR)/final.odb $(GRADE_FLOW)/handoff.tcl $(LP_FLOW)/settings.tcl $(LP_CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(LP_DIR),models,$(LP_DIR)/final.odb $(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef $(GRADE_FLOW)/handoff_eco.tcl $(LP_FLOW)/settings.tcl $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),handoff,$(LP_DIR)/final.odb $(STAGES)/handoff.tcl $(LP_FLOW)/settings.tcl $(LP_CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),models,$(LP_DIR)/final.odb $(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(LP_FLOW)/settings.tcl $(LP_CONSTRAINTS)))
 
 $(LP_PARASITICS)/parasitics/SS.spef $(LP_PARASITICS)/parasitics/FF.spef &: $(LP_DIR)/parasitics.inputs
 	signoff run signoff/rdc-lowpower.toml --only parasitics --out $(LP_PARASITICS) > $(LP_DIR)/parasitics.log 2>&1 || { tail -n 5 $(LP_DIR)/parasitics.log; false; }
@@ -1544,10 +1552,10 @@ mkdir -p $(@D)
 endef
 
 $(LP_RELEASE_DIR)/rdc.lef: $(LP_HANDOFF)/rdc.lef
-	$(call lp_release_view,#,,$(GRADE_FLOW)/handoff.tcl)
+	$(call lp_release_view,#,,$(STAGES)/handoff.tcl)
 
 $(LP_RELEASE_DIR)/rdc_%.lib: $(LP_HANDOFF)/rdc_%.lib
-	$(call lp_release_view,/*,*/,$(GRADE_FLOW)/handoff_eco.tcl)
+	$(call lp_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
 
 $(LP_RELEASE_DIR)/rdc_pins.txt: $(LP_HANDOFF)/rdc_pins.txt
 	$(call lp_release_view,#,,scripts/pin_order.py)

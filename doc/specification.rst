@@ -933,7 +933,7 @@ cases and what an abort and each reset leave.
 The change was made as an ECO, so that the 1.0 layout and its views stay as
 they were signed off. The 1.0 sources and scripts are unchanged and rebuild
 the 1.0 database. The RTL, testbench and test changes are patches in
-``eco/`` that ``make eco-source`` applies to a copy, and ``flow/eco.tcl``
+``eco/`` that ``make eco-source`` applies to a copy, and ``flow/eco/eco.tcl``
 changes the routed 1.0 database:
 
 * The patched RTL is synthesized with the 1.0 script. Its netlist differs
@@ -1065,8 +1065,8 @@ as 1.2 cycle for cycle and ``ID`` reads 0x52444327. At 833 ps the testbench
 measures a read latency of 6 cycles on all 16 banks and 3 lanes, 586 cycles
 for a 4,096-sample gap and 43 cycles to the decision, as in 1.2.
 
-The stage scripts of the grade are in ``flow/grade/``, shared with the
-compact derivative, and its settings in ``flow/rdc1200/``, with the
+The grade runs the stage scripts of ``flow/stages/``, shared with every
+other layout, and its settings are in ``flow/rdc1200/``, with the
 constraints in ``constraints/rdc1200/``. The floorplan, macro placement,
 unit regions, power grid, clock tree settings, hold margin and routing are
 those of 1.0. The flow differs in these points:

@@ -378,3 +378,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - not run
      - not changed
      - ``slvt-rdc1200.rst``
+   * - one set of stage scripts for every layout, clean rebuild of the seven
+     - 42b8db8 and uncommitted stage scripts
+     - GDS and hand-off views of all seven configurations, no sign-off
+     - same layouts as release 1.6
+     - same as release 1.6
+     - same as release 1.6
+     - same as release 1.6
+     - same as release 1.6
+     - not changed
+     - ``stage-scripts-1.7.rst``

@@ -1,6 +1,6 @@
-# Usage: LAYOUT_DEF=LAYOUT.def [FLOW_DIR=flow/GRADE] openroad -exit scripts/check_floorplan.tcl
+# Usage: LAYOUT_DEF=LAYOUT.def [FLOW_DIR=flow/CONFIG] openroad -exit scripts/check_floorplan.tcl
 set def_file $::env(LAYOUT_DEF)
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow rdc]]
 if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir [file normalize $::env(FLOW_DIR)]
 }

@@ -1,9 +1,9 @@
 # Usage: LAYOUT_DEF=LAYOUT.def [CLOCK_SPEF=FILE.spef] openroad -exit scripts/clock_breakdown.tcl
 set def_file $::env(LAYOUT_DEF)
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow rdc]]
 set ::env(RESULT_DIR) [file dirname $def_file]
 source $flow_dir/settings.tcl
-source $flow_dir/libraries.tcl
+source [file normalize [file join [file dirname [info script]] .. flow stages libraries.tcl]]
 read_def $def_file
 
 set ::clock_tree_built 1

@@ -1,18 +1,12 @@
-# Usage: LAYOUT_DEF=LAYOUT.def [FLOW_DIR=flow/GRADE] openroad -exit scripts/clock_report.tcl
+# Usage: LAYOUT_DEF=LAYOUT.def [FLOW_DIR=flow/CONFIG] openroad -exit scripts/clock_report.tcl
 set def_file $::env(LAYOUT_DEF)
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow rdc]]
 if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir [file normalize $::env(FLOW_DIR)]
 }
 set ::env(RESULT_DIR) [file dirname $def_file]
 source $flow_dir/settings.tcl
-# A design of the shared grade flow keeps only its settings; the library
-# list is that of flow/grade.
-if {[file exists $flow_dir/libraries.tcl]} {
-  source $flow_dir/libraries.tcl
-} else {
-  source [file normalize [file join [file dirname [info script]] .. flow grade libraries.tcl]]
-}
+source [file normalize [file join [file dirname [info script]] .. flow stages libraries.tcl]]
 read_def $def_file
 
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the logic edits of a functional ECO as Tcl lists for flow/eco.tcl.
+"""Write the logic edits of a functional ECO as Tcl lists for flow/eco/eco.tcl.
 
 The changed registers take their data cones from the resynthesized netlist,
 down to registers, macros, ports and named cells of the routed netlist. Cells

@@ -3,7 +3,7 @@ set flow_dir [file normalize $::env(FLOW_DIR)]
 set layout $::env(LAYOUT_DB)
 set ::env(RESULT_DIR) [file dirname $layout]
 source $flow_dir/settings.tcl
-source [file normalize [file join [file dirname [info script]] .. flow grade corners.tcl]]
+source [file normalize [file join [file dirname [info script]] .. flow stages corners.tcl]]
 set estimate placement
 if {[info exists ::env(ESTIMATE)]} {
   set estimate $::env(ESTIMATE)

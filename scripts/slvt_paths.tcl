@@ -21,7 +21,7 @@ foreach {label file} [list parasitics $spef units $unit_file] {
 set_thread_count 4
 
 # LIBRARIES AND LAYOUT
-source [file join [file dirname [info script]] .. flow grade libraries.tcl]
+source [file join [file dirname [info script]] .. flow stages libraries.tcl]
 read_def $result_dir/final.def
 set block [ord::get_db_block]
 

@@ -146,7 +146,7 @@ set slvt_share_limit 0.28
 set hold_margin 10
 # Hold at the inputs is timed as sign-off times it, from the register nearest
 # each corner's mean clock arrival with the early derate on its clock path
-# (flow/grade/port_hold.tcl). These are the inputs of each clock.
+# (flow/stages/port_hold.tcl). These are the inputs of each clock.
 set port_hold_signoff {
   clk  {eq_* dr_ready ls_in_* fmt_relock_req fmt_pattern_valid fmt_pattern[*] fmt_abort}
   pclk {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}

@@ -1,6 +1,6 @@
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] corners.tcl]
-source [file normalize [file join [file dirname [info script]] .. tools eco_hooks.tcl]]
+source [file join [file dirname [info script]] .. rdc settings.tcl]
+source [file join [file dirname [info script]] .. stages corners.tcl]
+source [file normalize [file join [file dirname [info script]] .. .. tools eco_hooks.tcl]]
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc -mode func $constraint_dir/rdc_func.sdc

@@ -154,7 +154,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-
 # KEEP-OUTS
 set map_keepouts [dict create]
 # A map pin edge keeps cells further off than the halo, so that each pin can
@@ -255,110 +254,134 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every signal pin takes the layer and shape that it has in the 1.2 layout,
-# read from the committed 1.2 abstract, so that the design fits the same
-# slot of the channel top.
-set pin_file [open $pin_source]
-set pin_name ""
-set pin_layer ""
-set source_size {}
-set source_pins {}
-foreach line [split [read $pin_file] \n] {
-  if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
-    set source_size [list $width $height]
-  } elseif {[regexp {^  PIN (\S+)$} $line -> name]} {
-    set pin_name $name
-  } elseif {[regexp {^  END } $line]} {
-    set pin_name ""
-  } elseif {$pin_name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-    set pin_layer $layer
-  } elseif {$pin_name ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
-    lappend source_pins [list $pin_name $pin_layer $x0 $y0 $x1 $y1]
+# A layout that names a pin source copies every pin from that abstract.
+# Release 1.0 names none and spreads its pin groups over their edges.
+if {[info exists pin_source]} {
+  # Every signal pin takes the layer and shape that it has in the 1.2 layout,
+  # read from the committed 1.2 abstract, so that the design fits the same
+  # slot of the channel top.
+  set pin_file [open $pin_source]
+  set pin_name ""
+  set pin_layer ""
+  set source_size {}
+  set source_pins {}
+  foreach line [split [read $pin_file] \n] {
+    if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+      set source_size [list $width $height]
+    } elseif {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin_name $name
+    } elseif {[regexp {^  END } $line]} {
+      set pin_name ""
+    } elseif {$pin_name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin_name ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      lappend source_pins [list $pin_name $pin_layer $x0 $y0 $x1 $y1]
+    }
   }
-}
-close $pin_file
+  close $pin_file
 
-# In a smaller outline each pin keeps its edge, layer and shape, and its
-# offset from the middle of the edge shrinks with the edge. It is then put on
-# the nearest free track of its layer past the pin before it, so that the
-# order along every edge stays that of 1.2.
-if {$pin_respread} {
-  lassign $source_size source_width source_height
+  # In a smaller outline each pin keeps its edge, layer and shape, and its
+  # offset from the middle of the edge shrinks with the edge. It is then put on
+  # the nearest free track of its layer past the pin before it, so that the
+  # order along every edge stays that of 1.2.
+  if {$pin_respread} {
+    lassign $source_size source_width source_height
+    set die [$block getDieArea]
+    set die_width [expr {[$die dx] / double($dbu)}]
+    set die_height [expr {[$die dy] / double($dbu)}]
+    set edge_pins [dict create]
+    foreach pin $source_pins {
+      lassign $pin name layer x0 y0 x1 y1
+      if {[$block findBTerm $name] eq "NULL"} {
+        continue
+      }
+      set distances [list left $x0 right [expr {$source_width - $x1}] bottom $y0 top [expr {$source_height - $y1}]]
+      set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+      set along [expr {$edge in {top bottom} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+      dict lappend edge_pins $edge [list $along $name]
+    }
+    set pin_places [dict create]
+    dict for {edge pins} $edge_pins {
+      set vertical [expr {$edge in {top bottom}}]
+      set source_length [expr {$vertical ? $source_width : $source_height}]
+      set length [expr {$vertical ? $die_width : $die_height}]
+      set scale [expr {$length / $source_length}]
+      set last ""
+      foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin along name
+        set layer [lindex [lsearch -exact -inline -index 0 $source_pins $name] 1]
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+        set target [to_dbu [expr {$length / 2 + ($along - $source_length / 2) * $scale}]]
+        set track [expr {round(($target - $origin) / double($step))}]
+        if {$last ne "" && $track <= $last} {
+          set track [expr {$last + 1}]
+        }
+        if {$track < 0 || $track >= $count} {
+          error "floorplan: pin $name falls off the $edge edge"
+        }
+        set last $track
+        dict set pin_places $name [expr {$origin + $track * $step}]
+      }
+    }
+  }
+
+  set placed_pins 0
+  foreach pin $source_pins {
+    lassign $pin name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    if {[llength [$bterm getBPins]]} {
+      error "floorplan: pin $name has more than one shape in $pin_source"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    if {$pin_respread} {
+      set centre [dict get $pin_places $name]
+      set pin_width [expr {[to_dbu $x1] - [to_dbu $x0]}]
+      set pin_height [expr {[to_dbu $y1] - [to_dbu $y0]}]
+      set distances [list left $x0 right [expr {$source_width - $x1}] bottom $y0 top [expr {$source_height - $y1}]]
+      switch [lindex [lsort -real -stride 2 -index 1 $distances] 0] {
+        top {set box [list [expr {$centre - $pin_width / 2}] [expr {[$die yMax] - $pin_height}] [expr {$centre + $pin_width / 2}] [$die yMax]]}
+        bottom {set box [list [expr {$centre - $pin_width / 2}] [$die yMin] [expr {$centre + $pin_width / 2}] [expr {[$die yMin] + $pin_height}]]}
+        left {set box [list [$die xMin] [expr {$centre - $pin_height / 2}] [expr {[$die xMin] + $pin_width}] [expr {$centre + $pin_height / 2}]]}
+        right {set box [list [expr {[$die xMax] - $pin_width}] [expr {$centre - $pin_height / 2}] [$die xMax] [expr {$centre + $pin_height / 2}]]}
+      }
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+    } else {
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    }
+    $bpin setPlacementStatus PLACED
+    incr placed_pins
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "floorplan: pin [$bterm getName] is not in $pin_source"
+    }
+  }
+  puts "floorplan: $placed_pins pins placed from $pin_source"
+} else {
   set die [$block getDieArea]
   set die_width [expr {[$die dx] / double($dbu)}]
   set die_height [expr {[$die dy] / double($dbu)}]
-  set edge_pins [dict create]
-  foreach pin $source_pins {
-    lassign $pin name layer x0 y0 x1 y1
-    if {[$block findBTerm $name] eq "NULL"} {
-      continue
+  set edge_count [dict create]
+  foreach {name edge patterns} $pin_groups {
+    dict incr edge_count $edge
+  }
+  set edge_start [dict create]
+  foreach {name edge patterns} $pin_groups {
+    set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
+    set share [expr {$length * $pin_spread / [dict get $edge_count $edge]}]
+    if {![dict exists $edge_start $edge]} {
+      dict set edge_start $edge [expr {$length * (1 - $pin_spread) / 2}]
     }
-    set distances [list left $x0 right [expr {$source_width - $x1}] bottom $y0 top [expr {$source_height - $y1}]]
-    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-    set along [expr {$edge in {top bottom} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
-    dict lappend edge_pins $edge [list $along $name]
+    set start [dict get $edge_start $edge]
+    set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "%s:%.2f-%.2f" $edge $start [expr {$start + $share}]]
+    dict set edge_start $edge [expr {$start + $share}]
   }
-  set pin_places [dict create]
-  dict for {edge pins} $edge_pins {
-    set vertical [expr {$edge in {top bottom}}]
-    set source_length [expr {$vertical ? $source_width : $source_height}]
-    set length [expr {$vertical ? $die_width : $die_height}]
-    set scale [expr {$length / $source_length}]
-    set last ""
-    foreach pin [lsort -real -index 0 $pins] {
-      lassign $pin along name
-      set layer [lindex [lsearch -exact -inline -index 0 $source_pins $name] 1]
-      set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-      lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
-      set target [to_dbu [expr {$length / 2 + ($along - $source_length / 2) * $scale}]]
-      set track [expr {round(($target - $origin) / double($step))}]
-      if {$last ne "" && $track <= $last} {
-        set track [expr {$last + 1}]
-      }
-      if {$track < 0 || $track >= $count} {
-        error "floorplan: pin $name falls off the $edge edge"
-      }
-      set last $track
-      dict set pin_places $name [expr {$origin + $track * $step}]
-    }
-  }
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 }
-
-set placed_pins 0
-foreach pin $source_pins {
-  lassign $pin name layer x0 y0 x1 y1
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    continue
-  }
-  if {[llength [$bterm getBPins]]} {
-    error "floorplan: pin $name has more than one shape in $pin_source"
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  if {$pin_respread} {
-    set centre [dict get $pin_places $name]
-    set pin_width [expr {[to_dbu $x1] - [to_dbu $x0]}]
-    set pin_height [expr {[to_dbu $y1] - [to_dbu $y0]}]
-    set distances [list left $x0 right [expr {$source_width - $x1}] bottom $y0 top [expr {$source_height - $y1}]]
-    switch [lindex [lsort -real -stride 2 -index 1 $distances] 0] {
-      top {set box [list [expr {$centre - $pin_width / 2}] [expr {[$die yMax] - $pin_height}] [expr {$centre + $pin_width / 2}] [$die yMax]]}
-      bottom {set box [list [expr {$centre - $pin_width / 2}] [$die yMin] [expr {$centre + $pin_width / 2}] [expr {[$die yMin] + $pin_height}]]}
-      left {set box [list [$die xMin] [expr {$centre - $pin_height / 2}] [expr {[$die xMin] + $pin_width}] [expr {$centre + $pin_height / 2}]]}
-      right {set box [list [expr {[$die xMax] - $pin_width}] [expr {$centre - $pin_height / 2}] [$die xMax] [expr {$centre + $pin_height / 2}]]}
-    }
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
-  } else {
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
-  }
-  $bpin setPlacementStatus PLACED
-  incr placed_pins
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-    error "floorplan: pin [$bterm getName] is not in $pin_source"
-  }
-}
-puts "floorplan: $placed_pins pins placed from $pin_source"
 
 write_db $result_dir/2_1_floorplan.odb
 report_design_area

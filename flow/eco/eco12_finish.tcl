@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. rdc settings.tcl]
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $logic_vts {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -6,7 +6,7 @@ foreach vt $logic_vts {
 foreach macro $macro_masters {
   read_lef $lef_dir/$macro.lef
 }
-source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. stages corners.tcl]
 
 # The spliced layout: the 1.1 database with the spare cells rewired, every
 # wire of 1.1 but those at the pins that left their nets, and the new wires.

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) settings.tcl]
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $logic_vts {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef

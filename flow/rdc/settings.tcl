@@ -3,8 +3,8 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set result_dir $::env(RESULT_DIR)
-set constraint_dir [file normalize [file join [file dirname [info script]] .. constraints]]
-source [file normalize [file join [file dirname [info script]] .. tools hooks.tcl]]
+set constraint_dir [file normalize [file join [file dirname [info script]] .. .. constraints]]
+source [file normalize [file join [file dirname [info script]] .. .. tools hooks.tcl]]
 
 # LIBRARIES
 set logic_vts {R L}
@@ -45,7 +45,7 @@ set map_pin_via_clearance 0.2
 set tap_distance 25
 
 # REGIONS
-# Each unit stays in its band of the plan; the bands are cut in floorplan.tcl
+# Each unit stays in its band of the plan; the bands are cut in regions.tcl
 # from the cluster outlines and these two sizes.
 set west_band_width 45.0
 set south_slot_height 80.0

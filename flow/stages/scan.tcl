@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(FLOW_DIR) settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $result_dir/2_floorplan.odb
 read_sdc $constraint_dir/rdc_func.sdc
@@ -92,8 +92,7 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS BY LOCATION
-# The clk flops are cut into horizontal bands, one per chain, and each band is
-# threaded from west to east. Chain 15 takes the pclk flops.
+# Each band of flops is threaded from west to east.
 proc is_sync_first {inst} {
   global sync_first_stage
   set name [string map {\\ {}} [$inst getName]]
@@ -105,15 +104,28 @@ proc is_sync_first {inst} {
   return 0
 }
 
+# A layout with a lockup latch balances the chains over both domains. Chains
+# 0 to 14 take bands of clk flops from south to north; chain 15 takes the
+# northern rest of them and then every pclk flop, behind a lockup latch on the
+# clk side, so that the pclk flops capture in shift what the last clk flop
+# held before its edge. Without one, as in release 1.0, the clk flops fill
+# chains 0 to 14 and chain 15 holds the pclk flops alone.
 set chains [dict create]
 set clk_flops [lsort -real -index 1 [dict get $domain_flops clk]]
-set clk_chains [expr {$scan_chains - 1}]
-set per_chain [expr {int(ceil([llength $clk_flops] / double($clk_chains)))}]
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
+set pclk_flops [lsort -real -index 0 [dict get $domain_flops pclk]]
+set pclk_segment [lmap flop $pclk_flops {lindex $flop 2}]
+if {[info exists lockup_latch]} {
+  set per_chain [expr {int(ceil(([llength $clk_flops] + [llength $pclk_flops]) / double($scan_chains)))}]
+} else {
+  set per_chain [expr {int(ceil([llength $clk_flops] / double($scan_chains - 1)))}]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  if {$chain == $scan_pclk_chain} {
+    set band [lrange $clk_flops [expr {$chain * $per_chain}] end]
+  }
   dict set chains $chain [lmap flop [lsort -real -index 0 $band] {lindex $flop 2}]
 }
-dict set chains $scan_pclk_chain [lmap flop [lsort -real -index 0 [dict get $domain_flops pclk]] {lindex $flop 2}]
 
 proc connect_input {bterm_name} {
   set block [ord::get_db_block]
@@ -127,18 +139,23 @@ proc connect_input {bterm_name} {
 }
 
 dict for {chain flops} $chains {
-  if {[llength $flops] > $scan_max_length} {
-    error "scan: chain $chain has [llength $flops] flops"
-  }
-  if {![llength $flops]} {
-    continue
-  }
-
   # A chain never ends on the first stage of a synchronizer: such a flop
-  # moves to the head of its chain.
-  set last [lindex $flops end]
-  if {[is_sync_first $last]} {
-    set flops [linsert [lrange $flops 0 end-1] 0 $last]
+  # moves to the head of its chain, or of the pclk segment.
+  set segment {}
+  if {$chain == $scan_pclk_chain} {
+    set segment $pclk_segment
+    set last [lindex $segment end]
+    if {[is_sync_first $last]} {
+      set segment [linsert [lrange $segment 0 end-1] 0 $last]
+    }
+  } else {
+    set last [lindex $flops end]
+    if {[is_sync_first $last]} {
+      set flops [linsert [lrange $flops 0 end-1] 0 $last]
+    }
+  }
+  if {[llength $flops] + [llength $segment] > $scan_max_length} {
+    error "scan: chain $chain has [expr {[llength $flops] + [llength $segment]}] flops"
   }
 
   set previous [connect_input "scan_in\[$chain\]"]
@@ -148,6 +165,31 @@ dict for {chain flops} $chains {
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+
+  # LOCKUP LATCH
+  # Transparent while the clock of the last clk flop is low, it holds that
+  # flop's value through the shared shift edge.
+  if {[llength $segment] && [info exists lockup_latch]} {
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] scan_lockup_$chain]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [[[lindex $flops end] findITerm CLK] getNet]
+    set previous [odb::dbNet_create $block scan_lockup_net_$chain]
+    [$latch findITerm Q] connect $previous
+    set group [[lindex $flops end] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $latch
+    }
+    lassign [[lindex $flops end] getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+  }
+  foreach flop $segment {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set flops [concat $flops $segment]
 
   # The RTL ends each chain on a gate that holds its scan output low outside
   # test mode; its chain input is tied low until now.

@@ -1,5 +1,5 @@
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. rdc settings.tcl]
+source [file join [file dirname [info script]] .. stages corners.tcl]
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc -mode func $constraint_dir/rdc_func.sdc

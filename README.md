@@ -86,7 +86,7 @@ typical-only views and are estimates too.
   accesses of 1.2 in the same cycles.
 - The RTL and test changes are patches in `lowpower/`, applied by make to a
   copy of the 1.2 sources; `rtl/` and every released layout are unchanged.
-- The clock-tree stage of `flow/grade/` finds a gated SRAM clock pin
+- The clock-tree stage of `flow/stages/` finds a gated SRAM clock pin
   through its gate and feeds the gate from the parent of its stations'
   leaf, in place of the macro clock buffer; the other layouts rebuild as
   before.
@@ -142,9 +142,8 @@ that lost a pin in 1.2; the model margins of 1.1 at the top; the listed
 miss `phase_step` held to the 1.0 text (`make eco-listed-miss`); unused
 spare cells not simulated; relock over its planned cell count; the SLVT
 cells of `rdc1200` not reviewed one by one; the lockup latch timed only by
-the shift mode; `flow/` repeating stage scripts of `flow/grade/`; floorplan
-b and other macro arrangements of `rdc-compact` not released or tried;
-relock and replay without regions in `rdc-compact`.
+the shift mode; floorplan b and other macro arrangements of `rdc-compact`
+not released or tried; relock and replay without regions in `rdc-compact`.
 
 ## Using it
 
@@ -206,7 +205,7 @@ under `$FLOW_HOME`. The build folder is `build/`.
 | `parity/` | the RTL, model, bench and test patches of `rdc-parity` |
 | `lowpower/` | the RTL, bench and test patches of `rdc-lowpower` and its activity check's make rules |
 | `constraints/` | SDC by mode (`func`, `shift`), with a folder for each of `rdc1200`, `rdc-compact`, `rdc-parity` and `rdc-lowpower` |
-| `flow/` | the 1.0 stages, the 1.1 and 1.2 ECO stages; `flow/grade/` the stage scripts shared by `rdc1200`, `rdc-compact`, `rdc-parity` and `rdc-lowpower`, with their settings in folders of their own |
+| `flow/` | `flow/stages/` the stage scripts that every layout runs; the settings and regions of each configuration in a folder of its own (`flow/rdc/` for 1.0); `flow/eco/` the 1.1 and 1.2 ECO stages |
 | `formal/` | the proofs of the surviving mutants |
 | `scripts/` | the project's own checks, the GDS merge, pictures, pin and scan order, the held route of 1.2 |
 | `views/` | the release views of each configuration |
