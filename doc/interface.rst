@@ -555,6 +555,35 @@ when ``fmt_busy`` falls. The new ``AMP_EN`` marks the words taken from the
 first cycle with ``fmt_busy`` low, and the new ``MONITOR`` acts from the cycle
 after it.
 
+Drain assumptions used by proofs
+--------------------------------
+
+The proof of the drain behind its clock gate takes the drain alone, with the
+crossbar, ingest and the replay as its environment. It relies on three
+properties of that environment. Each follows from the sections named with it,
+and the proof uses them in this form:
+
+#. A drain read presented in cycle t returns its data to the drain in cycle
+   t+6 and in no other cycle, unless the core reset is asserted in between,
+   which clears the crossbar's pipeline. The reason is that every drain
+   request is granted in the cycle it is presented and then runs the same
+   fixed pipeline for every bank (Read path and latency).
+#. The word that ingest presents for writing is always fewer than 4,080
+   words (4,096 - 16) above the committed pointer. The committed pointer
+   trails the presented write only by the write path, the commit cycle and
+   the wait of a write in its bank's one-entry slot (Read path and latency,
+   Writes), which together hold far fewer words than the ring. The bound is
+   the lag at which the drain's overrun starts (Drain, Overrun), so a drain
+   that has caught up with the committed pointer never pushes its read
+   pointer ahead.
+#. In monitor mode 1 a lane A word reaches the drain only while the drain has
+   committed words that it has not read. ``CTRL.MONITOR`` changes only
+   outside a recovery (Drain, Monitor), and the drain reads nothing in modes 1
+   to 3, so the request's word and every later word stay unread. The replay
+   lanes make their first request at T_s, when the words up to the one holding
+   field sample ``FIELD_LEN`` + 15 are committed (Defects and recovery, Replay
+   start), and the committed pointer only moves forward after that.
+
 Buffer parity (1.5)
 -------------------
 

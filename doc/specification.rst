@@ -18,7 +18,7 @@ so the block is hardened once and placed twice on dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.5 of the block. Version 1.0 is the release first handed
+This is version 1.7 of the block. Version 1.0 is the release first handed
 to chip integration; 1.1 adds a sticky record of failed recoveries as a
 functional ECO on the routed 1.0 layout (see Changes in release 1.1), and 1.2
 adds a sticky record of aborted recoveries as a change in metal alone on the
@@ -29,8 +29,14 @@ RTL in the same outline and with the same pins (see Changes in release
 at 941 ps in a die of 22,870 um2 with the pins of 1.2 on the same edges in
 the same order (see Release 1.4). Version 1.5 adds the parity derivative
 ``rdc-parity``, the 1.2 function with parity bits in its bank words, in the
-outline and with the pins of 1.2 (see Release 1.5). The RTL of 1.0 is frozen, and the outline is fixed from the synthesized area (see
-Floorplan). After the freeze an RTL change needs a reason from a report, a
+outline and with the pins of 1.2 (see Release 1.5). Version 1.6 adds the
+power-recovered derivative ``rdc-lowpower``, the 1.2 function with its SRAM
+clock pins gated by access (see Release 1.6). Version 1.7 changes no
+function or layout. It corrects the plan's unit sizes (see Units and
+data flow), and the interface specification states the properties of the
+crossbar, ingest and the replay that the drain's proof uses (Drain
+assumptions used by proofs). The RTL of 1.0 is frozen, and the outline is
+fixed from the synthesized area (see Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
 the kit's typical-only SRAM views are marked as estimates.
 
