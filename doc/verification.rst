@@ -1144,3 +1144,165 @@ with that change (the snapshot memory's read enable held at 1, the maps'
 unchanged) passes the workload and fails the count check on that gate alone,
 with 21,191 pulses for 20 accesses. The copy was run by hand, not by a make
 target.
+
+Release 1.7
+-----------
+
+Release 1.7 changes no function, layout or view, and the RTL of 1.2 stays as
+it is. Its verification work is on the mutants that survive: the open
+mutant 10 of 1.2, the four survivors of the probe draw in logic of 1.2 that
+were traced as equivalent in 1.6, and the data outputs that 103 and 105
+left to a structure check. ``runs/mutant-proofs.rst`` has the method, the
+lemmas and every counterexample.
+
+Proofs
+~~~~~~
+
+``make eco12-source`` followed by ``make mutant-proofs mutant-proofs-bad``
+now runs nine proofs. All nine pass, and each bad variant ends in a
+counterexample trace (a time-out or an unknown result fails the target).
+From an empty build folder both targets take 25 to 27 s with ``-j 4``, so CI
+stays near its 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - mutant
+     - unit
+     - time (s)
+     - bad variant
+   * - 10
+     - drain behind its clock gate
+     - 18
+     - without the three drain assumptions: read data returns while the
+       gate is closed
+   * - 28
+     - whole top
+     - 0
+     - gate alone, chain input free
+   * - 103
+     - replay
+     - 0
+     - without its assumptions and the first reset
+   * - 105
+     - predictor
+     - 1
+     - without ``snapshot_read_held`` and the first reset
+   * - 111
+     - restore with its divider
+     - 0
+     - without the first reset
+   * - s2_020
+     - whole top
+     - 0
+     - gate alone, chain input free
+   * - s2_028
+     - predictor, snapshot memory and gate
+     - 5
+     - read data compared in the ``rec_start`` cycle too
+   * - s2_102
+     - relock
+     - 2
+     - without the count lemma and the first reset
+   * - s2_108
+     - relock
+     - 2
+     - restore alone with ``n_snap`` free after the correction step
+
+The four probe survivors are proved as follows:
+
+* s2_020 (chain 5's output gate with ``scan_mode`` inverted) on the whole
+  top. Every port is compared, not only ``scan_out``.
+* s2_028 (the snapshot memory's read clock inverted) on the predictor with
+  its memory, and with the predictor's clock gate modelled. All outputs but
+  ``acc_gap`` and ``acc_field`` are compared, the state outputs while
+  ``pred_valid`` is high. The two start values are not compared, because
+  the induction over the products of ``freq`` did not finish in 5 minutes
+  with the gate modelled. They are two register stages after ``freq``
+  without feedback in an unedited predictor, which is an argument and not a
+  proof.
+* s2_102 (the relock's ``check_count`` step) on the relock, every output in
+  every cycle.
+* s2_108 (the restore's distances loaded when ``start_correction`` is low)
+  on the relock, every output in every cycle, under the assumption
+  ``snapshot_held`` that ``n_snap`` holds while the relock runs its final
+  steps.
+
+The registers that a miter lets differ are internal, except the
+predictor's ``phi_snap``, ``freq``, ``gain``, ``acc_gap`` and ``acc_field``
+in 105 and s2_028. Those are outputs and are compared under
+``pred_valid``, because the Registers without reset paragraph of the
+interface specification leaves data outputs free outside their valid.
+
+The assumption of s2_108 is not a statement of the specification. The
+interface specification says that a request while ``fmt_busy`` is high is
+ignored (Defects and recovery, Request) and that the predictor takes its
+snapshot at the request (Snapshot choice), which together imply it. No
+sentence says that the predictor's outputs hold from a recovery's start to
+its end, and the frozen RTL has no assertion that the bench could check, so
+s2_108 stays proved only under that assumption. A proof without it would
+take ingest and the predictor into the unit, with their clock gates.
+
+Mutant 10
+~~~~~~~~~
+
+Mutant 10 is proved (``formal/mutant_010``): ``dr_valid`` is equal in every
+cycle, and ``dr_sample`` and ``dr_erasure`` while ``dr_valid`` is high. Each
+copy of the drain runs on its own gated clock, with the gate's latch
+modelled exactly, and the proof holds under three properties of the
+crossbar and the replay. These are now written in the interface
+specification (Drain assumptions used by proofs), each with the section it
+follows from:
+
+* a drain read returns its data exactly 6 cycles after its request, with
+  no core reset between (Read path and latency);
+* the word that ingest presents is fewer than 4,080 words above the
+  committed pointer (Read path and latency, Drain);
+* in mode 1 a lane A word reaches the drain only while the drain has
+  committed words that it has not read (Drain, Replay start).
+
+Each assumption was dropped alone in a scratch run, and each run found a
+counterexample. The mutant's edit is in ``rdc.sv``, and the miter restates
+the gate's enable in both forms instead of reading the top. The only
+remaining difference is in ``dr_sample`` while ``dr_valid`` is low, which
+is unspecified, so 10 stays a survivor of the draw with a proof.
+
+Mutants 103 and 105
+~~~~~~~~~~~~~~~~~~~
+
+The pairing of the proofs now also pairs multipliers: a product of the
+mutant copy whose inputs equal those of the original's is taken from the
+original. With it, the miter of 105 compares ``acc_gap`` and ``acc_field``
+from two cycles after ``pred_valid`` rises, in under a second, and 105 no
+longer needs the structure check. For 103 the beat samples stay with the
+structure check of 1.2. A miter comparing them, with a lemma that beats
+come at least 8 cycles after ``replay_go``, failed its induction step from
+unreachable states of the lane registers that hold between beats, and we
+did not write lemmas for those registers.
+
+Parity survivor
+~~~~~~~~~~~~~~~
+
+The parity survivor of the probe draw holds lane A's valid at 1 in the
+parity check. A new run of the parity bench, ``parity_idle_lane`` in
+``parity/tb.patch``, catches it in test mode: it reads a failing word on
+lane A and at the drain, then cuts a replay by a core reset of a single
+edge, after which the idle lane's zeros must add no count. We traced the
+fault in functional mode and found no input there that shows it, which is
+not a proof. With the run in place the probe draw with
+``--seed 2`` catches 25 of 30 mutants over all modules.
+
+Mutant 27 of the probe draw (``u_apb_reset.stage1`` never reset) is
+unchanged. It stays listed with the listed miss
+``apb_release_in_core_reset`` (review row E10).
+
+Not checked
+~~~~~~~~~~~
+
+* ``acc_gap`` and ``acc_field`` in s2_028, and the beat samples of 103 by
+  the miter.
+* The assumption of s2_108 against the specification, which does not state
+  it, and the three drain assumptions by any assertion or bench run, except
+  the read latency, which the latency runs measure.
+* The enable of mutant 10 as read from ``rdc.sv``. The miter restates it.

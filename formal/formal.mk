@@ -1,15 +1,17 @@
 # MUTANT PROOFS
-# A surviving mutant of the 1.1 draw is proved unable to change the outputs
-# of its unit: the unit is read from the 1.2 sources once as it is and once
-# with the mutant's edit, under the assumptions that the unit's own
-# assertions state. mutant-proofs-bad repeats each proof without its
-# assumptions, or for 28 on the gate alone, and must find a counterexample.
+# A surviving mutant of the 1.1 draw, or of the second draw on rdc-parity
+# (s2_, in logic of 1.2), is proved unable to change the outputs of its
+# unit: the unit is read from the 1.2 sources once as it is and once with
+# the mutant's edit, under the assumptions that the unit's own assertions
+# state or that the miter takes from the interface specification.
+# mutant-proofs-bad repeats each proof without its assumptions, or with the
+# miter_bad.sv of its folder, and must find a counterexample.
 .PHONY: mutant-proofs mutant-proofs-bad check-formal-tools
 
 FORMAL_DIR := build/formal
 FORMAL_SOURCE := build/eco12/source
 FORMAL_TIMEOUT := 600
-FORMAL_MUTANTS := 028 103 105 111
+FORMAL_MUTANTS := 010 028 103 105 111 s2_020 s2_028 s2_102 s2_108
 
 # Files of each unit in reading order, the files that take the mutant's edit,
 # the modules that the mutant copy renames, and the registers that the
@@ -27,12 +29,41 @@ FORMAL_103_DIFFER := \.(phi_start|phase|select_offset|select_phase|coefficients|
 FORMAL_105_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_predictor.sv)
 FORMAL_105_EDITED := $(FORMAL_RTL)/rdc_predictor.sv
 FORMAL_105_MODULES := rdc_predictor
-FORMAL_105_CUT := freq
 FORMAL_105_DIFFER := \.(freq|gap_low|gap_high|field_low|field_high|acc_gap|acc_field)\b
 FORMAL_111_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_relock_divider.sv rdc_relock_restore.sv)
 FORMAL_111_EDITED := $(addprefix $(FORMAL_RTL)/,rdc_relock_divider.sv rdc_relock_restore.sv)
 FORMAL_111_MODULES := rdc_relock_divider rdc_relock_restore
 FORMAL_111_DIFFER := divisor_3
+FORMAL_s2_020_FILES := $(FORMAL_028_FILES)
+FORMAL_s2_020_EDITED := $(FORMAL_RTL)/rdc.sv
+FORMAL_s2_020_MODULES := rdc
+FORMAL_s2_020_RULES := chformal -assert -remove
+# s2_028 inverts a read clock and 010 changes a clock gate, so their proofs
+# run with multiclock on and a clock from clock.v, read as Verilog with the
+# formal extensions, that gives one edge in every step.
+FORMAL_s2_028_VERILOG := formal/clock.v
+FORMAL_s2_028_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_predictor.sv rdc_sram_1r1w.sv) $(MACRO_MODELS)
+FORMAL_s2_028_EDITED := $(FORMAL_RTL)/rdc_sram_1r1w.sv
+FORMAL_s2_028_MODULES := rdc_sram_1r1w
+FORMAL_s2_028_RULES := chformal -assert -remove c:original.*
+FORMAL_s2_028_DIFFER := \.(rdata_out|phi_snap|freq|gain|gap_low|gap_high|field_low|field_high|acc_gap|acc_field)\b
+# The edit of 010 is in rdc.sv, which its miter does not instantiate. The
+# miter restates both forms of the drain's gate enable, and the patch shows
+# that the edit applies to the 1.2 source without fuzz.
+FORMAL_010_VERILOG := formal/clock.v
+FORMAL_010_FILES := $(FORMAL_028_FILES)
+FORMAL_010_EDITED := $(FORMAL_RTL)/rdc.sv
+FORMAL_010_MODULES := rdc
+FORMAL_010_DIFFER := \.(enable_held\b|u_drain\.(?!u_queue\.entry))
+FORMAL_s2_102_FILES := $(addprefix $(FORMAL_RTL)/,rdc_pkg.sv rdc_relock_pattern.sv rdc_relock_branch.sv rdc_relock_acs.sv \
+  rdc_relock_correlator.sv rdc_relock_decide.sv rdc_relock_divider.sv rdc_relock_fit.sv rdc_relock_restore.sv rdc_relock.sv)
+FORMAL_s2_102_EDITED := $(FORMAL_RTL)/rdc_relock.sv
+FORMAL_s2_102_MODULES := rdc_relock
+FORMAL_s2_102_DIFFER := \.check_count\b
+FORMAL_s2_108_FILES := $(FORMAL_s2_102_FILES)
+FORMAL_s2_108_EDITED := $(addprefix $(FORMAL_RTL)/,rdc_relock_restore.sv rdc_relock.sv)
+FORMAL_s2_108_MODULES := rdc_relock rdc_relock_restore
+FORMAL_s2_108_DIFFER := \.(from_centre|from_snapshot)\b
 
 formal_empty :=
 formal_space := $(formal_empty) $(formal_empty)
@@ -46,7 +77,7 @@ check-formal-tools:
 # $(1) mutant number
 define formal_mutant
 $(FORMAL_DIR)/$(1)/miter.il $(FORMAL_DIR)/$(1)/miter_bad.il &: $(FORMAL_SOURCE)/patched formal/pair_registers.py formal/cells.sv \
-  $(wildcard formal/mutant_$(1)/*) | check-formal-tools
+  $(wildcard formal/mutant_$(1)/*) $(FORMAL_$(1)_VERILOG) | check-formal-tools
 	rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1)/mutant/rtl
 	cp $(FORMAL_$(1)_EDITED) $(FORMAL_DIR)/$(1)/mutant/rtl/
 	patch -s --fuzz=0 -p1 -d $(FORMAL_DIR)/$(1)/mutant < formal/mutant_$(1)/mutant.diff
@@ -54,7 +85,7 @@ $(FORMAL_DIR)/$(1)/miter.il $(FORMAL_DIR)/$(1)/miter_bad.il &: $(FORMAL_SOURCE)/
 	for variant in proof bad; do \
 	  miter=formal/mutant_$(1)/miter.sv; rules='$(or $(FORMAL_$(1)_RULES),chformal -assert2assume c:original.*)'; \
 	  if [ $$$$variant = bad ]; then rules='chformal -assume -remove'; [ -f formal/mutant_$(1)/miter_bad.sv ] && miter=formal/mutant_$(1)/miter_bad.sv; fi; \
-	  yosys -m slang -q -l $(FORMAL_DIR)/$(1)/prepare_$$$$variant.log -p "read_slang formal/cells.sv $(FORMAL_$(1)_FILES) \
+	  yosys -m slang -q -l $(FORMAL_DIR)/$(1)/prepare_$$$$variant.log -p "$(if $(FORMAL_$(1)_VERILOG),read_verilog -formal $(FORMAL_$(1)_VERILOG); )read_slang formal/cells.sv $(FORMAL_$(1)_FILES) \
 	    $(addprefix $(FORMAL_DIR)/$(1)/mutant/rtl/,$(notdir $(FORMAL_$(1)_EDITED))) $$$$miter --top miter; \
 	    chformal -assert -remove c:mutant.*; $$$$rules; chformal -assert -remove c:original.*; prep -top miter; memory_map; opt_clean; async2sync; dffunmap; opt_clean; \
 	    write_rtlil $(FORMAL_DIR)/$(1)/raw_$$$$variant.il" || exit 1; \

@@ -67,7 +67,9 @@ def main(source, target, top, differ):
         elif words[0] == "wire":
             widths[words[-1]] = int(words[words.index("width") + 1]) if "width" in words else 1
         elif words[0] == "cell":
-            current = {"type": words[1], "name": words[2], "ports": {}}
+            current = {"type": words[1], "name": words[2], "ports": {}, "parameters": {}}
+        elif words[0] == "parameter" and current is not None:
+            current["parameters"][words[1]] = " ".join(words[2:])
         elif words[0] == "connect" and current is not None:
             current["ports"][words[1]] = (number, line.split(words[1], 1)[1].strip())
         elif words[0] == "end" and current is not None:
@@ -82,6 +84,7 @@ def main(source, target, top, differ):
     start_left, start_right, start_width = [], [], 0
     next_left, next_right, next_width = [], [], 0
     rewired = {}
+    extra_cells = []
     connects = []
     shared = 0
     for q_original, original in registers.items():
@@ -104,6 +107,46 @@ def main(source, target, top, differ):
         next_right.append(mutant["ports"]["\\D"][1])
         next_width += width
         shared += width
+
+    # A multiplier of the mutant copy whose inputs equal those of its partner
+    # in the original gives the partner's product. The mutant's own product is
+    # still used when the inputs differ, so the circuit is unchanged, but the
+    # solver no longer compares two multipliers bit by bit in the cycles in
+    # which a register that may differ holds the same value in both copies.
+    originals = {}
+    for cell in cells:
+        if cell["type"] == "$mul" and "\\original." in cell["ports"]["\\A"][1] + cell["ports"]["\\B"][1]:
+            key = (cell["ports"]["\\A"][1], cell["ports"]["\\B"][1], tuple(sorted(cell["parameters"].items())))
+            originals[key] = cell
+    bypassed = 0
+    for cell in cells:
+        if cell["type"] != "$mul":
+            continue
+        a_mutant, b_mutant = cell["ports"]["\\A"][1], cell["ports"]["\\B"][1]
+        key = (a_mutant.replace("\\mutant.", "\\original."), b_mutant.replace("\\mutant.", "\\original."),
+               tuple(sorted(cell["parameters"].items())))
+        if "\\mutant." not in a_mutant + b_mutant or key not in originals:
+            continue
+        a_original, b_original = originals[key]["ports"]["\\A"][1], originals[key]["ports"]["\\B"][1]
+        y_original = originals[key]["ports"]["\\Y"][1]
+        label = f"pair_registers.product{bypassed}"
+        width = int(cell["parameters"]["\\Y_WIDTH"])
+        input_width = int(cell["parameters"]["\\A_WIDTH"]) + int(cell["parameters"]["\\B_WIDTH"])
+        number, y_mutant = cell["ports"]["\\Y"]
+        own = f"\\{label}.own"
+        widths[own] = width
+        rewired[number] = (own, width)
+        extra_cells.append(compare(f"{label}.inputs", f"{a_mutant} {b_mutant}",
+                                   f"{a_original} {b_original}", input_width))
+        extra_cells.append(f"""  cell $mux \\{label}.select
+    parameter \\WIDTH {width}
+    connect \\A {own}
+    connect \\B {y_original}
+    connect \\S \\{label}.inputs.equal
+    connect \\Y {y_mutant}
+  end
+""")
+        bypassed += 1
 
     declarations = [f"  wire width {width} {free}" for free, width in rewired.values()]
     paired = {partner(q) for q in registers if partner(q) in registers}
@@ -131,6 +174,7 @@ def main(source, target, top, differ):
     connect \\EN 1'1
   end
 """
+    added += "".join(extra_cells)
     added += "\n".join(connects)
 
     output = []
@@ -140,7 +184,8 @@ def main(source, target, top, differ):
         if words and words[0] == "module":
             module = words[1]
         if number in rewired:
-            line = f"    connect \\Q {rewired[number][0]}"
+            port = words[1]
+            line = f"    connect {port} {rewired[number][0]}"
         if line == "end" and module == "\\" + top:
             output.append(added)
             module = None
@@ -148,7 +193,8 @@ def main(source, target, top, differ):
         if words and words[0] == "module" and module == "\\" + top:
             output.extend(declarations)
     open(target, "w").write("\n".join(output))
-    print(f"pair_registers: {shared} register bits shared, {start_width} paired at the start only")
+    print(f"pair_registers: {shared} register bits shared, {start_width} paired at the start only, "
+          f"{bypassed} multipliers bypassed")
 
 
 if __name__ == "__main__":

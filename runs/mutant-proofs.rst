@@ -1,13 +1,15 @@
-Proofs of the 1.1 mutant survivors
-==================================
+Proofs of the surviving mutants
+===============================
 
 The 1.1 draw (``signoff run signoff/rdc_eco.toml --only coverage,mutants``,
 repeated on the 1.1 sources) leaves the five survivors that the verification
 notes list: 10, 28, 103, 105 and 111. We looked for a bench case for each and
 found none that the specification lets a testbench check. We then tried to
-prove each one unable to change a port. Four are proved and one stays open.
-For two of the four, one data output is proved in two steps rather than by
-the miter alone (below).
+prove each one unable to change a port. In 1.2 four were proved and 10 stayed
+open. In 1.7 mutant 10 is proved as well, and so are four survivors of the
+probe draw on ``rdc-parity`` (``--seed 2``) that lie in logic of 1.2, under
+the names s2_020, s2_028, s2_102 and s2_108. For 103 one data output is
+still proved in two steps rather than by the miter alone (below).
 
 Method
 ------
@@ -30,9 +32,23 @@ inputs. ``formal/formal.mk`` builds it and runs SymbiYosys.
 * Assumptions. The unit's own assertions, from ``eco/1.2/assertions.patch``,
   become assumptions of the original copy. The mutant copy's are dropped, so
   nothing is assumed about the mutant.
+  From 1.7 a miter may also assume a property of the unit's environment
+  that the specification states, with a comment citing its section (10), or
+  one that it does not state, named as such (s2_108).
 * Engine. k-induction with yices (``smtbmc yices``, mode prove). Lemmas on the
   registers that may differ are written in the miter and proved with the
   outputs.
+* Products. From 1.7 ``pair_registers.py`` also pairs each multiplier of the
+  mutant copy with the original's multiplier of the same inputs. Where the
+  inputs of the two are equal, the mutant copy takes the original's product,
+  and otherwise its own. The circuit is unchanged, and the solver no longer
+  compares two multipliers bit by bit in the cycles in which a register that
+  may differ holds the same value in both copies.
+* Clocks. Where the mutant changes a clock (s2_028, 10), the proof runs with
+  multiclock on and a clock from ``formal/clock.v`` that gives one edge in
+  every step. A clock gate is modelled by a register on the falling edge of
+  ``clk``, which holds what the gate's latch holds, because every term of its
+  enable comes from a register on the rising edge.
 
 We first ran the miter of mutant 111 without sharing through PDR (``abc
 pdr``). It was undecided after 20 minutes, and k-induction without sharing
@@ -41,7 +57,9 @@ restore multiplier. Sharing made every proof below finish in under a second.
 It cannot help where the mutant's register feeds a multiplier, because the
 multiplier's inputs then differ in cycles that no output shows. Comparing
 the predictor's start values that way was still undecided after 5 minutes
-with yices, z3 and PDR. For those outputs we add a structure check:
+with yices, z3 and PDR. With the products paired (1.7) the same comparison of
+105 takes under a second. For the beat samples of 103 we keep a structure
+check:
 ``equiv_simple`` of yosys pairs the named signals of the two copies and
 proves each pair equal with the other pairs as cut points, that is, the same
 function of the same signals in both copies. Only the mutated register may
@@ -54,35 +72,35 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 30 14 10 8 14
+   :widths: 8 18 28 14 8 8 16
 
    * - mutant
      - unit
      - assumptions
      - method
      - depth
-     - time
+     - time (s)
      - result
    * - 28
      - ``rdc``, the whole top
      - none
      - k-induction
      - 2
-     - < 1 s
+     - 0
      - proved
    * - 105
      - ``rdc_predictor``
      - ``snapshot_read_held``; first cycle in reset
      - k-induction
      - 3
-     - < 1 s
-     - proved, ``acc_gap`` and ``acc_field`` with the structure check
+     - 1
+     - proved, every output by the miter
    * - 111
      - ``rdc_relock_restore`` with its divider
      - first cycle in reset
      - k-induction
      - 2
-     - < 1 s
+     - 0
      - proved
    * - 103
      - ``rdc_replay``
@@ -90,19 +108,48 @@ Results
        reset
      - k-induction
      - 3
-     - < 1 s
+     - 0
      - proved, the beat samples with the structure check
    * - 10
      - ``rdc_drain`` behind its clock gate
-     - see Open survivor
-     - not run
-     - 
-     - 
-     - open
+     - the three drain assumptions; reset in the first four cycles
+     - k-induction, multiclock
+     - 16
+     - 18
+     - proved
+   * - s2_020
+     - ``rdc``, the whole top
+     - none
+     - k-induction
+     - 2
+     - 0
+     - proved
+   * - s2_028
+     - ``rdc_predictor`` with the snapshot memory and the predictor's gate
+     - reset in the first cycle
+     - k-induction, multiclock
+     - 6
+     - 5
+     - proved, ``acc_gap`` and ``acc_field`` not compared
+   * - s2_102
+     - ``rdc_relock``
+     - first cycle in reset
+     - k-induction
+     - 4
+     - 2
+     - proved
+   * - s2_108
+     - ``rdc_relock``
+     - ``snapshot_held``; first cycle in reset
+     - k-induction
+     - 4
+     - 2
+     - proved, resting on ``snapshot_held``
 
-Times are SymbiYosys's elapsed time. From an empty build folder,
-``make mutant-proofs mutant-proofs-bad`` takes about 20 s, most of it in
-reading the whole top for 28 and in the structure checks.
+Times are SymbiYosys's elapsed time in the run of 1.7. From an empty build
+folder, ``make mutant-proofs mutant-proofs-bad`` (with ``-j 4``) took 25 s
+and 27 s in two runs, well inside the time limit of 600 s that each proof
+has. Mutant 10 is the slowest at 18 to 20 s.
 
 What each proof says
 --------------------
@@ -128,13 +175,12 @@ What each proof says
   ``freq`` follows the snapshot read data while the original's holds an old
   or unloaded value. This is the case that the Registers without reset section
   of the interface specification leaves free: these are data registers, and
-  the relock and the replay read them only while ``pred_valid`` is high. The
-  start values ``acc_gap`` and ``acc_field`` are not compared by the miter.
-  The structure check proves 501 of the predictor's 521 paired signal bits,
-  all but the 20 of ``freq``, the same function of the same signals in both
-  copies. ``acc_gap`` and ``acc_field`` are two register stages after
-  ``freq`` with no feedback, so they are equal from two cycles after
-  ``pred_valid`` rises, which is when the replay may read them.
+  the relock and the replay read them only while ``pred_valid`` is high. From
+  1.7 the miter also compares the start values ``acc_gap`` and ``acc_field``
+  from two cycles after ``pred_valid`` rises while it stays high, which is
+  when the replay may read them, and the products of ``freq`` one cycle
+  after it rises (``product_lemma``). The structure check of 1.2 is no
+  longer needed for 105.
 * 103. ``phi_start`` of the two copies is equal from ``replay_go`` to the
   next reset of the replay, and equals ``phi_snap`` then. Every valid bit
   (lane requests, map reads, beats, monitor words) is equal in every cycle,
@@ -149,7 +195,54 @@ What each proof says
   first beat is valid more than 20 cycles after ``replay_go`` (its plan
   token starts at ``go_delay[9]``), so every valid beat is computed from the
   equal ``phi_start``. That last count of stages is read from the RTL and
-  not checked by a tool.
+  not checked by a tool. We tried to compare the beat samples in the miter
+  as for 105, with a lemma that a beat comes at least 8 cycles after
+  ``replay_go`` and an induction depth of 10. The induction step failed on
+  the beat samples from a start state that the replay cannot reach, in which
+  registers of the lanes that hold between beats differ. Lemmas for those
+  registers were not written, so the structure check stays.
+* 10. ``dr_valid`` is equal in every cycle, and ``dr_sample`` and
+  ``dr_erasure`` whenever ``dr_valid`` is high. So are the drain's requests
+  (``rd_valid``, ``rd_addr``, the map reads), ``overrun_set``,
+  ``drop_pulse`` and ``drain_pending``. Each copy of the drain runs on its own
+  gated clock, with the gate's enable as in ``rdc.sv`` (the mode term as it
+  is, and with the mutant's edit). The lemmas say that both copies hold the
+  same pointers, counts and queue, that ``reserved`` counts the queued words
+  and the reads in flight, and that a returning read finds both gates open.
+  The queue entries are shared between the copies. This is sound only
+  because no entry changes in a cycle in which one copy is clocked and the
+  other is not, which ``push_gates_lemma`` proves. Every other
+  register of the drain only starts equal. The lemmas prove the pointers and
+  counts equal, and the rest (the flag pipeline and ``out_word``) are data
+  registers that reach an output only under a valid.
+* s2_020. Every output of the whole ``rdc``, ``scan_out`` included, is equal
+  in every cycle. The chain input of every scan output gate is tied low, so
+  ``scan_out[5]`` is 0 in both copies, and the rest of the two tops is the
+  same logic, which yosys merges before the solver runs. As for 28, the
+  netlist-level scan shift simulation is the check once the chains are
+  stitched.
+* s2_028. The mutant clocks the snapshot memory's read port on the falling
+  edge. ``snap_re``, ``snap_raddr`` and ``pred_valid`` are equal in every
+  cycle, and ``pred_found``, ``n_snap``, ``phi_snap``, ``freq`` and ``gain``
+  whenever ``pred_valid`` is high. The lemma says that the read data of the
+  two copies differ only in a ``rec_start`` cycle, in which the mutant has
+  already read the new row. ``acc_gap`` and ``acc_field`` are not compared.
+  With the products paired and a lemma on them, the base case passed to
+  depth 8 but the induction step was undecided after 5 minutes with yices,
+  and PDR did not finish in 6 minutes either. The predictor is the same
+  logic in both copies, and ``acc_gap`` and ``acc_field`` are two register
+  stages after ``freq`` with no feedback, so they are equal from two
+  predictor edges after ``pred_valid`` rises. That argument is not checked
+  by a tool.
+* s2_102. Every output of the relock is equal in every cycle. The lemma
+  says that the mutant's ``check_count`` goes 0, 3, 2 where the original's
+  goes 0, 1, 2, and the count is only compared with 2.
+* s2_108. Every output of the relock is equal in every cycle. The mutant
+  loads ``from_centre`` and ``from_snapshot`` in every cycle except the
+  correction step (20), and the restore reads them at the final step (23).
+  The loads of steps 21 and 22 see the same output index and centre, and the
+  same ``n_snap`` only if ``n_snap`` holds, which is the assumption
+  ``snapshot_held``.
 
 Assumptions
 -----------
@@ -185,7 +278,40 @@ Assumptions
        ``FIELD_LEN``/4 + 4 words and 8 cycles after the request, so the
        replay starts long after the snapshot is loaded.
 
-The specification does not say in words that a register file's read data
+   * - the drain's reset in the first four cycles (10)
+     - the miter only
+     - Resets (Power-up): both resets are low together for at least two
+       ``pclk`` cycles, which is more than four ``clk`` cycles. The gate's
+       latch opens for the reset only after a falling edge, so one cycle is
+       not enough for the drain's registers.
+   * - ``read_latency`` (10): the drain's read data returns exactly 6
+       cycles after its request, with no core reset between
+     - the miter only
+     - Drain assumptions used by proofs, first item (interface), from Read
+       path and latency.
+   * - ``write_distance`` (10): the word that ingest presents is fewer than
+       4,080 words above the committed pointer
+     - the miter only
+     - Drain assumptions used by proofs, second item (interface), from Read
+       path and latency (Writes) and Drain (Overrun).
+   * - ``lane_word_unread`` (10): in mode 1 a lane A word reaches the drain
+       only while it has committed words that it has not read
+     - the miter only
+     - Drain assumptions used by proofs, third item (interface), from Drain
+       (Monitor) and Defects and recovery (Replay start).
+   * - ``snapshot_held`` (s2_108): ``n_snap`` holds while the relock runs
+       its steps after the last field beat
+     - the miter only
+     - Not stated by the specification. Defects and recovery (interface)
+       says that a request while ``fmt_busy`` is high is ignored (Request)
+       and that the predictor takes its snapshot at the request (Snapshot
+       choice). Together they imply it, but no sentence says that the
+       predictor's outputs hold during a recovery, and no assertion in the
+       RTL checks it.
+
+The three drain assumptions were written into the interface specification
+in 1.7, in a section of their own, before the miter used them. The
+specification does not say in words that a register file's read data
 holds between reads. It follows from the macro models in ``models/`` and the
 kit's register file, and the bench now checks it where the predictor uses
 it.
@@ -223,6 +349,36 @@ sees it). Each must fail with a counterexample trace, and each did:
      - the shared-register assertion fails in step 1: a division is
        already running from a free start, and the mutant's ``divisor_3``
        takes three times ``span`` while the original's does not
+   * - 10
+     - the three drain assumptions
+     - ``push_gates_lemma`` fails in step 1: read data returns while the
+       drain's gate is closed
+   * - s2_020
+     - the tied chain input (``miter_bad.sv``, the gate alone as for 28)
+     - ``outputs_match`` fails in step 1 with the chain input high
+   * - s2_028
+     - the exception for the ``rec_start`` cycle (``miter_bad.sv``)
+     - ``read_lemma`` fails in step 3: the mutant's read data already shows
+       the new row at the rising edge of the ``rec_start`` cycle, which shows
+       that the model sees the inverted read clock
+   * - s2_102
+     - the lemma and the first reset (``miter_bad.sv``)
+     - the shared-register assertion fails in step 1, from a free start
+       with the two counts at 1
+   * - s2_108
+     - ``snapshot_held`` (``miter_bad.sv``: the restore alone, its steps
+       driven in the relock's order from a reset, ``field_start`` held)
+     - the shared-register assertion fails in step 5, the final step:
+       ``n_snap`` moved after the correction step and the mutant's distance
+       differs
+
+For 10 we also dropped each drain assumption alone, in a scratch copy of
+the miter run to depth 24, and each run found a counterexample: without
+``read_latency`` ``push_gates_lemma`` fails, without ``write_distance`` the
+drain drops a word in one copy only (``control_lemma`` and
+``outputs_match``), and without ``lane_word_unread`` a monitor pulse is
+shown by the original and not by the mutant (``outputs_match`` and
+``word_match``). These runs are not a make target.
 
 Assertions in the bench
 -----------------------
@@ -271,31 +427,23 @@ sources with the property it checks broken:
 
 The scratch copies with the breaks switched off pass ``replay_timing``.
 
-Open survivor
--------------
+Mutant 10
+---------
 
 Mutant 10 turns the ``MONITOR`` term of the drain's clock gate enable into
 ``MONITOR != 1``: the gate no longer runs by itself in mode 1, and runs in
-every cycle of mode 0. A proof needs the drain behind its
-gate on two different gated clocks, which the single-clock miter above
-cannot model. It needs the multiclock mode of SymbiYosys with a model of the
-kit's clock gate, and register pairing through the sampled registers that
-multiclock mode adds. It also needs three assumptions, which we worked out
-but did not write:
+every cycle of mode 0. In 1.2 its proof waited for a model of the gated
+clock and for the three assumptions, which the specification did not state.
+Both are in place in 1.7 (``formal/mutant_010``), and the mutant is proved
+unable to change ``dr_valid``, and ``dr_sample`` and ``dr_erasure`` while
+``dr_valid`` is high. The only difference that can remain is in
+``dr_sample`` while ``dr_valid`` is low, which the specification leaves
+free, so no bench case can kill it.
 
-* the read data returns exactly 6 cycles after its request, with no core
-  reset between (Read path and latency);
-* the word that ingest presents is fewer than 4,080 words above the
-  committed pointer (Drain, Overrun);
-* in mode 1 a lane word reaches the drain only while the drain has
-  committed words that it has not read (Monitor, and Replay start: the
-  field's words are committed before the first lane request, and the drain
-  reads none in modes 1 to 3).
-
-The first two would be asserted in ``rtl/rdc_xbar.sv`` on the ungated
-clock, because the drain's own clock does not see the cycles in which the
-mutant's gate differs. Induction would also need a lemma that ``reserved``
-counts the queued words and the reads in flight. The only difference we
-traced is in ``dr_sample`` while ``dr_valid`` is low, which the
-specification leaves free, so no bench case can kill it. It stays a
-survivor of the draw.
+The edit lies in ``rdc.sv``, which the miter does not instantiate. The miter
+restates the mode term of the enable in both forms, and the patch only shows
+that the edit applies to the 1.2 source. The crossbar, ingest and the replay
+are replaced by the three assumptions, so the proof holds for the drain in
+any environment that keeps them. No assertion in the RTL checks them, since
+the RTL is frozen. The bench's latency runs measure the first (6 cycles on
+every bank), and the other two are not checked by a run.

@@ -49,10 +49,25 @@ module miter
   frequency_lemma: assert property (@(posedge clk)
     !started || !original_pred_valid || original.freq == mutant.freq);
 
+  // PREDICTION AGE
+  // The products take freq one cycle after pred_valid rises, and acc_gap
+  // and acc_field one cycle after them.
+  logic valid_1 = 1'b0;
+  logic valid_2 = 1'b0;
+
+  always_ff @(posedge clk) begin
+    valid_1 <= original_pred_valid;
+    valid_2 <= valid_1 & original_pred_valid;
+  end
+
+  product_lemma: assert property (@(posedge clk)
+    !(valid_1 && original_pred_valid)
+    || {original.gap_low, original.gap_high, original.field_low, original.field_high}
+       == {mutant.gap_low, mutant.gap_high, mutant.field_low, mutant.field_high});
+
   // OUTPUTS
-  // The snapshot state is compared while pred_valid is high. acc_gap and
-  // acc_field are left to the structure check in formal.mk, because the
-  // solver cannot compare two copies of their multipliers here.
+  // The snapshot state is compared while pred_valid is high, and the
+  // accumulator start values from two cycles after it rises.
   control_match: assert property (@(posedge clk)
     {original_snap_re, original_snap_raddr, original_pred_valid}
     == {mutant_snap_re, mutant_snap_raddr, mutant_pred_valid});
@@ -61,5 +76,8 @@ module miter
     !original_pred_valid
     || {original_pred_found, original_n_snap, original_phi_snap, original_freq, original_gain}
        == {mutant_pred_found, mutant_n_snap, mutant_phi_snap, mutant_freq, mutant_gain});
+
+  start_values_match: assert property (@(posedge clk)
+    !(valid_2 && original_pred_valid) || {original_acc_gap, original_acc_field} == {mutant_acc_gap, mutant_acc_field});
 
 endmodule

@@ -1,0 +1,8 @@
+module clock_source (
+  output reg clk
+);
+
+  always @($global_clock)
+    clk <= !clk;
+
+endmodule
