@@ -6,6 +6,190 @@ changes, and what was closed and left open with it, newest first. The
 README gives the newest release. Every figure names the closing run that
 made it, whose record is in ``runs/``.
 
+Release 1.6: the power-recovered derivative ``rdc-lowpower``
+------------------------------------------------------------
+
+Every figure below comes from the closing run of ``0152c65``;
+``runs/closing-run-1.6.rst`` sets them beside 1.2, and
+``runs/layout-rdc-lowpower.rst`` records how the layout was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured, rdc-lowpower
+     - source
+   * - power at TT on the workload
+     - at most 85 mW
+     - 71.7 mW (1.2: 131.4); macros 54.6 mW (114.1), of which the 26 clock pins 14.9 mW (74.3); clock 5.0 mW, leakage 2.73 mW (estimate)
+     - sign-off ``power``, ``goals``; ``scripts/power_breakdown.py``
+   * - gating saving, estimated and measured
+     - none
+     - 59.48 mW estimated from the 1.2 access rates, 59.47 mW measured
+     - ``runs/layout-rdc-lowpower.rst``
+   * - SRAM activity
+     - a gated pulse for every access and none without; accesses of 1.2
+     - 26 of 26 pins, on the RTL and the routed netlist; every count equal to the 1.2 RTL's; each macro's power line follows from its pulses
+     - ``make rdc-lowpower-activity``
+   * - outline, ports, pins, pin order
+     - those of 1.2 (die 203.472 x 137.160 um)
+     - equal; 0 changes; macro places of 1.2
+     - sign-off ``frozen``; ``make rdc-lowpower-lef-check``
+   * - clock, setup at SS with OCV
+     - 941 ps, slack >= 0
+     - +38.0 ps functional, +213.8 ps shift (1.2: +46.7, +186.7)
+     - sign-off ``slack``
+   * - hold at SS and FF
+     - slack >= 0 with 8 ps uncertainty
+     - +32.1 ps at SS, +10.1 ps at FF (1.2: +39.3, +14.6); 2,392 hold buffers (1.2: 2,816)
+     - sign-off ``slack``, final DEF
+   * - port budgets
+     - ``eq_`` 376, ``dr_`` 423, ``ls_`` 470, ``fmt_`` 518 ps; APB 2.5 ns
+     - met; least FF hold on a ``clk`` input +24.9 ps
+     - sign-off ``slack``, ``sdc``
+   * - function
+     - the 1.2 bench unchanged, with added SRAM cases
+     - bench 16 of 16 items on RTL; gatesim on the synthesized and routed netlists 24 of 24
+     - sign-off ``bench``, ``gatesim``
+   * - macro clock pins
+     - slew within the electrical limit; arrival with the station flops
+     - 36.1 ps at SS (limit 320); +0.6 to +19.2 ps from their stations' mean (1.2: -2.8 to +25.5)
+     - ``scripts/macro_gate_timing.tcl``, own clock report
+   * - standard cells
+     - ceiling 100,000
+     - 49,953 synthesized logic cells (1.2: 49,593), 57,634 placed (58,057); first synthesis +342
+     - sign-off ``size``, ``placement``
+   * - utilization at placement (own report)
+     - about 56% at the start
+     - 58.0% at the start, 59.5% final
+     - ``make rdc-lowpower-checks``
+   * - SLVT share
+     - at most 28%
+     - 0%
+     - ``make rdc-lowpower-checks``
+   * - clock skew and insertion at SS (own targets)
+     - 40 ps and 350 ps
+     - 24.8 ps and 257.3 ps (1.2: 33.2, 261.8)
+     - ``make rdc-lowpower-checks``
+   * - port-register skew
+     - 47 ps
+     - 10.7 ps
+     - sign-off ``clocks``
+   * - static IR drop
+     - 3% per rail
+     - 1.75% VDD, 1.45% VSS (1.2: 2.19%, 1.99%) (estimate)
+     - sign-off ``ir``
+   * - scan
+     - 16 balanced chains on the same ports, lockup latch at a clock change
+     - 15 of 565 flops and one of 557, chain 15 behind a lockup latch; shift through every chain with the gates in place
+     - ``make rdc-lowpower-checks``
+   * - spare cells
+     - 96 in six sets of 16
+     - 96 in six sets of 16
+     - flow settings, layout picture
+   * - global route
+     - no overflow
+     - 0 overflow, 16.1% usage
+     - route log
+   * - farthest bank's return
+     - slack >= 0
+     - +332.4 ps at bank 0 (1.2: +437.1)
+     - ``scripts/floorplan_paths.tcl``
+   * - DRC, LVS, routing, equivalence
+     - clean
+     - clean
+     - sign-off
+   * - coverage and mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100% of lines and branches; 27 of 30 and 18 of 20 (survivors: four of 1.2 and one gate enable held at 1, which the activity check catches)
+     - sign-off ``coverage``, ``mutants``
+   * - timing models against the flat block
+     - no port more than 1 ps optimistic (own target)
+     - 0 of 2,420 checks over
+     - ``make rdc-lowpower-model-check``
+
+The power and the saving rest on the kit's abstract SRAM views, which charge
+a full clock-pin energy on every edge, idle or not, so they are estimates:
+an SRAM that gates its own clock inside would show a smaller saving. The
+other figures that touch the SRAMs (their timing paths and IR drop) rest on
+typical-only views and are estimates too.
+
+Changes in 1.6
+~~~~~~~~~~~~~~
+
+- The derivative ``rdc-lowpower`` under its own locked limits
+  (``signoff/rdc-lowpower.limits.toml``): the limits of ``rdc`` with the goal
+  ``power_mw`` at most 85 on the workload at TT.
+- Function: none. Each SRAM clock pin has a clock gate of its own
+  (``ICGx8DC_ASAP7_75t_L`` behind the clock-gate wrapper), enabled by its
+  port's access and the core's synchronized reset, with ``scan_en`` as test
+  enable (interface specification, SRAM clock gating). Every port sees the
+  accesses of 1.2 in the same cycles.
+- The RTL and test changes are patches in ``lowpower/``, applied by make to a
+  copy of the 1.2 sources; ``rtl/`` and every released layout are unchanged.
+- The clock-tree stage of ``flow/grade/`` finds a gated SRAM clock pin
+  through its gate and feeds the gate from the parent of its stations'
+  leaf, in place of the macro clock buffer; the other layouts rebuild as
+  before.
+- The own clock report lists each SRAM clock pin beside its station flops.
+- The activity check of the gates (``make rdc-lowpower-activity``) is part of
+  ``make signoff`` for the derivative.
+- Design review rows E1 to E9; the specification is version 1.6.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed in 1.6:
+
+- The power-recovered derivative ``rdc-lowpower`` is signed off in the 1.2
+  slot at 71.7 mW against the goal of 85 mW, with the power of 1.2 split by
+  class and unit before the RTL (``runs/power-1.2.txt``) and the saving
+  measured as estimated.
+- Six runs added to the 1.2 bench reach every bank, map and snapshot port
+  after idle, back to back, in alternate cycles, at the earliest read after
+  a write and after each reset, each seen to fail on a gate fault; of the
+  seven survivors in 1.2 logic of the 1.5 probe draw, 18 and 21 are now
+  caught (``doc/verification.rst``, Release 1.6).
+
+Open and noticed in 1.6:
+
+- Survivors of the 1.5 probe draw: 20, 102 and 108 are traced as
+  equivalent, not proved; 28 is equivalent in the form of an inverted gate
+  clock; 27 (the APB reset synchronizer's first stage without reset) is
+  open. The parity survivor (lane A's valid stuck at 1 in its own check)
+  has no better test yet.
+- Listed miss ``apb_release_in_core_reset`` (review row E10): with ``presetn``
+  released before ``rst_n``, a transfer set up in the next two ``pclk`` edges
+  takes 4 and 3 wait states where the Resets table gives 2. It is a
+  behaviour of 1.0 kept by every release; ``make rdc-lowpower-listed-miss``
+  fails while it stands.
+- At the first edge of a core reset the derivative makes no SRAM access,
+  where 1.2 still made those already registered (review row E8). No word
+  written then is read again, so no port shows it.
+- The skew between a register file's read and write clock is reported
+  (within 1 ps), not bounded, since the views have no arc between them
+  (row E7).
+- The activity check counts the workload alone; shift, which opens every
+  gate, is not counted.
+- The figures of the power breakdown by unit put the gates of every unit
+  under "logic at the top", since synthesis keeps unit names on flops only.
+
+Carried from earlier releases, unchanged (details below): the parity check's
+cost on the return stage of ``rdc-parity`` (row P8); its count of reads, not
+words (P4); the parity bench's open cases; the frozen start of
+``rdc-parity`` through a renamed 1.2 DEF; the input-hold settings of
+``rdc1200`` and ``rdc-compact``; mutant 10 of the 1.2 RTL neither killed nor
+proved; 75 dead-end wires on the five nets that lost a pin in 1.2; the model
+margins of 1.1 at the top; the listed miss ``phase_step`` held to the 1.0
+text (``make eco-listed-miss``); unused spare cells not simulated; relock
+over its planned cell count; the SLVT cells of ``rdc1200`` not reviewed one
+by one; the lockup latch timed only by the shift mode; ``flow/`` repeating
+stage scripts of ``flow/grade/``; floorplan b and other macro arrangements
+of ``rdc-compact`` not released or tried; relock and replay without regions
+in ``rdc-compact``.
+
+
 Release 1.5: the parity derivative ``rdc-parity``
 --------------------------------------------------
 
