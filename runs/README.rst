@@ -379,7 +379,7 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - not changed
      - ``slvt-rdc1200.rst``
    * - one set of stage scripts for every layout, clean rebuild of the seven
-     - 42b8db8 and uncommitted stage scripts
+     - 42b8db8 with the stage scripts of dc89e7e uncommitted
      - GDS and hand-off views of all seven configurations, no sign-off
      - same layouts as release 1.6
      - same as release 1.6
@@ -388,3 +388,13 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - same as release 1.6
      - not changed
      - ``stage-scripts-1.7.rst``
+   * - closing run, release 1.7
+     - a37d988, clean checkout with the lock check applied
+     - sign-off of all seven configurations, recorded, own checks on the seven
+     - +38.0 (rdc-lowpower), +41.2 (rdc-parity), +46.7 (1.2), as in 1.6
+     - 0
+     - +10.1 (rdc-lowpower), +15.0 (rdc-parity), +14.6 (1.2), as in 1.6
+     - 0
+     - 0
+     - same layouts as release 1.6
+     - ``closing-run-1.7.rst``
