@@ -12,34 +12,49 @@ each of its 26 SRAM clock pins gated by its port's access, which brings the
 workload power from 131.4 mW to 71.7 mW (estimate) so that two instances fit
 a dual-actuator channel; it is a drop-in for the 1.2 slot with the same
 outline, pins, clocks, budgets, registers and software.
+Release 1.7 adds no configuration and moves no layout: every layout now
+runs one set of stage scripts, the surviving mutants are proved or caught,
+and the plan's unit sizes are corrected.
 
 ![The power-recovered derivative rdc-lowpower, SRAM clock gates in red](doc/layout-rdc-lowpower.png)
 
 ## Configurations
 
 Each configuration is a layout with its own sign-off configuration in
-`signoff/`. The closing run of release 1.6, from a clean checkout of
-`0152c65`, rebuilt all seven and gave SIGNOFF PASS for each with the `lock`
-check applied, and every own check passed (`runs/closing-run-1.6.rst`).
-The commits after `0152c65` add the run's records, documents and this
-README; none changes a layout or a sign-off input.
+`signoff/`. The closing run of release 1.7, from a clean checkout of
+`a37d988`, rebuilt all seven bit for bit and gave SIGNOFF PASS for
+each with the `lock` check applied, and every own check passed
+(`runs/closing-run-1.7.rst`). The commits after `a37d988` add the
+run's records and this README; none changes a layout or a sign-off input.
 
 | configuration | release | what it is | release commit | state |
 |---|---|---|---|---|
-| `rdc` | 1.0 | the block at 941 ps, frozen at its first hand-off | `6aa861d` | signed off; rebuilt bit for bit in 1.6 |
-| `rdc-eco` | 1.1 | sticky record of failed recoveries, a functional ECO on the 1.0 layout | `0b94cc9` | signed off; rebuilt bit for bit in 1.6 |
-| `rdc-eco-1.2` | 1.2 | sticky record of aborted recoveries, in metal alone on the 1.1 layout | `8fd6198` | signed off; rebuilt bit for bit in 1.6 |
-| `rdc1200` | 1.3 | the 1.2 RTL at 1.2 GHz (833 ps) in the 1.2 outline | `35931f9` | signed off; rebuilt bit for bit in 1.6 |
-| `rdc-compact` | 1.4 | the 1.2 RTL at 941 ps in a 3:2 die of 22,870 um2 | `866097d` | signed off; rebuilt bit for bit in 1.6 |
-| `rdc-parity` | 1.5 | the 1.2 function with parity-protected banks (`fakeram7_256x34`) in the 1.2 outline | `062ef12` | signed off; rebuilt bit for bit in 1.6 |
-| `rdc-lowpower` | 1.6 | the 1.2 function with its 26 SRAM clock pins gated by access, in the 1.2 outline and macro places | `0152c65` | signed off |
+| `rdc` | 1.0 | the block at 941 ps, frozen at its first hand-off | `6aa861d` | signed off; rebuilt bit for bit in 1.7 |
+| `rdc-eco` | 1.1 | sticky record of failed recoveries, a functional ECO on the 1.0 layout | `0b94cc9` | signed off; rebuilt bit for bit in 1.7 |
+| `rdc-eco-1.2` | 1.2 | sticky record of aborted recoveries, in metal alone on the 1.1 layout | `8fd6198` | signed off; rebuilt bit for bit in 1.7 |
+| `rdc1200` | 1.3 | the 1.2 RTL at 1.2 GHz (833 ps) in the 1.2 outline | `35931f9` | signed off; rebuilt bit for bit in 1.7 |
+| `rdc-compact` | 1.4 | the 1.2 RTL at 941 ps in a 3:2 die of 22,870 um2 | `866097d` | signed off; rebuilt bit for bit in 1.7 |
+| `rdc-parity` | 1.5 | the 1.2 function with parity-protected banks (`fakeram7_256x34`) in the 1.2 outline | `062ef12` | signed off; rebuilt bit for bit in 1.7 |
+| `rdc-lowpower` | 1.6 | the 1.2 function with its 26 SRAM clock pins gated by access, in the 1.2 outline and macro places | `0152c65` | signed off; rebuilt bit for bit in 1.7 |
 
-The targets, changes and open items of releases 1.0 to 1.5 are in
+The targets, changes and open items of releases 1.0 to 1.6 are in
 `doc/release-notes.rst`.
 
-## Release 1.6: `rdc-lowpower`
+## Release 1.7: one set of stage scripts, proofs and sizes
 
-Every figure below comes from the closing run of `0152c65`;
+| target | limit | measured | source |
+|---|---|---|---|
+| layouts | every released layout bit for bit | `final.def` sha256 `539911f8` (1.0), `aede0fca` (1.1), `0096457a` (1.2), `dea748df` (`rdc1200`), `6ddbfed0` (`rdc-compact`), `891a7c09` (`rdc-parity`), `92422d47` (`rdc-lowpower`) | closing run of `a37d988` |
+| views | every rebuilt view equal to its committed copy | equal in all seven configurations; the first line of 33 views now names `flow/stages/`, lines 2 to the end as in 1.6 | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS in each configuration | SIGNOFF PASS in all seven, `lock` applied in each; every own check passed; the rows of `runs/signoff.csv` came out unchanged | closing run of `a37d988` |
+| stage scripts | one copy, run by every layout | `flow/stages/` run by all five flows, 0 second copies; each difference of the two 1.6 copies became a setting or a step that every layout runs | `runs/stage-scripts-1.7.rst` |
+| mutant survivors | killed by a test, or proved with a failing bad variant | 9 proofs pass and 9 bad variants fail (mutant 10 of 1.2, 28, 103, 105, 111, and the probe survivors 20, 28, 102, 108), 21 s with `-j4`; the parity survivor caught by `parity_idle_lane` | `make mutant-proofs mutant-proofs-bad`; `doc/verification.rst`, Release 1.7 |
+| plan's unit sizes | within a quarter of synthesis | plan 53,718 cells at W = 8; ingest, relock, drain and registers now at their synthesized counts, first estimates kept beside them | specification, Units and data flow |
+
+## Targets of `rdc-lowpower`
+
+Every figure below comes from the closing run of `0152c65` (release 1.6),
+whose layout the closing run of 1.7 rebuilt bit for bit;
 `runs/closing-run-1.6.rst` sets them beside 1.2, and
 `runs/layout-rdc-lowpower.rst` records how the layout was made.
 
@@ -74,76 +89,87 @@ an SRAM that gates its own clock inside would show a smaller saving. The
 other figures that touch the SRAMs (their timing paths and IR drop) rest on
 typical-only views and are estimates too.
 
-## Changes in 1.6
+## Changes in 1.7
 
-- The derivative `rdc-lowpower` under its own locked limits
-  (`signoff/rdc-lowpower.limits.toml`): the limits of `rdc` with the goal
-  `power_mw` at most 85 on the workload at TT.
-- Function: none. Each SRAM clock pin has a clock gate of its own
-  (`ICGx8DC_ASAP7_75t_L` behind the clock-gate wrapper), enabled by its
-  port's access and the core's synchronized reset, with `scan_en` as test
-  enable (interface specification, SRAM clock gating). Every port sees the
-  accesses of 1.2 in the same cycles.
-- The RTL and test changes are patches in `lowpower/`, applied by make to a
-  copy of the 1.2 sources; `rtl/` and every released layout are unchanged.
-- The clock-tree stage of `flow/stages/` finds a gated SRAM clock pin
-  through its gate and feeds the gate from the parent of its stations'
-  leaf, in place of the macro clock buffer; the other layouts rebuild as
-  before.
-- The own clock report lists each SRAM clock pin beside its station flops.
-- The activity check of the gates (`make rdc-lowpower-activity`) is part of
-  `make signoff` for the derivative.
-- Design review rows E1 to E9; the specification is version 1.6.
+- Every layout runs the stage scripts of `flow/stages/`. Each
+  configuration keeps its settings and regions in a folder of its own,
+  `flow/rdc/` for 1.0; the 1.1 and 1.2 ECO stages are in `flow/eco/` and
+  use the shared hand-off. Make targets keep their names.
+- Proofs of mutant 10 of 1.2 and of the probe survivors 20, 28, 102 and
+  108 in `formal/`, run by `make mutant-proofs` with their bad variants in
+  CI. The proof of 105 compares its start values by the miter.
+- The interface specification states the three properties of the
+  crossbar, ingest and the replay that the drain's proof uses (Drain
+  assumptions used by proofs); the specification is version 1.7, with the
+  plan's unit sizes corrected.
+- The parity bench adds `parity_idle_lane` (`parity/tb.patch`).
+- Run records of the stage scripts' merge (`runs/stage-scripts-1.7.rst`)
+  and of the SLVT cells of `rdc1200` (`runs/slvt-rdc1200.rst`).
+- No function, limit or layout changed; the views changed on their first
+  line alone.
 
 ## Closed and open
 
-Closed in 1.6:
+Closed in 1.7:
 
-- The power-recovered derivative `rdc-lowpower` is signed off in the 1.2
-  slot at 71.7 mW against the goal of 85 mW, with the power of 1.2 split by
-  class and unit before the RTL (`runs/power-1.2.txt`) and the saving
-  measured as estimated.
-- Six runs added to the 1.2 bench reach every bank, map and snapshot port
-  after idle, back to back, in alternate cycles, at the earliest read after
-  a write and after each reset, each seen to fail on a gate fault; of the
-  seven survivors in 1.2 logic of the 1.5 probe draw, 18 and 21 are now
-  caught (`doc/verification.rst`, Release 1.6).
+- `flow/` no longer repeats the stage scripts of `flow/grade/`: one set in
+  `flow/stages/` serves all seven layouts, which rebuild bit for bit.
+- Mutant 10 of the 1.2 RTL is proved: `dr_valid`, and `dr_sample` and
+  `dr_erasure` while `dr_valid` is high, equal those of 1.2 with the gated
+  clock modelled.
+- The probe survivors 20, 102 and 108 are proved, and 28 is proved on all
+  outputs but two (below). The parity survivor (lane A's valid stuck at 1)
+  is caught in test mode by `parity_idle_lane`; the probe draw with
+  `--seed 2` on `rdc-parity` now catches 25 of 30.
+- The plan's unit sizes: relock's plan is its synthesized count, with its
+  parts derived (branch metrics 4,359, ACS 2,724, correlations 3,228, fit
+  3,141, restore 3,653), and the other units more than a quarter off are
+  corrected the same way.
+- The SLVT cells of `rdc1200` are read by unit and kind: 9,008 of 56,587,
+  and swapping all data SLVT cells to LVT would cost 120.6 ps
+  (`runs/slvt-rdc1200.rst`).
 
-Open and noticed in 1.6:
+Open and noticed in 1.7:
 
-- Survivors of the 1.5 probe draw: 20, 102 and 108 are traced as
-  equivalent, not proved; 28 is equivalent in the form of an inverted gate
-  clock; 27 (the APB reset synchronizer's first stage without reset) is
-  open. The parity survivor (lane A's valid stuck at 1 in its own check)
-  has no better test yet.
-- Listed miss `apb_release_in_core_reset` (review row E10): with `presetn`
-  released before `rst_n`, a transfer set up in the next two `pclk` edges
-  takes 4 and 3 wait states where the Resets table gives 2. It is a
-  behaviour of 1.0 kept by every release; `make rdc-lowpower-listed-miss`
-  fails while it stands.
-- At the first edge of a core reset the derivative makes no SRAM access,
-  where 1.2 still made those already registered (review row E8). No word
-  written then is read again, so no port shows it.
-- The skew between a register file's read and write clock is reported
-  (within 1 ps), not bounded, since the views have no arc between them
-  (row E7).
-- The activity check counts the workload alone; shift, which opens every
-  gate, is not counted.
-- The figures of the power breakdown by unit put the gates of every unit
-  under "logic at the top", since synthesis keeps unit names on flops only.
+- s2_028's proof leaves `acc_gap` and `acc_field` uncompared: the
+  induction over the products of `freq` did not finish with the gate
+  modelled.
+- s2_108's proof assumes that `n_snap` holds while relock runs its final
+  steps. The interface specification implies it (Defects and recovery,
+  Request and Snapshot choice) but does not state it.
+- Mutant 10's miter restates the drain gate's enable from `rdc.sv` in both
+  forms rather than reading the top, and two of the three drain
+  properties are checked by no assertion or bench run (the read latency
+  is measured by the latency runs).
+- 103's beat samples stay on the structure check of 1.2; the miter's
+  induction failed from unreachable lane states.
+- Mutant 27 of the probe draw stays listed with the listed miss
+  `apb_release_in_core_reset` (review row E10): with `presetn` released
+  before `rst_n`, a transfer in the next two `pclk` edges takes 4 and 3 wait
+  states where the Resets table gives 2 (`make rdc-lowpower-listed-miss`
+  fails while it stands).
+- The parity survivor is caught only in test mode, by a core reset of a
+  single edge; in functional mode we found no input that shows it, which is
+  traced, not proved. Probe survivors 18 and 21 are caught by runs of the
+  `rdc-lowpower` bench that the parity bench does not carry.
+- `rdc1200`: 8,240 cells with more than 50 ps of slack are power to recover
+  in a later release; hold after a swap and the clock pins in shift were
+  not checked.
 
 Carried from earlier releases, unchanged (details in
-`doc/release-notes.rst`): the parity check's cost on the return stage of
-`rdc-parity` (row P8); its count of reads, not words (P4); the parity
-bench's open cases; the frozen start of `rdc-parity` through a renamed 1.2
-DEF; the input-hold settings of `rdc1200` and `rdc-compact`; mutant 10 of
-the 1.2 RTL neither killed nor proved; 75 dead-end wires on the five nets
-that lost a pin in 1.2; the model margins of 1.1 at the top; the listed
-miss `phase_step` held to the 1.0 text (`make eco-listed-miss`); unused
-spare cells not simulated; relock over its planned cell count; the SLVT
-cells of `rdc1200` not reviewed one by one; the lockup latch timed only by
-the shift mode; floorplan b and other macro arrangements of `rdc-compact`
-not released or tried; relock and replay without regions in `rdc-compact`.
+`doc/release-notes.rst`): first edge of a core reset without SRAM access in
+`rdc-lowpower` (E8); register files' read and write clock skew reported,
+not bounded (E7); the activity check counts the workload alone; gates under
+"logic at the top" in the power breakdown by unit; the parity check's cost
+on the return stage of `rdc-parity` (row P8); its count of reads, not words
+(P4); the parity bench's open cases; the frozen start of `rdc-parity`
+through a renamed 1.2 DEF; the input-hold settings of `rdc1200` and
+`rdc-compact`; 75 dead-end wires on the five nets that lost a pin in 1.2;
+the model margins of 1.1 at the top; the listed miss `phase_step` held to
+the 1.0 text (`make eco-listed-miss`); unused spare cells not simulated;
+the lockup latch timed only by the shift mode; floorplan b and other macro
+arrangements of `rdc-compact` not released or tried; relock and replay
+without regions in `rdc-compact`.
 
 ## Using it
 
@@ -161,8 +187,8 @@ bad cases, the equivalence of the placed netlist and the early sign-off;
 and for `rdc1200` and `rdc-compact` the lock, design and bench checks, and
 for those two and both derivatives the flow through global placement with
 the floorplan check and early sign-off.
-It closes with `N passed, N failed`. The run of commit `ffaf4a2` from a
-clean checkout with an empty `HOME` took 16 minutes (25 passed, 0 failed).
+It closes with `N passed, N failed`. The run of commit `a37d988` from a
+clean checkout with an empty `HOME` took 18 minutes (25 passed, 0 failed).
 
 `make -j4 signoff` rebuilds all seven layouts from synthesis to GDS with
 their hand-off views, then runs each sign-off configuration with the
@@ -171,7 +197,7 @@ insertion and SLVT share, scan shift and four-state reset on the routed
 netlist, the timing models against the flat layout, the list of what the
 1.2 change touched, and the SRAM activity check of `rdc-lowpower`);
 `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`. The
-closing run of `0152c65` took 136 minutes on 15 cores.
+closing run of `a37d988` took 179 minutes on 15 cores.
 
 Each configuration has its own targets: `synth`, `floorplan`, `place`,
 `cts`, `route`, `final`, `gds`, `handoff`, `views`, `check-floorplan`,
@@ -197,7 +223,7 @@ under `$FLOW_HOME`. The build folder is `build/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (version 1.6), interface specification, design review, verification notes, integration notes, release notes of 1.0 to 1.5, layout pictures of each configuration |
+| `doc/` | specification (version 1.7), interface specification, design review, verification notes, integration notes, release notes of 1.0 to 1.6, layout pictures of each configuration |
 | `rtl/` | the RTL of 1.0, one module per file; `models/` the SRAM simulation models |
 | `model/` | the bit-exact reference model |
 | `tb/` | the self-checking testbench of 1.0; `tests/` the model self-test, scan and reset simulations and test inputs |
