@@ -233,8 +233,9 @@ waits in that bank's slot and delays the committed pointer, never a read.
 
 Snapshots. When ingest takes a word whose index is a multiple of 256, the
 loop snapshot of entry (index / 256) mod 64 is written with the last
-``ls_in_state`` seen with ``ls_in_valid`` (0 after reset). The snapshot is
-taken at sample n_snap = that index. It is clean when all of the following
+``ls_in_state`` seen with ``ls_in_valid`` up to and including the cycle in
+which the word is taken (0 after reset). The snapshot is taken at sample
+n_snap = that index. It is clean when all of the following
 hold:
 
 * none of samples n_snap-256 to n_snap-1 was erased;
@@ -300,7 +301,9 @@ Snapshot choice. At the request the predictor takes the newest clean snapshot
 that was taken at or before g0: entry j = floor(g0/256) mod 64, then j-1 and
 so on over all 64 entries, and the first written-since-reset and clean entry
 found. Its n_snap is 256 floor(g0/256) - 256 d, where d is the number of steps
-back. phi_snap, f and g are its phase, frequency and gain.
+back. phi_snap, f and g are its phase, frequency and gain. The search sees the
+snapshots written by the words taken up to and including the request's word,
+and none written by a later word.
 
 Prediction. phi(n) = phi_snap + ((f (n - n_snap)) >>> 8), modulo 2^24.
 
@@ -381,9 +384,10 @@ Interpolation. With P = p >>> 16 and q = bits 15:10 of p,
 
   y(n) = sat8((u(n) g) >>> 19)
 
-where x(m) is buffered sample m and c is the table of
-``rtl/rdc_coef_pkg.sv`` (cubic Lagrange, Q7, taps at -1, 0, +1, +2). y(n) is
-erased when any of its four x is erased.
+where x(m) is buffered sample m. With taps k = 0..3 at -1, 0, +1, +2,
+c[q][k] is 128 times the cubic Lagrange weight of tap k at the fraction q/64,
+rounded to the nearest integer (9 bits signed; row 0 is 0, 128, 0, 0). y(n)
+is erased when any of its four x is erased.
 
 Replay lane reads. The first requests are pairs: lane A reads word w0 + 2k and
 lane B word w0 + 2k + 1 in cycle T_s + k for k = 0..3, where
@@ -446,7 +450,8 @@ End. ``ls_out_valid`` and either ``fmt_done`` (accepted, ``fmt_slip`` = d) or
 ``fmt_fail`` (``fmt_slip`` = 0) pulse in the same cycle, T_out. T_out comes exactly 43
 cycles after the last gap beat (with no gap beat, 43 cycles after the cycle
 before field beat 0), within the 64 allowed.
-``fmt_busy`` and ``fmt_defect`` are low from T_out + 1.
+``fmt_busy`` and ``fmt_defect`` are low from T_out + 1. A failed decision
+leaves ``LAST_RESULT`` reading failed, slip 0, fraction 0 and ``LATE`` = 0.
 
 After an early fail (pulse in T+7), ``fmt_pattern_ready`` is low from T+7,
 and ``fmt_busy`` and ``fmt_defect`` are low from T+8. The recovery has then
@@ -545,13 +550,17 @@ Monitor. ``CTRL.MONITOR`` selects what the drain output shows:
        cycle after the beat
 
 In modes 1 to 3 ``dr_valid`` is a one-cycle pulse for each word, whatever
-``dr_ready`` is, and the drained stream pauses; it may then overrun. A drained
-word that is on the port when a monitor mode starts is shown again when mode 0
+``dr_ready`` is, and the drained stream pauses; it may then overrun. In the
+cycle in which a monitor mode acts, the port can still show a drained word,
+which is handed over if ``dr_ready`` is high. The mode's output follows from
+the next cycle. A drained word not handed over then is shown again when mode 0
 returns. One last monitor pulse can appear in the cycle after mode 0 returns.
 A replay lane request made in cycle t is seen on ``dr_sample`` in cycle t+7.
+After ``fmt_abort`` in cycle A ends a recovery, no monitor pulse comes after
+cycle A+3.
 
-``CTRL.MONITOR`` and ``CTRL.AMP_EN`` written during a recovery take effect
-when ``fmt_busy`` falls. The new ``AMP_EN`` marks the words taken from the
+``CTRL.MONITOR`` and ``CTRL.AMP_EN`` written during a recovery act when
+``fmt_busy`` falls. The new ``AMP_EN`` marks the words taken from the
 first cycle with ``fmt_busy`` low, and the new ``MONITOR`` acts from the cycle
 after it.
 
@@ -577,9 +586,10 @@ and the proof uses them in this form:
    that has caught up with the committed pointer never pushes its read
    pointer ahead.
 #. In monitor mode 1 a lane A word reaches the drain only while the drain has
-   committed words that it has not read. ``CTRL.MONITOR`` changes only
-   outside a recovery (Drain, Monitor), and the drain reads nothing in modes 1
-   to 3, so the request's word and every later word stay unread. The replay
+   committed words that it has not read. The mode that ``CTRL.MONITOR``
+   selects changes only outside a recovery (Drain, Monitor), and the drain
+   reads nothing in modes 1 to 3, so the request's word and every later word
+   stay unread. The replay
    lanes make their first request at T_s, when the words up to the one holding
    field sample ``FIELD_LEN`` + 15 are committed (Defects and recovery, Replay
    start), and the committed pointer only moves forward after that.
@@ -842,8 +852,10 @@ configuration those addresses end with ``apb_pslverr``, and ``STATUS`` bit 6
 and ``CTRL`` bit 5 read 0 and ignore writes. Writes to ``ID`` and ``LAST_RESULT`` are ignored without an error;
 unaligned and unknown addresses end with ``apb_pslverr``. ``DROP_COUNT``
 saturates at 2^24 - 1. A register write takes effect in cycle W when the register reads the written value from W on; the core carries it out in W - 1. Recovery status and Aborted recoveries count cycles this way (stated from 1.2). A register write takes effect in the core before ``apb_pready``
-rises. A write to ``CTRL``, ``TARGET``, ``PENALTY``, ``MARGIN`` or
-``MIN_UNERASED`` during a recovery takes effect from the next recovery.
+rises. During a recovery every register reads the written value from W on,
+and the interrupt enables act from W. ``AMP_EN`` and ``MONITOR`` act when
+``fmt_busy`` falls (Drain, Monitor), and ``TARGET``, ``PENALTY``, ``MARGIN``
+and ``MIN_UNERASED`` from the next recovery.
 
 Recovery status (1.1). ``STATUS.FAILED`` is set by every recovery that ends
 with ``fmt_fail``, early or late, and ``STATUS.LATE`` by a late fail only.
@@ -899,6 +911,9 @@ flight.
 Resets
 ------
 
+Each output takes its reset value at the first edge of its clock at which
+its reset pin is low.
+
 .. list-table::
    :header-rows: 1
 
@@ -907,26 +922,30 @@ Resets
    * - ``rst_n`` alone
      - Core registers take their reset values and the buffer contents become
        unknown to the drain: all pointers return to 0, no defect is open and
-       any recovery ends without a pulse. While it is low and for the two
-       cycles of its synchronizer after it rises, nothing is taken on
-       ``eq_``, ``dr_valid``, ``ls_out_valid``, ``fmt_pattern_ready`` and
-       every ``fmt_`` pulse are low. An APB transfer whose setup phase is
-       sampled while the core is in reset (``rst_n`` low, or within the two
-       ``clk`` cycles of its synchronizer after it rises) ends with
-       ``apb_pslverr`` and no effect, after two wait states. After
-       ``rst_n`` rises, only a transfer whose setup phase is sampled at the
-       first ``pclk`` edge can still end so; every later one completes
-       normally. A request that reaches the core while it is in reset,
+       any recovery ends without a pulse. From the first ``clk`` edge at
+       which it is low until the two cycles of its synchronizer after it
+       rises, nothing is taken on ``eq_``, and ``dr_valid``,
+       ``ls_out_valid``, ``fmt_pattern_ready`` and every ``fmt_`` pulse are
+       low. An APB transfer whose setup phase is sampled while the core is
+       in reset (``rst_n`` low, or within the two ``clk`` cycles of its
+       synchronizer after it rises) ends with ``apb_pslverr`` and no effect,
+       after two to four wait states. After ``rst_n`` rises, only a
+       transfer whose setup phase is sampled at the first ``pclk`` edge can
+       still end so; every later one completes normally. A request that reaches the core while it is in reset,
        including one in flight when ``rst_n`` falls, is answered with
        ``apb_pslverr`` and no effect. One the core had already taken
        completes normally, and the reset then returns the register to its
-       reset value. No request is carried out twice, so an error always
-       means that a write was not done. The ``pclk`` side keeps running.
+       reset value. These outcomes need ``rst_n`` low for at least three
+       ``pclk`` cycles. A transfer set up during or just after a shorter
+       pulse can instead complete normally, and it is then carried out. No
+       request is carried out twice, so an error always means that a write
+       was not done. The ``pclk`` side keeps running.
        In ``rdc-parity`` (1.5) it also disarms ``PARITY.INJECT``, sets
        ``CHECK_EN`` to 1 and clears ``PARITY_LOG`` and ``STATUS.PARITY``.
    * - ``presetn`` alone
-     - The bridge returns to idle and ``apb_pready`` is low while it is low.
-       The core keeps running and keeps its configuration and status,
+     - The bridge returns to idle at the first ``pclk`` edge at which
+       ``presetn`` is low, and ``apb_pready`` stays low while ``presetn`` is
+       low. The core keeps running and keeps its configuration and status,
        the sticky ``STATUS`` bits included. In ``rdc-parity`` (1.5) an
        armed ``PARITY.INJECT`` stays armed and hits the next word taken,
        and ``PARITY_LOG`` and its count keep their values. A transfer cut by
@@ -994,7 +1013,7 @@ Where requests meet
        ``field_start`` - s0 = 8,192
    * - a pattern byte beyond ``2 W`` in one recovery
      - not taken (``fmt_pattern_ready`` low)
-   * - an APB access during the core reset
+   * - an APB access during a core reset of at least three ``pclk`` cycles
      - ends with ``apb_pslverr`` and a write is not done; an access the core
        took just before its reset completes without error, and the reset
        then clears the write (see Resets)
