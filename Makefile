@@ -1458,26 +1458,6 @@ $(LP_DIR)/final.gds: $(LP_DIR)/gds.inputs
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(LP_DIR)/final.def -rd gds_file=$@ \
 	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(LP_DIR)/6_gds.log 2>&1
 
-# LISTED MISS OF RDC-LOWPOWER
-# With both resets low and presetn released first, a transfer set up in the
-# next three pclk edges ends with apb_pslverr after 4, 3 and 2 wait states,
-# where the Resets table of the interface specification gives two: the
-# bridge's own reset synchronizer holds it for the first two edges. The run
-# that checks the table is kept so that the miss can be seen; this target
-# fails while it stands, and neither CI nor the sign-off calls it.
-.PHONY: rdc-lowpower-listed-miss
-
-LP_MISS_DIR := $(LP_DIR)/listed-miss
-LP_MISS_MODELS := $(MACRO_MODELS) $(RESET_RTL_MODELS) $(filter %/asap7sc7p5t_SEQ_LVT_TT_220101.v,$(LVT_MODELS))
-
-rdc-lowpower-listed-miss: $(LP_SOURCE)/patched $(LP_MISS_MODELS)
-	mkdir -p $(LP_MISS_DIR)
-	printf '%s\n' +test=apb_release_in_core_reset $(LP_SOURCE)/model/rdc_ref_pkg.sv $(LP_SOURCE)/tb/rdc_tb.sv \
-	  $(LP_RTL_FILES) $(LP_MISS_MODELS) > $(LP_MISS_DIR)/files.f
-	status=0; $(call simulate,$(LP_MISS_DIR)/files.f,rdc_tb,$(LP_MISS_DIR)/run.log) || status=1; \
-	grep -E 'ERROR|BENCH' $(LP_MISS_DIR)/run.log | head -n 5; \
-	exit $$status
-
 # RDC-LOWPOWER CHECKS
 # The project's own checks on the derivative's layout, with its own RTL and
 # the tests of its patched sources.

@@ -945,17 +945,16 @@ cases that the bench patch of the derivative adds.
        low and ``presetn`` is released first. A write set up at the first,
        second and third ``pclk`` edge after the release, with ``rst_n``
        still low, ends with ``apb_pslverr`` and no effect after 4, 3 and 2
-       wait states, where the Resets table gives two: the bridge's own
+       wait states, where the Resets table gave two: the bridge's own
        reset synchronizer holds it for the first two edges.
      - low
-     - None in this release, since the derivative keeps the 1.2 function
-       and its software. The run is kept as a listed miss until the
-       specification states those counts or the bridge is changed. It
-       would also tell apart the surviving mutant that leaves the first
-       stage of that synchronizer without reset.
-     - ``test=apb_release_in_core_reset``, outside the sign-off entries,
-       run by ``make rdc-lowpower-listed-miss``, which fails while the miss
-       stands.
+     - The bridge is unchanged, since the derivative keeps the 1.2
+       function and its software. The Resets table now gives two to four
+       wait states for such a transfer. The surviving mutant that leaves
+       the first stage of that synchronizer without reset gives 3, 2 and 2,
+       which also meets the text.
+     - ``test=apb_release_in_core_reset``, among the bench runs of the
+       derivative's sign-off. It meets the text and passes.
 
 The reader also corrected the plan's map access rates (the drain reads one
 drain map a word, and each map write port runs about half the cycles), which

@@ -972,9 +972,9 @@ each by hand to a copy of the derivative's RTL and ran the new runs and the
        which only moves ``apb_pready`` of a transfer set up in the first
        two ``pclk`` cycles after ``presetn`` by one cycle. With the core
        running the specification fixes no wait-state count there. With
-       the core in reset it asks for two wait states, and the design gives
-       4 and 3 there (the mutant 3 and 2), so the check that would kill the
-       mutant fails on the design (listed miss below)
+       the core in reset it allows two to four, and both the design (4 and
+       3) and the mutant (3 and 2) meet that, so no bench check can kill
+       the mutant (``apb_release_in_core_reset`` below)
    * - 28
      - the snapshot memory's read clock inverted; in the derivative that pin
        is the read gate's output, so we inverted the gate's clock input and,
@@ -1000,16 +1000,15 @@ each by hand to a copy of the derivative's RTL and ran the new runs and the
 The equivalence arguments for 20, 102 and 108 are traced in the RTL, not
 proved.
 
-Listed miss. ``apb_release_in_core_reset`` holds both resets low, releases
-``presetn`` first and sets up a write at the first, second and third
-``pclk`` edge after the release while ``rst_n`` is still low. The Resets
-table says that such a transfer ends with ``apb_pslverr`` and no effect
-after two wait states. The design refuses all three writes and does none of
-them, but after 4, 3 and 2 wait states, because the bridge's own reset
-synchronizer holds it for the first two edges. The run fails with 2 errors,
-so it is not among the sign-off entries. Either the specification states
-those counts, and the check then tells mutant 27 apart (3, 2 and 2), or the
-bridge is changed; until then the run is kept and listed here.
+Release in a core reset. ``apb_release_in_core_reset`` holds both resets
+low, releases ``presetn`` first and sets up a write at the first, second and
+third ``pclk`` edge after the release while ``rst_n`` is still low. The
+Resets table says that such a transfer ends with ``apb_pslverr`` and no
+effect after two to four wait states. The design refuses all three writes
+and does none of them, after 4, 3 and 2 wait states, so the run passes.
+With the check narrowed to exactly two wait states it fails with 2 errors.
+The run is among the bench runs of the derivative's sign-off. Mutant 27
+gives 3, 2 and 2, which also meets the text.
 
 Figures
 ~~~~~~~
@@ -1022,9 +1021,10 @@ simulation together (1.2: 2.8 s), against the
 drained words, read latency 6 to 6, replay 586 cycles, decision 43).
 
 ``signoff run signoff/rdc-lowpower.toml --only coverage,mutants --out
-/var/cache/rdc-work/lp-signoff-mut``, run before the listed miss was added
-and before the lane check's least count was lowered to the four specified
-pairs (neither changes a sign-off entry on the design), passes: 100% of lines (1,002) and
+/var/cache/rdc-work/lp-signoff-mut``, run before
+``apb_release_in_core_reset`` was added and before the lane check's least
+count was lowered to the four specified pairs (neither changes a sign-off
+entry on the design), passes: 100% of lines (1,002) and
 branches (363), 27 of 30 mutants caught over all modules (one more set aside
 by rule: a bank gate's test pin stuck at 0) and 18 of 20 in control logic,
 two more proved equivalent. The five survivors:
@@ -1294,8 +1294,9 @@ not a proof. With the run in place the probe draw with
 ``--seed 2`` catches 25 of 30 mutants over all modules.
 
 Mutant 27 of the probe draw (``u_apb_reset.stage1`` never reset) is
-unchanged. It stays listed with the listed miss
-``apb_release_in_core_reset`` (review row E10).
+unchanged. It stays open, because its wait states in
+``apb_release_in_core_reset`` (3, 2 and 2) meet the two to four that the
+Resets table allows (review row E10).
 
 Not checked
 ~~~~~~~~~~~

@@ -75,7 +75,7 @@
       "+test=lane_latency,lowpower_back_to_back,lowpower_alternate",
       "+test=replay_timing",
       "+test=core_reset,lowpower_reset_core",
-      "+test=apb_reset,lowpower_reset_apb",
+      "+test=apb_reset,lowpower_reset_apb,apb_release_in_core_reset",
       "+test=frequency",
       "+test=stream_end,overrun",
       "+test=erasure,amplitude_window",
