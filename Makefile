@@ -136,9 +136,10 @@ check-clock: $(CLOCK_DEF)
 
 # SIGN-OFF
 # Everything is rebuilt from synthesis to GDS first: release 1.0, the 1.1 ECO
-# on its routed database, the 1.2 metal change on the 1.1 database, the 1.2
-# GHz grade and the compact derivative from the 1.2 RTL, and the parity
-# derivative from its patched RTL. The hand-off views are built first, so
+# on its routed database, the 1.2 metal change on the 1.1 database, the 1.8
+# metal change on the 1.2 database, the 1.2 GHz grade and the compact
+# derivative from the 1.8 RTL, and the parity and power-recovered
+# derivatives from their patched RTL. The hand-off views are built first, so
 # that the sign-off can hold the committed release views against them. Then
 # each configuration runs the sign-off command and the project's own checks
 # on its layout, SIGNOFF_JOBS configurations at a time. A sign-off run
@@ -148,15 +149,15 @@ check-clock: $(CLOCK_DEF)
 # otherwise. The layouts and views before it build in parallel under make -j.
 # A configuration's own checks run even when its sign-off fails, and the
 # target fails if either does. Scan shift and the reset simulation take the routed
-# netlists. SIGNOFF_ARGS=--record records the figures of the six runs in
+# netlists. SIGNOFF_ARGS=--record records the figures of the eight runs in
 # runs/signoff.csv.
-SIGNOFF_CONFIGS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-rdc1200 signoff-rdc-compact signoff-rdc-parity \
+SIGNOFF_CONFIGS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.8 signoff-rdc1200 signoff-rdc-compact signoff-rdc-parity \
   signoff-rdc-lowpower
 SIGNOFF_JOBS ?= 1
 .PHONY: $(SIGNOFF_CONFIGS)
 
 signoff: $(RESULT_DIR)/final.gds $(RESULT_DIR)/synth.v handoff eco-gds eco-handoff eco12-synth eco12-gds eco12-handoff \
-  rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff rdc-parity-gds rdc-parity-handoff rdc-lowpower-gds rdc-lowpower-handoff
+  eco18-synth eco18-gds eco18-handoff rdc1200-gds rdc1200-handoff rdc-compact-gds rdc-compact-handoff rdc-parity-gds rdc-parity-handoff rdc-lowpower-gds rdc-lowpower-handoff
 	$(MAKE) -j$(SIGNOFF_JOBS) -k $(SIGNOFF_CONFIGS)
 
 signoff-1.0:
@@ -175,6 +176,12 @@ signoff-1.2:
 	status=0; \
 	signoff run signoff/rdc_eco_1_2.toml --out build/signoff-eco12 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco12-checks eco12-model-check eco12-changes || status=1; \
+	exit $$status
+
+signoff-1.8:
+	status=0; \
+	signoff run signoff/rdc_eco_1_8.toml --out build/signoff-eco18 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco18-checks eco18-model-check eco18-changes || status=1; \
 	exit $$status
 
 signoff-rdc1200:
@@ -626,8 +633,8 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
 eco12-layout: $(ECO12_LAYOUT)/final.def
 
 $(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),edits,$(ECO_LAYOUT)/final.odb flow/eco/eco12.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),route,$(ECO12_LAYOUT)/edited.def $(ECO_LAYOUT)/final.def scripts/held_route.py flow/eco/eco12_route.tcl $(RDC_FLOW)/settings.tcl tools/hooks.tcl))
-$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),finish,$(ECO12_LAYOUT)/spliced.def flow/eco/eco12_finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),route,$(ECO12_LAYOUT)/edited.def $(ECO_LAYOUT)/final.def scripts/held_route.py flow/eco/metal_route.tcl $(RDC_FLOW)/settings.tcl tools/hooks.tcl))
+$(eval $(call inputs_stamp_in,$(ECO12_LAYOUT),finish,$(ECO12_LAYOUT)/spliced.def flow/eco/metal_finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
 
 $(ECO12_LAYOUT)/edited.def: $(ECO12_LAYOUT)/edits.inputs
 	RESULT_DIR=$(ECO12_LAYOUT) ECO_START=$(ECO_LAYOUT)/final.odb \
@@ -641,12 +648,12 @@ $(ECO12_LAYOUT)/spliced.def: $(ECO12_LAYOUT)/route.inputs
 	  --start $(ECO_LAYOUT)/final.def --edited $(ECO12_LAYOUT)/edited.def --pins $(ECO12_LAYOUT)/pins.txt \
 	  --lef $(CELL_LEFS) --scratch $(ECO12_LAYOUT)/held/scratch.def --plan $(ECO12_LAYOUT)/held/plan.json \
 	  --routed $(ECO12_LAYOUT)/held/routed.def --drc $(ECO12_LAYOUT)/held/drc.rpt --final $@ \
-	  --router "$(ROUTER_COMMAND)" --script flow/eco/eco12_route.tcl --work $(ECO12_LAYOUT)/held \
+	  --router "$(ROUTER_COMMAND)" --script flow/eco/metal_route.tcl --work $(ECO12_LAYOUT)/held \
 	  > $(ECO12_LAYOUT)/held.log 2>&1 || { tail -n 20 $(ECO12_LAYOUT)/held.log; false; }
 
 $(ECO12_LAYOUT)/final.def: $(ECO12_LAYOUT)/finish.inputs
 	RESULT_DIR=$(ECO12_LAYOUT) ECO_SPLICED=$(ECO12_LAYOUT)/spliced.def \
-	  $(call route_stage,flow/eco/eco12_finish.tcl,$(ECO12_LAYOUT)/finish.log)
+	  $(call route_stage,flow/eco/metal_finish.tcl,$(ECO12_LAYOUT)/finish.log)
 
 $(ECO12_LAYOUT)/final.odb $(ECO12_LAYOUT)/final.v: $(ECO12_LAYOUT)/final.def ;
 
@@ -758,8 +765,196 @@ $(ECO12_RELEASE_DIR)/rdc_pins.txt: $(ECO12_HANDOFF)/rdc_pins.txt
 eco12-model-check: $(ECO12_MODELS)
 	scripts/compare_timing_model.py --models $(ECO12_HANDOFF) --signoff $(ECO12_PARASITICS) --out $(ECO12_DIR)/model-compare
 
+# RELEASE 1.8 ECO
+# Release 1.8 is made in metal alone on the routed 1.2 database, which the
+# rules above rebuild. Its patches in eco/1.8/ go on a copy of the patched
+# 1.2 sources, which the later layouts take as their RTL.
+.PHONY: eco18-source eco18-synth
+
+ECO18_DIR := build/eco18
+ECO18_SOURCE := $(ECO18_DIR)/source
+ECO18_PATCHES := $(sort $(wildcard eco/1.8/*.patch))
+ECO18_RTL_FILES := $(addprefix $(ECO18_SOURCE)/,$(RTL_FILES))
+
+$(eval $(call inputs_stamp_in,$(ECO18_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(ECO18_PATCHES)))
+
+eco18-source: $(ECO18_SOURCE)/patched
+
+$(ECO18_SOURCE)/patched: $(ECO18_DIR)/source.inputs $(ECO12_SOURCE)/patched
+	rm -rf $(ECO18_SOURCE) && mkdir -p $(ECO18_SOURCE)
+	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO12_SOURCE)/model $(ECO12_SOURCE)/tests $(ECO18_SOURCE)/
+	for patch in $(ECO18_PATCHES); do patch -s -p1 -d $(ECO18_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(ECO18_RTL_FILES): $(ECO18_SOURCE)/patched ;
+
+# SYNTHESIS OF 1.8
+# The resynthesized 1.8 RTL is what the equivalence check holds the metal
+# change to. The layout takes nothing from it.
+eco18-synth: $(ECO18_DIR)/synth.v
+
+$(eval $(call inputs_stamp_in,$(ECO18_DIR),synth,$(ECO18_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk))
+
+$(ECO18_DIR)/synth.v: $(ECO18_DIR)/synth.inputs
+	$(call synthesize,$(ECO18_DIR),constraints/rdc_func.sdc,$(ECO18_RTL_FILES))
+
+# The 1.8 test on the 1.2 RTL, without the mend: it must fail there.
+.PHONY: eco18-unmended
+
+ECO18_UNMENDED := $(ECO18_DIR)/unmended
+
+eco18-unmended: $(ECO12_SOURCE)/patched
+	rm -rf $(ECO18_UNMENDED) && mkdir -p $(ECO18_UNMENDED)
+	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO12_SOURCE)/model $(ECO18_UNMENDED)/
+	patch -s -p1 -d $(ECO18_UNMENDED) < eco/1.8/tb.patch
+	printf '%s\n' +test=no_defect_late_limit $(ECO18_UNMENDED)/model/rdc_ref_pkg.sv $(ECO18_UNMENDED)/tb/rdc_tb.sv \
+	  $(addprefix $(ECO18_UNMENDED)/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_RTL_MODELS) > $(ECO18_UNMENDED)/files.f
+	status=0; $(call simulate,$(ECO18_UNMENDED)/files.f,rdc_tb,$(ECO18_UNMENDED)/run.log) || status=1; \
+	grep -E 'BENCH' $(ECO18_UNMENDED)/run.log | head -n 4; \
+	test $$status -ne 0 && grep -q 'BENCH FAIL .* errors in test no_defect_late_limit' $(ECO18_UNMENDED)/run.log
+
+# ECO 1.8 LAYOUT
+# The start is the routed 1.2 database. Every cell stays as it is. The edit
+# stage moves one gate input to another existing net; the changed nets are
+# routed as for 1.2, with every other wire held, on M2 and M3.
+.PHONY: eco18-layout eco18-gds eco18-layout-picture eco18-changes
+
+ECO18_LAYOUT := $(ECO18_DIR)/layout
+ECO18_LAYERS := M2-M3
+ECO18_CHANGED_CELLS := _075436_
+
+eco18-layout: $(ECO18_LAYOUT)/final.def
+
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),edits,$(ECO12_LAYOUT)/final.odb flow/eco/eco18.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),route,$(ECO18_LAYOUT)/edited.def $(ECO12_LAYOUT)/final.def scripts/held_route.py flow/eco/metal_route.tcl $(RDC_FLOW)/settings.tcl tools/hooks.tcl))
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),finish,$(ECO18_LAYOUT)/spliced.def flow/eco/metal_finish.tcl $(CORNER_COMMON) $(CONSTRAINTS)))
+
+$(ECO18_LAYOUT)/edited.def: $(ECO18_LAYOUT)/edits.inputs
+	RESULT_DIR=$(ECO18_LAYOUT) ECO_START=$(ECO12_LAYOUT)/final.odb \
+	  $(call route_stage,flow/eco/eco18.tcl,$(ECO18_LAYOUT)/eco.log)
+
+$(ECO18_LAYOUT)/pins.txt $(ECO18_LAYOUT)/touched.txt: $(ECO18_LAYOUT)/edited.def ;
+
+$(ECO18_LAYOUT)/spliced.def: $(ECO18_LAYOUT)/route.inputs
+	mkdir -p $(ECO18_LAYOUT)/held
+	RESULT_DIR=$(ECO18_LAYOUT)/held ECO_LAYERS=$(ECO18_LAYERS) scripts/held_route.py route \
+	  --start $(ECO12_LAYOUT)/final.def --edited $(ECO18_LAYOUT)/edited.def --pins $(ECO18_LAYOUT)/pins.txt \
+	  --lef $(CELL_LEFS) --scratch $(ECO18_LAYOUT)/held/scratch.def --plan $(ECO18_LAYOUT)/held/plan.json \
+	  --routed $(ECO18_LAYOUT)/held/routed.def --drc $(ECO18_LAYOUT)/held/drc.rpt --final $@ \
+	  --router "$(ROUTER_COMMAND)" --script flow/eco/metal_route.tcl --work $(ECO18_LAYOUT)/held \
+	  > $(ECO18_LAYOUT)/held.log 2>&1 || { tail -n 20 $(ECO18_LAYOUT)/held.log; false; }
+
+$(ECO18_LAYOUT)/final.def: $(ECO18_LAYOUT)/finish.inputs
+	RESULT_DIR=$(ECO18_LAYOUT) ECO_SPLICED=$(ECO18_LAYOUT)/spliced.def \
+	  $(call route_stage,flow/eco/metal_finish.tcl,$(ECO18_LAYOUT)/finish.log)
+
+$(ECO18_LAYOUT)/final.odb $(ECO18_LAYOUT)/final.v: $(ECO18_LAYOUT)/final.def ;
+
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),gds,$(ECO18_LAYOUT)/final.def scripts/merge_gds.py))
+
+eco18-gds: $(ECO18_LAYOUT)/final.gds
+
+$(ECO18_LAYOUT)/final.gds: $(ECO18_LAYOUT)/gds.inputs
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO18_LAYOUT)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd allow_empty='fakeram.*|fakeregfile.*' > $(ECO18_LAYOUT)/gds.log 2>&1
+
+# Cells, nets and layers that the change touched, against the 1.2 layout.
+eco18-changes: $(ECO18_LAYOUT)/final.def
+	scripts/layout_changes.py $(ECO12_LAYOUT)/final.def $(ECO18_LAYOUT)/final.def --list | tee $(ECO18_LAYOUT)/changes.txt
+
+# The gate whose input moved, in red.
+eco18-layout-picture: $(ECO18_LAYOUT)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO18_LAYOUT)/final.def -rd png_file=doc/layout-1.8.png \
+	  -rd changed='$(ECO18_CHANGED_CELLS)' -rd spares='spare_*'
+
+# ECO 1.8 CHECKS
+.PHONY: eco18-checks
+
+ECO18_CHECK_VARS = CLOCK_DEF=$(ECO18_LAYOUT)/final.def GATE_NETLIST=$(ECO18_LAYOUT)/final.v \
+  SCAN_LOG=$(ECO18_LAYOUT)/finish.log SCAN_REFERENCE= RESET_RTL="$(ECO18_RTL_FILES)" \
+  RESET_TESTS=$(ECO18_SOURCE)/tests DFT_DIR=build/dft-eco18
+
+eco18-checks: $(ECO18_LAYOUT)/final.def $(ECO18_SOURCE)/patched
+	$(MAKE) -k check-clock scan-shift reset-x $(ECO18_CHECK_VARS)
+
+# ECO 1.8 HAND-OFF VIEWS
+# Written as for 1.1: the layout views from the shared hand-off script, the
+# timing models from the sign-off's own parasitics of the 1.8 layout, one
+# session for each corner and mode.
+.PHONY: eco18-handoff eco18-views eco18-model-check
+
+ECO18_HANDOFF := $(ECO18_LAYOUT)/handoff
+ECO18_PARASITICS := build/signoff-eco18-parasitics
+ECO18_HANDOFF_LAYOUT := $(addprefix $(ECO18_HANDOFF)/,rdc.lef rdc.v rdc_pg.v rdc_func.sdc rdc_shift.sdc)
+ECO18_MODELS := $(foreach corner,slow fast,$(ECO18_HANDOFF)/rdc_$(corner).lib $(ECO18_HANDOFF)/rdc_shift_$(corner).lib)
+ECO18_RELEASE_DIR := $(ECO18_DIR)/views
+
+eco18-handoff: $(ECO18_HANDOFF_LAYOUT) $(ECO18_MODELS) $(ECO18_HANDOFF)/rdc_slow.spef $(ECO18_HANDOFF)/rdc_fast.spef \
+  $(ECO18_HANDOFF)/rdc_pins.txt $(ECO18_HANDOFF)/rdc_scan.txt $(ECO18_HANDOFF)/rdc.gds $(addprefix $(ECO18_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+
+# As for 1.2, the copy into views/1.8/ is made only by this target.
+eco18-views: $(addprefix $(ECO18_RELEASE_DIR)/,$(ECO_RELEASE_VIEWS))
+	mkdir -p views/1.8
+	cp $^ views/1.8/
+
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),parasitics,$(ECO18_LAYOUT)/final.def $(ECO18_LAYOUT)/final.gds signoff/rdc_eco_1_8.toml signoff/rdc.limits.toml))
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),handoff,$(ECO18_LAYOUT)/final.odb $(STAGES)/handoff.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_stamp_in,$(ECO18_LAYOUT),models,$(ECO18_LAYOUT)/final.odb $(ECO18_PARASITICS)/parasitics/SS.spef $(ECO18_PARASITICS)/parasitics/FF.spef $(STAGES)/handoff_eco.tcl $(RDC_FLOW)/settings.tcl $(CONSTRAINTS)))
+
+$(ECO18_PARASITICS)/parasitics/SS.spef $(ECO18_PARASITICS)/parasitics/FF.spef &: $(ECO18_LAYOUT)/parasitics.inputs
+	signoff run signoff/rdc_eco_1_8.toml --only parasitics --out $(ECO18_PARASITICS) > $(ECO18_LAYOUT)/parasitics.log 2>&1 || { tail -n 5 $(ECO18_LAYOUT)/parasitics.log; false; }
+
+$(ECO18_HANDOFF_LAYOUT) &: $(ECO18_LAYOUT)/handoff.inputs
+	RESULT_DIR=$(ECO18_LAYOUT) FLOW_DIR=$(RDC_FLOW) HANDOFF_CORNER=layout $(call route_stage,$(STAGES)/handoff.tcl,$(ECO18_LAYOUT)/handoff_layout.log)
+
+# $(1) corner, $(2) sign-off corner, $(3) mode, $(4) model file
+define eco18_model_rule
+$(4): $(ECO18_LAYOUT)/models.inputs
+	RESULT_DIR=$(ECO18_LAYOUT) FLOW_DIR=$(RDC_FLOW) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(3) HANDOFF_SPEF=$(ECO18_PARASITICS)/parasitics/$(2).spef \
+	  $$(call route_stage,$(STAGES)/handoff_eco.tcl,$(ECO18_LAYOUT)/handoff_$(3)_$(1).log)
+endef
+$(eval $(call eco18_model_rule,slow,SS,func,$(ECO18_HANDOFF)/rdc_slow.lib))
+$(eval $(call eco18_model_rule,fast,FF,func,$(ECO18_HANDOFF)/rdc_fast.lib))
+$(eval $(call eco18_model_rule,slow,SS,shift,$(ECO18_HANDOFF)/rdc_shift_slow.lib))
+$(eval $(call eco18_model_rule,fast,FF,shift,$(ECO18_HANDOFF)/rdc_shift_fast.lib))
+
+$(ECO18_HANDOFF)/rdc_slow.spef: $(ECO18_PARASITICS)/parasitics/SS.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO18_HANDOFF)/rdc_fast.spef: $(ECO18_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO18_HANDOFF)/rdc.gds: $(ECO18_LAYOUT)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO18_HANDOFF)/rdc_pins.txt: $(ECO18_LAYOUT)/final.def scripts/pin_order.py
+	mkdir -p $(@D)
+	scripts/pin_order.py $< --output $@
+
+$(ECO18_HANDOFF)/rdc_scan.txt: $(ECO18_HANDOFF)/rdc.v scripts/scan_order.py scripts/scan_chains.py
+	scripts/scan_order.py $< --output $@
+
+# $(1) comment start, $(2) comment end, $(3) script
+define eco18_release_view
+mkdir -p $(@D)
+{ echo '$(1) Written by make eco18-views from $(3) $(2)' | sed 's/ *$$//'; grep -v 'generated-by' $<; } > $@
+endef
+
+$(ECO18_RELEASE_DIR)/rdc.lef: $(ECO18_HANDOFF)/rdc.lef
+	$(call eco18_release_view,#,,$(STAGES)/handoff.tcl)
+
+$(ECO18_RELEASE_DIR)/rdc_%.lib: $(ECO18_HANDOFF)/rdc_%.lib
+	$(call eco18_release_view,/*,*/,$(STAGES)/handoff_eco.tcl)
+
+$(ECO18_RELEASE_DIR)/rdc_pins.txt: $(ECO18_HANDOFF)/rdc_pins.txt
+	$(call eco18_release_view,#,,scripts/pin_order.py)
+
+# Every port of the 1.8 models against the flat 1.8 layout, as for 1.1.
+eco18-model-check: $(ECO18_MODELS)
+	scripts/compare_timing_model.py --models $(ECO18_HANDOFF) --signoff $(ECO18_PARASITICS) --out $(ECO18_DIR)/model-compare
+
 # SPEED GRADE RDC1200
-# The 1.2 GHz grade is a new implementation of the 1.2 RTL, in the outline and
+# The 1.2 GHz grade is a new implementation of the 1.8 RTL, in the outline and
 # with the pins of 1.2. It runs the stage scripts of flow/stages/; its
 # settings and macro places are in flow/rdc1200/ and its constraints in
 # constraints/rdc1200/.
@@ -779,7 +974,7 @@ rdc1200-route: $(G12_DIR)/5_route.odb
 rdc1200-final: $(G12_DIR)/final.def
 rdc1200-gds: $(G12_DIR)/final.gds
 
-$(eval $(call inputs_stamp_in,$(G12_DIR),synth,$(ECO12_RTL_FILES) $(G12_CONSTRAINTS) tools/synth_rdc1200.tcl tools/tools.mk scripts/unit_cells.py))
+$(eval $(call inputs_stamp_in,$(G12_DIR),synth,$(ECO18_RTL_FILES) $(G12_CONSTRAINTS) tools/synth_rdc1200.tcl tools/tools.mk scripts/unit_cells.py))
 $(eval $(call inputs_stamp_in,$(G12_DIR),floorplan,$(G12_DIR)/synth.v $(G12_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(G12_FLOW)/regions.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS) views/1.2/rdc.lef))
 $(eval $(call inputs_stamp_in,$(G12_DIR),pdn,$(G12_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(G12_FLOW_COMMON)))
 $(eval $(call inputs_stamp_in,$(G12_DIR),scan,$(G12_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(G12_FLOW_COMMON) $(G12_CONSTRAINTS)))
@@ -790,7 +985,7 @@ $(eval $(call inputs_stamp_in,$(G12_DIR),final,$(G12_DIR)/5_route.odb $(STAGES)/
 $(eval $(call inputs_stamp_in,$(G12_DIR),gds,$(G12_DIR)/final.def scripts/merge_gds.py))
 
 $(G12_DIR)/synth.v: $(G12_DIR)/synth.inputs
-	$(call synthesize_rdc1200,$(G12_DIR),constraints/rdc1200/rdc_func.sdc,$(ECO12_RTL_FILES))
+	$(call synthesize_rdc1200,$(G12_DIR),constraints/rdc1200/rdc_func.sdc,$(ECO18_RTL_FILES))
 	scripts/unit_cells.py $@ $(G12_DIR)/synth_units.txt > $(G12_DIR)/synth_cells.txt
 	@cat $(G12_DIR)/synth_cells.txt
 
@@ -849,9 +1044,9 @@ $(SLVT_MODELS) &: $(RVT_MODELS)
 
 G12_CHECK_VARS = FLOW_DIR=$(G12_FLOW) FLOORPLAN_DEF=$(G12_DIR)/3_place.def CLOCK_DEF=$(G12_DIR)/final.def \
   GATE_NETLIST=$(G12_DIR)/final.v SCAN_LOG=$(G12_DIR)/3_1_scan.log SCAN_REFERENCE=$(G12_DIR)/3_place.v \
-  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(ECO12_RTL_FILES)" RESET_TESTS=$(ECO12_SOURCE)/tests DFT_DIR=build/dft-rdc1200
+  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(ECO18_RTL_FILES)" RESET_TESTS=$(ECO18_SOURCE)/tests DFT_DIR=build/dft-rdc1200
 
-rdc1200-checks: $(G12_DIR)/final.def $(G12_DIR)/3_place.def $(ECO12_SOURCE)/patched $(SLVT_MODELS)
+rdc1200-checks: $(G12_DIR)/final.def $(G12_DIR)/3_place.def $(ECO18_SOURCE)/patched $(SLVT_MODELS)
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(G12_CHECK_VARS)
 
 # The placed 1.0 layout, whose chain 15 holds the 80 pclk flops alone, must
@@ -959,7 +1154,7 @@ rdc1200-layout-picture: $(G12_DIR)/final.def
 	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 # COMPACT DERIVATIVE RDC-COMPACT
-# The 1.2 RTL at 941 ps in a smaller outline, with the pins of 1.2 on the same
+# The 1.8 RTL at 941 ps in a smaller outline, with the pins of 1.2 on the same
 # edges in the same order. It runs the stage scripts of flow/stages/; its
 # settings and regions are in flow/rdc-compact/ and its constraints in
 # constraints/rdc-compact/. COMPACT_FLOORPLAN names one of the floorplans of
@@ -984,7 +1179,7 @@ rdc-compact-route: $(CMP_DIR)/5_route.odb
 rdc-compact-final: $(CMP_DIR)/final.def
 rdc-compact-gds: $(CMP_DIR)/final.gds
 
-$(eval $(call inputs_stamp_in,$(CMP_DIR),synth,$(ECO12_RTL_FILES) $(CMP_CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
+$(eval $(call inputs_stamp_in,$(CMP_DIR),synth,$(ECO18_RTL_FILES) $(CMP_CONSTRAINTS) tools/synth.tcl tools/tools.mk scripts/unit_cells.py))
 $(eval $(call inputs_stamp_in,$(CMP_DIR),floorplan,$(CMP_DIR)/synth.v $(CMP_DIR)/synth_units.txt $(STAGES)/floorplan.tcl $(CMP_FLOW)/regions.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS) views/1.2/rdc.lef))
 $(eval $(call inputs_stamp_in,$(CMP_DIR),pdn,$(CMP_DIR)/2_1_floorplan.odb $(STAGES)/pdn.tcl $(CMP_FLOW_COMMON)))
 $(eval $(call inputs_stamp_in,$(CMP_DIR),scan,$(CMP_DIR)/2_floorplan.odb $(STAGES)/scan.tcl $(CMP_FLOW_COMMON) $(CMP_CONSTRAINTS)))
@@ -995,7 +1190,7 @@ $(eval $(call inputs_stamp_in,$(CMP_DIR),final,$(CMP_DIR)/5_route.odb $(STAGES)/
 $(eval $(call inputs_stamp_in,$(CMP_DIR),gds,$(CMP_DIR)/final.def scripts/merge_gds.py))
 
 $(CMP_DIR)/synth.v: $(CMP_DIR)/synth.inputs
-	$(call synthesize,$(CMP_DIR),constraints/rdc-compact/rdc_func.sdc,$(ECO12_RTL_FILES))
+	$(call synthesize,$(CMP_DIR),constraints/rdc-compact/rdc_func.sdc,$(ECO18_RTL_FILES))
 	scripts/unit_cells.py $@ $(CMP_DIR)/synth_units.txt > $(CMP_DIR)/synth_cells.txt
 	@cat $(CMP_DIR)/synth_cells.txt
 
@@ -1041,9 +1236,9 @@ $(CMP_DIR)/final.gds: $(CMP_DIR)/gds.inputs
 
 CMP_CHECK_VARS = FLOW_DIR=$(CMP_FLOW) FLOORPLAN_DEF=$(CMP_DIR)/3_place.def CLOCK_DEF=$(CMP_DIR)/final.def \
   GATE_NETLIST=$(CMP_DIR)/final.v SCAN_LOG=$(CMP_DIR)/3_1_scan.log SCAN_REFERENCE=$(CMP_DIR)/3_place.v \
-  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(ECO12_RTL_FILES)" RESET_TESTS=$(ECO12_SOURCE)/tests DFT_DIR=build/dft-rdc-compact
+  GRADE_MODELS="$(SLVT_MODELS)" RESET_RTL="$(ECO18_RTL_FILES)" RESET_TESTS=$(ECO18_SOURCE)/tests DFT_DIR=build/dft-rdc-compact
 
-rdc-compact-checks: $(CMP_DIR)/final.def $(CMP_DIR)/3_place.def $(ECO12_SOURCE)/patched $(SLVT_MODELS)
+rdc-compact-checks: $(CMP_DIR)/final.def $(CMP_DIR)/3_place.def $(ECO18_SOURCE)/patched $(SLVT_MODELS)
 	$(MAKE) -k check-floorplan check-clock scan-shift reset-x $(CMP_CHECK_VARS)
 
 # RDC-COMPACT HAND-OFF VIEWS
@@ -1129,9 +1324,9 @@ rdc-compact-layout-picture: $(CMP_DIR)/final.def
 	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 # PARITY DERIVATIVE RDC-PARITY: SOURCES
-# The 1.2 function with parity bits in its bank words. The patches in
-# parity/ go on a copy of the patched 1.2 sources; rtl/ and every released
-# layout stay as they are.
+# The 1.8 function with parity bits in its bank words. The patches in
+# parity/ go on a copy of the patched 1.8 sources; rtl/ and the layouts of
+# 1.0 to 1.2 stay as they are.
 .PHONY: rdc-parity-source
 
 PAR_DIR := build/rdc-parity
@@ -1140,13 +1335,13 @@ PAR_PATCHES := $(sort $(wildcard parity/*.patch))
 PAR_EXTRA_RTL :=
 PAR_RTL_FILES := $(addprefix $(PAR_SOURCE)/,$(RTL_FILES) $(PAR_EXTRA_RTL))
 
-$(eval $(call inputs_stamp_in,$(PAR_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(PAR_PATCHES)))
+$(eval $(call inputs_stamp_in,$(PAR_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(ECO18_PATCHES) $(PAR_PATCHES)))
 
 rdc-parity-source: $(PAR_SOURCE)/patched
 
-$(PAR_SOURCE)/patched: $(PAR_DIR)/source.inputs $(ECO12_SOURCE)/patched
+$(PAR_SOURCE)/patched: $(PAR_DIR)/source.inputs $(ECO18_SOURCE)/patched
 	rm -rf $(PAR_SOURCE) && mkdir -p $(PAR_SOURCE)
-	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO12_SOURCE)/model $(ECO12_SOURCE)/tests $(PAR_SOURCE)/
+	cp -r $(ECO18_SOURCE)/rtl $(ECO18_SOURCE)/tb $(ECO18_SOURCE)/model $(ECO18_SOURCE)/tests $(PAR_SOURCE)/
 	for patch in $(PAR_PATCHES); do patch -s -p1 -d $(PAR_SOURCE) < $$patch || exit 1; done
 	touch $@
 
@@ -1358,9 +1553,9 @@ rdc-parity-layout-picture: $(PAR_DIR)/final.def
 	  -rd masters='*_ASAP7_75t_SL' -rd spares='spare_*'
 
 # POWER-RECOVERED DERIVATIVE RDC-LOWPOWER: SOURCES
-# The 1.2 function with its SRAM clocks gated by access. The patches in
-# lowpower/ go on a copy of the patched 1.2 sources; rtl/ and every released
-# layout stay as they are.
+# The 1.8 function with its SRAM clocks gated by access. The patches in
+# lowpower/ go on a copy of the patched 1.8 sources; rtl/ and the layouts of
+# 1.0 to 1.2 stay as they are.
 .PHONY: rdc-lowpower-source
 
 LP_DIR := build/rdc-lowpower
@@ -1369,13 +1564,13 @@ LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
 LP_EXTRA_RTL :=
 LP_RTL_FILES := $(addprefix $(LP_SOURCE)/,$(RTL_FILES) $(LP_EXTRA_RTL))
 
-$(eval $(call inputs_stamp_in,$(LP_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(LP_PATCHES)))
+$(eval $(call inputs_stamp_in,$(LP_DIR),source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO12_PATCHES) $(ECO18_PATCHES) $(LP_PATCHES)))
 
 rdc-lowpower-source: $(LP_SOURCE)/patched
 
-$(LP_SOURCE)/patched: $(LP_DIR)/source.inputs $(ECO12_SOURCE)/patched
+$(LP_SOURCE)/patched: $(LP_DIR)/source.inputs $(ECO18_SOURCE)/patched
 	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
-	cp -r $(ECO12_SOURCE)/rtl $(ECO12_SOURCE)/tb $(ECO12_SOURCE)/model $(ECO12_SOURCE)/tests $(LP_SOURCE)/
+	cp -r $(ECO18_SOURCE)/rtl $(ECO18_SOURCE)/tb $(ECO18_SOURCE)/model $(ECO18_SOURCE)/tests $(LP_SOURCE)/
 	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SOURCE) < $$patch || exit 1; done
 	touch $@
 

@@ -1,7 +1,7 @@
 # RDC-LOWPOWER ACTIVITY CHECK
 # A checker on every SRAM clock pin counts the gated pulses and the port's
 # accesses during the workload, on the RTL and on the routed netlist. The
-# accesses must equal those of the 1.2 RTL, and each macro's line in the
+# accesses must equal those of the 1.8 RTL, and each macro's line in the
 # sign-off's power table must follow from its pulses.
 .PHONY: rdc-lowpower-activity rdc-lowpower-activity-bad
 
@@ -24,11 +24,11 @@ endef
 activity_bench = $(1)/model/rdc_ref_pkg.sv $(1)/tb/rdc_tb.sv
 activity_packages = $(addprefix $(1)/,$(PACKAGES))
 
-$(ACTIVITY_DIR)/1.2/workload.log: $(ECO12_SOURCE)/patched $(ACTIVITY_CHECKER) tests/activity/bind_ungated.sv $(RESET_RTL_MODELS)
-	$(call activity_run,$(@D),$(call activity_bench,$(ECO12_SOURCE)) $(ECO12_RTL_FILES) $(MACRO_MODELS) $(RESET_RTL_MODELS) \
+$(ACTIVITY_DIR)/1.8/workload.log: $(ECO18_SOURCE)/patched $(ACTIVITY_CHECKER) tests/activity/bind_ungated.sv $(RESET_RTL_MODELS)
+	$(call activity_run,$(@D),$(call activity_bench,$(ECO18_SOURCE)) $(ECO18_RTL_FILES) $(MACRO_MODELS) $(RESET_RTL_MODELS) \
 	  $(ACTIVITY_CHECKER) tests/activity/bind_ungated.sv)
 
-rdc-lowpower-activity: $(ACTIVITY_DIR)/1.2/workload.log $(LP_SOURCE)/patched $(ACTIVITY_NETLIST) $(LVT_MODELS) $(SLVT_MODELS)
+rdc-lowpower-activity: $(ACTIVITY_DIR)/1.8/workload.log $(LP_SOURCE)/patched $(ACTIVITY_NETLIST) $(LVT_MODELS) $(SLVT_MODELS)
 	$(call activity_run,$(ACTIVITY_DIR)/rtl,$(call activity_bench,$(LP_SOURCE)) $(LP_RTL_FILES) $(ACTIVITY_RTL_MODELS) \
 	  $(ACTIVITY_CHECKER) tests/activity/bind_gated.sv)
 	mkdir -p $(ACTIVITY_DIR)/netlist
@@ -38,7 +38,7 @@ rdc-lowpower-activity: $(ACTIVITY_DIR)/1.2/workload.log $(LP_SOURCE)/patched $(A
 	$(call activity_run,$(ACTIVITY_DIR)/netlist,$(call activity_packages,$(LP_SOURCE)) $(call activity_bench,$(LP_SOURCE)) \
 	  $(RVT_MODELS) $(LVT_MODELS) $(SLVT_MODELS) $(MACRO_MODELS) $(ACTIVITY_NETLIST) $(ACTIVITY_CHECKER) $(ACTIVITY_DIR)/netlist/bind.sv)
 	status=0; \
-	scripts/activity_check.py counts --reference $(ACTIVITY_DIR)/1.2/workload.log \
+	scripts/activity_check.py counts --reference $(ACTIVITY_DIR)/1.8/workload.log \
 	  $(ACTIVITY_DIR)/rtl/workload.log $(ACTIVITY_DIR)/netlist/workload.log > $(ACTIVITY_DIR)/counts.txt || status=1; \
 	cat $(ACTIVITY_DIR)/counts.txt; \
 	scripts/activity_check.py power --counts $(ACTIVITY_DIR)/netlist/workload.log --run $(ACTIVITY_SIGNOFF) \
@@ -54,13 +54,13 @@ ACTIVITY_BAD_DIR := $(ACTIVITY_DIR)/enable-high
 ACTIVITY_BAD_GATE := u_xbar\.u_bank\[5\]\.u_sram\.u_clock_gate
 ACTIVITY_BAD_MACRO := u_xbar\.u_bank\[5\]\.u_sram\.u_macro
 
-rdc-lowpower-activity-bad: $(ACTIVITY_DIR)/1.2/workload.log $(LP_SOURCE)/patched $(ACTIVITY_LVT_SEQ)
+rdc-lowpower-activity-bad: $(ACTIVITY_DIR)/1.8/workload.log $(LP_SOURCE)/patched $(ACTIVITY_LVT_SEQ)
 	rm -rf $(ACTIVITY_BAD_DIR) && mkdir -p $(ACTIVITY_BAD_DIR)
 	cp -r $(LP_SOURCE)/rtl $(ACTIVITY_BAD_DIR)/
 	patch -s -p1 -d $(ACTIVITY_BAD_DIR) < tests/cases/activity_enable_high.patch
 	$(call activity_run,$(ACTIVITY_BAD_DIR),$(call activity_bench,$(LP_SOURCE)) $(addprefix $(ACTIVITY_BAD_DIR)/,$(RTL_FILES)) \
 	  $(ACTIVITY_RTL_MODELS) $(ACTIVITY_CHECKER) tests/activity/bind_gated.sv)
-	! scripts/activity_check.py counts --reference $(ACTIVITY_DIR)/1.2/workload.log $(ACTIVITY_BAD_DIR)/workload.log \
+	! scripts/activity_check.py counts --reference $(ACTIVITY_DIR)/1.8/workload.log $(ACTIVITY_BAD_DIR)/workload.log \
 	  > $(ACTIVITY_BAD_DIR)/counts.txt
 	grep 'activity_check: .*gate $(ACTIVITY_BAD_GATE) ' $(ACTIVITY_BAD_DIR)/counts.txt
 	test -z "$$(grep 'activity_check: .*gate ' $(ACTIVITY_BAD_DIR)/counts.txt | grep -v 'gate $(ACTIVITY_BAD_GATE)[ )]')"

@@ -32,10 +32,14 @@ eco12_function() {
   make eco12-source && signoff run signoff/rdc_eco_1_2.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci-eco12
 }
 
-# The 1.2 GHz grade runs the unchanged 1.2 RTL and bench at 833 ps. Its
-# function checks and its flow to global placement run in the background
-# beside the other steps, and are counted at the end. Both need the patched
-# 1.2 sources, which are made once before they start.
+eco18_function() {
+  make eco18-source && signoff run signoff/rdc_eco_1_8.toml --only "$SIGNOFF_CHECKS" --out build/signoff-ci-eco18
+}
+
+# The 1.2 GHz grade runs the 1.8 RTL and bench at 833 ps. Its function
+# checks and its flow to global placement run in the background beside the
+# other steps, and are counted at the end. Both need the patched 1.8
+# sources, which are made once before they start.
 rdc1200_function() {
   signoff run signoff/rdc1200.toml --only lock,design,bench --out build/signoff-ci-rdc1200
 }
@@ -56,7 +60,7 @@ compact_flow() {
     && signoff run signoff/rdc-compact.toml --early build/rdc-compact/3_place.def --out build/signoff-early-rdc-compact
 }
 
-# The parity derivative runs its own RTL and bench, patched from 1.2, so its
+# The parity derivative runs its own RTL and bench, patched from 1.8, so its
 # mutants run here too.
 parity_function() {
   signoff run signoff/rdc-parity.toml --only lock,design,bench,mutants --out build/signoff-ci-rdc-parity
@@ -67,8 +71,8 @@ parity_flow() {
     && signoff run signoff/rdc-parity.toml --early build/rdc-parity/3_place.def --out build/signoff-early-rdc-parity
 }
 
-# The power-recovered derivative runs its own RTL, patched from 1.2, with the
-# 1.2 bench and its own added cases, so its mutants run here too.
+# The power-recovered derivative runs its own RTL, patched from 1.8, with the
+# 1.8 bench and its own added cases, so its mutants run here too.
 lowpower_function() {
   signoff run signoff/rdc-lowpower.toml --only lock,design,bench,mutants --out build/signoff-ci-rdc-lowpower
 }
@@ -103,7 +107,7 @@ SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 
 mkdir -p build
 rm -f build/ci-rdc1200-*.status build/ci-rdc-compact-*.status build/ci-rdc-parity-*.status build/ci-rdc-lowpower-*.status
-make eco12-source > /dev/null
+make eco18-source > /dev/null
 make rdc-parity-source > /dev/null
 make rdc-lowpower-source > /dev/null
 background_step rdc1200-function rdc1200_function
@@ -120,6 +124,8 @@ step "reference model self-test of the parity derivative" make rdc-parity-model-
 step "sign-off $SIGNOFF_CHECKS" signoff_function
 step "sign-off $SIGNOFF_CHECKS of the 1.1 ECO" eco_function
 step "sign-off $SIGNOFF_CHECKS of the 1.2 ECO" eco12_function
+step "sign-off $SIGNOFF_CHECKS of the 1.8 ECO" eco18_function
+step "the 1.8 test fails on the 1.2 RTL" make eco18-unmended
 step "proofs of the surviving mutants" make mutant-proofs
 step "the mutant proofs fail without their assumptions" make mutant-proofs-bad
 step "synthesis to global placement" make ci-flow

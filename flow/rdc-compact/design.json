@@ -1,38 +1,38 @@
 {
   "top": "rdc",
   "files": [
-    "build/eco12/source/rtl/rdc_pkg.sv",
-    "build/eco12/source/rtl/rdc_coef_pkg.sv",
-    "build/eco12/source/rtl/rdc.sv",
-    "build/eco12/source/rtl/rdc_apb_bridge.sv",
-    "build/eco12/source/rtl/rdc_clock_gate.sv",
-    "build/eco12/source/rtl/rdc_drain.sv",
-    "build/eco12/source/rtl/rdc_drain_queue.sv",
-    "build/eco12/source/rtl/rdc_ingest.sv",
-    "build/eco12/source/rtl/rdc_ingest_amplitude.sv",
-    "build/eco12/source/rtl/rdc_predictor.sv",
-    "build/eco12/source/rtl/rdc_regs.sv",
-    "build/eco12/source/rtl/rdc_relock.sv",
-    "build/eco12/source/rtl/rdc_relock_acs.sv",
-    "build/eco12/source/rtl/rdc_relock_branch.sv",
-    "build/eco12/source/rtl/rdc_relock_correlator.sv",
-    "build/eco12/source/rtl/rdc_relock_decide.sv",
-    "build/eco12/source/rtl/rdc_relock_divider.sv",
-    "build/eco12/source/rtl/rdc_relock_fit.sv",
-    "build/eco12/source/rtl/rdc_relock_pattern.sv",
-    "build/eco12/source/rtl/rdc_relock_restore.sv",
-    "build/eco12/source/rtl/rdc_replay.sv",
-    "build/eco12/source/rtl/rdc_replay_lane.sv",
-    "build/eco12/source/rtl/rdc_replay_window.sv",
-    "build/eco12/source/rtl/rdc_reset_sync.sv",
-    "build/eco12/source/rtl/rdc_scan_output.sv",
-    "build/eco12/source/rtl/rdc_sram_1r1w.sv",
-    "build/eco12/source/rtl/rdc_sram_sp.sv",
-    "build/eco12/source/rtl/rdc_sync2.sv",
-    "build/eco12/source/rtl/rdc_xbar.sv",
-    "build/eco12/source/rtl/rdc_xbar_bank_station.sv",
-    "build/eco12/source/rtl/rdc_xbar_cluster.sv",
-    "build/eco12/source/rtl/rdc_xbar_hub.sv"
+    "build/eco18/source/rtl/rdc_pkg.sv",
+    "build/eco18/source/rtl/rdc_coef_pkg.sv",
+    "build/eco18/source/rtl/rdc.sv",
+    "build/eco18/source/rtl/rdc_apb_bridge.sv",
+    "build/eco18/source/rtl/rdc_clock_gate.sv",
+    "build/eco18/source/rtl/rdc_drain.sv",
+    "build/eco18/source/rtl/rdc_drain_queue.sv",
+    "build/eco18/source/rtl/rdc_ingest.sv",
+    "build/eco18/source/rtl/rdc_ingest_amplitude.sv",
+    "build/eco18/source/rtl/rdc_predictor.sv",
+    "build/eco18/source/rtl/rdc_regs.sv",
+    "build/eco18/source/rtl/rdc_relock.sv",
+    "build/eco18/source/rtl/rdc_relock_acs.sv",
+    "build/eco18/source/rtl/rdc_relock_branch.sv",
+    "build/eco18/source/rtl/rdc_relock_correlator.sv",
+    "build/eco18/source/rtl/rdc_relock_decide.sv",
+    "build/eco18/source/rtl/rdc_relock_divider.sv",
+    "build/eco18/source/rtl/rdc_relock_fit.sv",
+    "build/eco18/source/rtl/rdc_relock_pattern.sv",
+    "build/eco18/source/rtl/rdc_relock_restore.sv",
+    "build/eco18/source/rtl/rdc_replay.sv",
+    "build/eco18/source/rtl/rdc_replay_lane.sv",
+    "build/eco18/source/rtl/rdc_replay_window.sv",
+    "build/eco18/source/rtl/rdc_reset_sync.sv",
+    "build/eco18/source/rtl/rdc_scan_output.sv",
+    "build/eco18/source/rtl/rdc_sram_1r1w.sv",
+    "build/eco18/source/rtl/rdc_sram_sp.sv",
+    "build/eco18/source/rtl/rdc_sync2.sv",
+    "build/eco18/source/rtl/rdc_xbar.sv",
+    "build/eco18/source/rtl/rdc_xbar_bank_station.sv",
+    "build/eco18/source/rtl/rdc_xbar_cluster.sv",
+    "build/eco18/source/rtl/rdc_xbar_hub.sv"
   ],
   "inc": [],
   "clocks": [
@@ -62,8 +62,8 @@
   "bench": {
     "top": "rdc_tb",
     "files": [
-      "build/eco12/source/model/rdc_ref_pkg.sv",
-      "build/eco12/source/tb/rdc_tb.sv"
+      "build/eco18/source/model/rdc_ref_pkg.sv",
+      "build/eco18/source/tb/rdc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -80,12 +80,12 @@
       "+test=stream_end,overrun",
       "+test=erasure",
       "+test=aborted_status",
-      "+test=recovery_status,drop_request",
+      "+test=recovery_status,drop_request,no_defect_late_limit",
       "+test=phase_step"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco12/source/model/rdc_ref_pkg.sv",
+  "model": "build/eco18/source/model/rdc_ref_pkg.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeregfile_128x64",

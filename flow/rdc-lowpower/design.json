@@ -80,7 +80,7 @@
       "+test=stream_end,overrun",
       "+test=erasure,amplitude_window",
       "+test=aborted_status",
-      "+test=recovery_status,drop_request",
+      "+test=recovery_status,drop_request,no_defect_late_limit",
       "+test=phase_step,lowpower_idle,metric_tie"
     ]
   },

@@ -80,7 +80,7 @@
       "+test=stream_end,overrun,parity_inject",
       "+test=erasure,parity_saturate",
       "+test=aborted_status",
-      "+test=recovery_status,drop_request",
+      "+test=recovery_status,drop_request,no_defect_late_limit",
       "+test=phase_step,parity_field,parity_check_en"
     ]
   },

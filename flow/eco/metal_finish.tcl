@@ -8,11 +8,12 @@ foreach macro $macro_masters {
 }
 source [file join [file dirname [info script]] .. stages corners.tcl]
 
-# The spliced layout: the 1.1 database with the spare cells rewired, every
-# wire of 1.1 but those at the pins that left their nets, and the new wires.
+# The spliced layout: the start database with the edited connections, every
+# wire of the start but those at the pins that left their nets, and the new
+# wires.
 read_def $::env(ECO_SPLICED)
 set block [ord::get_db_block]
-puts "eco12: final layout has [llength [$block getInsts]] cells"
+puts "eco: final layout has [llength [$block getInsts]] cells"
 write_db $result_dir/final.odb
 write_def $result_dir/final.def
 write_verilog $result_dir/final.v
@@ -34,7 +35,7 @@ proc pin_slack {inst_name pin} {
   set escaped [db_name [string map {\\ {}} $inst_name]]
   set pins [get_pins -quiet "[string map {\\ \\\\} $escaped]/$pin"]
   if {[llength $pins] == 0} {
-    error "eco12: no pin $inst_name/$pin"
+    error "eco: no pin $inst_name/$pin"
   }
   return [list [get_property $pins slack_max] [get_property $pins slack_min]]
 }
@@ -47,7 +48,7 @@ set points [open $result_dir/touched.txt]
 while {[gets $points line] >= 0} {
   lassign [split $line \t] name pin
   lassign [pin_slack $name $pin] setup hold
-  puts [format "eco12: after %s/%s setup %.1f hold %.1f" $name $pin $setup $hold]
+  puts [format "eco: after %s/%s setup %.1f hold %.1f" $name $pin $setup $hold]
   foreach value [list $setup $hold] {
     if {$worst eq {} || $value < $worst} {
       set worst $value
@@ -56,14 +57,14 @@ while {[gets $points line] >= 0} {
 }
 close $points
 if {$worst < 0} {
-  puts "eco12: a touched path fails by [format %.1f $worst] ps"
+  puts "eco: a touched path fails by [format %.1f $worst] ps"
 }
 
 # SCAN CHAINS
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
-    error "eco12: no cell $name"
+    error "eco: no cell $name"
   }
   return $inst
 }
