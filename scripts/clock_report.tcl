@@ -74,6 +74,8 @@ judge "clk insertion" $latest $clock_insertion_target ps
 # buffers and inverters, so that a macro clock that comes late or early
 # against its own station shows here. A write clock launches nothing, so the
 # skew above leaves it out, and it is listed here with the read clocks.
+# Timing repair can put seven buffers and inverters between a station flop
+# and the macro, so the trace goes up to 16 cells deep.
 proc station_flops_of {inst} {
   set flops {}
   foreach iterm [$inst getITerms] {
@@ -81,7 +83,7 @@ proc station_flops_of {inst} {
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    for {set depth 0} {$depth < 4} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break
