@@ -19,9 +19,9 @@ set grades {
   rdc-compact {period 941 eq 376 dr 423 ls 470 fmt 518 scan_in_15 clk
            func {setup 0 hold 3} shift {setup 2 hold 8}}
   rdc-parity {period 941 eq 376 dr 423 ls 470 fmt 518 scan_in_15 clk
-           func {setup 0 hold 3} shift {setup 2 hold 8}}
+           func {setup 2 hold 3} shift {setup 2 hold 8}}
   rdc-lowpower {period 941 eq 376 dr 423 ls 470 fmt 518 scan_in_15 clk
-           func {setup 0 hold 3} shift {setup 2 hold 8}}
+           func {setup 2 hold 3} shift {setup 2 hold 8}}
 }
 if {![dict exists $grades $grade]} {
   error "port_slack: unknown grade $grade"
