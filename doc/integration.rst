@@ -20,7 +20,10 @@ compact derivative below). Release 1.5 adds the parity derivative
 1.2 slot with the same outline and pins (see The parity derivative below).
 Release 1.6 adds the power-recovered derivative ``rdc-lowpower``, the 1.2
 function with its SRAM clocks gated by access, for the same slot (see The
-power-recovered derivative below).
+power-recovered derivative below). Release 1.8 mends a fault of the relock
+unit in metal alone on the routed 1.2 layout (see Release 1.8 below). The
+1.2 GHz grade and the three derivatives take the 1.8 RTL in new layouts of
+the same outlines, pins and macro places.
 Every figure that the routed block
 gives (power, IR drop, clock arrival, chain lengths) is collected once, in
 Measured figures at the end, and is refreshed from each whole sign-off run.
@@ -462,21 +465,73 @@ SDFH; in ``relock`` all but one INV and one NAND2; the ``decide``,
 1.2 in the register block would now have to take most of its gates from the
 ``relock`` and ``decide`` sets, 15 to 25 um away.
 
+Release 1.8
+-----------
+
+Release 1.8 mends a fault of the relock unit. A request made while no defect
+was open took the late limit of the last defect (or of g0 = 0 after a core
+reset), and on the words s0/4 + 4,028 and s0/4 + 4,029 it ended as a late
+fail (``LATE`` set in ``LAST_RESULT`` and ``STATUS``). It now ends as the early
+fail that the interface specification gives (Defects and recovery,
+Request). Nothing changes at the ports, pins or registers or for software,
+and ``ID`` still reads 0x52444327.
+
+The change is made in metal alone on the routed 1.2 layout
+(``runs/eco-1.8.rst``). One gate input, ``_075436_/C``, moves from net
+``_019448_`` to ``_013016_``, the output of an inverter already in the
+layout. No cell is added, removed, resized or moved, and two nets change,
+on M1, V1, M2, V2 and M3 only. The base-layer masks of 1.2 therefore serve,
+and so do those of V3 and every layer above it. The clock tree and the scan
+chains are those of 1.2.
+
+.. list-table:: Views to take for 1.8
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - 1.8 against 1.2
+   * - LEF, pin order
+     - the same (``views/1.8/rdc.lef`` and ``rdc_pins.txt`` differ from
+       ``views/1.2/`` only in their first comment line); nothing to replace
+   * - SDC of both modes
+     - the same
+   * - GDS, netlists, SPEF
+     - replace (GDS: M1, V1, M2, V2 and M3 only)
+   * - Liberty models
+     - replace all four with ``views/1.8/``; the settings of Timing models
+       below stay
+   * - scan order
+     - the same as 1.2
+
+The models time as those of 1.2. The functional models differ from 1.2's
+only in their first comment line, and the shift models in three values of
+the clock-to-output of ``scan_out[4]``, by 0.01 ps. The flat timing of
+``make eco18-model-check`` in the closing run of 1.8
+(``runs/closing-run-1.8.rst``) reads the reference arrivals of the port
+budgets equal to those of 1.2 (table in Release 1.2) to a tenth of a
+picosecond, and finds 0 of its 2,420 checks more than 1 ps optimistic.
+
+Spare cells left after 1.8 are those left after 1.2, because the change
+used none.
+
 The 1.2 GHz grade (rdc1200)
 ---------------------------
 
 Release 1.3 adds a second speed grade, ``rdc1200``, for a channel whose
 sample clock runs at 1.2 GHz (833 ps, 4.8 GS/s at four samples a cycle). It
-is a new implementation of the unchanged 1.2 RTL, so the block behaves as
-1.2 cycle for cycle and ``ID`` reads 0x52444327. The floorplan, memories and
+is an implementation of the 1.8 RTL (the 1.2 function with the mend of
+Release 1.8), so the block behaves as 1.8 cycle for cycle and ``ID`` reads
+0x52444327. The floorplan, memories and
 macro placement are those of 1.0, and the pins are read from the 1.2
 abstract, so the channel top takes the grade into the slot of the 1.2 block.
 The outline, the LEF's signal and supply pin shapes, the pin order and the
 structure of the constraints stay as in 1.2, and so do the keep-outs, the V9
-connections and the rules of Two instances. The figures below come from the
-working sign-off run of the grade's layout (``runs/layout-rdc1200.rst``),
-and the closing run of release 1.3 repeated them on the same layout
-(``runs/closing-run-1.3.rst``).
+connections and the rules of Two instances. Release 1.8 lays the grade out
+again from the 1.8 RTL with the same flow, outline, pins and macro places,
+and a new placement, clock tree and routing. A top that took the grade's
+views of an earlier release keeps its LEF and pin order and replaces every
+other view. The figures below come from the grade's sign-off in the closing
+run of 1.8 (``runs/closing-run-1.8.rst``).
 
 .. list-table:: Views to take for the 1.2 GHz grade
    :header-rows: 1
@@ -551,15 +606,15 @@ which the flat timing of ``make rdc1200-model-check`` reads as below.
      - ``pclk`` early
      - ``pclk`` late
    * - SS
-     - 192.2
-     - 222.4
-     - 66.9
-     - 78.0
+     - 188.5
+     - 218.5
+     - 62.8
+     - 74.5
    * - FF
-     - 119.8
-     - 137.3
-     - 42.8
-     - 49.5
+     - 116.9
+     - 135.9
+     - 41.3
+     - 48.5
 
 Scan. The ports and their use are as in Scan above, and both clocks still
 shift at 10 ns. The chains change:
@@ -580,22 +635,24 @@ chains of two instances, note that chain 15 starts on ``clk`` and ends on
 Timing models. The settings of Timing models of 1.1 apply, with the margins
 of the grade: 2 ps of setup and 3 ps of hold on every path into and out of
 the model in functional mode, and 2 ps of setup and 8 ps of hold in shift.
-The setup margin in functional mode is new. Without it 49 of the 2,420
-checks of ``make rdc1200-model-check`` read more than 1 ps optimistic, all
-of them setup at the functional inputs, at most +1.81 ps at ``eq_valid`` at
-FF. The cause is the one of 1.1, a Liberty pin that is one capacitance with
-no port wire behind it, and the grade's input buffers stand 30 um from their
-pins on the mean against 27 um in 1.2. With the margins no check is over.
+The setup margin in functional mode is new. Without it 2 of the 2,420
+checks of ``make rdc1200-model-check`` in the closing run of 1.8 read more
+than 1 ps optimistic, both setup at functional inputs at FF (at most
++1.16 ps at ``fmt_relock_req``). On the grade's first layout there were 49,
+at most +1.81 ps at ``eq_valid``, with its input buffers 30 um from their
+pins on the mean against 27 um in 1.2 (``runs/layout-rdc1200.rst``). The
+cause is the one of 1.1, a Liberty pin that is one capacitance with no port
+wire behind it. With the margins no check is over.
 
 Power. The macros are priced at the grade's full access rate, 2.26 mW a bank
 and 1.13 mW a 1R1W macro. Of the power of one instance in the table below,
-128.6 mW is in the macros (estimate), 7.0 mW in the clock network and
-2.83 mW is leakage. The total is about 213 mA at 0.7 V, or 426 mA for two
+128.6 mW is in the macros (estimate), 7.1 mW in the clock network and
+2.84 mW is leakage. The total is about 213 mA at 0.7 V, or 426 mA for two
 instances, and the block's drop leaves the channel top 0.53% (3.7 mV, an
 estimate) of the 3% per rail.
 
 .. list-table:: Figures to keep for the 1.2 GHz grade
-   (``runs/layout-rdc1200.rst``)
+   (closing run of 1.8)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -604,17 +661,17 @@ estimate) of the 3% per rail.
      - rdc1200
    * - setup slack at SS, functional and shift
      - +46.7 and +186.7 ps
-     - +44.6 and +334.4 ps
+     - +42.7 and +228.0 ps
    * - least hold slack, functional, FF and SS
      - +14.6 and +39.3 ps
-     - +10.5 and +29.9 ps
+     - +9.8 and +25.3 ps
    * - ``clk`` skew and latest arrival at SS (our clock report,
        ``make check-clock``)
      - 33.2 and 261.8 ps
-     - 24.2 and 238.9 ps
-   * - ``clk`` port registers, farthest from the mean
+     - 30.5 and 242.1 ps
+   * - ``clk`` port registers, farthest from the mean, functional
      - 8.0 ps
-     - 7.3 ps
+     - 9.0 ps
    * - power at TT on the workload run, one instance (estimate)
      - 131.4 mW
      - 149.1 mW
@@ -628,16 +685,19 @@ estimate) of the 3% per rail.
 The compact derivative (rdc-compact)
 ------------------------------------
 
-Release 1.4 adds ``rdc-compact``, a new implementation of the unchanged 1.2
-RTL at 941 ps in a die of 184.14 x 124.20 um (22,870 um2) around a core of
-179.82 x 119.88 um, against 203.472 x 137.160 um (27,908 um2) for 1.2. The
-block behaves as 1.2 cycle for cycle and ``ID`` reads 0x52444327. Every port
-of 1.2 stays on its edge and layer and in its order along that edge, so the
-channel top's routing keeps its topology, but the pins move along the
-shorter edges. The rules of Clocks and port timing, Resets, Requirements on
-the neighbours, Power and Two instances hold as for 1.2. The figures below
-come from the sign-off run of the derivative's layout in the closing run
-of 1.4 (``runs/closing-run-1.4.rst``).
+Release 1.4 adds ``rdc-compact``, an implementation of the 1.2 RTL, now of
+the 1.8 RTL, at 941 ps in a die of 184.14 x 124.20 um (22,870 um2) around a
+core of 179.82 x 119.88 um, against 203.472 x 137.160 um (27,908 um2) for
+1.2. The block behaves as 1.8 cycle for cycle and ``ID`` reads 0x52444327.
+Every port of 1.2 stays on its edge and layer and in its order along that
+edge, so the channel top's routing keeps its topology, but the pins move
+along the shorter edges. The rules of Clocks and port timing, Resets,
+Requirements on the neighbours, Power and Two instances hold as for 1.2.
+Release 1.8 lays the derivative out again from the 1.8 RTL, with the same
+flow, outline, pins and macro places. As for the 1.2 GHz grade, a top that
+took its views of an earlier release keeps the LEF and pin order and
+replaces every other view. The figures below come from the derivative's
+sign-off in the closing run of 1.8 (``runs/closing-run-1.8.rst``).
 
 .. list-table:: Views to take for the compact derivative
    :header-rows: 1
@@ -723,11 +783,11 @@ paired at a pitch of 10.8 um as in 1.2, over the whole core height. The top
 feeds them from above along their length, as in Power.
 
 Clocks and budgets. The clocks, the period and the outside delays are those
-of 1.2. The sign-off holds the ``clk`` port registers within 7.5 ps of the
-mean arrival in functional mode (limit 47 ps). The reference arrivals of
-the port budgets move, ``clk`` 7 to 8 ps later at SS and 4 to 5 ps later at
-FF than in 1.1 and 1.2 and ``pclk`` 10 to 20 ps earlier, so their table does not
-apply. The top clocks the neighbours' interface registers at the
+of 1.2. The sign-off holds the ``clk`` port registers within 14.3 ps of
+the mean arrival in functional mode (limit 47 ps). The reference arrivals
+of the port budgets move, ``clk`` 5 to 6 ps later at SS and 2 to 6 ps later
+at FF than in 1.1 and 1.2 and ``pclk`` 9 to 17 ps earlier, so their table
+does not apply. The top clocks the neighbours' interface registers at the
 derivative's own reference arrival, which the flat timing of ``make
 rdc-compact-model-check`` reads as below.
 
@@ -740,20 +800,21 @@ rdc-compact-model-check`` reads as below.
      - ``pclk`` early
      - ``pclk`` late
    * - SS
-     - 207.6
-     - 248.2
-     - 55.9
-     - 65.8
+     - 206.2
+     - 245.9
+     - 57.1
+     - 68.2
    * - FF
-     - 125.3
-     - 144.8
-     - 33.6
-     - 39.0
+     - 123.4
+     - 145.4
+     - 35.2
+     - 41.7
 
-Hold at the inputs. The layout keeps at least +26.8 ps of hold at FF on
+Hold at the inputs. The layout keeps at least +42.8 ps of hold at FF on
 every ``clk`` input against the budget's minimum delay of 0, in both modes,
-and +11.6 ps on the APB inputs. The first layout of the derivative kept
-only +0.1 ps on ``eq_sample[1]`` (``runs/closing-run-1.4.rst``).
+and +11.6 ps on the APB inputs. The first layout of 1.4 kept only +0.1 ps
+on ``eq_sample[1]``, and the flow has repaired input hold with a margin
+since then (``runs/closing-run-1.4.rst``).
 
 Scan. The chains are built as in the 1.2 GHz grade: chains 0 to 14 hold
 565 ``clk`` flops each, chain 15 holds 557, the northern ``clk`` flops and
@@ -765,11 +826,11 @@ of hold in functional mode, 2 ps of setup and 8 ps of hold in shift). With
 them ``make rdc-compact-model-check`` finds 0 of its 2,420 checks more than
 1 ps optimistic.
 
-Power. Of the 131.7 mW of one instance at TT on the workload, 114.1 mW is
+Power. Of the 131.8 mW of one instance at TT on the workload, 114.1 mW is
 in the macros (estimate), 5.4 mW in the clock network and 2.73 mW is
 leakage, against 131.4, 114.1, 5.2 and 2.73 mW for 1.2. The block's drop is
-2.22% on ``VDD`` and 2.04% on ``VSS`` (estimate), which leaves the channel
-top 0.78% (5.5 mV) and 0.96% (6.7 mV) of the 3% per rail. The same supply
+2.22% on ``VDD`` and 2.03% on ``VSS`` (estimate), which leaves the channel
+top 0.78% (5.5 mV) and 0.97% (6.8 mV) of the 3% per rail. The same supply
 current (188 mA) now comes through a grid of 34 straps in place of 37.
 
 Area. Two instances take 10,076 um2 less than two 1.2 blocks.
@@ -777,15 +838,19 @@ Area. Two instances take 10,076 um2 less than two 1.2 blocks.
 The parity derivative (rdc-parity)
 ----------------------------------
 
-Release 1.5 adds ``rdc-parity``, the 1.2 function with two parity bits in
-every buffer word (interface specification, Buffer parity). It takes the
-slot of the 1.2 block: the die (203.472 x 137.160 um), the ports, the pin
-shapes, places and order, the clocks, the modes and the port budgets are
-those of 1.2, and nothing changes at the pins or in the top's timing
-budgets. The rules of Clocks and port timing, Resets, Requirements on the
-neighbours, Power and Two instances hold as for 1.2. The figures below come
-from the sign-off run of the derivative's layout in the closing run of 1.5
-(``runs/closing-run-1.5.rst``).
+Release 1.5 adds ``rdc-parity``, the 1.2 function, now the 1.8 function,
+with two parity bits in every buffer word (interface specification, Buffer
+parity). It takes the slot of the 1.2 block: the die (203.472 x 137.160 um),
+the ports, the pin shapes, places and order, the clocks, the modes and the
+port budgets are those of 1.2, and nothing changes at the pins or in the
+top's timing budgets. The rules of Clocks and port timing, Resets,
+Requirements on the neighbours, Power and Two instances hold as for 1.2.
+Release 1.8 lays the derivative out again from its sources on the 1.8 RTL,
+with the same flow, outline, pins and macro places. As for the 1.2 GHz
+grade, a top that took its views of an earlier release keeps the LEF and pin
+order and replaces every other view. The figures below come from the
+derivative's sign-off in the closing run of 1.8
+(``runs/closing-run-1.8.rst``).
 
 .. list-table:: Views to take for the parity derivative
    :header-rows: 1
@@ -853,7 +918,7 @@ not yet hit a word. A ``presetn`` reset alone leaves an armed bit armed; the
 core reset disarms it.
 
 Clocks and budgets. The clocks, the period and the outside delays are those
-of 1.2. The sign-off holds the ``clk`` port registers within 5.7 ps of the
+of 1.2. The sign-off holds the ``clk`` port registers within 5.8 ps of the
 mean arrival in functional mode (limit 47 ps). The reference arrivals of
 the port budgets, as the flat timing of ``make rdc-parity-model-check``
 reads them, are below; the top clocks the neighbours' interface registers
@@ -868,54 +933,62 @@ at these.
      - ``pclk`` early
      - ``pclk`` late
    * - SS
-     - 204.4
-     - 244.4
-     - 77.9
-     - 90.6
+     - 216.2
+     - 250.1
+     - 64.8
+     - 77.2
    * - FF
-     - 121.8
-     - 142.5
-     - 46.9
-     - 54.8
+     - 125.3
+     - 147.5
+     - 40.4
+     - 47.6
 
 Hold at the inputs. The flow repairs the inputs' hold against sign-off's
 reference register at each corner, so that the block keeps at least
-+22.9 ps of hold at FF on every ``clk`` input and +25.9 ps on the APB
++25.0 ps of hold at FF on every ``clk`` input and +26.0 ps on the APB
 inputs against the budgets' minimum delay of 0.
 
 Scan. The chains are built as in the 1.2 GHz grade: chains 0 to 14 hold
 587 flops each, chain 15 holds 578, the northern ``clk`` flops and then the
 ``pclk`` flops behind the lockup latch ``scan_lockup_15``.
 
-Timing models. The settings and margins of Timing models of 1.1 apply (3 ps
-of hold in functional mode, 2 ps of setup and 8 ps of hold in shift). With
-them ``make rdc-parity-model-check`` finds 0 of its 2,420 checks more than
-1 ps optimistic.
+Timing models. The settings of Timing models of 1.1 apply, with the margins
+of the 1.2 GHz grade: 2 ps of setup and 3 ps of hold in functional mode, and
+2 ps of setup and 8 ps of hold in shift. The setup margin in functional mode
+is new in 1.8. Without it 64 of the 2,420 checks read more than 1 ps
+optimistic in the closing run of 1.8, all setup at the functional ``clk``
+inputs, at most +1.81 ps at ``fmt_relock_req`` at FF (the layout of 1.5
+read 0). The cause is the one of 1.1, a Liberty pin that is one capacitance
+with no port wire behind it. With the margins ``make rdc-parity-model-check``
+finds no check over.
 
-Power. Of the 132.8 mW of one instance at TT on the workload, 114.1 mW is in
-the macros (estimate), 5.7 mW in the clock network and 2.73 mW is leakage,
+Power. Of the 132.7 mW of one instance at TT on the workload, 114.1 mW is in
+the macros (estimate), 5.6 mW in the clock network and 2.73 mW is leakage,
 against 131.4, 114.1, 5.2 and 2.73 mW for 1.2. The block's drop is 1.77%
 on ``VDD`` and 2.05% on ``VSS`` (estimate), which leaves the channel top
 1.23% and 0.95% of the 3% per rail, against 0.81% and 1.01% beside 1.2.
 The supply straps are those of 1.2.
 
 Area and utilization. The macros take 7,359 um2 (6,976 in 1.2) and the cells
-8,858 um2 (8,635), so the core is 61.8% full against 59.5%.
+8,861 um2 (8,635), so the core is 61.8% full against 59.5%.
 
 The power-recovered derivative (rdc-lowpower)
 ---------------------------------------------
 
-Release 1.6 adds ``rdc-lowpower``, the 1.2 block with each SRAM clock pin
-driven by a clock gate of its own that passes an edge only in a cycle with an
-access on its port (interface specification, SRAM clock gating). It is a
-drop-in for the 1.2 slot. The die, the ports, the pin shapes, places and
-order, the clocks, the modes, the port budgets, the registers and ``ID``
-(0x52444327) are those of 1.2, so nothing changes at the pins, in the top's
-timing or in software. The rules of Clocks and port timing, Resets,
-Requirements on the neighbours and Two instances hold as for 1.2. The
-figures below come from the derivative's sign-off run on the layout of
-``b694b6f`` (``runs/layout-rdc-lowpower.rst``), and the closing run of 1.6
-repeats them (``runs/closing-run-1.6.rst``).
+Release 1.6 adds ``rdc-lowpower``, the 1.2 block, now the 1.8 block, with
+each SRAM clock pin driven by a clock gate of its own that passes an edge
+only in a cycle with an access on its port (interface specification, SRAM
+clock gating). It is a drop-in for the 1.2 slot. The die, the ports, the pin
+shapes, places and order, the clocks, the modes, the port budgets, the
+registers and ``ID`` (0x52444327) are those of 1.2, so nothing changes at
+the pins, in the top's timing or in software. The rules of Clocks and port
+timing, Resets, Requirements on the neighbours and Two instances hold as for
+1.2. Release 1.8 lays the derivative out again from its sources on the 1.8
+RTL, with the same flow, outline, pins and macro places. As for the 1.2 GHz
+grade, a top that took its views of an earlier release keeps the LEF and pin
+order and replaces every other view. The figures below come from the
+derivative's sign-off in the closing run of 1.8
+(``runs/closing-run-1.8.rst``).
 
 .. list-table:: Views to take for the power-recovered derivative
    :header-rows: 1
@@ -941,7 +1014,7 @@ repeats them (``runs/closing-run-1.6.rst``).
      - replace: the chains are built as in the 1.2 GHz grade
 
 Clocks and budgets. The sign-off holds the ``clk`` port registers within
-10.7 ps of the mean arrival in functional mode (limit 47 ps). The reference
+7.5 ps of the mean arrival in functional mode (limit 47 ps). The reference
 arrivals of the port budgets, as the flat timing of ``make
 rdc-lowpower-model-check`` reads them, are below.
 
@@ -954,20 +1027,20 @@ rdc-lowpower-model-check`` reads them, are below.
      - ``pclk`` early
      - ``pclk`` late
    * - SS
-     - 203.1
-     - 243.1
-     - 68.0
-     - 81.2
+     - 209.9
+     - 249.8
+     - 75.6
+     - 89.7
    * - FF
-     - 122.2
-     - 142.0
-     - 42.5
-     - 50.4
+     - 123.9
+     - 144.7
+     - 46.0
+     - 54.4
 
 Hold at the inputs. As in the parity derivative, the flow repairs input hold
 against sign-off's reference register at each corner. The block keeps at
-least +24.9 ps of hold at FF on every ``clk`` input (``dr_ready``) and
-+23.3 ps on the APB inputs against the budgets' minimum delay of 0.
+least +19.0 ps of hold at FF on every ``clk`` input (``eq_sample[29]``) and
++21.3 ps on the APB inputs against the budgets' minimum delay of 0.
 
 Scan. Chains 0 to 14 hold 565 flops each and chain 15 holds 557, the
 northern ``clk`` flops and then the ``pclk`` flops behind the lockup latch
@@ -975,26 +1048,30 @@ northern ``clk`` flops and then the ``pclk`` flops behind the lockup latch
 macros are clocked as in 1.2 and the tester's shift power is that of 1.2.
 In capture each gate follows its port's enable.
 
-Timing models. With the margins of Timing models of 1.1, ``make
-rdc-lowpower-model-check`` finds 0 of its 2,420 checks more than 1 ps
-optimistic.
+Timing models. The margins are those of the parity derivative: 2 ps of
+setup and 3 ps of hold in functional mode, and 2 ps of setup and 8 ps of
+hold in shift. Without the functional setup margin, new in 1.8, 30 of the
+2,420 checks read more than 1 ps optimistic in the closing run of 1.8, all
+setup at the functional ``clk`` inputs, at most +1.53 ps at
+``fmt_relock_req`` at FF (the layout of 1.6 read 0). With the margins
+``make rdc-lowpower-model-check`` finds no check over.
 
-Power. One instance takes 71.7 mW at TT on the workload, against 131.4 mW
-for 1.2, so two instances take 143.4 mW against 262.8 mW. Of the 71.7 mW,
-54.6 mW is in the macros (114.1 in 1.2), 5.0 mW in the clock network (5.2)
+Power. One instance takes 71.5 mW at TT on the workload, against 131.4 mW
+for 1.2, so two instances take 143.0 mW against 262.8 mW. Of the 71.5 mW,
+54.6 mW is in the macros (114.1 in 1.2), 4.8 mW in the clock network (5.2)
 and 2.73 mW is leakage (2.73). The saving is in the macro clock pins, which
 draw 14.9 mW against 74.3 mW. These figures are estimates: they rest on the
 kit's abstract SRAM views, which charge a full clock-pin energy on every
 edge, idle or not. An SRAM that gates its own clock inside would show a
 smaller saving, and the top should budget with the SRAM's own figures where
-they exist. The block's static drop is 1.75% on ``VDD`` and 1.45% on
-``VSS`` (estimate), which leaves the channel top 1.25% and 1.55% of the 3%
+they exist. The block's static drop is 1.22% on ``VDD`` and 1.02% on
+``VSS`` (estimate), which leaves the channel top 1.78% and 1.98% of the 3%
 per rail, against 0.81% and 1.01% beside 1.2. The supply straps are those
 of 1.2, and a top whose grid was sized for two 1.2 instances has room for
 two of these.
 
-Area and utilization. The macros take 6,976 um2 as in 1.2 and the cells
-8,617 um2 (8,635), so the core is 59.5% full, as in 1.2.
+Area and utilization. The macros take 6,976 um2 and the cells 8,635 um2,
+as in 1.2, so the core is 59.5% full.
 
 Hand-off views
 --------------
@@ -1002,7 +1079,8 @@ Hand-off views
 ``make handoff`` writes the views of release 1.0 from its routed database
 into ``build/rdc/handoff/``, ``make eco-handoff`` those of release 1.1
 into ``build/eco/layout/handoff/``, ``make eco12-handoff`` those of
-release 1.2 into ``build/eco12/layout/handoff/`` and
+release 1.2 into ``build/eco12/layout/handoff/``, ``make eco18-handoff``
+those of release 1.8 into ``build/eco18/layout/handoff/`` and
 ``make rdc1200-handoff`` those of the 1.2 GHz grade into
 ``build/rdc1200/handoff/``, ``make rdc-compact-handoff`` those of the
 compact derivative into ``build/rdc-compact/handoff/`` and ``make
@@ -1010,15 +1088,16 @@ rdc-parity-handoff`` those of the parity derivative into
 ``build/rdc-parity/handoff/``. The abstract LEF, the pin order and the Liberty
 models are also committed, those of 1.0 in ``views/`` (``make views``),
 those of 1.1 in ``views/1.1/`` (``make eco-views``), those of 1.2 in
-``views/1.2/`` (``make eco12-views``), those of the grade in
+``views/1.2/`` (``make eco12-views``), those of 1.8 in ``views/1.8/``
+(``make eco18-views``), those of the grade in
 ``views/rdc1200/`` (``make rdc1200-views``) and those of the derivatives in
 ``views/rdc-compact/`` (``make rdc-compact-views``) and
 ``views/rdc-parity/`` (``make rdc-parity-views``), and each sign-off
 configuration holds them equal to the ones rebuilt from its final layout.
-The 1.2, rdc1200, rdc-compact and rdc-parity models are written as those
-of 1.1 (Timing models of 1.1 below), and ``make eco12-model-check``, ``make
-rdc1200-model-check``, ``make rdc-compact-model-check`` and ``make
-rdc-parity-model-check`` compare them
+The 1.2, 1.8, rdc1200, rdc-compact and rdc-parity models are written as
+those of 1.1 (Timing models of 1.1 below), and ``make eco12-model-check``,
+``make eco18-model-check``, ``make rdc1200-model-check``, ``make
+rdc-compact-model-check`` and ``make rdc-parity-model-check`` compare them
 with their flat blocks. The step is redone only when the
 database, its script, the flow settings or the constraints change. The
 views describe the block in R0.
@@ -1160,13 +1239,24 @@ Measured figures
 Unless a row names another source, every figure comes from the closing
 sign-off run of release 1.0, made from a clean checkout of commit
 ``6aa861d`` (``runs/closing-run.rst``, recorded in ``runs/signoff.csv``).
-The figures of the 1.2 GHz grade, whose views are in ``views/rdc1200/``,
-and of the compact derivative, whose views are in ``views/rdc-compact/``,
-are not repeated here (see their sections above).
+The figures of the 1.2 GHz grade and of the three derivatives are not
+repeated here (see their sections above).
 The closing run of release 1.1, from a clean checkout of ``0b94cc9``
 (``runs/closing-run-1.1.rst``), repeated every 1.0 figure and measured the
 ECO layout; where 1.1 differs, the 1.1 figure follows the 1.0 one. Figures
 that rest on the kit's typical-only SRAM views are estimates.
+
+Release 1.2 changes the 1.1 layout in metal alone, and release 1.8 the 1.2
+layout. The sign-off of
+1.8 in the closing run of 1.8 (``runs/closing-run-1.8.rst``) reads +46.7 ps
+of setup at SS in functional mode and +186.7 ps in shift, +14.6 ps of hold
+at FF and +39.3 ps at SS, and 131.4 mW at TT on the workload (114.1 mW in
+the macros, 5.2 mW in the clock network, 2.73 mW of leakage). These are the
+figures of 1.2, and so are the static drop (2.19% on ``VDD``, 1.99% on
+``VSS``), the clock (skew 33.2 ps and latest arrival 261.8 ps at SS, the
+``clk`` port registers within 8.0 ps of the mean) and the scan chains
+(chain 10 with 601 flops, 9,032 flops in all, the longest loading in
+6.01 us).
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C) in functional mode,
 with the activity of the testbench's workload run (21,135 cycles of

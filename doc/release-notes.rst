@@ -6,6 +6,129 @@ changes, and what was closed and left open with it, newest first. The
 README gives the newest release. Every figure names the closing run that
 made it, whose record is in ``runs/``.
 
+Release 1.7: one set of stage scripts, proofs and sizes
+-------------------------------------------------------
+
+Every figure below comes from the closing run of ``a37d988``
+(``runs/closing-run-1.7.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - layouts
+     - every released layout bit for bit
+     - ``final.def`` sha256 ``539911f8`` (1.0), ``aede0fca`` (1.1), ``0096457a`` (1.2), ``dea748df`` (``rdc1200``), ``6ddbfed0`` (``rdc-compact``), ``891a7c09`` (``rdc-parity``), ``92422d47`` (``rdc-lowpower``)
+     - closing run of ``a37d988``
+   * - views
+     - every rebuilt view equal to its committed copy
+     - equal in all seven configurations; the first line of 33 views now names ``flow/stages/``, lines 2 to the end as in 1.6
+     - sign-off ``rebuilt``
+   * - sign-off
+     - SIGNOFF PASS in each configuration
+     - SIGNOFF PASS in all seven, ``lock`` applied in each; every own check passed; the rows of ``runs/signoff.csv`` came out unchanged
+     - closing run of ``a37d988``
+   * - stage scripts
+     - one copy, run by every layout
+     - ``flow/stages/`` run by all five flows, 0 second copies; each difference of the two 1.6 copies became a setting or a step that every layout runs
+     - ``runs/stage-scripts-1.7.rst``
+   * - mutant survivors
+     - killed by a test, or proved with a failing bad variant
+     - 9 proofs pass and 9 bad variants fail (mutant 10 of 1.2, 28, 103, 105, 111, and the probe survivors 20, 28, 102, 108), 21 s with ``-j4``; the parity survivor caught by ``parity_idle_lane``
+     - ``make mutant-proofs mutant-proofs-bad``; ``doc/verification.rst``, Release 1.7
+   * - plan's unit sizes
+     - within a quarter of synthesis
+     - plan 53,718 cells at W = 8; ingest, relock, drain and registers now at their synthesized counts, first estimates kept beside them
+     - specification, Units and data flow
+
+
+Changes in 1.7
+~~~~~~~~~~~~~~
+
+- Every layout runs the stage scripts of ``flow/stages/``. Each
+  configuration keeps its settings and regions in a folder of its own,
+  ``flow/rdc/`` for 1.0; the 1.1 and 1.2 ECO stages are in ``flow/eco/`` and
+  use the shared hand-off. Make targets keep their names.
+- Proofs of mutant 10 of 1.2 and of the probe survivors 20, 28, 102 and
+  108 in ``formal/``, run by ``make mutant-proofs`` with their bad variants in
+  CI. The proof of 105 compares its start values by the miter.
+- The interface specification states the three properties of the
+  crossbar, ingest and the replay that the drain's proof uses (Drain
+  assumptions used by proofs); the specification is version 1.7, with the
+  plan's unit sizes corrected.
+- The parity bench adds ``parity_idle_lane`` (``parity/tb.patch``).
+- Run records of the stage scripts' merge (``runs/stage-scripts-1.7.rst``)
+  and of the SLVT cells of ``rdc1200`` (``runs/slvt-rdc1200.rst``).
+- No function, limit or layout changed; the views changed on their first
+  line alone.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed in 1.7:
+
+- ``flow/`` no longer repeats the stage scripts of ``flow/grade/``: one set in
+  ``flow/stages/`` serves all seven layouts, which rebuild bit for bit.
+- Mutant 10 of the 1.2 RTL is proved: ``dr_valid``, and ``dr_sample`` and
+  ``dr_erasure`` while ``dr_valid`` is high, equal those of 1.2 with the gated
+  clock modelled.
+- The probe survivors 20, 102 and 108 are proved, and 28 is proved on all
+  outputs but two (below). The parity survivor (lane A's valid stuck at 1)
+  is caught in test mode by ``parity_idle_lane``; the probe draw with
+  ``--seed 2`` on ``rdc-parity`` now catches 25 of 30.
+- The plan's unit sizes: relock's plan is its synthesized count, with its
+  parts derived (branch metrics 4,359, ACS 2,724, correlations 3,228, fit
+  3,141, restore 3,653), and the other units more than a quarter off are
+  corrected the same way.
+- The SLVT cells of ``rdc1200`` are read by unit and kind: 9,008 of 56,587,
+  and swapping all data SLVT cells to LVT would cost 120.6 ps
+  (``runs/slvt-rdc1200.rst``).
+
+Open and noticed in 1.7:
+
+- s2_028's proof leaves ``acc_gap`` and ``acc_field`` uncompared: the
+  induction over the products of ``freq`` did not finish with the gate
+  modelled.
+- s2_108's proof assumes that ``n_snap`` holds while relock runs its final
+  steps. The interface specification implies it (Defects and recovery,
+  Request and Snapshot choice) but does not state it.
+- Mutant 10's miter restates the drain gate's enable from ``rdc.sv`` in both
+  forms rather than reading the top, and two of the three drain
+  properties are checked by no assertion or bench run (the read latency
+  is measured by the latency runs).
+- 103's beat samples stay on the structure check of 1.2; the miter's
+  induction failed from unreachable lane states.
+- Mutant 27 of the probe draw stays listed with the listed miss
+  ``apb_release_in_core_reset`` (review row E10): with ``presetn`` released
+  before ``rst_n``, a transfer in the next two ``pclk`` edges takes 4 and 3 wait
+  states where the Resets table gives 2 (``make rdc-lowpower-listed-miss``
+  fails while it stands).
+- The parity survivor is caught only in test mode, by a core reset of a
+  single edge; in functional mode we found no input that shows it, which is
+  traced, not proved. Probe survivors 18 and 21 are caught by runs of the
+  ``rdc-lowpower`` bench that the parity bench does not carry.
+- ``rdc1200``: 8,240 cells with more than 50 ps of slack are power to recover
+  in a later release; hold after a swap and the clock pins in shift were
+  not checked.
+
+Carried from earlier releases, unchanged (details in the
+sections below): first edge of a core reset without SRAM access in
+``rdc-lowpower`` (E8); register files' read and write clock skew reported,
+not bounded (E7); the activity check counts the workload alone; gates under
+"logic at the top" in the power breakdown by unit; the parity check's cost
+on the return stage of ``rdc-parity`` (row P8); its count of reads, not words
+(P4); the parity bench's open cases; the frozen start of ``rdc-parity``
+through a renamed 1.2 DEF; the input-hold settings of ``rdc1200`` and
+``rdc-compact``; 75 dead-end wires on the five nets that lost a pin in 1.2;
+the model margins of 1.1 at the top; the listed miss ``phase_step`` held to
+the 1.0 text (``make eco-listed-miss``); unused spare cells not simulated;
+the lockup latch timed only by the shift mode; floorplan b and other macro
+arrangements of ``rdc-compact`` not released or tried; relock and replay
+without regions in ``rdc-compact``.
+
 Release 1.6: the power-recovered derivative ``rdc-lowpower``
 ------------------------------------------------------------
 

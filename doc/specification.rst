@@ -18,7 +18,7 @@ so the block is hardened once and placed twice on dual-actuator parts.
 Everything seen at the ports and registers, with the exact arithmetic, is in
 the Villach-RDC interface specification.
 
-This is version 1.7 of the block. Version 1.0 is the release first handed
+This is version 1.8 of the block. Version 1.0 is the release first handed
 to chip integration; 1.1 adds a sticky record of failed recoveries as a
 functional ECO on the routed 1.0 layout (see Changes in release 1.1), and 1.2
 adds a sticky record of aborted recoveries as a change in metal alone on the
@@ -35,8 +35,14 @@ clock pins gated by access (see Release 1.6). Version 1.7 changes no
 function or layout. It corrects the plan's unit sizes (see Units and
 data flow), and the interface specification states the properties of the
 crossbar, ingest and the replay that the drain's proof uses (Drain
-assumptions used by proofs). The RTL of 1.0 is frozen, and the outline is
-fixed from the synthesized area (see Floorplan). After the freeze an RTL change needs a reason from a report, a
+assumptions used by proofs). Version 1.8 limits the relock unit's late
+fail to a recovery that has passed its check, so that a request with no
+open defect ends as an early fail. It is a change in metal alone on the 1.2
+layout (``rdc-eco-1.8``), and the 1.2 GHz grade and the three derivatives
+are laid out again from the 1.8 RTL. With it the interface specification
+states more of the reset outcomes of an APB transfer and of the timing of
+the monitor, the snapshots, the result and register writes. The RTL of 1.0
+is frozen, and the outline is fixed from the synthesized area (see Floorplan). After the freeze an RTL change needs a reason from a report, a
 review or a failing test. Figures that rest on
 the kit's typical-only SRAM views are marked as estimates.
 

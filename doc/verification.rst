@@ -1307,3 +1307,54 @@ Not checked
   it, and the three drain assumptions by any assertion or bench run, except
   the read latency, which the latency runs measure.
 * The enable of mutant 10 as read from ``rdc.sv``. The miter restates it.
+
+Release 1.8
+-----------
+
+The 1.8 bench is the 1.2 bench with ``eco/1.8/tb.patch``, which adds one
+run, ``no_defect_late_limit``. It was written from the interface
+specification (Defects and recovery, Request, Late pattern and End) by
+another engineer than the one who wrote the RTL patch. A request with no
+open defect is made on the words s0/4 + 4,028 and s0/4 + 4,029 of the last
+defect's s0, in three histories: after a recovery that ended with
+``fmt_done``, after a defect that ``fmt_abort`` closed before any request,
+and after a core reset (s0 = 0). Ingest then takes the word s0/4 + 4,032 in
+T+4 or T+3, while the request is checked. For each request the run checks
+from T+1 to T+10 that ``fmt_fail`` pulses in T+7 alone,
+``fmt_pattern_ready`` is high in T+4 to T+6, ``fmt_busy`` is high in T+3 to
+T+7, and ``ls_out_valid``, ``fmt_done``, ``fmt_defect`` and ``fmt_slip``
+stay low. It then reads ``LAST_RESULT`` = 0x10 and ``STATUS`` = 0x08
+(``FAILED`` alone), sees ``apb_irq`` rise when ``FAIL_IRQ_EN`` is set and
+fall when ``FAILED`` alone is cleared. The bench also checks that each
+request lands on the intended word with no defect open, so that a change of
+the stream cannot make the case pass by missing it.
+
+The run sits in the sign-off entry ``recovery_status,drop_request``, since
+each configuration allows twelve entries. It streams about 27,000 cycles
+and adds about half a second of simulation. The parity and power-recovered
+benches apply their patches after it, and every hunk still applies without
+fuzz.
+
+Bad input. On the 1.2 RTL the run fails with 42 errors (``make
+eco18-unmended``, a CI step): on s0/4 + 4,028 ``LAST_RESULT`` reads 0x30
+and ``STATUS.LATE`` is set, and on s0/4 + 4,029 ``fmt_fail`` and the fall
+of ``fmt_pattern_ready`` come in T+6 and ``fmt_busy`` falls in T+7, after
+each of the three histories. The parity and power-recovered sources without
+the RTL patch fail it the same way, at 941 ps and at 833 ps.
+
+Sign-off of ``rdc-eco-1.8`` in the closing run of 1.8: bench 16 of 16
+items, gatesim 24 of 24, 100% of lines (1,002) and branches (363), 28 of 30
+mutants caught over all modules and 17 of 20 in control logic. The
+survivors are those of 1.2 (10, 28, 103, 105 and 111). The nine mutant
+proofs of ``formal/`` also pass on the 1.8 sources, and each bad variant
+still ends in a counterexample (``make mutant-proofs mutant-proofs-bad
+FORMAL_SOURCE=build/eco18/source FORMAL_DIR=build/formal-1.8`` on
+``d15205d``). CI keeps them on the 1.2 sources.
+
+``apb_release_in_core_reset`` now meets the Resets table, which allows two
+to four wait states, and runs among the sign-off entries of
+``rdc-lowpower`` (Release in a core reset above).
+
+Not checked in 1.8: no run aims the request at other offsets of the late
+word than the two that meet the check, and the layouts of 1.0, 1.1 and 1.2
+keep the fault.
