@@ -398,3 +398,23 @@ cell area counts standard cells and the 6,976 um2 of macros.
      - 0
      - same layouts as release 1.6
      - ``closing-run-1.7.rst``
+   * - metal ECO of release 1.8 on the 1.2 database
+     - a0fe851
+     - edit, held route, splice; sign-off ``frozen``, ``equiv``, ``design``, ``routing``
+     - +41.4 (stage timing, as 1.2)
+     - 0
+     - +14.8 (stage timing, as 1.2)
+     - no global route (2 nets routed in a held scratch layout)
+     - 0 against other nets
+     - as 1.2 (0 cells changed)
+     - ``eco-1.8.rst``
+   * - closing run, release 1.8
+     - d15205d, clean checkout with the lock check applied
+     - sign-off of all eight configurations, recorded, own checks on the eight
+     - +46.7 (1.8), +42.7 (rdc1200), +47.7 (rdc-compact), +47.6 (rdc-parity), +48.2 (rdc-lowpower)
+     - 0
+     - +14.6 (1.8), +9.8 (rdc1200), +11.6 (rdc-compact), +14.3 (rdc-parity), +14.5 (rdc-lowpower)
+     - 0
+     - 0
+     - new layouts of the four derivatives; 1.0 to 1.2 unchanged
+     - ``closing-run-1.8.rst``
