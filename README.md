@@ -175,7 +175,9 @@ bad cases, the equivalence of the placed netlist and the early sign-off;
 and for `rdc1200` and `rdc-compact` the lock, design and bench checks, and
 for those two and both derivatives the flow through global placement with
 the floorplan check and early sign-off.
-It closes with `N passed, N failed`. @CI@
+It closes with `N passed, N failed`. The run of commit `ccbee2d` from a
+clean checkout with an empty `HOME` took 38 minutes on 15 cores (27 passed,
+0 failed).
 
 `make -j4 signoff` rebuilds all eight layouts from synthesis to GDS with
 their hand-off views, then runs each sign-off configuration with the
